@@ -1,0 +1,511 @@
+Chipkill slice interface
+========================
+
+The slice has six interfaces: the host link (ingress and egress, on ``clk_lnk``),
+the DFI data of two subchannels and the scheduler port (both on ``clk_core``),
+AHB-Lite (on ``clk_fab``), and test.
+Every port is registered at the boundary, so no port reaches another port through logic.
+An input may pass through a small amount of logic before its first register, within the
+470 ps that the port budgets leave inside the block.
+All data ports are active high, all resets active low.
+
+Cycles are counted at the port.
+A transfer on a valid/ready pair happens at the rising edge at which both are high,
+and "edge e" below is the edge at which a transfer happens.
+"Cycle n" is the clock period that begins at edge n.
+
+Ports
+-----
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+============== ===== ====== ======================================================
+Port           Dir   Width  Function
+============== ===== ====== ======================================================
+clk_core       in    1      core and DFI clock, 1.000 ns
+clk_lnk        in    1      link clock, 1.000 ns, asynchronous to clk_core
+clk_fab        in    1      fabric clock, 2.000 ns, asynchronous to both
+test_clk       in    1      test clock, 10.000 ns, drives all three trees when test_mode is high
+rst_core_n     in    1      core domain reset, asserted asynchronously
+rst_lnk_n      in    1      link domain reset, asserted asynchronously
+rst_fab_n      in    1      fabric domain reset, asserted asynchronously
+test_mode      in    1      selects test_clk on every tree and bypasses the reset synchronizers
+scan_en        in    1      scan shift enable, also the test enable of every clock gate
+scan_in        in    16     scan chain inputs
+scan_out       out   16     scan chain outputs (tied low in the RTL, driven by the chains after stitching)
+============== ===== ====== ======================================================
+
+Host link ingress (clk_lnk)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================ ===== ====== ======================================================
+Port             Dir   Width  Function
+================ ===== ====== ======================================================
+lnk_in_valid     in    1      a flit is offered
+lnk_in_data      in    256    flit data, byte b on bits 8b+7 to 8b
+lnk_in_be        in    32     byte enables of the flit, bit b for byte b
+lnk_in_ready     out   1      the slice takes a flit at the next edge
+lnk_in_credit    out   1      one pulse returns one line credit
+lnk_in_flush_ack in    1      the link layer's answer to lnk_out_flush
+================ ===== ====== ======================================================
+
+Host link egress (clk_lnk)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================ ===== ====== ======================================================
+Port             Dir   Width  Function
+================ ===== ====== ======================================================
+lnk_out_valid    out   1      a flit is offered
+lnk_out_data     out   256    flit data
+lnk_out_poison   out   1      the flit's data are not to be used
+lnk_out_last     out   1      the flit is the second half of its line
+lnk_out_ready    in    1      the link layer takes the flit at this edge
+lnk_out_flush    out   1      both queues were emptied; the link restarts at a line boundary
+================ ===== ====== ======================================================
+
+DFI data (clk_core)
+~~~~~~~~~~~~~~~~~~~
+
+================= ===== ====== ======================================================
+Port              Dir   Width  Function
+================= ===== ====== ======================================================
+dfi_rddata        in    640    read data, subchannel s on bits 320s+319 to 320s
+dfi_rddata_valid  in    2      read data of subchannel s are valid
+dfi_wrdata        out   640    write data, subchannel s on bits 320s+319 to 320s
+dfi_wrdata_en     out   2      write data of subchannel s are valid
+================= ===== ====== ======================================================
+
+Scheduler (clk_core)
+~~~~~~~~~~~~~~~~~~~~
+
+================= ===== ====== ======================================================
+Port              Dir   Width  Function
+================= ===== ====== ======================================================
+sch_valid         in    1      a slot is offered
+sch_sub           in    1      the slot's subchannel
+sch_kind          in    2      0 read, 1 write, 2 read-modify-write, 3 reserved
+sch_line          in    6      the queue line: a read-queue line for a read, a write-queue line otherwise
+sch_ready_rd      out   2      bit s: a read slot on subchannel s is taken at the next edge
+sch_ready_wr      out   2      bit s: a write slot on subchannel s is taken at the next edge
+sch_ready_rmw     out   2      bit s: a read-modify-write slot on subchannel s is taken at the next edge
+sch_wq_fill       out   7      write-queue fill pointer as the core side sees it
+sch_rq_drain      out   7      read-queue drain pointer as the core side sees it
+================= ===== ====== ======================================================
+
+AHB-Lite slave (clk_fab)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+================= ===== ====== ======================================================
+Port              Dir   Width  Function
+================= ===== ====== ======================================================
+ahb_hsel          in    1      slave select
+ahb_haddr         in    12     byte address
+ahb_htrans        in    2      transfer type (IDLE, BUSY, NONSEQ, SEQ)
+ahb_hwrite        in    1      write
+ahb_hsize         in    3      transfer size
+ahb_hwdata        in    32     write data
+ahb_hready        in    1      the bus's HREADY
+ahb_hrdata        out   32     read data
+ahb_hreadyout     out   1      the slave's HREADYOUT
+ahb_hresp         out   1      error response
+================= ===== ====== ======================================================
+
+Queue memory ``ram_1w1r_128x64``
+--------------------------------
+
+Each queue is built from the two-port memory ``ram_1w1r_128x64``: 128 words of 64 bits,
+one write port and one read port, each with its own clock.
+
+============ ===== ====== ======================================================
+Pin          Dir   Width  Function
+============ ===== ====== ======================================================
+wr_clk       in    1      write port clock
+wr_en        in    1      write at the rising edge of wr_clk
+wr_addr      in    7      write address
+wr_data      in    64     write data
+rd_clk       in    1      read port clock
+rd_en        in    1      read at the rising edge of rd_clk
+rd_addr      in    7      read address
+rd_data      out   64     read data, valid a clock-to-output delay after the read edge and held until the next read
+============ ===== ====== ======================================================
+
+A read of a word that is written at the same time on the other clock returns an undefined value.
+The queues' pointer rules keep a write and a read of one row at least two read-clock cycles apart.
+
+Data organization
+-----------------
+
+A subchannel has ten x4 devices.
+Devices 0 to 7 carry data and devices 8 and 9 carry the two check symbols.
+A beat is 40 bits, with device d on bits 4d+3 to 4d.
+At 1:4 a DFI cycle carries eight beats of a subchannel, beat b on bits 40b+39 to 40b of
+that subchannel's 320 bits.
+A line is a 16-beat burst, so it takes two DFI cycles of one subchannel.
+The first cycle carries beats 0 to 7 (half 0), the second beats 8 to 15 (half 1).
+
+Codeword k (0 to 7) of a burst is made of beats 2k and 2k+1.
+Device d gives symbol d of the codeword, with beat 2k in the low nibble and beat 2k+1 in
+the high nibble.
+Codeword k carries line bytes 8k to 8k+7 as symbols 0 to 7, so half h carries codewords
+4h to 4h+3 and line bytes 32h to 32h+31.
+A flit, a half-line, one DFI cycle of one subchannel and one queue row are the same 32 bytes.
+
+Code
+~~~~
+
+The code is RS(10,8) over GF(2^8) with field polynomial 0x11D and primitive element
+alpha = 0x02.
+For symbols c0 to c9 the syndromes are
+
+    S0 = c0 + c1 + ... + c9
+    S1 = c0 + c1 alpha + c2 alpha^2 + ... + c9 alpha^9
+
+where + is XOR.
+The encoder chooses c8 and c9 so that S0 = S1 = 0.
+
+The decoder classifies each codeword:
+
+============================ =================== ==============================================
+Syndromes                    Status              Data delivered
+============================ =================== ==============================================
+S0 = 0 and S1 = 0            clean               symbols 0 to 7 as received
+S0 != 0, S1 != 0, and        corrected           symbol i XORed with S0, if i < 8
+S1/S0 = alpha^i, 0 <= i <= 9
+any other pair               uncorrectable       symbols 0 to 7 as received
+============================ =================== ==============================================
+
+An error in a check symbol (i = 8 or 9) is corrected too, so it counts as corrected while
+the data are unchanged.
+
+Poisoning
+~~~~~~~~~
+
+A half-line is poisoned by XORing a nonzero byte p into both check symbols of each of its
+four codewords, with p = 0x01, 0x02, 0x04 and 0x08 for the first to the fourth codeword of
+the half.
+This leaves S0 unchanged and adds p(alpha^8 + alpha^9) to S1, so a later read of a codeword
+that was clean reports it as uncorrectable.
+A failed device can turn a poisoned codeword back into one that decodes as corrected
+(about 9 error values in 255 do so).
+Because every codeword of the half is poisoned, each with its own byte, and a read marks the
+whole half-line as poisoned when any one of its codewords is uncorrectable, a poisoned half
+reads back as poisoned unless all four codewords are miscorrected at once.
+
+Byte parity
+~~~~~~~~~~~
+
+The link ingress adds one parity bit for each byte of a flit.
+Parity bit b is the XOR of the eight bits of byte b and of its byte enable, so an upset of a
+stored enable bit is caught as well as an upset of a data bit.
+The merge stage recomputes the parity of each row that it reads from the write queue.
+A mismatch in any of the 32 bits is a parity error of that row.
+
+Host link ingress
+-----------------
+
+The link layer sends each write line as two flits, half 0 first.
+The flits of one line are consecutive transfers on ``lnk_in_``, but idle cycles may lie
+between them.
+A flit is taken at an edge at which ``lnk_in_valid`` and ``lnk_in_ready`` are both high.
+``lnk_in_ready`` is high whenever the ingress is open and the write queue, as the link side
+sees it, has room for the flit.
+Byte enables give the bytes that the host writes.
+A line whose 64 enables are all high is a full line, any other line is a partial line.
+
+The first flit of line L is written to write-queue row 2L, the second to row 2L+1.
+Lines are filled in order, 0 to 63 and round again.
+Once the second flit of a line is written, the link-side fill pointer steps, and its Gray
+code crosses to the core side.
+
+Credits
+~~~~~~~
+
+One credit is one line of write-queue space.
+After the ingress opens, it returns 64 credits, one pulse of ``lnk_in_credit`` each cycle.
+Afterwards it returns one credit for each line that the core side releases.
+The link layer must not start a line without a credit, and holds zero credits while
+``lnk_out_flush`` is high.
+
+Write queue
+-----------
+
+The write queue holds 64 lines of 2 rows.
+A row is 320 bits across five memories: data (256), byte enables (32) and parity (32).
+
+The core side keeps a head pointer (the oldest line not yet released) and a 64-bit claim
+map.
+Write-queue line L is held when it lies at or after the head and before the fill pointer as
+the core side sees it, and has not been claimed.
+A write or read-modify-write slot claims its line.
+The core side reads both rows of a claimed line, and the line then counts as done.
+The head steps over one done line per core cycle at most, clearing its claim, so its Gray code
+changes one bit a cycle.
+Each step of the head returns one credit on the link side.
+
+Scheduler port
+--------------
+
+A slot is offered with ``sch_valid`` and names a subchannel, a kind and a line.
+A slot transfers at an edge at which ``sch_valid`` and the ready bit of its kind and
+subchannel are both high.
+The port takes at most one slot per core cycle.
+A slot with ``sch_kind`` = 3 never transfers, because it has no ready bit.
+
+Each ready bit is a register.
+Bit s of ``sch_ready_rd``, ``sch_ready_wr`` or ``sch_ready_rmw`` is high in cycle c when the
+port is open and a slot of that kind on subchannel s, transferring at edge c+1, would find
+every resource below free, given every slot that transferred at edges up to and including c.
+The ready bits do not depend on the line, so a slot that names a line the queue does not hold
+still transfers (see the outcomes below).
+
+Timing
+~~~~~~
+
+For a slot that transfers at edge e, with the read latency RL = 16:
+
+=============================== ============= =================== ==============================
+Event                           Read          Write               Read-modify-write
+=============================== ============= =================== ==============================
+read data sampled (half 0, 1)   e+16, e+17    none                e+16, e+17
+write-queue rows read           none          e+2, e+3            e+19, e+20
+read-queue rows written         e+20, e+21    none                none
+write data on ``dfi_wrdata``    none          cycles e+5, e+6     cycles e+22, e+23
+=============================== ============= =================== ==============================
+
+"Sampled at edge n" means that ``dfi_rddata_valid`` bit s and the data are high and valid in
+cycle n-1 at the port.
+Write data are driven with ``dfi_wrdata_en`` bit s high for exactly the two cycles given,
+half 0 first.
+A read-modify-write therefore takes six core cycles from the edge that samples a half-line
+into the DFI read input register to the edge that loads it, merged and re-encoded, into the
+DFI write output register.
+
+Resources
+~~~~~~~~~
+
+A slot reserves these resources at the edges given in the timing table:
+
+* the write-queue read port (one row an edge)
+* the read-queue write port (one row an edge)
+* the DFI write output of its subchannel (one half-line a cycle)
+* the DFI read input of its subchannel (one half-line a cycle)
+* with ``LANES`` = 4, the correction lanes: read data of at most one subchannel may be sampled
+  at any edge, so a read or read-modify-write is not ready while the other subchannel has
+  read data due at either of its two edges.
+
+With ``LANES`` = 8 every codeword of both subchannels has a lane, and the lanes reserve
+nothing.
+
+Line outcomes
+~~~~~~~~~~~~~
+
+The line of a slot is checked when the slot transfers.
+
+====================================== ==============================================================
+Case                                   Outcome
+====================================== ==============================================================
+write or read-modify-write on a        the line is claimed and written to DRAM as the table above
+held write-queue line                  says
+read on a free read-queue line         the line is claimed and filled with the corrected read data
+write or read-modify-write on a line   the slot keeps its timing, its write data are all-zero
+that is not held (never filled,        half-lines with every codeword poisoned, any read data are
+already claimed or released)           dropped, and ``BAD_SLOTS`` counts one
+read on a line that is not free        the slot keeps its timing, its read data are dropped and
+(already claimed, or not yet drained)  ``BAD_SLOTS`` counts one
+two slots on one line                  the first claims it, the second is a slot on a line that is
+                                       not held or not free
+====================================== ==============================================================
+
+Read-queue line L is free when it lies at or after the read-queue fill pointer and before
+the drain pointer as the core side sees it plus 64, and has not been claimed.
+``sch_wq_fill`` and ``sch_rq_drain`` publish the two pointers that bound these windows
+(7 bits, so that a full queue differs from an empty one).
+
+DFI read data
+~~~~~~~~~~~~~
+
+Each subchannel has a tag queue of 16 entries.
+A read or read-modify-write slot pushes a tag (its kind, its line and whether the line was
+held or free) when it transfers.
+When read data of a subchannel are sampled after an edge without them, the two sampled
+half-lines form one burst, and the burst takes the oldest tag of that subchannel.
+A burst that finds no tag is dropped and counted in ``UNTAGGED_BURSTS``.
+Bursts must arrive at the edges given in the timing table. The tag queue keeps them in order
+but the reservations assume that timing.
+
+Each half-line is decoded as four codewords.
+A read writes the delivered data of both halves into its read-queue line and sets the row's
+poison bit when any of the half's codewords is uncorrectable.
+A read-modify-write merges the delivered data with the write-queue line under its byte
+enables (enabled bytes from the host, the others from DRAM) and re-encodes each codeword.
+The half is poisoned when any of its codewords is uncorrectable or its write-queue row has a
+parity error.
+A write encodes the write-queue line's data bytes and writes zero into every byte whose
+enable is low.
+Its half is poisoned when its row has a parity error.
+
+Counters count each codeword of every sampled burst that is corrected or uncorrectable,
+whether the burst belongs to a read, a read-modify-write or no slot at all, each row with a
+parity error, each poisoned half-line written by a write or read-modify-write slot, and each
+read-queue row marked poisoned.
+
+Read queue and egress
+---------------------
+
+The read queue holds 64 lines of two 256-bit rows across four memories, and a poison bit for
+each row in flip-flops.
+When both rows of a claimed line are written, the line is done.
+The core-side fill pointer steps over one done line per core cycle at most, and its Gray code
+crosses to the link side.
+
+The egress drains lines in order, each as two flits.
+``lnk_out_last`` is high on the second flit of each line.
+``lnk_out_poison`` is the poison bit of the flit's row.
+A flit is held on the port, unchanged, until it transfers.
+Once the second flit of a line has transferred, the link-side drain pointer steps and crosses
+to the core side.
+At full rate the egress sends one flit per link cycle while ``lnk_out_ready`` stays high.
+
+Resets
+------
+
+Each domain has its own reset, asserted asynchronously and released through a reset
+synchronizer.
+Every reset must be held low for at least 32 cycles of its own clock.
+All registers of a domain return to their reset state, except the DFI write schedule, which
+is described below.
+
+The link and core sides of both queues open together.
+The core side is ready when it is out of reset, has finished the slots that it had
+accepted, has cleared its queue state and, after its own reset, has waited 24 core cycles.
+The link side is ready when it is out of reset, has cleared its queue state and has finished
+the flush handshake below.
+Each side learns of the other's reset through a reset synchronizer of its own, so a reset of
+any length is seen.
+While either side is not ready, ``sch_ready_*`` are low, ``lnk_in_ready`` is low and no
+credit is returned.
+
+Flush handshake
+~~~~~~~~~~~~~~~
+
+``lnk_out_flush`` is high from the link side's reset, and from the moment the link side sees
+a core reset, until the queues reopen.
+The link layer answers by raising ``lnk_in_flush_ack`` once it holds zero credits and its next
+write flit and its next expected read flit are the first halves of lines.
+When both sides are ready and the acknowledge is high, ``lnk_out_flush`` falls.
+The link layer then lowers ``lnk_in_flush_ack``, and the ingress opens and returns 64 credits.
+If a core reset arrives after the egress has sent the first flit of a line, the egress first
+sends the line's second flit with ``lnk_out_poison`` high and all-zero data.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+* Both queues are emptied and every pointer restarts at line 0.
+  The link side counts the lines it loses (write lines filled but not released, read lines
+  filled but not drained) and passes the count to the core side's ``LOST_LINES`` counter
+  when it next reports ready.
+* The core side's counters, tags and reservations are cleared.
+  Read bursts that arrive after the reset find no tag and are dropped and counted.
+* Write and read-modify-write slots that had transferred before the reset still get their
+  write data cycles on ``dfi_wrdata_en``, with all-zero half-lines in which every codeword is
+  poisoned, so that DRAM never stores a clean codeword that the host did not write.
+  The DFI write schedule has no reset for this reason.
+  It shifts in idle entries during a reset, which is why a reset must last 32 cycles.
+* The scheduler port stays closed for 24 core cycles after the reset ends, and until the link
+  side is ready.
+
+Link reset alone
+~~~~~~~~~~~~~~~~
+
+* The link side's pointers, credits and flit state are cleared.
+* The core side closes the scheduler port and lets every accepted slot finish.
+  Writes and read-modify-writes complete from the write-queue rows, which the memories keep.
+  Read data for read slots are dropped.
+  Then it counts the lines it loses in ``LOST_LINES``, clears its pointers and maps, and
+  reports ready.
+
+Fabric reset alone
+~~~~~~~~~~~~~~~~~~
+
+Only the AHB-Lite registers and the fabric side of the counter handshake are cleared.
+A snapshot or clear in progress is abandoned, and no new one starts until the core side has
+lowered its acknowledge.
+
+A reset of the core and the link together empties both queues with nothing counted.
+
+Error counters and AHB-Lite registers
+-------------------------------------
+
+Ten counters of 16 bits are kept on the core side.
+They saturate at 0xFFFF and are cleared by the core reset or a clear command.
+The fabric side reads them through a snapshot.
+A write of CONTROL starts a snapshot, a clear or both, as a request and acknowledge
+handshake with the core side.
+The core side copies every counter into a snapshot register and clears the counters, if
+asked, at the same edge, then acknowledges.
+The fabric side then copies the snapshot into its counter registers.
+Counter registers therefore hold the values of the last snapshot. A read during a clear returns
+them unchanged.
+
+Every transfer (NONSEQ or SEQ with ``ahb_hsel`` and ``ahb_hready`` high) gets one wait state:
+``ahb_hreadyout`` is low in the cycle after the address phase and high in the next one.
+Read data are valid in that second cycle.
+Write data are taken at the end of the data phase.
+``ahb_hresp`` is always OKAY.
+``ahb_hsize`` is ignored and every access acts on the whole word.
+Unmapped addresses read as zero and ignore writes.
+
+========== =============== ====== ==============================================================
+Offset     Name            Access Function
+========== =============== ====== ==============================================================
+0x000      ID              RO     0x434B_0001
+0x004      CONTROL         WO     bit 0 SNAPSHOT, bit 1 CLEAR. Ignored while STATUS.BUSY is set
+0x008      STATUS          RO     bit 0 BUSY (a command is in progress), bit 1 LANES8 (LANES = 8)
+0x040      CORRECTED0      RO     codewords corrected on subchannel 0
+0x044      CORRECTED1      RO     codewords corrected on subchannel 1
+0x048      UNCORRECTABLE0  RO     uncorrectable codewords on subchannel 0
+0x04C      UNCORRECTABLE1  RO     uncorrectable codewords on subchannel 1
+0x050      PARITY_ERRORS   RO     write-queue rows with a parity error
+0x054      POISONED_WRITES RO     poisoned half-lines written by write and read-modify-write slots
+0x058      POISONED_READS  RO     read-queue rows marked poisoned
+0x05C      BAD_SLOTS       RO     slots on a line that the queue does not hold or is not free
+0x060      UNTAGGED_BURSTS RO     read bursts with no tag
+0x064      LOST_LINES      RO     lines dropped by a reset of the other domain
+========== =============== ====== ==============================================================
+
+Counter values occupy bits 15 to 0; bits 31 to 16 read as zero.
+
+Test
+----
+
+``test_mode`` selects ``test_clk`` for all three clock trees and makes each reset synchronizer
+pass its reset pin straight through, so the tester controls every reset.
+``scan_en`` shifts the 16 chains and enables every clock gate.
+The chains are stitched after placement. Each lies inside one clock domain and holds at most
+800 flip-flops. The scan flip-flops of the kit have an inverted output, so data invert at every
+stage of a chain.
+
+Where requests meet
+-------------------
+
+========================================================= ==========================================================
+Case                                                      Outcome
+========================================================= ==========================================================
+two slots in one cycle                                    impossible; the port takes one slot a cycle
+a slot whose resources are taken                          its ready bit is low, so it does not transfer
+two slots on one queue line                               the first claims the line, the second is a bad slot
+a slot on a line that the queue does not hold or free     bad slot (see line outcomes)
+a write slot offered in the cycle that the line's second  not held yet: the core side sees the fill pointer two or
+flit is written                                           three core cycles later, so the slot is a bad slot
+read data with no tag                                     dropped and counted
+a link flit when the queue is full                        ``lnk_in_ready`` is low, so it does not transfer
+a counter read during a clear                             returns the last snapshot, unchanged
+CONTROL written while BUSY                                ignored
+a memory row written and read on the two clocks at once   never happens: a row is read only after the pointer that
+                                                          covers it has crossed
+a port access in the first cycle after its reset ends     not accepted: every ready bit and ``lnk_in_ready`` are low
+                                                          until the queues reopen. AHB-Lite transfers are accepted
+                                                          from the first cycle after ``rst_fab_n`` is released
+                                                          through the synchronizer
+========================================================= ==========================================================

@@ -1,0 +1,246 @@
+Chipkill slice specification
+============================
+
+The chipkill slice sits between the host link and one DDR5-8000 channel of a CXL memory
+expander, which has four such slices.
+The channel has two subchannels of ten x4 devices each.
+The slice takes 64-byte write lines from the link, keeps them in a write queue, corrects every
+DRAM read with a Reed-Solomon code that survives the loss of a whole device, merges partial
+writes over the corrected data, re-encodes and drives the DFI.
+Corrected read lines wait in a read queue until the link drains them.
+It is one flat ASAP7 block of about 48,000 standard cells and nine two-clock SRAM macros.
+
+The ports, registers and the behaviour seen at them are specified in the interface document
+(Chipkill slice interface).
+This document gives the structure, the clocking, the floorplan and the budgets.
+The findings of the design review and the tests that cover them are in the design review
+document.
+
+Data flow
+---------
+
+* Host link ingress (``clk_lnk``). 256-bit write flits with 32 byte enables, two per line,
+  arrive under credit flow. Each byte gets a parity bit over its data and enable, and the
+  flit is written as one 320-bit row of the write queue.
+* Write queue. Five memories hold 64 lines of two rows (data, enables, parity). The link
+  fills it in order, and the core side reads lines in the order the scheduler names them.
+* Chipkill decoder (``clk_core``). The DFI read input register samples 320 bits a
+  subchannel a cycle, four codewords of each subchannel. Syndromes, correction lanes and
+  the corrected data follow in three stages.
+* Merge and encoder. Partial writes merge over the corrected DRAM data under their byte
+  enables, full lines pass straight through, and each codeword gets its two check symbols.
+  The write-queue read port delivers one row a cycle, so one merge and encoder path serves
+  both subchannels and feeds each subchannel's DFI write output register.
+* Read queue. Four memories hold 64 corrected lines, and flip-flops hold a poison bit for
+  each row. The core side fills lines in the order the scheduler names them and the link
+  side drains them in order.
+* Host link egress (``clk_lnk``). 256-bit flits with a poison bit leave under valid/ready.
+* Control. Queue pointers on the core side, the scheduler port with its reservation table
+  and tag queues, the read-modify-write sequencing and the error counters, read through
+  32-bit AHB-Lite registers on ``clk_fab``.
+
+Units
+~~~~~
+
+================== =========== ===============================================================
+Unit               Clock       Contents
+================== =========== ===============================================================
+link_ingress       link        flit register, byte parity, credits, write-queue write port,
+                               link side of the flush handshake
+write_queue        link, core  five ``ram_1w1r_128x64``, clock gates on both ports
+chipkill_decoder   core        DFI read input register, syndromes, ``LANES`` pooled lanes,
+                               corrected data and status
+merge_encoder      core        merge, parity check, encoder with poisoning, DFI write output
+                               registers and the DFI write schedule
+read_queue         core, link  four ``ram_1w1r_128x64`` and 128 poison flip-flops
+link_egress        link        in-order drain, flit output with a two-entry skid buffer
+slice_control      core        scheduler port, reservations, claim and done maps, pointers,
+                               tag queues, queue ports on the core side, reset sequencing
+error_counters     core        ten saturating counters and the snapshot handshake
+ahb_registers      fabric      AHB-Lite slave and register file
+clock_gate         any         wrapper of the kit's integrated clock gate
+clock_mux          any         test clock select at the root of each tree
+sync_cell          any         two-flop synchronizer
+reset_sync         any         reset synchronizer with a test bypass
+================== =========== ===============================================================
+
+Read-modify-write pipeline
+--------------------------
+
+A half-line sampled into the DFI read input register leaves the DFI write output register,
+corrected, merged and re-encoded, six core cycles later.
+The requirement allows seven, and we use six because an even turnaround keeps the merged
+write on its subchannel's two-cycle burst grid.
+If placement needs a repeater stage, it replaces a stage and never adds a seventh.
+
+===== =================================================================================
+Edge  Stage
+===== =================================================================================
+0     DFI read input register at the south edge (both subchannels, 640 bits)
+1     S0 and S1 of eight codewords, data delayed
+2     lanes: logarithms of the syndromes
+3     position check and correction, corrected data and status per codeword.
+      The write-queue row is read at this edge
+4     merge under byte enables and parity check, just south of the write-queue read pins
+5     two check symbols per codeword, poisoned where needed
+6     DFI write output register of the subchannel at the south edge
+===== =================================================================================
+
+A plain write reads its rows at edges e+2 and e+3 after the slot and loads the DFI write
+output register at e+5 and e+6.
+A read writes its corrected rows into the read queue at edges 4 and 5 of its burst.
+
+Correction lanes
+~~~~~~~~~~~~~~~~
+
+A lane turns a codeword's syndromes into an error position and value.
+With ``LANES`` = 8 each of the eight codewords of a cycle has a lane.
+With ``LANES`` = 4 the lanes are pooled between the subchannels, and the scheduler port's
+read ready bits keep read data of at most one subchannel in any cycle, so four lanes always
+suffice and nothing waits.
+With one subchannel reading while the other writes, the balanced workload loses nothing at
+``LANES`` = 4.
+A read-modify-write on one subchannel overlapping a read on the other then waits, which
+lowers the read-modify-write rate under a failed device to ``LANES``/8 of a full channel.
+Lanes beyond four would idle, so the accepted values are 4 and 8.
+
+Clocks and resets
+-----------------
+
+============ ========= ======================================================
+Clock        Period    Source
+============ ========= ======================================================
+clk_core     1.000 ns  memory PLL, also the DFI clock
+clk_lnk      1.000 ns  link PLL, asynchronous to clk_core
+clk_fab      2.000 ns  fabric, asynchronous to both
+test_clk     10.000 ns test pin; drives all three trees when test_mode is high
+============ ========= ======================================================
+
+Each domain's tree starts at a ``clock_mux`` on the west edge, where ``test_mode`` selects
+``test_clk``.
+Every mode has case analysis on ``test_mode``, so each tree carries exactly one clock in each
+mode.
+In capture mode all three trees carry ``test_clk``, so every crossing, the queue memories
+included, is timed as an ordinary path of one clock.
+
+Integrated clock gates gate both ports of each queue and the pipeline banks (decoder,
+merge and encoder, each subchannel's DFI output register, link ingress and egress).
+Their test enable is ``scan_en``.
+
+Each memory clock pin hangs on its domain's register tree, at a leaf level chosen so that
+the memory's input hold needs few delay cells.
+Insertion delay is at most 350 ps and skew at most 80 ps in each domain.
+Trunks run on M6 and M7 with a non-default rule, since an M4 trunk across the die would use
+most of the insertion budget.
+
+Resets assert asynchronously and release through ``reset_sync``.
+Only the reset synchronizers use flip-flops with asynchronous reset.
+All other state has a synchronous reset or none, so every other flip-flop becomes a scan
+flip-flop.
+Each domain also synchronizes the other queue domain's reset, so a reset of any length is
+seen on both sides of the queues.
+
+Crossings
+~~~~~~~~~
+
+Signals cross between domains only as:
+
+* Gray-coded queue pointers through ``sync_cell``. The pointer on the out-of-order side of
+  each queue walks a done map and steps at most one line per source cycle, so its Gray code
+  changes one bit per cycle.
+* The ready levels of the two queue sides and the lost-line count that the link side holds
+  stable while its ready level is high.
+* The counter snapshot request and acknowledge, with the command and the snapshot words held
+  stable while they are sampled.
+* Resets through ``reset_sync``.
+
+The memories cross by construction. A row is read on the other clock only after the pointer
+that covers it has crossed, which keeps a write and a read of one row at least two read-clock
+cycles apart. The read queue's poison bits follow the same pointer.
+
+Timing budgets
+--------------
+
+The limits are SS at 0.63 V and 100 C with 5% on-chip variation for setup, and hold at SS,
+TT and FF, in three modes (functional, scan shift, stuck-at capture).
+
+* Stage logic. One core cycle of 1,000 ps less 30 ps of uncertainty, up to 80 ps of adverse
+  skew, and the flip-flop's clock-to-output and setup time at SS leaves about 800 ps.
+  The 5% late derate of the data path takes that to about 760 ps, and we plan 700 ps of
+  logic a stage to leave room for wires. The memory read path (clock to output at SS plus the
+  wire to the merge register) must fit the same budget.
+* Ports. Port delays count from the mean clock arrival at the registers, so insertion delay
+  cancels out. Input and output delays of 400 ps (host link), 500 ps (DFI, with a 40 ps
+  minimum input delay), 450 ps (scheduler) and 1,000 ps (AHB-Lite, on a 2,000 ps clock)
+  leave at least 470 ps inside the block for every port path, less the port register's skew
+  from the mean. Port registers must sit within 30 ps of their clock's mean arrival, so the
+  DFI registers are balanced with the rest of the core tree.
+* Hold. Hold buffers and delay cells stay under 8% of the standard-cell area after routing.
+  We share that out as macro input pins 3%, DFI inputs 1%, capture-mode crossings 2% and
+  scan hops 2%.
+* Threshold voltage. SLVT cells stay under 28% of all cells.
+* IR drop. Static drop stays under 2% per rail with 2.5 mW in each memory. The block's share
+  of the chip's drop budget is the whole 2%, since the top level's own grid is not part of
+  this block.
+
+Floorplan
+---------
+
+The die is a rectangle of aspect 1.6:1 with the long edges north and south, sized for 53%
+utilization.
+
+::
+
+   north:  lnk_in_ pins (west half)                    lnk_out_ pins (east half)
+           link band: ingress, parity                  egress
+           5 write-queue memories  | channel |  4 read-queue memories
+           merge and encoder, control in the channel between the groups
+           sub 0 syndromes   lanes around [thermal keep-out]   sub 1 syndromes
+   south:  dfi_ pins, subchannel 0 (west half)         subchannel 1 (east half)
+   west:   sch_, ahb_, scan_ and test_ pins, clocks, resets; control and AHB-Lite logic
+
+* The nine memories stand in one row below the link band. Write-queue memories face their
+  write pins north toward the ingress. Read-queue memories are mirrored, so that their write
+  pins face south toward the decoder and their read pins face north toward the egress.
+* The channel between the two groups carries the pointer and control wires.
+* DFI pins of one device (its read nibbles and write nibbles of every beat) sit side by
+  side, in device order, as the PHY's lanes do.
+* The thermal sensor's keep-out is 12 by 12 um, centered horizontally with its center one
+  third of the die height from the south edge, where DRAM traffic heats the die most. It holds
+  no cells, and no wire or power strap below M6.
+* Signal routing uses M1 to M7. The grid uses M1 and M2 rails with straps above, and its
+  block pins are on M7, the top supply layer.
+
+Outline
+~~~~~~~
+
+The first outline comes from the first synthesis:
+
+    core area = ((synthesized area + 0.073 um2 x flip-flops) x 1.13 + memory area) / 0.53
+
+where 0.073 um2 is the growth of a flip-flop swapped for a scan flip-flop, and 1.13 adds an
+8% hold allowance and 5% for repair and the clock tree.
+At RTL freeze the outline is set again from the routed area of the first full pass, so that
+the routed design lands at 52 to 54% utilization.
+
+Memory views
+------------
+
+The kit has no two-clock 128x64 memory, so the project generates the views of
+``ram_1w1r_128x64`` itself (LEF, Liberty at SS, TT and FF, and a behavioural model).
+Size and timing are scaled from the kit's single-port 128x64 abstract (16.72 by 21.6 um,
+218 ps clock to output, 50 ps setup and hold, all typical figures), with room for the second
+port: 17.064 by 24.84 um.
+The SS and FF views scale the typical figures by the kit's cell delay ratios between corners
+(1.40 and 0.72).
+Every figure that rests on these views is an estimate.
+
+Test
+----
+
+Three modes are signed off: functional, scan shift and stuck-at capture.
+There are 16 scan chains of at most 800 flip-flops, none crossing a domain, shared out by each
+domain's flip-flop count.
+Flip-flops are swapped for scan flip-flops after the floorplan and stitched by location after
+global placement.
+A lockup latch goes where a chain moves between gated branches.
