@@ -1,0 +1,13 @@
+# CLOCKS
+create_clock -name test_clk -period 10000 [get_ports test_clk]
+set_clock_uncertainty -setup 300 [get_clocks test_clk]
+set_clock_uncertainty -hold 10 [get_clocks test_clk]
+
+# MODE
+# Every clock mux passes test_clk and the reset synchronizers are bypassed.
+set_case_analysis 1 [get_ports test_mode]
+# The chains shift and every clock gate is held open.
+set_case_analysis 1 [get_ports scan_en]
+
+source constraints/common.tcl
+source constraints/test_ports.tcl
