@@ -1,0 +1,182 @@
+# FLOW CHECKS
+# Each check stops the stage with a non-zero exit, so that no later stage starts from a
+# floorplan or constraint set that is known to be wrong.
+
+proc flow_fail {message} {
+  puts "FLOW CHECK FAILED: $message"
+  exit 1
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc microns {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# Reads the constraints with every object query watched. A query without -quiet that
+# finds nothing fails the stage, because the command around it then constrains nothing.
+proc read_checked_sdc {path} {
+  set ::sdc_misses {}
+  foreach query {get_ports get_pins get_cells get_nets get_clocks} {
+    if {[info commands unchecked_$query] eq ""} {
+      rename $query unchecked_$query
+    }
+    proc $query {args} [string map [list QUERY $query] {
+      set found [unchecked_QUERY {*}$args]
+      if {[llength $found] == 0 && [lsearch -exact $args -quiet] < 0} {
+        lappend ::sdc_misses "QUERY $args"
+      }
+      return $found
+    }]
+  }
+
+  read_sdc $path
+
+  foreach query {get_ports get_pins get_cells get_nets get_clocks} {
+    rename $query {}
+    rename unchecked_$query $query
+  }
+  if {[llength $::sdc_misses] > 0} {
+    foreach miss $::sdc_misses {
+      puts "no match: $miss"
+    }
+    flow_fail "[llength $::sdc_misses] constraint queries in $path match nothing"
+  }
+}
+
+# Every register data pin and output port must be timed. The report of this one check
+# is empty when all are, so any text in it fails the stage.
+proc check_constrained {report} {
+  check_setup -unconstrained_endpoints -verbose > $report
+  if {![file exists $report]} {
+    flow_fail "no report from check_setup"
+  }
+  set channel [open $report]
+  set text [string trim [read $channel]]
+  close $channel
+  if {$text ne ""} {
+    puts $text
+    if {![regexp -nocase {(\d+) unconstrained endpoint} $text -> count]} {
+      set count some
+    }
+    flow_fail "$count unconstrained endpoints (see $report)"
+  }
+}
+
+# Macros must be placed and fixed, on the manufacturing grid and the rows, inside the
+# core, and clear of each other.
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set grid [expr {[$tech hasManufacturingGrid] ? [$tech getManufacturingGrid] : 1}]
+  set core [$block getCoreArea]
+  set row [lindex [$block getRows] 0]
+  set row_height [[$row getSite] getHeight]
+  set row_origin [lindex [$row getOrigin] 1]
+
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  if {[llength $macros] == 0} {
+    flow_fail "no macro in the design"
+  }
+
+  foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      flow_fail "macro $name is not fixed ([$inst getPlacementStatus])"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+      flow_fail "macro $name is off the manufacturing grid"
+    }
+    if {([$box yMin] - $row_origin) % $row_height} {
+      flow_fail "macro $name is not on a row boundary"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      flow_fail "macro $name lies outside the core"
+    }
+  }
+
+  for {set i 0} {$i < [llength $macros]} {incr i} {
+    set a [[lindex $macros $i] getBBox]
+    for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+      set b [[lindex $macros $j] getBBox]
+      if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax]
+          && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+        flow_fail "macros [[lindex $macros $i] getName] and [[lindex $macros $j] getName] overlap"
+      }
+    }
+  }
+  puts "macros: [llength $macros] placed, fixed, on grid, inside the core, no overlap"
+}
+
+# Every supply pin of every instance must be on a supply net, and each supply net must
+# form one connected grid that reaches its pins.
+proc check_supplies {} {
+  set block [ord::get_db_block]
+  set open 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne [[$iterm getMTerm] getSigType]} {
+        if {$open < 10} {
+          puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+        incr open
+      }
+    }
+  }
+  if {$open > 0} {
+    flow_fail "$open supply pins are not on a supply net"
+  }
+
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      if {[catch {check_power_grid -net [$net getName] -floorplanning} result] || $result == 0} {
+        flow_fail "supply net [$net getName] is not one connected grid"
+      }
+    }
+  }
+}
+
+# Static IR drop of one supply net, from the voltage of each pin, as a share of the supply.
+proc check_ir_drop {net voltage_file supply limit_pct} {
+  if {![file exists $voltage_file]} {
+    flow_fail "no voltage file for $net"
+  }
+  set channel [open $voltage_file]
+  gets $channel
+  set worst 0.0
+  set pins 0
+  while {[gets $channel line] >= 0} {
+    set voltage [lindex [split $line ,] end]
+    if {$net eq "VSS"} {
+      set drop $voltage
+    } else {
+      set drop [expr {$supply - $voltage}]
+    }
+    set worst [expr {max($worst, $drop)}]
+    incr pins
+  }
+  close $channel
+  if {$pins == 0} {
+    flow_fail "no pins in the voltage file of $net"
+  }
+  set percent [expr {100.0 * $worst / $supply}]
+  puts [format "IR drop %s: %.2f%% (%.1f mV) over %d pins, limit %.1f%%" \
+    $net $percent [expr {1000 * $worst}] $pins $limit_pct]
+  if {$percent > $limit_pct} {
+    flow_fail [format "IR drop on %s is %.2f%%, over %.1f%%" $net $percent $limit_pct]
+  }
+  return $percent
+}
