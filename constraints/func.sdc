@@ -55,11 +55,8 @@ set_output_delay {*}$fabric -max 1000 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 
 # SCAN
-# The chains are idle in this mode. Their ports get core clock budgets so that no path is left unconstrained.
-set_input_delay {*}$core -max 500 [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 500 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# The chip ties the scan inputs low outside test, so they start no functional path.
+set_case_analysis 0 [get_ports {scan_in[*]}]
 
 # RESETS
 # Each reset is clocked by its own domain only so that it has a clock. The delay is set at the clock's
@@ -93,18 +90,8 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_cl
 # No fixed phase between the clocks, and the sampled words are stable.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fab]
 
-# Fabric to core: the counter snapshot and clear requests through synchronizers, and configuration that is
-# written only while the core is idle.
+# Fabric to core: the counter snapshot and clear request through a synchronizer, with its command held
+# stable while the request is high.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_core]
-# No fixed phase between the clocks, and the requests and configuration are stable when sampled.
+# No fixed phase between the clocks, and the command is stable when sampled.
 set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_core]
-
-# Link to fabric: reset indications of the link domain, each through a synchronizer.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_lnk] -to [get_clocks clk_fab]
-# No fixed phase between the clocks, and every path ends in a synchronizer.
-set_false_path -hold -from [get_clocks clk_lnk] -to [get_clocks clk_fab]
-
-# Fabric to link: configuration, which is written only while the slice is idle.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_lnk]
-# No fixed phase between the clocks, and the configuration is stable when sampled.
-set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_lnk]

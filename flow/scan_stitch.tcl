@@ -214,6 +214,8 @@ proc drive_port {name source} {
 }
 
 set lockup_master [$db findMaster $lockup_cell]
+set scan_out_gate_master [$db findMaster AND2x2_ASAP7_75t_R]
+set test_mode_net [port_net test_mode]
 set chain_file [open $pnr_dir/scan_chains.txt w]
 puts $chain_file "# scan_in\[chain\] feeds position 0 and the last QN drives scan_out\[chain\]"
 puts $chain_file "# every flop inverts what it shifts (QN only), a lockup latch does not"
@@ -249,7 +251,16 @@ foreach item $chain_list {
     set previous_branch $branch
     set previous_inst $inst
   }
-  drive_port "scan_out\[$index\]" $previous_net
+  # The scan output is gated by test_mode, so that it stays low in functional operation
+  # and the functional mode needs no budget for it.
+  set gate [odb::dbInst_create $block $scan_out_gate_master scan_out_gate_$index]
+  [$gate findITerm A] connect $previous_net
+  [$gate findITerm B] connect $test_mode_net
+  set gated_net [odb::dbNet_create $block scan_out_gated_$index]
+  [$gate findITerm Y] connect $gated_net
+  $gate setLocation {*}[$previous_inst getLocation]
+  $gate setPlacementStatus PLACED
+  drive_port "scan_out\[$index\]" $gated_net
   puts [format "chain %2d %-5s %4d flops" $index $domain [llength $order]]
   incr index
 }
