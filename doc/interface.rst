@@ -395,16 +395,22 @@ The link layer answers by raising ``lnk_in_flush_ack`` once it holds zero credit
 write flit and its next expected read flit are the first halves of lines.
 When both sides are ready and the acknowledge is high, ``lnk_out_flush`` falls.
 The link layer then lowers ``lnk_in_flush_ack``, and the ingress opens and returns 64 credits.
-If a core reset arrives after the egress has sent the first flit of a line, the egress first
-sends the line's second flit with ``lnk_out_poison`` high and all-zero data.
+If the link side closes after the egress has offered the first flit of a line, the egress
+completes the line before it stops.
+A second flit that is already offered goes out unchanged, since an offered flit is held until
+it transfers.
+Otherwise the egress sends the line's second flit with ``lnk_out_poison`` high and all-zero
+data.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
 * Both queues are emptied and every pointer restarts at line 0.
-  The link side counts the lines it loses (write lines filled but not released, read lines
-  filled but not drained) and passes the count to the core side's ``LOST_LINES`` counter
-  when it next reports ready.
+  The link side counts the lines it loses and passes the count to the core side's
+  ``LOST_LINES`` counter when it next reports ready.
+  Lost lines are the write lines filled but not released and the read lines published but
+  not drained. A read line completed with a poisoned flit counts as drained, and a write line
+  of which only the first flit arrived is dropped without being counted.
 * The core side's counters, tags and reservations are cleared.
   Read bursts that arrive after the reset find no tag and are dropped and counted.
 * Write and read-modify-write slots that had transferred before the reset still get their
@@ -422,8 +428,9 @@ Link reset alone
 * The core side closes the scheduler port and lets every accepted slot finish.
   Writes and read-modify-writes complete from the write-queue rows, which the memories keep.
   Read data for read slots are dropped.
-  Then it counts the lines it loses in ``LOST_LINES``, clears its pointers and maps, and
-  reports ready.
+  Then it counts the lines it loses in ``LOST_LINES`` (write lines filled but not released,
+  read lines filled but not drained, and read lines claimed by a slot), clears its pointers
+  and maps, and reports ready.
 
 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
