@@ -134,6 +134,9 @@ Trunks run on M6 and M7 with a non-default rule, since an M4 trunk across the di
 most of the insertion budget.
 
 Resets assert asynchronously and release through ``reset_sync``.
+Its two flip-flops clear asynchronously, and a third, plain register passes the reset to the
+domain, so the asynchronous clear reaches no register outside the synchronizer.
+In test the reset pin reaches the domain directly.
 Only the reset synchronizers use flip-flops with asynchronous reset.
 All other state has a synchronous reset or none, so every other flip-flop becomes a scan
 flip-flop.

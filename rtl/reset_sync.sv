@@ -8,6 +8,7 @@ module reset_sync (
 
   logic first_q;
   logic second_q;
+  logic reset_q;
 
   always_ff @(posedge clk or negedge rst_async_n) begin
     if (!rst_async_n) begin
@@ -19,7 +20,14 @@ module reset_sync (
     end
   end
 
-  // Scan controls every reset directly.
-  assign rst_sync_n = test_mode ? rst_async_n : second_q;
+  // The domain's registers reset synchronously, so the reset leaves through a plain
+  // register. The asynchronous clear then reaches no register outside this chain.
+  always_ff @(posedge clk) begin
+    reset_q <= second_q;
+  end
+
+  // In test the reset pin reaches the domain directly, with reset_q loaded high by scan.
+  // An AND rather than a mux, so that no path from the pin survives in functional mode.
+  assign rst_sync_n = reset_q & (rst_async_n | !test_mode);
 
 endmodule
