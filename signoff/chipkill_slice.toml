@@ -1,10 +1,13 @@
 include = "signoff/chipkill_slice.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/pnr/6_final"
+
 [files]
 synth = "build/synth/chipkill_slice.v"
-def = "build/pnr/6_final.def"
-gds = "build/pnr/6_final.gds"
+def = "$layout.def"
+gds = "$layout.gds"
 
 [[macro]]
 name = "ram_1w1r_128x64"
@@ -33,3 +36,67 @@ reason = "scan flip-flops replace plain ones after the floorplan, and the chains
 [[rebuilt]]
 committed = "macros/ram_1w1r_128x64*"
 built = "build/views/ram_1w1r_128x64*"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n", "rst_lnk_n", "rst_fab_n"]
+reason = "each reset is asserted asynchronously into its reset synchronizers, one on its own clock and one on the clock of the other queue side, and leaves them through a plain register"
+
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["rst_core_n", "rst_lnk_n", "rst_fab_n"]
+reason = "in test the reset synchronizers pass the reset pins straight through, so that the tester controls every reset; the tester changes them only while test_clk is stopped"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_ingress.wq_fill_gray", "u_slice_control.wq_head_gray", "u_slice_control.rq_fill_gray", "u_link_egress.rq_drain_gray"]
+reason = "Gray-coded queue pointers, each of which changes one bit per source cycle"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_slice_control.core_ready", "u_link_ingress.link_open"]
+reason = "ready levels of the two queue sides, which open the queues only when both are high"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_registers.snapshot_req", "u_error_counters.snapshot_ack"]
+reason = "request and acknowledge of the four-phase counter handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link_ingress.link_lost_lines"]
+reason = "held stable while the link side reports ready, and sampled when the synchronized ready level rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_registers.snapshot_cmd"]
+reason = "held stable while the request is high, and sampled once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_error_counters.snapshot_words"]
+reason = "held stable while the acknowledge is high, and copied once the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_read_queue.poison"]
+reason = "a row's poison bit is read only after the synchronized fill pointer covers its line, which is at least two link cycles after it was written"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain moves between gated clock branches"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp"]
+reason = "the slave never gives an error response"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]", "ahb_hwdata[*]"]
+reason = "every access acts on a whole word, SEQ and NONSEQ are treated alike, and CONTROL holds only two bits"
