@@ -2,10 +2,13 @@ THREADS ?= 8
 BUILD ?= build
 MACRO_DIR ?= macros
 SDC_FUNC ?= constraints/func.sdc
+SDC_FLOW ?= constraints/flow_repair.sdc
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 OPENROAD ?= openroad
+KLAYOUT ?= klayout
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 
-export THREADS BUILD MACRO_DIR SDC_FUNC RTL_FILES
+export THREADS BUILD MACRO_DIR SDC_FUNC SDC_FLOW RTL_FILES
 
 include tools/tools.mk
 
@@ -14,10 +17,17 @@ PNR_DIR := $(BUILD)/pnr
 STAMPS := $(BUILD)/stamps
 NETLIST := $(SYNTH_DIR)/chipkill_slice.v
 MACRO_VIEWS := $(MACRO_DIR)/ram_1w1r_128x64.lef $(MACRO_DIR)/ram_1w1r_128x64_ss.lib
+CORNER_VIEWS := $(MACRO_DIR)/ram_1w1r_128x64.lef \
+  $(foreach corner,ss tt ff,$(MACRO_DIR)/ram_1w1r_128x64_$(corner).lib)
 SDC_INCLUDES := $(wildcard constraints/*.tcl)
+SDC_MODES := constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
 COMMON := flow/settings.tcl flow/checks.tcl tools/tools.mk THREADS=$(THREADS)
+AFTER_TREE := $(SDC_FLOW) $(SDC_INCLUDES) $(CORNER_VIEWS) flow/reports.tcl $(COMMON)
+MODES := func shift capture
+CORNERS := SS TT FF
 
-.PHONY: all views synth floorplan scan place picture check_floorplan test clean FORCE
+.PHONY: all views synth floorplan scan place picture check_floorplan cts repair grt route gds \
+  test clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -91,6 +101,92 @@ $(PNR_DIR)/3_place.png: $(STAMPS)/picture.sha
 	QT_QPA_PLATFORM=offscreen DEF=$(PNR_DIR)/3_place.def IMAGE=$@ $(OPENROAD) -exit -no_init -no_splash flow/draw.tcl \
 	  > $(PNR_DIR)/3_place_picture.log 2>&1
 
+# CLOCK TREE AND REPAIR
+cts: $(PNR_DIR)/4_repair_modes.txt
+
+$(STAMPS)/cts.sha: $(PNR_DIR)/3_place.odb FORCE
+	@scripts/stamp.sh $@ $(PNR_DIR)/3_place.odb $(SDC_FUNC) $(SDC_INCLUDES) $(MACRO_VIEWS) flow/cts.tcl \
+	  flow/reports.tcl $(COMMON)
+
+$(PNR_DIR)/4_cts.odb: $(STAMPS)/cts.sha
+	$(call pnr_run,$(PNR_DIR)/4_cts.log,flow/cts.tcl)
+	@cat $(PNR_DIR)/4_cts_clocks.txt
+
+repair: $(PNR_DIR)/4_repair.odb
+
+$(STAMPS)/repair.sha: $(PNR_DIR)/4_cts.odb FORCE
+	@scripts/stamp.sh $@ $(PNR_DIR)/4_cts.odb flow/repair.tcl $(AFTER_TREE)
+
+$(PNR_DIR)/4_repair.odb: $(STAMPS)/repair.sha
+	$(call pnr_run,$(PNR_DIR)/4_repair.log,flow/repair.tcl)
+	@sed -n '/after repair/,$$p' $(PNR_DIR)/4_repair_timing.txt
+
+# GLOBAL ROUTE
+grt: $(PNR_DIR)/5_grt_modes.txt
+
+$(STAMPS)/grt.sha: $(PNR_DIR)/4_repair.odb FORCE
+	@scripts/stamp.sh $@ $(PNR_DIR)/4_repair.odb flow/global_route.tcl $(AFTER_TREE)
+
+$(PNR_DIR)/5_grt.odb: $(STAMPS)/grt.sha
+	$(call pnr_run,$(PNR_DIR)/5_grt.log,flow/global_route.tcl)
+	@sed -n '/after repair/,$$p' $(PNR_DIR)/5_grt_timing.txt
+
+# DETAILED ROUTE AND FILL
+route: $(PNR_DIR)/6_final_modes.txt $(PNR_DIR)/6_final.png
+
+$(STAMPS)/route.sha: $(PNR_DIR)/5_grt.odb FORCE
+	@scripts/stamp.sh $@ $(PNR_DIR)/5_grt.odb flow/detail_route.tcl $(AFTER_TREE)
+
+$(PNR_DIR)/6_final.odb: $(STAMPS)/route.sha
+	$(call pnr_run,$(PNR_DIR)/6_final.log,flow/detail_route.tcl)
+	@cat $(PNR_DIR)/6_final_timing.txt
+
+$(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v $(PNR_DIR)/6_final.spef: $(PNR_DIR)/6_final.odb
+	@test -f $@
+
+$(STAMPS)/final_picture.sha: $(PNR_DIR)/6_final.def FORCE
+	@scripts/stamp.sh $@ $(PNR_DIR)/6_final.def flow/draw.tcl flow/settings.tcl
+
+$(PNR_DIR)/6_final.png: $(STAMPS)/final_picture.sha
+	QT_QPA_PLATFORM=offscreen DEF=$(PNR_DIR)/6_final.def IMAGE=$@ $(OPENROAD) -exit -no_init -no_splash flow/draw.tcl \
+	  > $(PNR_DIR)/6_final_picture.log 2>&1
+
+# TIMING OF EACH MODE AND CORNER
+# Each stage after the tree is timed in every mode at SS, TT and FF, one session each, as
+# sign-off does. The final stage reads the extracted parasitics.
+.PRECIOUS: $(STAMPS)/%_modes.sha
+
+$(STAMPS)/%_modes.sha: $(PNR_DIR)/%.odb FORCE
+	@scripts/stamp.sh $@ $(PNR_DIR)/$*.odb $(SDC_MODES) flow/report_timing.tcl $(AFTER_TREE)
+
+$(PNR_DIR)/%_modes.txt: $(STAMPS)/%_modes.sha
+	@for mode in $(MODES); do for corner in $(CORNERS); do \
+	  STAGE=$* MODE=$$mode CORNER=$$corner \
+	    $(call pnr_run,$(PNR_DIR)/$*_$${mode}_$${corner}.log,flow/report_timing.tcl) || exit 1; \
+	done; done
+	@{ printf '%-8s %-7s %-6s %12s %12s %10s\n' stage mode corner setup_wns_ps hold_wns_ps failing; \
+	  for mode in $(MODES); do for corner in $(CORNERS); do head -1 $(PNR_DIR)/$*_$${mode}_$${corner}.txt; \
+	  done; done; } > $@
+	@cat $@
+
+# GDS
+gds: $(PNR_DIR)/6_final.gds
+
+$(STAMPS)/gds.sha: $(PNR_DIR)/6_final.def FORCE
+	@scripts/stamp.sh $@ $(PNR_DIR)/6_final.def $(MACRO_DIR)/ram_1w1r_128x64.lef flow/stream_gds.py \
+	  PLATFORM_DIR=$(PLATFORM_DIR)
+
+$(PNR_DIR)/6_final.gds: $(STAMPS)/gds.sha
+	$(KLAYOUT) -zz -rd def_file=$(PNR_DIR)/6_final.def -rd gds_file=$@ \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lef_files="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	    $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(MACRO_DIR)/ram_1w1r_128x64.lef" \
+	  -rd cell_files="$(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+	  -rd allow_empty=ram_1w1r_128x64 -r flow/stream_gds.py > $(PNR_DIR)/6_final_gds.log 2>&1 \
+	  || { tail -5 $(PNR_DIR)/6_final_gds.log; exit 1; }
+	@tail -1 $(PNR_DIR)/6_final_gds.log
+
 # CHECKS
 check_floorplan: $(PNR_DIR)/3_place.def
 	DEF=$< CHAINS=$(PNR_DIR)/scan_chains.txt STAGE=place \
@@ -106,3 +202,6 @@ clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(STAMPS)
 
 FORCE:
+
+include checks.mk
+include ci.mk

@@ -9,5 +9,8 @@ set_case_analysis 1 [get_ports test_mode]
 # The chains shift and every clock gate is held open.
 set_case_analysis 1 [get_ports scan_en]
 
+# The tester holds the functional clocks low, so the clock muxes pass test_clk alone.
+set_case_analysis 0 [get_ports {clk_core clk_lnk clk_fab}]
+
 source constraints/common.tcl
 source constraints/test_ports.tcl

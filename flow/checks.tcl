@@ -47,7 +47,9 @@ proc read_checked_sdc {path} {
 }
 
 # Every register data pin and output port must be timed. The report of this one check
-# is empty when all are, so any text in it fails the stage.
+# is empty when all are, and any other endpoint in it fails the stage. An input port that
+# drives nothing is no endpoint, but some timers list it once its delay counts from a
+# reference pin, so such ports are passed over.
 proc check_constrained {report} {
   check_setup -unconstrained_endpoints -verbose > $report
   if {![file exists $report]} {
@@ -56,13 +58,39 @@ proc check_constrained {report} {
   set channel [open $report]
   set text [string trim [read $channel]]
   close $channel
-  if {$text ne ""} {
-    puts $text
-    if {![regexp -nocase {(\d+) unconstrained endpoint} $text -> count]} {
-      set count some
-    }
-    flow_fail "$count unconstrained endpoints (see $report)"
+  if {$text eq ""} {
+    return
   }
+  set lines {}
+  foreach line [split $text \n] {
+    if {[regexp {^\[(WARNING|INFO) } $line]} {
+      puts $line
+    } else {
+      lappend lines $line
+    }
+  }
+  if {[llength $lines] == 0} {
+    return
+  }
+  if {![regexp -nocase {(\d+) unconstrained endpoint} [lindex $lines 0] -> count]
+      || $count != [llength $lines] - 1} {
+    puts $text
+    flow_fail "unreadable report from check_setup (see $report)"
+  }
+  set block [ord::get_db_block]
+  set endpoints {}
+  foreach line [lrange $lines 1 end] {
+    set bterm [$block findBTerm [string trim $line]]
+    if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"
+        || ([$bterm getNet] ne "NULL" && [llength [[$bterm getNet] getITerms]] > 0)} {
+      lappend endpoints [string trim $line]
+    }
+  }
+  if {[llength $endpoints] > 0} {
+    puts $text
+    flow_fail "[llength $endpoints] unconstrained endpoints (see $report)"
+  }
+  puts "check_setup: $count input ports that drive nothing left out"
 }
 
 # Macros must be placed and fixed, on the manufacturing grid and the rows, inside the
@@ -179,4 +207,100 @@ proc check_ir_drop {net voltage_file supply limit_pct} {
     flow_fail [format "IR drop on %s is %.2f%%, over %.1f%%" $net $percent $limit_pct]
   }
   return $percent
+}
+
+# The thermal keep-out holds no cell, its routing blockages are in place on every layer
+# below M6, and once routed no wire or via of any net reaches into it on those layers.
+proc overlaps {box area} {
+  lassign $area x1 y1 x2 y2
+  return [expr {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1}]
+}
+
+# Layer of a wire segment, or the lower layer of a via, of a signal or a supply wire
+proc shape_layer {shape special} {
+  if {![$shape isVia]} {
+    return [[$shape getTechLayer] getName]
+  }
+  set via [$shape getTechVia]
+  if {$via eq "NULL"} {
+    set via [expr {$special ? [$shape getBlockVia] : [$shape getVia]}]
+  }
+  return [[$via getBottomLayer] getName]
+}
+
+proc check_keepout {} {
+  set block [ord::get_db_block]
+  set size [dbu $::keepout_size]
+  set area ""
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box getDX] == $size && [$box getDY] == $size} {
+      set area [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {$area eq ""} {
+    flow_fail "no placement blockage of the thermal keep-out"
+  }
+  lassign $area x1 y1 x2 y2
+
+  set covered {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box xMin] <= $x1 && [$box yMin] <= $y1 && [$box xMax] >= $x2 && [$box yMax] >= $y2} {
+      lappend covered [[$box getTechLayer] getName]
+    }
+  }
+  foreach layer $::keepout_route_layers {
+    if {$layer ni $covered} {
+      flow_fail "the keep-out has no routing blockage on $layer"
+    }
+  }
+
+  foreach inst [$block getInsts] {
+    if {[overlaps [$inst getBBox] $area]} {
+      flow_fail "[$inst getName] lies in the keep-out"
+    }
+  }
+
+  set shapes 0
+  set shape [odb::dbShape]
+  set walker [odb::dbWireShapeItr]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && [overlaps [$wire getBBox] $area]} {
+      $walker begin $wire
+      while {[$walker next $shape]} {
+        if {[shape_layer $shape 0] in $::keepout_route_layers && [overlaps $shape $area]} {
+          incr shapes
+        }
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[shape_layer $box 1] in $::keepout_route_layers && [overlaps $box $area]} {
+          incr shapes
+        }
+      }
+    }
+  }
+  if {$shapes > 0} {
+    flow_fail "$shapes wire and via shapes below M6 lie in the keep-out"
+  }
+  puts "keep-out: no cell, blockages on [join $::keepout_route_layers {, }], nothing routed below M6"
+}
+
+# Markers in a report of the router's checker, one "violation type" entry each. A report
+# with text but no entry is not read as clean.
+proc count_markers {report} {
+  if {![file exists $report]} {
+    flow_fail "no report from the design rule check"
+  }
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set markers [regexp -all -line {^\s*violation type} $text]
+  if {$markers == 0 && [string trim $text] ne ""} {
+    flow_fail "unreadable report of the design rule check ($report)"
+  }
+  return $markers
 }

@@ -29,6 +29,17 @@ foreach vt $vt_flavours {
 }
 set macro_liberty_files [list $macro_dir/ram_1w1r_128x64_ss.lib]
 
+# Cells and memories at each corner, for repair and the reports after the tree
+set corner_liberty {}
+foreach corner {SS TT FF} {
+  set files {}
+  foreach file [concat $liberty_files $macro_liberty_files] {
+    lappend files [string map [list _${lib_corner}_ _${corner}_ _[string tolower $lib_corner].lib \
+                                 _[string tolower $corner].lib] $file]
+  }
+  dict set corner_liberty $corner $files
+}
+
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs {}
 foreach tag {R L SL} {
@@ -49,6 +60,7 @@ set dont_use_cells {
 # SYNTHESIS
 set macro_cells {ram_1w1r_128x64}
 set sdc_func [from_env SDC_FUNC constraints/func.sdc]
+set sdc_flow [from_env SDC_FLOW constraints/flow_repair.sdc]
 set sdc_dir /opt/signoff
 
 # FLOORPLAN
@@ -106,3 +118,40 @@ set sync_first_stage meta_q
 # PLACEMENT
 set place_density 0.62
 set place_seed 1
+
+# CLOCK TREE
+set functional_clocks {clk_core clk_lnk clk_fab}
+# Times are in ps, the unit of the Liberty files. The tree is built at SS, where a clock pin's
+# slew is about 1.3 times its slew at TT, so 65 ps here stays under the 60 ps limit there.
+set clock_buffers {
+  BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+  BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_max_skew 40
+set clock_max_slew 65
+set clock_wire_layer M5
+set clock_trunk_layers M6-M7
+# The kit's width table on M6 and M7 allows 0.032 um and then 0.16 um, so the trunk rule
+# keeps the width and doubles the spacing.
+set clock_trunk_rule {width *1 spacing *2}
+set memory_clock_buffer BUFx16f_ASAP7_75t_L
+set memory_clock_advance 40                 ;# memory clock pins ahead of their domain's registers
+set memory_tap_buffer BUFx12_ASAP7_75t_L
+set tree_delay_buffer BUFx4_ASAP7_75t_L
+
+# REPAIR
+set repair_corners {SS FF}                  ;# setup at the first, hold at both
+set setup_margin 0
+set hold_margin 10
+set hold_prefix hold                        ;# hold repair's names for its cells
+# Hold repair may use the kit's delay cells, which give about twice a buffer's delay for
+# their area. They are barred elsewhere with the other small cells.
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# ROUTE AND FILL
+set extraction_rules $platform_dir/rcx_patterns.rules
+set fill_cells {
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}

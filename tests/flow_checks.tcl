@@ -74,6 +74,76 @@ expect_failure "unconnected supply pin" "*not on a supply net*" {
 }
 $supply connect $supply_net
 
+# THERMAL KEEP-OUT
+check_keepout
+set keepout_box ""
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box getDX] == [dbu $keepout_size]} {
+    set keepout_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+lassign $keepout_box keep_x1 keep_y1 keep_x2 keep_y2
+set centre_x [expr {($keep_x1 + $keep_x2) / 2}]
+set centre_y [expr {($keep_y1 + $keep_y2) / 2}]
+
+set tap [lindex [lmap inst [$block getInsts] {
+  expr {[string match TAPCELL* [[$inst getMaster] getName]] ? $inst : [continue]}
+}] 0]
+set tap_location [$tap getLocation]
+set tap_status [$tap getPlacementStatus]
+$tap setPlacementStatus PLACED
+$tap setLocation $centre_x $centre_y
+expect_failure "cell in the keep-out" "*lies in the keep-out*" {
+  check_keepout
+}
+$tap setLocation {*}$tap_location
+$tap setPlacementStatus $tap_status
+
+set tech [ord::get_db_tech]
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "M3" && [$box xMin] == $keep_x1 && [$box yMin] == $keep_y1} {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+expect_failure "keep-out without its M3 blockage" "*no routing blockage on M3*" {
+  check_keepout
+}
+odb::dbObstruction_create $block [$tech findLayer M3] {*}$keepout_box
+
+set net [odb::dbNet_create $block test_keepout_wire]
+set wire [odb::dbWire_create $net]
+set encoder [odb::dbWireEncoder]
+$encoder begin $wire
+$encoder newPath [$tech findLayer M4] ROUTED
+$encoder addPoint [expr {$keep_x1 - [dbu 1.0]}] $centre_y
+$encoder addPoint [expr {$keep_x2 + [dbu 1.0]}] $centre_y
+$encoder end
+expect_failure "M4 wire across the keep-out" "*lie in the keep-out*" {
+  check_keepout
+}
+odb::dbNet_destroy $net
+check_keepout
+
+# DESIGN RULE REPORTS
+set report [open $pnr_dir/test_drc.rpt w]
+puts $report "markers: none found"
+close $report
+expect_failure "unreadable design rule report" "*unreadable report*" {
+  count_markers $pnr_dir/test_drc.rpt
+}
+set report [open $pnr_dir/test_drc.rpt w]
+puts $report "violation type: Short\n  srcs: net1 net2\nviolation type: Metal Spacing\n  srcs: net3"
+close $report
+if {[count_markers $pnr_dir/test_drc.rpt] == 2} {
+  puts "pass: two markers counted"
+  incr passed
+} else {
+  puts "FAIL: two markers not counted"
+  incr failed
+}
+
 puts "$passed passed, $failed failed"
 if {$failed > 0} {
   exit 1

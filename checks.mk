@@ -1,0 +1,162 @@
+include tools/verify.mk
+
+# DATABASE AND FOLDERS
+# Every check runs on one database, the latest stage in the layout folder unless DB names
+# another, and keeps its files in build/checks.
+CHECK_THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+DB ?= $(lastword $(PNR_DIR)/3_place.odb $(sort $(wildcard $(PNR_DIR)/[456]_*.odb)))
+CHECK_STAGE := $(basename $(notdir $(DB)))
+CHECKS := $(BUILD)/checks
+CHECK_DIR := $(CHECKS)/$(CHECK_STAGE)
+CHECK_NETLIST := $(CHECK_DIR)/chipkill_slice.v
+CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+MEASURE = DB=$(DB) SPEF=$(CHECK_DIR)/extracted.spef
+
+.PHONY: checks scan_shift xcheck equiv check_hold check_hold_cells check_vt check_utilization \
+  check_clock_tree test_checks test_scan_shift test_xcheck test_equiv test_hold test_hold_cells \
+  test_vt test_utilization test_clock_tree
+
+checks: scan_shift xcheck equiv check_hold check_hold_cells check_vt check_utilization check_clock_tree
+
+# NETLIST OF THE DATABASE
+$(CHECK_NETLIST): $(DB) scripts/write_netlist.tcl
+	@mkdir -p $(CHECK_DIR)
+	DB=$(DB) NETLIST=$@ $(call pnr_script,$(CHECK_THREADS),scripts/write_netlist.tcl) \
+	  > $(CHECK_DIR)/write_netlist.log 2>&1 || { tail $(CHECK_DIR)/write_netlist.log; exit 1; }
+
+# SCAN SHIFT
+$(CHECKS)/cells/cells.f: scripts/cell_models.sh
+	FLOW_HOME=$(FLOW_HOME) sh scripts/cell_models.sh $(CHECKS)/cells
+
+$(CHECK_DIR)/scan_lengths.txt: $(dir $(DB))scan_chains.txt $(CHECK_NETLIST) scripts/scan_lengths.py
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/scan_lengths.py $< $@ $(CHECK_NETLIST)
+
+scan_shift: $(CHECK_NETLIST) $(CHECK_DIR)/scan_lengths.txt $(CHECKS)/cells/cells.f
+	{ cat $(CHECKS)/cells/cells.f; echo $(MACRO_DIR)/ram_1w1r_128x64.sv; echo $(CHECK_NETLIST); \
+	  echo tb/scan_shift_tb.sv; } > $(CHECK_DIR)/scan_shift.f
+	$(call sim_gates,$(CHECK_DIR)/scan_shift.f,scan_shift_tb,1) +lengths=$(CHECK_DIR)/scan_lengths.txt
+
+# UNKNOWN CONTROL OUTPUTS AFTER RESET
+# The RTL's clock gates instantiate a kit cell, which takes the kit's model.
+XCHECK_SEEDS ?= 1 2 3
+ICG_MODEL = $(firstword $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_*.v))
+xcheck_files = test -n "$(ICG_MODEL)" || { echo "FAIL: no cell models in $(CELL_MODEL_DIR)"; exit 1; }; \
+  mkdir -p $(dir $(2)) && printf '%s\n' $(ICG_MODEL) $(1) $(MACRO_DIR)/ram_1w1r_128x64.sv tb/xcheck_tb.sv > $(2)
+
+xcheck:
+	@$(call xcheck_files,$(RTL_FILES),$(CHECKS)/xcheck/xcheck.f)
+	for seed in $(XCHECK_SEEDS); do \
+	  $(call sim_rtl,$(CHECKS)/xcheck/xcheck.f,xcheck_tb,$$seed) || exit 1; \
+	done
+
+# EQUIVALENCE OF THE NETLIST AND THE RTL
+# The scan outputs are taken off both sides, and scan_en is held low.
+EQUIV_DIR := $(CHECKS)/equiv
+EQUIV_NETLIST := $(EQUIV_DIR)/in/$(CHECK_STAGE).v
+
+$(EQUIV_DIR)/in/stages/hints.lec: $(RTL_FILES) $(SDC_FUNC) $(SDC_INCLUDES) tools/synth.tcl \
+  tools/equiv_synth.tcl tools/equiv.sh flow/settings.tcl
+	THREADS=$(CHECK_THREADS) SYNTH_NETLIST=$(NETLIST) $(call equiv_run,stages $(EQUIV_DIR)/in)
+
+$(EQUIV_DIR)/in/ref.v: $(RTL_FILES) tools/equiv.sh flow/settings.tcl
+	$(call equiv_run,reference $(EQUIV_DIR)/in)
+
+$(EQUIV_NETLIST): $(CHECK_NETLIST) scripts/remove_ports.py
+	@mkdir -p $(dir $@)
+	python3 scripts/remove_ports.py $< $@ scan_out
+
+equiv: $(EQUIV_DIR)/in/stages/hints.lec $(EQUIV_DIR)/in/ref.v $(EQUIV_NETLIST)
+	THREADS=$(CHECK_THREADS) $(call equiv_run,prove $(EQUIV_DIR) in/$(CHECK_STAGE).v $(CHECK_STAGE))
+
+# MEASUREMENTS ON THE DATABASE
+HOLD_MODES ?= func shift capture
+
+check_hold:
+	@mkdir -p $(CHECK_DIR)
+	status=0; for mode in $(HOLD_MODES); do \
+	  MODE=$$mode $(MEASURE) $(call pnr_script,$(CHECK_THREADS),scripts/check_hold.tcl) || status=1; \
+	done; exit $$status
+
+check_hold_cells:
+	$(MEASURE) $(call pnr_script,$(CHECK_THREADS),scripts/check_hold_cells.tcl)
+
+check_vt:
+	$(MEASURE) $(call pnr_script,$(CHECK_THREADS),scripts/check_vt_share.tcl)
+
+check_utilization:
+	$(MEASURE) $(call pnr_script,$(CHECK_THREADS),scripts/check_utilization.tcl)
+
+check_clock_tree:
+	@mkdir -p $(CHECK_DIR)
+	$(MEASURE) $(call pnr_script,$(CHECK_THREADS),scripts/check_clock_tree.tcl)
+
+# TESTS OF THE CHECKS
+# Each check must reject one bad input: a file in tests/cases, or a copy of a real input
+# with the one-line corruption given at its test. A test passes when its check fails with
+# the expected message.
+TEST_DIR := $(CHECKS)/tests
+EXPECT_FAILURE = sh scripts/expect_failure.sh
+
+test_checks: test_scan_shift test_xcheck test_equiv test_hold test_hold_cells test_vt test_utilization \
+  test_clock_tree
+
+# The netlist itself must pass first. Then the first scan flop that takes scan_en from a
+# net gets a constant 0 instead.
+test_scan_shift: scan_shift
+	@mkdir -p $(TEST_DIR)
+	sed "0,/\.SE(net[0-9]*)/s//.SE(1'b0)/" $(CHECK_NETLIST) > $(TEST_DIR)/scan_enable_cut.v
+	{ cat $(CHECKS)/cells/cells.f; echo $(MACRO_DIR)/ram_1w1r_128x64.sv; \
+	  echo $(TEST_DIR)/scan_enable_cut.v; echo tb/scan_shift_tb.sv; } > $(TEST_DIR)/scan_shift.f
+	$(EXPECT_FAILURE) "a flop out of its chain" "scan shift failed on 1 of 16 chains" \
+	  $(call sim_gates,$(TEST_DIR)/scan_shift.f,scan_shift_tb,1) +lengths=$(CHECK_DIR)/scan_lengths.txt
+
+# The link egress loses the reset of its output valid.
+test_xcheck:
+	@mkdir -p $(TEST_DIR)/rtl
+	sed "0,/lnk_out_valid <= 1'b0;/s//lnk_out_valid <= lnk_out_valid;/" rtl/link_egress.sv > $(TEST_DIR)/rtl/link_egress.sv
+	@$(call xcheck_files,$(filter-out rtl/link_egress.sv,$(RTL_FILES)) $(TEST_DIR)/rtl/link_egress.sv,$(TEST_DIR)/xcheck.f)
+	$(EXPECT_FAILURE) "an output valid without reset" "lnk_out_valid has 1 unknown" \
+	  $(call sim_rtl,$(TEST_DIR)/xcheck.f,xcheck_tb,1)
+
+# The netlist itself must pass first. Then its first AND gate becomes an OR gate.
+test_equiv: equiv
+	sed '0,/ AND2x2_ASAP7_75t_R /s// OR2x2_ASAP7_75t_R /' $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/one_gate_changed.v
+	$(EXPECT_FAILURE) "a netlist with one gate changed" "is not equivalent to the RTL" \
+	  env THREADS=$(CHECK_THREADS) $(call equiv_run,prove $(EQUIV_DIR) in/one_gate_changed.v one_gate_changed)
+
+# Only the early input makes the worst slack 200 ps or more short.
+test_hold:
+	$(EXPECT_FAILURE) "an input that changes 300 ps before its clock" "FIGURE hold_slack_func_ps -[2-9][0-9]{2}\." \
+	  env MODE=func EXTRA_SDC=tests/cases/early_input.sdc $(MEASURE) \
+	  $(call pnr_script,$(CHECK_THREADS),scripts/check_hold.tcl)
+
+# Every standard cell of a copy of the database is renamed as hold repair names its buffers.
+test_hold_cells:
+	@mkdir -p $(TEST_DIR)
+	DB=$(DB) OUTPUT=$(TEST_DIR)/hold_named.odb $(call pnr_script,$(CHECK_THREADS),tests/cases/rename_cells_hold.tcl)
+	$(EXPECT_FAILURE) "a database of hold buffers only" "the limit is under" \
+	  env DB=$(TEST_DIR)/hold_named.odb $(call pnr_script,$(CHECK_THREADS),scripts/check_hold_cells.tcl)
+
+# Every RVT cell of a copy of the database becomes its SLVT twin.
+test_vt:
+	@mkdir -p $(TEST_DIR)
+	DB=$(DB) OUTPUT=$(TEST_DIR)/all_slvt.odb $(call pnr_script,$(CHECK_THREADS),tests/cases/swap_to_slvt.tcl)
+	$(EXPECT_FAILURE) "a database of SLVT cells" "SLVT cells are" \
+	  env DB=$(TEST_DIR)/all_slvt.odb $(call pnr_script,$(CHECK_THREADS),scripts/check_vt_share.tcl)
+
+test_utilization:
+	$(EXPECT_FAILURE) "a floorplan of the wrong aspect" "die aspect" \
+	  env DB=tests/cases/bad_floorplan.def $(call pnr_script,$(CHECK_THREADS),scripts/check_utilization.tcl)
+
+# The placed database has no tree yet, and a copy of the checked one gets the weakest
+# buffers in its tree.
+test_clock_tree:
+	@mkdir -p $(TEST_DIR)
+	$(EXPECT_FAILURE) "a database without a clock tree" "no clock tree yet" \
+	  env DB=$(PNR_DIR)/3_place.odb $(call pnr_script,$(CHECK_THREADS),scripts/check_clock_tree.tcl)
+	DB=$(DB) OUTPUT=$(TEST_DIR)/weak_tree.odb $(call pnr_script,$(CHECK_THREADS),tests/cases/weaken_clock_tree.tcl)
+	$(EXPECT_FAILURE) "a clock tree of weak buffers" "insertion delay|skew" \
+	  env DB=$(TEST_DIR)/weak_tree.odb SPEF=$(TEST_DIR)/weak_tree.spef \
+	  $(call pnr_script,$(CHECK_THREADS),scripts/check_clock_tree.tcl)

@@ -1,0 +1,32 @@
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG := signoff/chipkill_slice.toml
+SIGNOFF_OUT := $(BUILD)/signoff
+
+.PHONY: ci tools_present signoff_function signoff_early signoff signoff_run
+
+# CONTINUOUS INTEGRATION
+# The function checks, the flow through placement with its own checks, equivalence of the
+# placed netlist and the early sign-off of the placed layout.
+ci: tools_present signoff_function place check_floorplan test signoff_early
+	$(MAKE) equiv DB=$(PNR_DIR)/3_place.odb
+
+tools_present:
+	@for command in $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQUIV_TOOL) $(SIGNOFF) $(OPENROAD) $(KLAYOUT); do \
+	  command -v $$command > /dev/null || { echo "missing tool: $$command"; exit 1; }; \
+	done
+
+signoff_function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+
+signoff_early: $(PNR_DIR)/3_place.def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_OUT)/early
+
+# SIGN-OFF
+# The whole layout, the project's own checks on the routed database, then the sign-off
+# command. make -k runs them all even where one fails.
+signoff: route gds
+	$(MAKE) checks DB=$(PNR_DIR)/6_final.odb
+	$(MAKE) signoff_run
+
+signoff_run:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/chipkill_slice
