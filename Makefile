@@ -35,6 +35,10 @@ all: place
 views:
 	python3 macros/gen_ram_views.py
 
+# The sign-off compares the committed views with these.
+views_rebuilt:
+	python3 macros/gen_ram_views.py $(BUILD)/views
+
 # SYNTHESIS
 synth: $(NETLIST)
 

@@ -2,7 +2,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/chipkill_slice.toml
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: ci tools_present signoff_function signoff_early signoff signoff_run
+.PHONY: ci tools_present signoff_function signoff_early signoff signoff_run views_rebuilt
 
 # CONTINUOUS INTEGRATION
 # The function checks, the flow through placement with its own checks, equivalence of the
@@ -28,5 +28,5 @@ signoff: route gds
 	$(MAKE) checks DB=$(PNR_DIR)/6_final.odb
 	$(MAKE) signoff_run
 
-signoff_run:
+signoff_run: views_rebuilt
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/chipkill_slice

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import pathlib
+import sys
 
 NAME = "ram_1w1r_128x64"
 WORDS = 128
@@ -349,7 +350,8 @@ endmodule
 
 
 def main():
-    folder = pathlib.Path(__file__).resolve().parent
+    folder = pathlib.Path(sys.argv[1]) if len(sys.argv) > 1 else pathlib.Path(__file__).resolve().parent
+    folder.mkdir(parents=True, exist_ok=True)
     (folder / f"{NAME}.lef").write_text(lef())
     for corner in CORNERS:
         (folder / f"{NAME}_{corner}.lib").write_text(liberty(corner))
