@@ -74,7 +74,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=devices",
+      "+test=poison",
+      "+test=writes",
+      "+test=reorder +link_period_ns=1.007",
+      "+test=backpressure",
+      "+test=refused",
+      "+test=bad_slots",
+      "+test=reset_core",
+      "+test=reset_link",
+      "+test=registers"
     ]
   },
   "spec": "doc/interface.rst",
