@@ -180,7 +180,7 @@ module link_ingress (
 
       // Credits chase the head, 64 lines ahead of it.
       lnk_in_credit <= 1'b0;
-      if (state == OPEN && credit_line != head_line + 7'd64) begin
+      if (state == OPEN && state_next == OPEN && credit_line != head_line + 7'd64) begin
         credit_line   <= credit_line + 7'd1;
         lnk_in_credit <= 1'b1;
       end
@@ -190,13 +190,17 @@ module link_ingress (
   end
 
   // LOST LINES
+  // The difference is taken in the pointers' own width, since the pointers wrap at 128.
+  logic [6:0] held_at_close;
+  assign held_at_close = fill_line - head_line;
+
   // Counted only when the queues were open, and held until the next close so that the
   // core side reads a stable value once it sees link_ready rise.
   always_ff @(posedge clk) begin
     if (!rst_n)
       link_lost_lines <= '0;
     else if (state == CLOSING && egress_idle)
-      link_lost_lines <= 8'(fill_line - head_line) + 8'(egress_lost_lines);
+      link_lost_lines <= 8'(held_at_close) + 8'(egress_lost_lines);
   end
 
 endmodule

@@ -364,11 +364,14 @@ module slice_control #(
         burst_half[s] <= s0_half[s];
         if (burst_start[s]) begin
           burst_tagged[s] <= ~tag_empty[s];
+        end else begin
+          burst_tagged[s] <= burst_tagged[s] & burst_valid[s] & ~burst_half[s];
+        end
+        // An untagged burst keeps the old fields, since the empty queue's head is stale.
+        if (burst_start[s] && !tag_empty[s]) begin
           burst_rmw[s] <= tag_head[s][7];
           burst_line[s] <= tag_head[s][6:1];
           burst_ok[s] <= tag_head[s][0];
-        end else begin
-          burst_tagged[s] <= burst_tagged[s] & burst_valid[s] & ~burst_half[s];
         end
         fill_valid2[s] <= burst_valid[s] & burst_tagged[s] & ~burst_rmw[s] & burst_ok[s];
         fill_line2[s] <= burst_line[s];
