@@ -160,3 +160,37 @@ test_clock_tree:
 	$(EXPECT_FAILURE) "a clock tree of weak buffers" "insertion delay|skew" \
 	  env DB=$(TEST_DIR)/weak_tree.odb SPEF=$(TEST_DIR)/weak_tree.spef \
 	  $(call pnr_script,$(CHECK_THREADS),scripts/check_clock_tree.tcl)
+
+# BENCH RUNS OUTSIDE THE SIGN-OFF
+# The main testbench at LANES = 4, the error-injection bench that flips stored write-queue
+# bits, and the reference model's own test, all in the simulator's four states.
+BENCH_RUNS := workload devices poison writes reorder backpressure refused bad_slots reset_core \
+  reset_link registers
+BENCH_DIR := $(CHECKS)/bench
+bench_files = mkdir -p $(BENCH_DIR) && printf '%s\n' +incdir+tb $(ICG_MODEL) $(RTL_FILES) \
+  $(MACRO_DIR)/ram_1w1r_128x64.sv model/chipkill_model_pkg.sv tb/chipkill_tb_pkg.sv \
+  tb/chipkill_slice_tb.sv $(1) > $(2)
+
+.PHONY: bench_lanes4 bench_inject model_test bench_extra
+bench_extra: model_test bench_inject bench_lanes4
+
+model_test:
+	@mkdir -p $(BENCH_DIR)
+	printf '%s\n' model/chipkill_model_pkg.sv tb/chipkill_model_tb.sv > $(BENCH_DIR)/model.f
+	$(call sim_rtl,$(BENCH_DIR)/model.f,chipkill_model_tb,1) | tail -3
+
+bench_inject:
+	@$(call bench_files,tb/chipkill_inject_tb.sv,$(BENCH_DIR)/inject.f)
+	$(call sim_rtl,$(BENCH_DIR)/inject.f,chipkill_inject_tb,1) --timescale 1ns/1ps +test=parity +period_ns=1.0 \
+	  > $(BENCH_DIR)/inject.log 2> $(BENCH_DIR)/inject.err; status=$$?; tail -3 $(BENCH_DIR)/inject.log; \
+	  test $$status -eq 0 && test "$$(tail -1 $(BENCH_DIR)/inject.log)" = "BENCH PASS"
+
+bench_lanes4:
+	@$(call bench_files,,$(BENCH_DIR)/lanes4.f)
+	@status=0; for run in $(BENCH_RUNS); do \
+	  extra=; test $$run = reorder && extra=+link_period_ns=1.007; \
+	  $(call sim_rtl,$(BENCH_DIR)/lanes4.f,chipkill_slice_tb,1) --timescale 1ns/1ps -D CHIPKILL_LANES=4 \
+	    +test=$$run $$extra +period_ns=1.0 > $(BENCH_DIR)/lanes4_$$run.log 2> $(BENCH_DIR)/lanes4_$$run.err; \
+	  if [ $$? -eq 0 ] && [ "$$(tail -1 $(BENCH_DIR)/lanes4_$$run.log)" = "BENCH PASS" ]; then \
+	    echo "pass: LANES=4 $$run"; else echo "FAIL: LANES=4 $$run"; status=1; fi; \
+	done; exit $$status

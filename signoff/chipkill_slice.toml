@@ -105,3 +105,9 @@ reason = "every access acts on a whole word, SEQ and NONSEQ are treated alike, a
 [[retimed]]
 registers = ["u_slice_control.u_reservation_table.*"]
 reason = "the read-input rows are an array of vectors numbered from 1, which the netlist names from 0, so the pairing of their registers by name is off by one; the project's equivalence check proves the layout netlist against the RTL"
+
+# FAULTS
+[[fault]]
+patch = "tests/faults/parity_without_enable.patch"
+command = "make bench_inject"
+says = "BENCH FAIL"
