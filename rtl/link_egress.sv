@@ -214,4 +214,9 @@ module link_egress (
     end
   end
 
+  // GRAY POINTER CHECK
+  // While the link side is open, the published drain pointer changes one bit at an edge at most.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    link_open && $past(link_open) |-> $countones(rq_drain_gray ^ $past(rq_drain_gray)) <= 1);
+
 endmodule

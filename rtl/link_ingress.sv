@@ -203,4 +203,9 @@ module link_ingress (
       link_lost_lines <= 8'(held_at_close) + 8'(egress_lost_lines);
   end
 
+  // GRAY POINTER CHECK
+  // While the link side is open, the published fill pointer changes one bit at an edge at most.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    link_open && $past(link_open) |-> $countones(wq_fill_gray ^ $past(wq_fill_gray)) <= 1);
+
 endmodule

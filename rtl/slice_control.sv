@@ -572,4 +572,11 @@ module slice_control #(
     end
   end
 
+  // GRAY POINTER CHECKS
+  // While the core side is ready, each published pointer changes one bit at an edge at most.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    core_ready && $past(core_ready) |-> $countones(wq_head_gray ^ $past(wq_head_gray)) <= 1);
+  assert property (@(posedge clk) disable iff (!rst_n)
+    core_ready && $past(core_ready) |-> $countones(rq_fill_gray ^ $past(rq_fill_gray)) <= 1);
+
 endmodule
