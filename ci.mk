@@ -2,7 +2,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/chipkill_slice.toml
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: ci tools_present signoff_function signoff_early signoff signoff_run views_rebuilt
+.PHONY: ci tools_present signoff_function signoff_early signoff signoff_run views_rebuilt doc_picture
 
 # CONTINUOUS INTEGRATION
 # The function checks, the flow through placement with its own checks, equivalence of the
@@ -28,5 +28,11 @@ signoff: route gds
 	$(MAKE) checks DB=$(PNR_DIR)/6_final.odb
 	$(MAKE) signoff_run
 
-signoff_run: views_rebuilt
+signoff_run: views_rebuilt doc_picture
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/chipkill_slice
+
+# PICTURE
+# The small picture of the routed layout in the README.
+doc_picture: $(PNR_DIR)/6_final.def
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=doc/layout.png RESOLUTION=0.25 \
+	  $(OPENROAD) -exit -no_init -no_splash flow/draw.tcl > $(PNR_DIR)/doc_picture.log 2>&1

@@ -24,41 +24,42 @@ First review
      - serious
      - One registered ready bit per kind and subchannel, computed from a reservation table that
        already holds the slot transferring at the current edge.
-     - ``workload`` (``dfi_lines_per_cycle`` at least 1.0), ``ordering`` (read after read
+     - ``workload`` (``dfi_lines_per_cycle`` at least 1.0), ``refused`` (read after read
        refused, nothing lost)
    * - 2
      - Lines done out of order make the head pointer jump, so two Gray bits change on one edge
        and the link gets a credit too many.
      - serious
      - The out-of-order side walks a done map and steps at most one line per cycle.
-     - ``ordering`` (reverse pairs, link clock 0.7% off the core's); assertions on every
-       published Gray pointer
+     - ``reorder`` (reverse pairs, link clock 0.7% off the core's); assertions on every
+       published Gray pointer in the RTL
    * - 3
      - The scheduler can name lines the queues do not hold, overwriting an undrained read line.
      - serious
      - ``sch_wq_fill`` and ``sch_rq_drain`` publish the windows; a slot outside them is a bad
        slot with a stated outcome and is counted.
-     - ``backpressure`` (egress held off while 80 reads are offered), ``badslots``
+     - ``backpressure`` (egress held off while 80 reads are offered), ``bad_slots``
    * - 4
      - Uncorrectable codewords and parity errors are lost in a read-modify-write or a read.
      - serious
      - Poisoning of the written half-line, a poison bit per read-queue row and on
        ``lnk_out_``, and counters.
-     - ``errors`` (two-device errors in a read and a read-modify-write), inject bench
+     - ``poison`` (two-device errors in reads and read-modify-writes), injection bench
        (write-queue bit flips)
    * - 5
      - More codewords in error than lanes, with an odd or per-subchannel split of the lanes.
      - serious
      - Lanes pooled between the subchannels; below eight lanes, read data of one subchannel a
        cycle; ``LANES`` is 4 or 8.
-     - ``errors`` at ``LANES`` = 8 and the main bench rebuilt at ``LANES`` = 4
+     - ``devices`` and ``poison`` at ``LANES`` = 8, and every run rebuilt at ``LANES`` = 4
    * - 6
      - A reset of one domain alone corrupts the queues, the credits and the read tags.
      - serious
      - Both queues empty on a core or link reset, each side sees the other's reset through a
        reset synchronizer, the link withholds credits and ``sch_`` is closed meanwhile, and
        ``sch_`` stays closed 24 cycles after a core reset.
-     - ``reset_core``, ``reset_link``, ``reset_fabric``
+     - ``reset_core``, ``reset_link``, ``registers`` (fabric resets during a snapshot and a
+       clear)
    * - 7
      - A seven-cycle turnaround leaves the two-cycle burst grid.
      - minor
@@ -109,7 +110,7 @@ Second reading
      - serious
      - A poisoned half-line carries a different poison byte in each of its four codewords, and
        a read marks the whole half poisoned when any codeword is uncorrectable.
-     - ``errors`` (poisoned line read back with a failed device)
+     - ``poison`` (poisoned line read back under a failed device)
    * - 14
      - After a link reset, accepted slots act on reused queue lines: a read-modify-write merges
        a new line's bytes, and old read data mark a new read line done.
@@ -136,4 +137,5 @@ Second reading
      - A flipped stored byte enable passes the parity check and corrupts memory silently.
      - serious
      - Each parity bit covers its data byte and that byte's enable.
-     - inject bench (enable bit flips)
+     - injection bench (enable bit flips), and the sign-off fault that leaves the enable out
+       of the parity bit

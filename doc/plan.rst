@@ -226,6 +226,27 @@ where 0.073 um2 is the growth of a flip-flop swapped for a scan flip-flop, and 1
 At RTL freeze the outline is set again from the routed area of the first full pass, so that
 the routed design lands at 52 to 54% utilization.
 
+Sizing
+~~~~~~
+
+The first synthesis of the full RTL at ``LANES`` = 8 gave 26,234 cells and 6,605
+flip-flops (5,159 core, 1,233 link, 213 fabric), with 3,815 um2 of standard cells
+(run r01).
+That is far below the planned 48,000 cells.
+The merge and encoder serve both subchannels from one path, because the write-queue read
+port delivers one row a cycle, and the flip-flop count is below the plan's 8,500.
+``LANES`` stays at 8, which is nearer 48,000 than 4 (the decoder then loses about 3,100
+cells).
+No logic was added to reach the planned size.
+
+The formula gives a core of 161.568 by 100.980 um and a die of 165.888 by 103.680 um, with
+2.16 um between die and core for the pins.
+The first routed pass (run r02) has 4,794 um2 of standard cells and 3,815 um2 of memories,
+52.8% of the core, so the first outline already lands inside 52 to 54% and is kept at RTL
+freeze.
+The memories take 153.6 um of the core's width, so each group sits flush with its core edge
+and the channel between them is 6.3 um wide.
+
 Memory views
 ------------
 
@@ -247,3 +268,39 @@ domain's flip-flop count.
 Flip-flops are swapped for scan flip-flops after the floorplan and stitched by location after
 global placement.
 A lockup latch goes where a chain moves between gated branches.
+
+Verification
+------------
+
+The reference model (the code, poisoning, parity and merge) and the interface document
+come before the RTL.
+The self-checking testbench drives the ports only and checks every DFI write burst, every
+egress flit and the counters against the model.
+Its runs are:
+
+============== ===========================================================================
+Run            Contents
+============== ===========================================================================
+workload       sustained balanced load, both subchannels alternating; prints the
+               throughput and turnaround figures and gives the activity for power
+devices        a failed device on subchannel 0, on 1 and on both
+poison         two-device errors in reads and read-modify-writes, poisoned lines read back
+               under a failed device
+writes         partial and full lines as writes and as read-modify-writes
+reorder        lines named in reverse pairs, link clock 0.7% slower than the core clock
+backpressure   back-pressure on every port with the queues full
+refused        slots offered while their ready bit is low
+bad_slots      slots on lines that the queues do not hold or free, untagged bursts
+reset_core     core resets in mid-traffic, alone and with the link
+reset_link     link resets in mid-traffic
+registers      AHB-Lite registers, snapshot, clear and fabric resets
+============== ===========================================================================
+
+Every run is also built at ``LANES`` = 4.
+A second testbench flips stored write-queue bits (data, enable and parity).
+The RTL asserts that every published Gray pointer changes one bit per cycle while its side
+is open.
+Scan shift through every chain, a four-state simulation of the RTL after reset,
+equivalence of a layout netlist with the RTL, TT hold, the shares of hold cells and SLVT
+cells, utilization and the clock trees are checked by the project's own scripts
+(``make checks``).

@@ -47,6 +47,12 @@ set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
 set core_height [expr {$row_height * round(sqrt($core_target / $core_aspect) / $row_height)}]
 set core_width [expr {$site_width * round($core_aspect * $core_height / $site_width)}]
+
+# Once frozen, the outline no longer follows the netlist's area.
+if {[llength $frozen_core_size] == 2} {
+  puts [format "formula core %.3f x %.3f um, frozen outline used" $core_width $core_height]
+  lassign $frozen_core_size core_width core_height
+}
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 

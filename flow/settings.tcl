@@ -70,6 +70,8 @@ set core_aspect 1.6                         ;# width over height, long edges nor
 set scan_swap_area 0.073                    ;# um2 per flop, SDFHx1 over DFFHQNx1
 set hold_allowance 0.08
 set repair_allowance 0.05                   ;# repair buffers and clock tree
+# Frozen at RTL freeze from the first routed pass, which used 52.8% of this core.
+set frozen_core_size {162.000 101.250}
 set core_margin_x 2.16                      ;# die edge to core, room for pin shapes
 set core_margin_y 1.35                      ;# 2.16 / 1.6, so die and core share the aspect
 
