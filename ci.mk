@@ -2,7 +2,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/chipkill_slice.toml
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: ci tools_present signoff_function signoff_early signoff signoff_run views_rebuilt doc_picture
+.PHONY: ci tools_present signoff_function signoff_early signoff signoff_run views_rebuilt doc_picture handoff
 
 # CONTINUOUS INTEGRATION
 # The function checks, the flow through placement with its own checks, equivalence of the
@@ -28,7 +28,7 @@ signoff: route gds
 	$(MAKE) checks DB=$(PNR_DIR)/6_final.odb
 	$(MAKE) signoff_run
 
-signoff_run: views_rebuilt doc_picture
+signoff_run: views_rebuilt doc_picture handoff
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/chipkill_slice
 
 # PICTURE
@@ -36,3 +36,20 @@ signoff_run: views_rebuilt doc_picture
 doc_picture: $(PNR_DIR)/6_final.def
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=doc/layout.png RESOLUTION=0.25 \
 	  $(OPENROAD) -exit -no_init -no_splash flow/draw.tcl > $(PNR_DIR)/doc_picture.log 2>&1
+
+# HAND-OFF VIEWS
+# GDS, netlist, parasitics, the three mode constraints, the abstract and a timing view for
+# each corner, in build/handoff.
+HANDOFF_DIR := $(BUILD)/handoff
+
+handoff: $(PNR_DIR)/6_final.gds
+	@mkdir -p $(HANDOFF_DIR)
+	for corner in SS TT FF; do \
+	  CORNER=$$corner $(call pnr_run,$(HANDOFF_DIR)/views_$$corner.log,flow/handoff.tcl) || exit 1; \
+	done
+	cp $(PNR_DIR)/6_final.gds $(HANDOFF_DIR)/chipkill_slice.gds
+	cp $(PNR_DIR)/6_final.v $(HANDOFF_DIR)/chipkill_slice.v
+	cp $(PNR_DIR)/6_final.spef $(HANDOFF_DIR)/chipkill_slice.spef
+	cp constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/common.tcl \
+	  constraints/test_ports.tcl $(HANDOFF_DIR)/
+	@ls $(HANDOFF_DIR)
