@@ -5,8 +5,8 @@ SIGNOFF_OUT := $(BUILD)/signoff
 .PHONY: ci tools_present signoff_function signoff_early signoff signoff_run views_rebuilt doc_picture handoff
 
 # CONTINUOUS INTEGRATION
-# The function checks, the flow through placement with its own checks, equivalence of the
-# placed netlist and the early sign-off of the placed layout.
+# The function checks (coverage since RTL freeze), the flow through placement with its own
+# checks, the early sign-off of the placed layout and equivalence of the placed netlist.
 ci: tools_present signoff_function place check_floorplan test signoff_early
 	$(MAKE) equiv DB=$(PNR_DIR)/3_place.odb
 
@@ -16,7 +16,7 @@ tools_present:
 	done
 
 signoff_function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 signoff_early: $(PNR_DIR)/3_place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_OUT)/early
