@@ -226,17 +226,26 @@ module chipkill_slice_tb;
   endfunction
 
   // ERROR INJECTION
-  int         failed_device [2] = '{-1, -1};
-  bit [63:0]  failed_pattern [2] = '{64'h0, 64'h0};
+  int failed_device [2] = '{-1, -1};
+
+  // A failed device returns a new error on every read: a random nonzero symbol in each codeword,
+  // so every beat's nibble takes every value over a run.
+  function automatic bit [63:0] device_error();
+    bit [63:0] pattern;
+    for (int k = 0; k < 8; k++) pattern[8*k +: 8] = 8'(1 + test_random(255));
+    return pattern;
+  endfunction
 
   // Codeword k of a burst is in half k/4, position k%4
   function automatic bit [639:0] inject_errors(bit [639:0] burst, bit sub, int error_codeword,
                                                int error_first, int error_second,
                                                bit [7:0] error_value);
     bit [319:0] half;
+    bit [63:0] pattern;
     if (failed_device[sub] >= 0) begin
-      burst[319:0]   = corrupt_device(burst[319:0], failed_device[sub], failed_pattern[sub][31:0]);
-      burst[639:320] = corrupt_device(burst[639:320], failed_device[sub], failed_pattern[sub][63:32]);
+      pattern = device_error();
+      burst[319:0]   = corrupt_device(burst[319:0], failed_device[sub], pattern[31:0]);
+      burst[639:320] = corrupt_device(burst[639:320], failed_device[sub], pattern[63:32]);
     end
     if (error_codeword >= 0) begin
       half = burst[320*(error_codeword / 4) +: 320];
@@ -247,14 +256,36 @@ module chipkill_slice_tb;
     return burst;
   endfunction
 
-  // A failed-device pattern with a nonzero symbol error in every codeword
-  function automatic bit [63:0] device_pattern();
-    bit [63:0] pattern;
-    random_test = random_step(random_test);
-    pattern = random_test;
-    for (int k = 0; k < 8; k++)
-      if (pattern[8*k +: 8] == 0) pattern[8*k +: 8] = 8'h5A;
-    return pattern;
+  // Single-symbol errors corrected in delivered reads: the error bits seen by subchannel,
+  // codeword of the half and data device, and the error values seen by subchannel
+  bit [7:0]   corrected_bits [2][4][8];
+  bit [255:0] corrected_values [2];
+
+  function automatic void record_corrections(bit sub, bit [639:0] stored, bit [639:0] burst);
+    bit [79:0] clean;
+    bit [79:0] difference;
+    bit [7:0] s0;
+    bit [7:0] s1;
+    int position;
+    for (int k = 0; k < 8; k++) begin
+      clean = dfi_get_codeword(stored[320*(k/4) +: 320], k % 4);
+      difference = clean ^ dfi_get_codeword(burst[320*(k/4) +: 320], k % 4);
+      rs_syndromes(clean, s0, s1);
+      if (s0 != 0 || s1 != 0) continue;
+      position = -1;
+      for (int d = 0; d < 10; d++)
+        if (difference[8*d +: 8] != 0) position = (position < 0) ? d : 10;
+      if (position < 0 || position >= 8) continue;
+      corrected_bits[sub][k % 4][position] |= difference[8*position +: 8];
+      corrected_values[sub][difference[8*position +: 8]] = 1'b1;
+    end
+  endfunction
+
+  function automatic bit device_covered(bit sub, int device);
+    if (device >= 8) return 1'b1;
+    for (int j = 0; j < 4; j++)
+      if (corrected_bits[sub][j][device] != 8'hFF) return 1'b0;
+    return 1'b1;
   endfunction
 
   // EXPECTED COUNTERS
@@ -709,6 +740,7 @@ module chipkill_slice_tb;
           entry.poison = {second.uncorrectable != 0, first.uncorrectable != 0};
           rq_expect[slot.seq] = entry;
           reads_completed++;
+          record_corrections(sub[0], dram_read(dram_key), burst);
           if (core_counting()) count_event(CNT_POISONED_READS, entry.poison[0] + entry.poison[1]);
 
           // host view: clean halves read back the bytes the host wrote
@@ -836,7 +868,7 @@ module chipkill_slice_tb;
       else line = next_write_candidate();
       if (line < 0) return;
       if (!order.blind && !(port_open && ready_bit(order.kind, order.sub))) return;
-      offer_slot = make_slot(order.kind, order.sub, line, order.addr);
+      offer_slot = make_slot(order.kind, order.sub, line & 63, order.addr);
       offer_slot.error_codeword = order.error_codeword;
       offer_slot.error_first = order.error_first;
       offer_slot.error_second = order.error_second;
@@ -945,13 +977,19 @@ module chipkill_slice_tb;
   // PORT STATE AND READY BITS
   function automatic void check_port();
     bit any_ready;
+    bit any_free;
     bit expected;
     bit seen;
     int delta;
     int lost;
 
+    // all ready bits low with every resource taken says nothing about the port
     any_ready = (sch_ready_rd | sch_ready_wr | sch_ready_rmw) != 0;
-    if (link_closing && !any_ready) begin
+    any_free = 1'b0;
+    for (int kind = 0; kind < 3; kind++)
+      for (int sub = 0; sub < 2; sub++)
+        if (slot_fits(kind[1:0], sub[0], core_edge + 1)) any_free = 1'b1;
+    if (link_closing && !any_ready && any_free) begin
       note($sformatf("scheduler port closed %0d core cycles after rst_lnk_n fell", core_edge - link_reset_core_edge));
       link_closing = 1'b0;
     end
@@ -1411,9 +1449,67 @@ module chipkill_slice_tb;
   bit previous_hready = 1'b1;
   bit [31:0] previous_hrdata = '0;
 
-  assign ahb_hready = data_active ? ahb_hreadyout : hready_other;
+  // Probe after each release of rst_fab_n: a read of ID in every cycle until one is accepted
+  bit probe_on = 1'b0;
+  bit probe_waited = 1'b0;         // the accepted probe had its wait state
+  int probe_release_edge = 0;      // last fabric edge before rst_fab_n rose
+  int probe_sample_edge = -1;      // edge that samples the last probe's address phase
+
+  assign ahb_hready = (data_active || probe_on) ? ahb_hreadyout : hready_other;
+
+  function automatic void fab_released();
+    probe_release_edge = fab_edge;
+    probe_sample_edge = -1;
+    probe_waited = 1'b0;
+    probe_on = 1'b1;
+    ahb_start_edge = fab_edge + 3;
+  endfunction
+
+  // The synchronizer's third register releases the domain at the third edge after rst_fab_n
+  // rises, so the slave's registers first act at the fourth. An address phase sampled there is
+  // accepted, and one sampled at an earlier edge is not.
+  function automatic void probe_step();
+    int first_edge;
+    first_edge = probe_release_edge + 4;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    if (probe_waited) begin
+      if (!ahb_hreadyout) fail("more than one wait state on the first transfer after rst_fab_n rose");
+      else if (ahb_hrdata != ID_VALUE)
+        fail($sformatf("ID reads 0x%08h in the first transfer after rst_fab_n rose", ahb_hrdata));
+      probe_on = 1'b0;
+      ahb_start_edge = fab_edge;
+      return;
+    end
+    if (probe_sample_edge == fab_edge) begin
+      if (!ahb_hreadyout) begin
+        if (fab_edge < first_edge)
+          fail($sformatf("AHB-Lite transfer accepted at fabric edge %0d after rst_fab_n rose, %0d edge(s) before the synchronizer releases the slave",
+                         fab_edge - probe_release_edge, first_edge - fab_edge));
+        probe_waited = 1'b1;
+        return;
+      end
+      if (fab_edge >= first_edge) begin
+        fail($sformatf("AHB-Lite transfer not accepted at fabric edge %0d after rst_fab_n rose",
+                       fab_edge - probe_release_edge));
+        probe_on = 1'b0;
+        return;
+      end
+    end
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = REG_ID;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    probe_sample_edge = fab_edge + 1;
+  endfunction
 
   function automatic void fab_step();
+    if (probe_on && rst_fab_n) begin
+      probe_step();
+      if (probe_on) return;
+    end
+
     // transfers that ended at this edge
     if (previous_hready) begin
       if (data_active) begin
@@ -1687,7 +1783,7 @@ module chipkill_slice_tb;
         fab_cycles(36);
         #(RESET_DELAY);
         rst_fab_n = 1'b1;
-        ahb_start_edge = fab_edge + 3;
+        fab_released();
       end
     join
     dfi_checks_on = 1'b1;
@@ -1752,6 +1848,7 @@ module chipkill_slice_tb;
     @(posedge clk_fab);
     #(RESET_DELAY);
     rst_fab_n = 1'b0;
+    probe_on = 1'b0;
     addr_active = 1'b0;
     data_active = 1'b0;
     other_data_active = 1'b0;
@@ -1760,8 +1857,59 @@ module chipkill_slice_tb;
     fab_cycles(cycles);
     #(RESET_DELAY);
     rst_fab_n = 1'b1;
-    ahb_start_edge = fab_edge + 3;
+    fab_released();
   endtask
+
+  // OUTPUTS BETWEEN RISING EDGES
+  // Every output is a register of its domain, so it holds from just after one rising edge of its
+  // clock to the next. It is compared again just after the falling edge.
+  logic [661:0] core_held;
+  logic [261:0] link_held;
+  logic [33:0]  fab_held;
+  logic         core_held_reset;
+  logic         link_held_reset;
+  logic         fab_held_reset;
+
+  function automatic logic [661:0] core_outputs();
+    return {sch_ready_rd, sch_ready_wr, sch_ready_rmw, sch_wq_fill, sch_rq_drain, dfi_wrdata_en, dfi_wrdata};
+  endfunction
+
+  function automatic logic [261:0] link_outputs();
+    return {lnk_in_ready, lnk_in_credit, lnk_out_valid, lnk_out_data, lnk_out_poison, lnk_out_last, lnk_out_flush};
+  endfunction
+
+  initial forever begin
+    @(posedge clk_core);
+    #(DRIVE_DELAY / 2.0);
+    core_held = core_outputs();
+    core_held_reset = rst_core_n;
+    @(negedge clk_core);
+    #(DRIVE_DELAY / 2.0);
+    if (rst_core_n && core_held_reset && core_outputs() !== core_held)
+      fail("sch_* or dfi_wrdata* changed between rising edges of clk_core");
+  end
+
+  initial forever begin
+    @(posedge clk_lnk);
+    #(DRIVE_DELAY / 2.0);
+    link_held = link_outputs();
+    link_held_reset = rst_lnk_n;
+    @(negedge clk_lnk);
+    #(DRIVE_DELAY / 2.0);
+    if (rst_lnk_n && link_held_reset && link_outputs() !== link_held)
+      fail("lnk_in_* or lnk_out_* changed between rising edges of clk_lnk");
+  end
+
+  initial forever begin
+    @(posedge clk_fab);
+    #(DRIVE_DELAY / 2.0);
+    fab_held = {ahb_hrdata, ahb_hreadyout, ahb_hresp};
+    fab_held_reset = rst_fab_n;
+    @(negedge clk_fab);
+    #(DRIVE_DELAY / 2.0);
+    if (rst_fab_n && fab_held_reset && {ahb_hrdata, ahb_hreadyout, ahb_hresp} !== fab_held)
+      fail("ahb_hrdata, ahb_hreadyout or ahb_hresp changed between rising edges of clk_fab");
+  end
 
   `include "chipkill_slice_tests.svh"
 

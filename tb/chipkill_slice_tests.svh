@@ -101,8 +101,6 @@
   task automatic device_phase(string where, int device0, int device1, bit writes);
     failed_device[0] = device0;
     failed_device[1] = device1;
-    failed_pattern[0] = device_pattern();
-    failed_pattern[1] = device_pattern();
     mixed_settings();
     sch_rmw_on_full_percent = 30;
     traffic(1'b1, writes);
@@ -112,12 +110,42 @@
   endtask
 
   task automatic test_devices();
+    int guard;
+
     device_phase("device 3 failed on subchannel 0", 3, -1, 1'b1);
     device_phase("device 9 failed on subchannel 1", -1, 9, 1'b1);
     device_phase("devices 0 and 7 failed", 0, 7, 1'b1);
     device_phase("devices 8 and 5 failed, reads only", 8, 5, 1'b0);
     if (expected_count[CNT_CORRECTED0] == 0 || expected_count[CNT_CORRECTED1] == 0)
       fail("no codeword was corrected");
+
+    // every device position on both subchannels, read until each codeword position has
+    // corrected an error in every bit of it
+    settings_default();
+    for (int device = 0; device < 10; device++) begin
+      failed_device[0] = device;
+      failed_device[1] = 9 - device;
+      traffic(1'b1, 1'b0);
+      for (int batch = 0; batch < 12; batch++) begin
+        sch_reads_left = 8;
+        for (guard = 0; sch_reads_left > 0 && guard < 500; guard++) core_cycles(1);
+        core_cycles(20);
+        if (device_covered(1'b0, device) && device_covered(1'b1, 9 - device)) break;
+      end
+    end
+    drain("every device position");
+    check_counters("every device position");
+
+    for (int sub = 0; sub < 2; sub++) begin
+      for (int j = 0; j < 4; j++)
+        for (int device = 0; device < 8; device++)
+          if (corrected_bits[sub][j][device] != 8'hFF)
+            fail($sformatf("bench: errors corrected on subchannel %0d, codeword %0d of the half, device %0d cover bits %b only",
+                           sub, j, device, corrected_bits[sub][j][device]));
+      if (corrected_values[sub][255:1] != '1)
+        fail($sformatf("bench: %0d error values never corrected on subchannel %0d",
+                       255 - $countones(corrected_values[sub][255:1]), sub));
+    end
   endtask
 
   // TWO-DEVICE ERRORS AND POISONING
@@ -146,8 +174,6 @@
     // and stay poisoned under a failed device, and through another read-modify-write
     failed_device[0] = 6;
     failed_device[1] = 2;
-    failed_pattern[0] = device_pattern();
-    failed_pattern[1] = device_pattern();
     add_slot(KIND_READ, 1'b0, -1, 30, 1'b0);
     add_slot(KIND_READ, 1'b1, -1, 31, 1'b0);
     add_slot(KIND_RMW, 1'b0, -1, 30, 1'b0);
@@ -360,7 +386,6 @@
     untagged_requests[1] = 2;
     core_cycles(40);
     failed_device[1] = 4;
-    failed_pattern[1] = device_pattern();
     untagged_requests[1] = 2;
     core_cycles(40);
     untagged_error_codeword = 5;
@@ -555,6 +580,50 @@
   endtask
 
   // AHB-LITE REGISTERS AND THE FABRIC RESET
+  // Counts in every counter but PARITY_ERRORS, which only a stored bit flip can move
+  task automatic move_counters();
+    int devices [2];
+    devices = failed_device;
+    drain("before moving the counters");
+
+    // uncorrectable reads and read-modify-writes on both subchannels
+    failed_device[0] = -1;
+    failed_device[1] = -1;
+    host_full_percent = 0;
+    host_enable = 1'b1;
+    add_error_read(KIND_READ, 1'b0, 20, 1, 0, 4, 8'h21);
+    add_error_read(KIND_READ, 1'b1, 21, 6, 3, 8, 8'h0C);
+    add_error_read(KIND_RMW, 1'b0, 22, 2, 5, 7, 8'h44);
+    add_error_read(KIND_RMW, 1'b1, 23, 5, 2, 9, 8'h90);
+    wait_directed("uncorrectable reads");
+    drain("uncorrectable reads");
+
+    // a write slot on the line after the last one filled, and bursts with no slot
+    add_slot(KIND_WRITE, 1'b0, fill_lines & 63, 24, 1'b1);
+    wait_directed("a slot on a line not held");
+    core_cycles(40);
+    untagged_requests[0] = 1;
+    untagged_requests[1] = 1;
+    core_cycles(40);
+    if (untagged_requests[0] != 0 || untagged_requests[1] != 0) fail("bench: bursts with no slot not sent");
+
+    // lines lost to a link reset
+    failed_device = devices;
+    mixed_settings();
+    traffic(1'b1, 1'b1);
+    core_cycles(150);
+    sch_idle_percent = 60;
+    host_enable = 1'b0;
+    egress_ready_percent = 0;
+    core_cycles(20);
+    reset_link(36);
+    host_probe = 1'b1;
+    egress_ready_percent = 100;
+    sch_idle_percent = 0;
+    wait_port_open("link reset");
+    drain("link reset");
+  endtask
+
   task automatic test_registers();
     bit [31:0] value;
     bit [31:0] snapshot [COUNTERS];
@@ -582,8 +651,6 @@
     // some counts to work with
     failed_device[0] = 1;
     failed_device[1] = 8;
-    failed_pattern[0] = device_pattern();
-    failed_pattern[1] = device_pattern();
     mixed_settings();
     traffic(1'b1, 1'b1);
     ahb_noise = 1'b1;
@@ -629,7 +696,16 @@
     end
     check_counters("CONTROL written while BUSY");
 
-    // a fabric reset during a snapshot, with an access in the first cycle after it
+    // every counter that the ports can move holds a count in its register
+    move_counters();
+    check_counters("every counter");
+    for (int i = 0; i < COUNTERS; i++)
+      if (i != CNT_PARITY && expected_count[i] == 0)
+        fail($sformatf("bench: counter at 0x%03h is zero before the fabric reset", REG_COUNTERS + 4 * i));
+
+    // a fabric reset during a snapshot, with accesses right after it. No other master uses the
+    // bus here, so that the first transfers are not held up by the bench itself.
+    ahb_noise = 1'b0;
     traffic(1'b1, 1'b1);
     core_cycles(100);
     ids[0] = ahb_issue(1'b1, REG_CONTROL, 32'h1);
@@ -643,6 +719,11 @@
     if (ahb_result[ids[0]] != ID_VALUE) fail($sformatf("ID reads 0x%08h right after the fabric reset", ahb_result[ids[0]]));
     if (ahb_result[ids[1]][0]) fail("STATUS.BUSY set right after the fabric reset");
     if (ahb_result[ids[2]] != 0) fail("a counter register kept its value through the fabric reset");
+    for (int i = 0; i < COUNTERS; i++) begin
+      ahb_read(REG_COUNTERS + 12'(4 * i), value);
+      if (value != 0)
+        fail($sformatf("counter register at 0x%03h reads %0d after the fabric reset", REG_COUNTERS + 4 * i, value));
+    end
     drain("fabric reset");
     check_counters("after the fabric reset");
 
