@@ -1,0 +1,64 @@
+Runs
+====
+
+One row per run that decided something. Setup figures are at SS with 5% derates, hold
+figures are the worst over the modes and the SS, TT and FF corners. Layout-stage figures
+come from the flow's own reports, sign-off figures from the sign-off report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup WNS (ps) core / link / fabric
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - r01 trial placement
+     - bd2f4a1
+     - detailed placement, ideal clocks
+     - +60.7 / +192.7 / +711.7
+     - 0
+     - not timed
+     - 0 (estimate)
+     - not run
+     - 4,419 placed
+   * - r02 first routed layout
+     - 80d49ea
+     - detailed route, fill, GDS
+     - +94.2 / +16.0 / +504.6
+     - 0
+     - +7.2 (FF)
+     - 0
+     - 0
+     - 4,793.9
+   * - r03 first sign-off
+     - 80d49ea
+     - whole sign-off
+     - +34.8 (worst, func SS)
+     - 0
+     - +5.7 (FF)
+     - 0
+     - 0
+     - 4,793.9
+   * - r04 second sign-off
+     - b65a858
+     - whole sign-off
+     - +34.0 (worst, func SS)
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0
+     - 4,790.7
+   * - r05 sign-off pass
+     - 0f60977
+     - whole sign-off, SIGNOFF PASS
+     - +34.0 (worst, func SS)
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0
+     - 4,790.7
