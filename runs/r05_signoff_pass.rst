@@ -39,3 +39,7 @@ utilization 52.76% at 1.6000:1, skew 17.8, 10.6 and 9.3 ps and insertion 295, 28
 
 The survivor left is the write-queue read port's clock gate held open. The memory reads
 only when its own read enable is high, so the extra clock edges change nothing at any port.
+
+``make signoff`` in a fresh clone of commit 8081932, with nothing built, rebuilt the layout
+in the same figures and gave SIGNOFF PASS again, with the recorded figures within their
+bounds (record 19 of 19) and the own checks passing.
