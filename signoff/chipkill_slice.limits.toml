@@ -99,3 +99,9 @@ min = 1.0
 [[goal]]
 figure = "bench_rmw_cycles"
 max = 7
+
+# OUTLINE, FROZEN AT RTL FREEZE
+# Die 166.320 x 103.950 um (core 162.000 x 101.250 um), from the routed cell area at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 17290
