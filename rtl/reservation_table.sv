@@ -24,17 +24,17 @@ module reservation_table #(
   localparam int FILL_ROW = READ_LATENCY + 4;
   localparam int DEPTH = FILL_ROW + 1;
 
-  // Bit d of each row is the use of the resource at d edges from the last one.
+  // Bit d of each row is the use of the resource at d+1 edges from the last one.
   // The DFI write outputs need no row because every write and read-modify-write loads its
   // output register exactly three edges after it reads the write queue, so the write-queue
   // read port already keeps them apart.
-  logic [DEPTH:1] wq_port_busy;
-  logic [DEPTH:1] rq_port_busy;
-  logic [DEPTH:1] read_input_busy [2];
+  logic [DEPTH-1:0] wq_port_busy;
+  logic [DEPTH-1:0] rq_port_busy;
+  logic [DEPTH-1:0] read_input_busy [2];
 
-  logic [DEPTH:1] wq_port_next;
-  logic [DEPTH:1] rq_port_next;
-  logic [DEPTH:1] read_input_next [2];
+  logic [DEPTH-1:0] wq_port_next;
+  logic [DEPTH-1:0] rq_port_next;
+  logic [DEPTH-1:0] read_input_next [2];
 
   logic [1:0] ready_rd_next;
   logic [1:0] ready_wr_next;
@@ -57,13 +57,13 @@ module reservation_table #(
 
   // TABLE AFTER THIS EDGE
   always_comb begin
-    for (int d = 1; d <= DEPTH; d++) begin
-      wq_port_next[d] = take && uses_wq_port(take_kind, d);
-      rq_port_next[d] = take && uses_rq_port(take_kind, d);
+    for (int d = 0; d < DEPTH; d++) begin
+      wq_port_next[d] = take && uses_wq_port(take_kind, d + 1);
+      rq_port_next[d] = take && uses_rq_port(take_kind, d + 1);
       for (int s = 0; s < 2; s++) begin
-        read_input_next[s][d] = take && take_sub == s[0] && uses_read_input(take_kind, d);
+        read_input_next[s][d] = take && take_sub == s[0] && uses_read_input(take_kind, d + 1);
       end
-      if (d < DEPTH) begin
+      if (d < DEPTH - 1) begin
         wq_port_next[d] = wq_port_next[d] | wq_port_busy[d+1];
         rq_port_next[d] = rq_port_next[d] | rq_port_busy[d+1];
         for (int s = 0; s < 2; s++) begin
@@ -75,7 +75,7 @@ module reservation_table #(
 
   // READY BITS
   // A slot taken at the next edge with offset d uses the edge d+1 edges after this one.
-  logic [DEPTH:1] data_in_next [2];
+  logic [DEPTH-1:0] data_in_next [2];
   logic [1:0] read_hit;
   logic [1:0] write_hit;
   logic [1:0] rmw_hit;
@@ -90,11 +90,11 @@ module reservation_table #(
       write_hit[s] = 1'b0;
       rmw_hit[s] = 1'b0;
       for (int d = 1; d < DEPTH; d++) begin
-        read_hit[s] = read_hit[s] | (uses_rq_port(KIND_READ, d) & rq_port_next[d+1]);
-        read_hit[s] = read_hit[s] | (uses_read_input(KIND_READ, d) & data_in_next[s][d+1]);
-        write_hit[s] = write_hit[s] | (uses_wq_port(KIND_WRITE, d) & wq_port_next[d+1]);
-        rmw_hit[s] = rmw_hit[s] | (uses_wq_port(KIND_RMW, d) & wq_port_next[d+1]);
-        rmw_hit[s] = rmw_hit[s] | (uses_read_input(KIND_RMW, d) & data_in_next[s][d+1]);
+        read_hit[s] = read_hit[s] | (uses_rq_port(KIND_READ, d) & rq_port_next[d]);
+        read_hit[s] = read_hit[s] | (uses_read_input(KIND_READ, d) & data_in_next[s][d]);
+        write_hit[s] = write_hit[s] | (uses_wq_port(KIND_WRITE, d) & wq_port_next[d]);
+        rmw_hit[s] = rmw_hit[s] | (uses_wq_port(KIND_RMW, d) & wq_port_next[d]);
+        rmw_hit[s] = rmw_hit[s] | (uses_read_input(KIND_RMW, d) & data_in_next[s][d]);
       end
       ready_rd_next[s] = open_next & ~read_hit[s];
       ready_wr_next[s] = open_next & ~write_hit[s];
