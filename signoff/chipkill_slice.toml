@@ -3,9 +3,10 @@ design = "design.json"
 
 [vars]
 layout = "build/pnr/6_final"
+netlist = "build/synth/chipkill_slice.v"
 
 [files]
-synth = "build/synth/chipkill_slice.v"
+synth = "$netlist"
 def = "$layout.def"
 gds = "$layout.gds"
 
@@ -100,11 +101,6 @@ reason = "the slave never gives an error response"
 what = "unread_input"
 names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]", "ahb_hwdata[*]"]
 reason = "every access acts on a whole word, SEQ and NONSEQ are treated alike, and CONTROL holds only two bits"
-
-# EQUIVALENCE
-[[retimed]]
-registers = ["u_slice_control.u_reservation_table.*"]
-reason = "the read-input rows are an array of vectors numbered from 1, which the netlist names from 0, so the pairing of their registers by name is off by one; the project's equivalence check proves the layout netlist against the RTL"
 
 # FAULTS
 [[fault]]
