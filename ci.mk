@@ -2,12 +2,21 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/chipkill_slice.toml
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: ci tools_present signoff_function signoff_early signoff signoff_run views_rebuilt doc_picture handoff
+.PHONY: ci equiv_placed tools_present signoff_function signoff_early signoff signoff_run views_rebuilt doc_picture handoff
 
 # CONTINUOUS INTEGRATION
 # The function checks (coverage since RTL freeze), the flow through placement with its own
 # checks, the early sign-off of the placed layout and equivalence of the placed netlist.
-ci: tools_present signoff_function place check_floorplan test signoff_early
+# Every step runs even after a failure, and the count is taken from their exit codes.
+CI_STEPS := tools_present signoff_function place check_floorplan test signoff_early equiv_placed
+
+ci:
+	@passed=0; failed=0; for step in $(CI_STEPS); do \
+	  if $(MAKE) $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: step $$step failed"; fi; \
+	done; echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+equiv_placed: place
 	$(MAKE) equiv DB=$(PNR_DIR)/3_place.odb
 
 tools_present:
