@@ -14,10 +14,11 @@ CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MEASURE = DB=$(DB) SPEF=$(CHECK_DIR)/extracted.spef
 
 .PHONY: checks scan_shift xcheck equiv check_hold check_hold_cells check_vt check_utilization \
-  check_clock_tree test_checks test_scan_shift test_xcheck test_equiv test_hold test_hold_cells \
-  test_vt test_utilization test_clock_tree
+  check_clock_tree check_floorplan_routed test_checks test_scan_shift test_xcheck test_equiv test_hold \
+  test_hold_cells test_vt test_utilization test_clock_tree test_floorplan_routed
 
-checks: scan_shift xcheck equiv check_hold check_hold_cells check_vt check_utilization check_clock_tree
+checks: scan_shift xcheck equiv check_hold check_hold_cells check_vt check_utilization check_clock_tree \
+  check_floorplan_routed
 
 # NETLIST OF THE DATABASE
 $(CHECK_NETLIST): $(DB) scripts/write_netlist.tcl
@@ -92,6 +93,16 @@ check_clock_tree:
 	@mkdir -p $(CHECK_DIR)
 	$(MEASURE) $(call pnr_script,$(CHECK_THREADS),scripts/check_clock_tree.tcl)
 
+# The floorplan check on the routed database: besides the placement's checks, no signal wire
+# or via on M1 to M5 in the thermal keep-out and no shape above M7. The whole log is kept.
+floorplan_routed = env DB=$(1) CHAINS=$(dir $(DB))scan_chains.txt STAGE=route \
+  $(call pnr_script,$(CHECK_THREADS),scripts/check_floorplan.tcl)
+
+check_floorplan_routed:
+	@mkdir -p $(CHECK_DIR)
+	$(call floorplan_routed,$(DB)) > $(CHECK_DIR)/floorplan_routed.log 2>&1; status=$$?; \
+	  grep -E '^(pass|FAIL|FIGURE)|^floorplan check' $(CHECK_DIR)/floorplan_routed.log; exit $$status
+
 # TESTS OF THE CHECKS
 # Each check must reject one bad input: a file in tests/cases, or a copy of a real input
 # with the one-line corruption given at its test. A test passes when its check fails with
@@ -100,7 +111,7 @@ TEST_DIR := $(CHECKS)/tests
 EXPECT_FAILURE = sh scripts/expect_failure.sh
 
 test_checks: test_scan_shift test_xcheck test_equiv test_hold test_hold_cells test_vt test_utilization \
-  test_clock_tree
+  test_clock_tree test_floorplan_routed
 
 # The netlist itself must pass first. Then the first scan flop that takes scan_en from a
 # net gets a constant 0 instead.
@@ -160,6 +171,19 @@ test_clock_tree:
 	$(EXPECT_FAILURE) "a clock tree of weak buffers" "insertion delay|skew" \
 	  env DB=$(TEST_DIR)/weak_tree.odb SPEF=$(TEST_DIR)/weak_tree.spef \
 	  $(call pnr_script,$(CHECK_THREADS),scripts/check_clock_tree.tcl)
+
+# The routed database must pass first. Then a copy gets one M2 wire on a signal net straight
+# through the keep-out, and another one M8 wire far from it.
+test_floorplan_routed: check_floorplan_routed
+	@mkdir -p $(TEST_DIR)
+	DB=$(DB) WHERE=keepout OUTPUT=$(TEST_DIR)/wire_through_keepout.odb \
+	  $(call pnr_script,$(CHECK_THREADS),tests/cases/draw_wire.tcl)
+	$(EXPECT_FAILURE) "a wire through the keep-out" "keepout_signal_shapes [1-9]" \
+	  $(call floorplan_routed,$(TEST_DIR)/wire_through_keepout.odb)
+	DB=$(DB) WHERE=above OUTPUT=$(TEST_DIR)/shape_above_m7.odb \
+	  $(call pnr_script,$(CHECK_THREADS),tests/cases/draw_wire.tcl)
+	$(EXPECT_FAILURE) "a wire on M8" "shapes_above_M7 [1-9]" \
+	  $(call floorplan_routed,$(TEST_DIR)/shape_above_m7.odb)
 
 # BENCH RUNS OUTSIDE THE SIGN-OFF
 # The main testbench at LANES = 4, the error-injection bench that flips stored write-queue

@@ -1,8 +1,17 @@
 source [expr {[info exists ::env(SETTINGS)] ? $::env(SETTINGS) : "flow/settings.tcl"}]
 
-set def_file $::env(DEF)
+# The layout is a DEF (DEF=..., read with the LEFs) or a database (DB=..., an .odb, or a
+# DEF by its extension). STAGE is place or route; without it, a layout with signal wiring
+# is taken as routed.
+if {[info exists ::env(DB)]} {
+  set layout_file $::env(DB)
+} elseif {[info exists ::env(DEF)]} {
+  set layout_file $::env(DEF)
+} else {
+  puts "FAIL: no layout given (DEF or DB)"
+  exit 1
+}
 set chain_file [expr {[info exists ::env(CHAINS)] ? $::env(CHAINS) : ""}]
-set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "route"}]
 
 set failures 0
 proc fail {message} {
@@ -12,18 +21,31 @@ proc fail {message} {
 proc pass {message} {
   puts "pass: $message"
 }
+proc figure {name value} {
+  puts "FIGURE $name $value"
+}
 
-foreach path [list $def_file $tech_lef {*}$cell_lefs {*}$macro_lefs] {
+set is_def [expr {[file extension $layout_file] eq ".def"}]
+set inputs [list $layout_file]
+if {$is_def} {
+  lappend inputs $tech_lef {*}$cell_lefs {*}$macro_lefs
+}
+foreach path $inputs {
   if {![file exists $path]} {
     puts "FAIL: missing input $path"
     exit 1
   }
 }
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
+if {$is_def} {
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  read_def $layout_file
+} else {
+  read_db $layout_file
 }
-read_def $def_file
+puts "layout: $layout_file"
 
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
@@ -34,6 +56,19 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
+
+set wired_nets 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    incr wired_nets
+  }
+}
+if {[info exists ::env(STAGE)]} {
+  set stage $::env(STAGE)
+} else {
+  set stage [expr {$wired_nets > 0 ? "route" : "place"}]
+}
+puts "stage: $stage, $wired_nets nets with wiring"
 
 # UTILIZATION
 # Cells, taps and macros over the core, without fill and decap. After routing the target
@@ -84,6 +119,12 @@ if {abs($aspect / $core_aspect - 1) > 0.01} {
 }
 
 # THERMAL KEEP-OUT
+# A square of keepout_size centred on the die's middle, at keepout_center_y_share of its
+# height: a placement blockage and routing blockages on the keep-out layers (M1 to M5).
+# Nothing may lie in it below M6: no cell, no supply shape and, once routed, no signal wire
+# or via with a shape on M1 to M5 or V1 to V5. No shape of any kind lies above the top
+# routing layer (M7) anywhere. A shape counts when it overlaps the square; one that only
+# touches its edge does not.
 set centre_x [expr {$die_width / 2}]
 set centre_y [expr {$die_height * $keepout_center_y_share}]
 set tolerance 0.01
@@ -97,14 +138,20 @@ foreach blockage [$block getBlockages] {
     set keepout $box
   }
 }
+# The square of the settings, in database units, whether or not the blockage is there.
+set half_size [expr {$keepout_size / 2}]
+set square [list [expr {round(($centre_x - $half_size) * $unit)}] \
+                 [expr {round(($centre_y - $half_size) * $unit)}] \
+                 [expr {round(($centre_x + $half_size) * $unit)}] \
+                 [expr {round(($centre_y + $half_size) * $unit)}]]
+lassign $square kx0 ky0 kx1 ky1
+proc in_square {x0 y0 x1 y1} {
+  return [expr {$x0 < $::kx1 && $x1 > $::kx0 && $y0 < $::ky1 && $y1 > $::ky0}]
+}
+
 if {$keepout eq ""} {
   fail [format "no %.1f um placement blockage centred at (%.3f, %.3f)" $keepout_size $centre_x $centre_y]
 } else {
-  proc overlaps {box} {
-    set k $::keepout
-    return [expr {[$box xMin] < [$k xMax] && [$box xMax] > [$k xMin]
-                  && [$box yMin] < [$k yMax] && [$box yMax] > [$k yMin]}]
-  }
   set covered {}
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
@@ -118,41 +165,327 @@ if {$keepout eq ""} {
       fail "keep-out has no routing blockage on $layer"
     }
   }
-  set inside 0
-  foreach inst [$block getInsts] {
-    if {[$inst isPlaced] && [overlaps [$inst getBBox]]} {
-      incr inside
+}
+
+# Layers kept out of the square (M1 to M5 and the cuts V1 to V5 above each), and the
+# layers above the top routing layer (V7, M8, V8, M9, V9, Pad).
+array set low_layer {}
+foreach layer $keepout_route_layers {
+  set low_layer($layer) 1
+  set low_layer(V[string range $layer 1 end]) 1
+}
+array set high_layer {}
+set above 0
+foreach layer [[[ord::get_db] getTech] getLayers] {
+  set name [$layer getName]
+  if {$above && [$layer getType] in {ROUTING CUT}} {
+    set high_layer($name) 1
+  }
+  if {$name eq $route_top_layer} {
+    set above 1
+  }
+}
+puts "kept out of the square: [lsort [array names low_layer]]; above $route_top_layer:\
+  [lsort [array names high_layer]]"
+
+# The shapes of a via, cached by via: {layer x0 y0 x1 y1} about its origin, with its
+# outline and whether a shape lies above the top routing layer.
+proc via_shapes {via} {
+  if {![info exists ::via_cache($via)]} {
+    set boxes {}
+    set x0 1e18; set y0 1e18; set x1 -1e18; set y1 -1e18
+    set high 0
+    foreach box [$via getBoxes] {
+      set name [[$box getTechLayer] getName]
+      lappend boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      set x0 [expr {min($x0, [$box xMin])}]; set y0 [expr {min($y0, [$box yMin])}]
+      set x1 [expr {max($x1, [$box xMax])}]; set y1 [expr {max($y1, [$box yMax])}]
+      if {[info exists ::high_layer($name)]} {
+        set high 1
+      }
+    }
+    set ::via_cache($via) [list [$via getName] $high [list $x0 $y0 $x1 $y1] $boxes]
+  }
+  return $::via_cache($via)
+}
+
+# Counts by kind, with the first few shapes of each for the log.
+array set shape_count {signal_keepout 0 supply_keepout 0 high_signal 0 high_special 0
+  high_pins 0 high_obstructions 0 high_fill 0 high_cells 0}
+array set shape_examples {}
+proc note {kind text} {
+  incr ::shape_count($kind)
+  if {[llength [lindex [array get ::shape_examples $kind] 1]] < 5} {
+    lappend ::shape_examples($kind) $text
+  }
+}
+proc box_text {layer x0 y0 x1 y1} {
+  return [format "%s (%.3f %.3f) (%.3f %.3f)" $layer [um $x0] [um $y0] [um $x1] [um $y1]]
+}
+
+# One shape on one layer of a net: low kind for the keep-out, high kind above the top layer.
+proc check_rect {net layer x0 y0 x1 y1 low_kind high_kind} {
+  if {[info exists ::high_layer($layer)]} {
+    note $high_kind "$net [box_text $layer $x0 $y0 $x1 $y1]"
+  }
+  if {$low_kind ne "" && [info exists ::low_layer($layer)] && [in_square $x0 $y0 $x1 $y1]} {
+    note $low_kind "$net [box_text $layer $x0 $y0 $x1 $y1]"
+  }
+}
+# A via at (x, y) counts once, if any of its shapes does.
+proc check_via {net via x y low_kind high_kind} {
+  lassign [via_shapes $via] name high outline boxes
+  if {$high} {
+    note $high_kind "$net via $name at [format {(%.3f %.3f)} [um $x] [um $y]]"
+  }
+  if {$low_kind eq ""} {
+    return
+  }
+  lassign $outline x0 y0 x1 y1
+  if {![in_square [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]} {
+    return
+  }
+  foreach box $boxes {
+    lassign $box layer x0 y0 x1 y1
+    if {[info exists ::low_layer($layer)]
+        && [in_square [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]} {
+      note $low_kind "$net via $name at [format {(%.3f %.3f)} [um $x] [um $y]]"
+      return
     }
   }
-  set low_layers {}
-  foreach layer $keepout_route_layers {
-    lappend low_layers $layer
-    lappend low_layers V[string range $layer 1 end]
+}
+
+# SIGNAL WIRING
+# Each net's wire, decoded: a segment between two points of a path is as wide as its layer
+# (or its rule) and reaches half that width past each point; vias sit at the path's point,
+# rectangles are given about it.
+set decoder [odb::dbWireDecoder]
+set rects_unmeasured 0
+set rects_near {}
+array set layer_name {}
+array set layer_width {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
   }
-  set wires 0
-  foreach net [$block getNets] {
-    foreach swire [$net getSWires] {
-      foreach box [$swire getWires] {
-        if {[$box isVia]} {
-          set via [$box getBlockVia]
-          if {$via eq "NULL"} {
-            set via [$box getTechVia]
-          }
-          set layer [[$via getBottomLayer] getName]
-        } else {
-          set layer [[$box getTechLayer] getName]
+  set net_name [$net getName]
+  $decoder begin $wire
+  set layer ""
+  set have_point 0
+  set virtual 0
+  set rule_width 0
+  while {1} {
+    set op [$decoder next]
+    if {$op == 12} {
+      break
+    }
+    switch -- $op {
+      0 - 1 - 2 - 3 {
+        # A path, a path from a junction, a short or a virtual wire.
+        set layer [$decoder getLayer]
+        if {![info exists layer_name($layer)]} {
+          set layer_name($layer) [$layer getName]
+          set layer_width($layer) [$layer getWidth]
         }
-        if {$layer in $keepout_route_layers && [overlaps $box]} {
-          incr wires
+        set virtual [expr {$op == 3}]
+        set rule_width 0
+        set have_point 0
+        if {$op == 1 || $op == 2} {
+          lassign [$decoder getPoint] px py
+          set have_point 1
+        }
+      }
+      4 - 5 {
+        lassign [$decoder getPoint] x y
+        if {$have_point && !$virtual && ($x != $px || $y != $py)} {
+          set half [expr {max($layer_width($layer), $rule_width) / 2}]
+          check_rect $net_name $layer_name($layer) [expr {min($x, $px) - $half}] \
+            [expr {min($y, $py) - $half}] [expr {max($x, $px) + $half}] [expr {max($y, $py) + $half}] \
+            signal_keepout high_signal
+        }
+        set px $x
+        set py $y
+        set have_point 1
+      }
+      6 - 7 {
+        set via [expr {$op == 6 ? [$decoder getVia] : [$decoder getTechVia]}]
+        check_via $net_name $via $px $py signal_keepout high_signal
+        set layer [$decoder getLayer]
+        if {![info exists layer_name($layer)]} {
+          set layer_name($layer) [$layer getName]
+          set layer_width($layer) [$layer getWidth]
+        }
+      }
+      8 {
+        if {[catch {$decoder getRect} deltas]} {
+          # OpenROAD's Tcl cannot return a rectangle of the wiring. One whose point lies in
+          # the square counts; one whose point lies within two pitches of it (the patches of
+          # the router reach 1.75 pitches) is only told, as not measured.
+          incr rects_unmeasured
+          if {[info exists low_layer($layer_name($layer))]} {
+            set reach [expr {2 * [$layer getPitch]}]
+            if {[in_square $px $py [expr {$px + 1}] [expr {$py + 1}]]} {
+              check_rect $net_name $layer_name($layer) $px $py [expr {$px + 1}] [expr {$py + 1}] \
+                signal_keepout high_signal
+            } elseif {[in_square [expr {$px - $reach}] [expr {$py - $reach}] [expr {$px + $reach}] \
+                         [expr {$py + $reach}]]} {
+              lappend rects_near "$net_name $layer_name($layer) [format {(%.3f %.3f)} [um $px] [um $py]]"
+            }
+          } else {
+            check_rect $net_name $layer_name($layer) $px $py $px $py "" high_signal
+          }
+          continue
+        }
+        lassign $deltas dx0 dy0 dx1 dy1
+        check_rect $net_name $layer_name($layer) [expr {$px + $dx0}] [expr {$py + $dy0}] \
+          [expr {$px + $dx1}] [expr {$py + $dy1}] signal_keepout high_signal
+      }
+      11 {
+        if {[catch {set rule_width [[$decoder getRule] getWidth]}]} {
+          set rule_width 0
         }
       }
     }
   }
-  if {$inside > 0 || $wires > 0} {
-    fail "keep-out holds $inside instances and $wires supply shapes below M6"
-  } else {
-    pass "keep-out in place, with no cell and no supply shape below M6"
+}
+
+# SUPPLY WIRING, PINS, OBSTRUCTIONS, FILL AND CELL VIEWS
+foreach net [$block getNets] {
+  set net_name [$net getName]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        lassign [$box getViaXY] x y
+        check_via $net_name $via $x $y supply_keepout high_special
+      } else {
+        check_rect $net_name [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] \
+          [$box yMax] supply_keepout high_special
+      }
+    }
   }
+}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        lassign [$box getViaXY] x y
+        check_via "pin [$bterm getName]" $via $x $y "" high_pins
+      } else {
+        check_rect "pin [$bterm getName]" [[$box getTechLayer] getName] [$box xMin] [$box yMin] \
+          [$box xMax] [$box yMax] "" high_pins
+      }
+    }
+  }
+}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  check_rect obstruction [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] \
+    [$box yMax] "" high_obstructions
+}
+if {[catch {$block getFills} fills]} {
+  set fills {}
+}
+foreach fill $fills {
+  set box [$fill getRect]
+  check_rect fill [[$fill getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+    "" high_fill
+}
+# The views of the placed cells and macros: each shape above the top layer counts once per
+# instance.
+array set instances_of {}
+set inside 0
+set inside_examples {}
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} {
+    continue
+  }
+  incr instances_of([$inst getMaster])
+  set box [$inst getBBox]
+  if {[in_square [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+    incr inside
+    if {[llength $inside_examples] < 5} {
+      lappend inside_examples [$inst getName]
+    }
+  }
+}
+foreach master [array names instances_of] {
+  set high {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [info exists high_layer([$layer getName])]} {
+          lappend high "[$mterm getName] [$layer getName]"
+        }
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if {$layer ne "NULL" && [info exists high_layer([$layer getName])]} {
+      lappend high "OBS [$layer getName]"
+    }
+  }
+  foreach shape $high {
+    note high_cells "[$master getName] $shape"
+    incr shape_count(high_cells) [expr {$instances_of($master) - 1}]
+  }
+}
+
+if {$rects_unmeasured > 0} {
+  puts "$rects_unmeasured rectangles of the wiring not measured (this tool's Tcl gives no\
+    rectangle), [llength $rects_near] of them near the keep-out: [lrange $rects_near 0 4];\
+    laypnr on the .odb measures them"
+}
+set signal_inside $shape_count(signal_keepout)
+set supply_inside $shape_count(supply_keepout)
+set high_total 0
+set high_parts {}
+foreach {kind label} {high_signal "signal wiring" high_special "supply wiring" high_pins pins
+                      high_obstructions obstructions high_fill fill high_cells "cell views"} {
+  incr high_total $shape_count($kind)
+  lappend high_parts "$shape_count($kind) $label"
+}
+set square_text [format "(%.3f %.3f) to (%.3f %.3f)" [um $kx0] [um $ky0] [um $kx1] [um $ky1]]
+figure keepout_cells $inside
+figure keepout_supply_shapes $supply_inside
+figure keepout_signal_shapes $signal_inside
+figure shapes_above_$route_top_layer $high_total
+if {$stage eq "route" && $wired_nets == 0} {
+  fail "no signal wiring in a routed layout"
+}
+if {$inside > 0 || $supply_inside > 0} {
+  fail "keep-out $square_text holds $inside instances and $supply_inside supply shapes below M6:\
+    [concat [lrange $inside_examples 0 4] [lindex [array get shape_examples supply_keepout] 1]]"
+} else {
+  pass "keep-out $square_text holds no cell and no supply shape below M6"
+}
+if {$signal_inside > 0} {
+  fail "keep-out holds $signal_inside shapes of signal wires and vias on\
+    [lindex $keepout_route_layers 0] to [lindex $keepout_route_layers end]:\
+    [join $shape_examples(signal_keepout) {; }]"
+} elseif {$stage eq "route"} {
+  pass "keep-out holds no signal wire or via on [lindex $keepout_route_layers 0] to\
+    [lindex $keepout_route_layers end] ($wired_nets nets with wiring)"
+}
+if {$high_total > 0} {
+  set examples {}
+  foreach kind [array names shape_examples high_*] {
+    lappend examples {*}$shape_examples($kind)
+  }
+  fail "$high_total shapes above $route_top_layer ([join $high_parts {, }]):\
+    [join [lrange $examples 0 4] {; }]"
+} else {
+  pass "no shape above $route_top_layer ([join $high_parts {, }])"
 }
 
 # TAPS
