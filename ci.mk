@@ -41,10 +41,12 @@ signoff_run: views_rebuilt doc_picture handoff
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/chipkill_slice
 
 # PICTURE
-# The small picture of the routed layout in the README.
+# The small picture of the routed layout in the README, without the wiring: cells, macros,
+# pins and the keep-out. The GUI, offscreen, highlights the cells and outlines the keep-out.
+# The placement density goes with the run record, in the layout folder.
 doc_picture: $(PNR_DIR)/6_final.def
-	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=doc/layout.png RESOLUTION=0.25 \
-	  $(OPENROAD) -exit -no_init -no_splash flow/draw.tcl > $(PNR_DIR)/doc_picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=doc/layout.png DENSITY_IMAGE=$(PNR_DIR)/6_final_density.png \
+	  RESOLUTION=0.3 $(OPENROAD) -gui -exit -no_init -no_splash flow/draw.tcl > $(PNR_DIR)/doc_picture.log 2>&1
 
 # HAND-OFF VIEWS
 # GDS, netlist, parasitics, the three mode constraints, the abstract and a timing view for
