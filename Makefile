@@ -26,7 +26,7 @@ AFTER_TREE := $(SDC_FLOW) $(SDC_INCLUDES) $(CORNER_VIEWS) flow/reports.tcl $(COM
 MODES := func shift capture
 CORNERS := SS TT FF
 
-.PHONY: all views synth floorplan scan place picture check_floorplan cts repair grt route gds \
+.PHONY: all views synth floorplan scan place picture decap_capacitance check_floorplan cts repair grt route gds \
   test clean FORCE
 .DELETE_ON_ERROR:
 
@@ -190,6 +190,13 @@ $(PNR_DIR)/6_final.gds: $(STAMPS)/gds.sha
 	  -rd allow_empty=ram_1w1r_128x64 -r flow/stream_gds.py > $(PNR_DIR)/6_final_gds.log 2>&1 \
 	  || { tail -5 $(PNR_DIR)/6_final_gds.log; exit 1; }
 	@tail -1 $(PNR_DIR)/6_final_gds.log
+
+# The decap cells' capacitance and leakage at each corner, for the fill settings.
+decap_capacitance:
+	@mkdir -p $(BUILD)/decap
+	sh scripts/decap_capacitance.sh $(BUILD)/decap > $(BUILD)/decap/capacitance.txt \
+	  || { cat $(BUILD)/decap/capacitance.txt; exit 1; }
+	@cat $(BUILD)/decap/capacitance.txt
 
 # CHECKS
 check_floorplan: $(PNR_DIR)/3_place.def

@@ -153,6 +153,25 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_
 
 # ROUTE AND FILL
 set extraction_rules $platform_dir/rcx_patterns.rules
+# Decaps fill the free sites before detailed routing, so that the router sees their first
+# metal; fillers take the gaps of under four sites that are left, after routing. Only the
+# R flavour, the one of lowest leakage.
+# The kit's Liberty has no figure for them. Capacitance in fF, VDD to VSS, at TT is from
+# make decap_capacitance: a small-signal run at 1 GHz of the kit's transistor netlist of each
+# cell with its device models, wiring left out (0.324 fF a pair of 3-fin devices at SS,
+# 0.396 at TT, 0.498 at FF).
+set decap_cells {
+  DECAPx10_ASAP7_75t_R 3.96
+  DECAPx6_ASAP7_75t_R  2.37
+  DECAPx4_ASAP7_75t_R  1.58
+  DECAPx2_ASAP7_75t_R  0.79
+  DECAPx1_ASAP7_75t_R  0.40
+}
+# Target in fF: nine times the cells' switched capacitance per cycle, for a droop of 10% from
+# local charge alone (18.8 mW of the 41.8 mW at 0.7 V and 1 GHz: 38 pF). The free sites hold
+# about a quarter of it, so every gap of four sites or more takes decaps, the rows of worst
+# IR drop first.
+set decap_target_cap 350000
 set fill_cells {
   FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
