@@ -32,13 +32,16 @@ signoff_early: $(PNR_DIR)/3_place.def
 
 # SIGN-OFF
 # The whole layout, the project's own checks on the routed database, then the sign-off
-# command. make -k runs them all even where one fails.
+# command. The hand-off comes last, since its timing check compares with this sign-off's
+# figures.
 signoff: route gds
 	$(MAKE) checks DB=$(PNR_DIR)/6_final.odb
 	$(MAKE) signoff_run
+	$(MAKE) handoff
 
-signoff_run: views_rebuilt doc_picture handoff
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/chipkill_slice
+SIGNOFF_FLAGS ?=
+signoff_run: views_rebuilt doc_picture
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/chipkill_slice
 
 # PICTURE
 # The small picture of the routed layout in the README, without the wiring: cells, macros,
@@ -49,18 +52,133 @@ doc_picture: $(PNR_DIR)/6_final.def
 	  RESOLUTION=0.3 $(OPENROAD) -gui -exit -no_init -no_splash flow/draw.tcl > $(PNR_DIR)/doc_picture.log 2>&1
 
 # HAND-OFF VIEWS
-# GDS, netlist, parasitics, the three mode constraints, the abstract and a timing view for
-# each corner, in build/handoff.
+# GDS, netlist, parasitics, the abstract and a timing view for each corner, and one
+# standalone SDC per mode written from the routed database (flow/handoff_sdc.tcl), in
+# build/handoff. Then the checks of the hand-off: each SDC is scanned for anything that needs
+# this machine or the project, read back against its sources, and timed in a fresh timing
+# session with the hand-off files alone beside the sign-off's figures (timing_check.txt); and
+# the hold-buffer report (hold_buffers.txt). Work files go to build/handoff_work.
 HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_MODES := func shift capture
+HANDOFF_CORNERS := SS TT FF
+SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/chipkill_slice/report.json
+HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(mode).sdc)
+sta_run = $(call pnr_script,1,$(2)) > $(1) 2>&1
+# Runs a step of a hand-off script once per mode (or mode and corner), and shows the FAIL lines
+# of the logs of any that fail.
+handoff_steps = status=0; for mode in $(HANDOFF_MODES); do for corner in $(2); do \
+  log=$(HANDOFF_WORK)/$(1)_$${mode}_$$corner.log; \
+  MODE=$$mode CORNER=$$corner $(3) > $$log 2>&1 || { grep -h '^FAIL\|^Error' $$log; status=1; }; \
+  done; done; test $$status -eq 0
 
 handoff: $(PNR_DIR)/6_final.gds
-	@mkdir -p $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	for corner in SS TT FF; do \
 	  CORNER=$$corner $(call pnr_run,$(HANDOFF_DIR)/views_$$corner.log,flow/handoff.tcl) || exit 1; \
 	done
 	cp $(PNR_DIR)/6_final.gds $(HANDOFF_DIR)/chipkill_slice.gds
 	cp $(PNR_DIR)/6_final.v $(HANDOFF_DIR)/chipkill_slice.v
 	cp $(PNR_DIR)/6_final.spef $(HANDOFF_DIR)/chipkill_slice.spef
-	cp constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/common.tcl \
-	  constraints/test_ports.tcl $(HANDOFF_DIR)/
+	rm -f $(HANDOFF_DIR)/common.tcl $(HANDOFF_DIR)/test_ports.tcl
+	@$(call handoff_steps,measure,$(HANDOFF_CORNERS),STEP=measure HANDOFF_DIR=$(HANDOFF_DIR) \
+	  HANDOFF_WORK=$(HANDOFF_WORK) $(call pnr_script,$(THREADS),flow/handoff_sdc.tcl))
+	@$(call handoff_steps,write,all,STEP=write HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) \
+	  $(call pnr_script,$(THREADS),flow/handoff_sdc.tcl))
+	@$(call handoff_steps,readback,all,STEP=readback HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) \
+	  $(call pnr_script,$(THREADS),flow/handoff_sdc.tcl))
+	@grep -h '^pass' $(HANDOFF_WORK)/readback_*_all.log
+	SDC_FILES="$(HANDOFF_SDCS)" $(call pnr_script,1,flow/handoff_scan.tcl)
+	@# The nine fresh sessions run side by side, one thread each.
+	@pids=; for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  STEP=time MODE=$$mode CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) \
+	    $(call sta_run,$(HANDOFF_WORK)/time_$${mode}_$$corner.log,flow/handoff_check.tcl) & pids="$$pids $$!"; \
+	done; done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h '^mode\|^FAIL\|^Error' $(HANDOFF_WORK)/time_*.log; test $$status -eq 0
+	STEP=table HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) SIGNOFF_REPORT=$(SIGNOFF_REPORT) \
+	  DEF=$(PNR_DIR)/6_final.def $(call pnr_script,1,flow/handoff_check.tcl)
+	@$(call handoff_steps,hold,TT,STEP=mode DB=$(PNR_DIR)/6_final.odb SPEF=$(PNR_DIR)/6_final.spef \
+	  HANDOFF_WORK=$(HANDOFF_WORK) $(call pnr_script,$(THREADS),scripts/hold_buffer_report.tcl))
+	STEP=report DB=$(PNR_DIR)/6_final.odb HANDOFF_WORK=$(HANDOFF_WORK) OUTPUT=$(HANDOFF_DIR)/hold_buffers.txt \
+	  $(call pnr_script,$(THREADS),scripts/hold_buffer_report.tcl) > $(HANDOFF_WORK)/hold_report.log 2>&1 || \
+	  { grep '^FAIL\|undecided' $(HANDOFF_WORK)/hold_report.log; exit 1; }
+	@grep '^pass\|^hold' $(HANDOFF_WORK)/hold_report.log
+	for corner in $(HANDOFF_CORNERS); do \
+	  CORNER=$$corner DB=$(PNR_DIR)/6_final.odb SPEF=$(PNR_DIR)/6_final.spef \
+	    $(call pnr_script,$(THREADS),scripts/clock_report.tcl) > $(HANDOFF_WORK)/clocks_$$corner.log 2>&1 \
+	    || { grep '^FAIL\|^Error' $(HANDOFF_WORK)/clocks_$$corner.log; exit 1; }; \
+	done
+	{ grep -h -m1 '^corner ' $(HANDOFF_WORK)/clocks_SS.log; \
+	  for corner in $(HANDOFF_CORNERS); do grep -h "^$$corner " $(HANDOFF_WORK)/clocks_$$corner.log; done; } \
+	  > $(HANDOFF_DIR)/clock_latency.txt
+	@cat $(HANDOFF_DIR)/clock_latency.txt
 	@ls $(HANDOFF_DIR)
+
+# TESTS OF THE HAND-OFF CHECKS
+# Each check of make handoff must reject one bad input; they run on the files of make handoff.
+HANDOFF_TEST := $(HANDOFF_WORK)/tests
+.PHONY: test_handoff test_handoff_scan test_handoff_sdc test_handoff_check test_handoff_hold_buffers
+
+test_handoff: test_handoff_scan test_handoff_sdc test_handoff_check test_handoff_hold_buffers
+
+# A standalone SDC that still sources the sign-off's helper, and one that still reads a variable.
+test_handoff_scan:
+	@mkdir -p $(HANDOFF_TEST)
+	{ cat $(HANDOFF_DIR)/func.sdc; echo "source /opt/signoff/sdc.tcl"; } > $(HANDOFF_TEST)/sourcing.sdc
+	$(EXPECT_FAILURE) "a standalone SDC with a source line" "source command" \
+	  env SDC_FILES=$(HANDOFF_TEST)/sourcing.sdc $(call pnr_script,1,flow/handoff_scan.tcl)
+	sed '0,/-max 400/s//-max $$link_budget/' $(HANDOFF_DIR)/func.sdc > $(HANDOFF_TEST)/variable.sdc
+	$(EXPECT_FAILURE) "a standalone SDC with a Tcl variable" "no such variable" \
+	  env SDC_FILES=$(HANDOFF_TEST)/variable.sdc $(call pnr_script,1,flow/handoff_scan.tcl)
+
+# The writer refuses a mode SDC that sources a file of this machine other than the sign-off's
+# helper, and the read-back check refuses a standalone SDC that lost its crossing exceptions.
+test_handoff_sdc:
+	@mkdir -p $(HANDOFF_TEST)/sdc
+	$(EXPECT_FAILURE) "a mode SDC that sources a file of this machine" "outside the repository" \
+	  env STEP=write MODE=func MODE_SDC=tests/cases/handoff_machine_source.sdc HANDOFF_DIR=$(HANDOFF_TEST)/sdc \
+	  HANDOFF_WORK=$(HANDOFF_WORK) $(call pnr_script,$(THREADS),flow/handoff_sdc.tcl)
+	grep -v '^set_false_path -hold -from \[get_clocks' $(HANDOFF_DIR)/func.sdc > $(HANDOFF_TEST)/sdc/func.sdc
+	$(EXPECT_FAILURE) "a standalone SDC without its crossing exceptions" "does not give the constraints" \
+	  env STEP=readback MODE=func HANDOFF_DIR=$(HANDOFF_TEST)/sdc HANDOFF_WORK=$(HANDOFF_WORK) \
+	  $(call pnr_script,$(THREADS),flow/handoff_sdc.tcl)
+
+# The fresh session refuses a reference pin that the netlist lacks, and the table refuses a
+# difference from the sign-off with no reason: func at SS timed with ideal clocks.
+test_handoff_check:
+	@mkdir -p $(HANDOFF_TEST)/check/work
+	ln -sf $(abspath $(HANDOFF_DIR))/chipkill_slice.v $(abspath $(HANDOFF_DIR))/chipkill_slice.spef \
+	  $(HANDOFF_TEST)/check/
+	sed 's/-reference_pin \[get_pins {[^}]*}\]/-reference_pin [get_pins {u_no_such_register\/CLK}]/' \
+	  $(HANDOFF_DIR)/func.sdc > $(HANDOFF_TEST)/check/func.sdc
+	$(EXPECT_FAILURE) "a reference pin that the netlist lacks" "match nothing in the hand-off netlist" \
+	  env STEP=time MODE=func CORNER=SS HANDOFF_DIR=$(HANDOFF_TEST)/check HANDOFF_WORK=$(HANDOFF_TEST)/check/work \
+	  $(call pnr_script,1,flow/handoff_check.tcl)
+	cp $(HANDOFF_WORK)/time_*.txt $(HANDOFF_WORK)/ends_*.tsv $(HANDOFF_TEST)/check/work/
+	grep -v '^set_propagated_clock' $(HANDOFF_DIR)/func.sdc > $(HANDOFF_TEST)/check/func.sdc
+	STEP=time MODE=func CORNER=SS HANDOFF_DIR=$(HANDOFF_TEST)/check HANDOFF_WORK=$(HANDOFF_TEST)/check/work \
+	  $(call pnr_script,1,flow/handoff_check.tcl) | grep '^mode'
+	$(EXPECT_FAILURE) "func timed with ideal clocks" "no reason found" \
+	  env STEP=table HANDOFF_DIR=$(HANDOFF_TEST)/check HANDOFF_WORK=$(HANDOFF_TEST)/check/work \
+	  SIGNOFF_REPORT=$(SIGNOFF_REPORT) DEF=$(PNR_DIR)/6_final.def $(call pnr_script,1,flow/handoff_check.tcl)
+
+# A copy of the database with every standard cell renamed as hold repair names its buffers,
+# and one with only the clock root buffer so renamed, which no class fits.
+test_handoff_hold_buffers:
+	@mkdir -p $(HANDOFF_TEST)/all_hold $(HANDOFF_TEST)/clock_hold
+	DB=$(PNR_DIR)/6_final.odb OUTPUT=$(HANDOFF_TEST)/all_hold.odb \
+	  $(call pnr_script,$(THREADS),tests/cases/rename_cells_hold.tcl) > /dev/null
+	for mode in $(HANDOFF_MODES); do STEP=mode MODE=$$mode DB=$(HANDOFF_TEST)/all_hold.odb SPEF= \
+	  HANDOFF_WORK=$(HANDOFF_TEST)/all_hold $(call pnr_script,$(THREADS),scripts/hold_buffer_report.tcl) \
+	  | grep '^mode' || exit 1; done
+	$(EXPECT_FAILURE) "a database of hold buffers only" "the limit is under" \
+	  env STEP=report DB=$(HANDOFF_TEST)/all_hold.odb HANDOFF_WORK=$(HANDOFF_TEST)/all_hold \
+	  OUTPUT=$(HANDOFF_TEST)/all_hold/hold_buffers.txt $(call pnr_script,$(THREADS),scripts/hold_buffer_report.tcl)
+	DB=$(PNR_DIR)/6_final.odb OUTPUT=$(HANDOFF_TEST)/clock_hold.odb \
+	  $(call pnr_script,$(THREADS),tests/cases/rename_clock_buffer_hold.tcl)
+	for mode in $(HANDOFF_MODES); do STEP=mode MODE=$$mode DB=$(HANDOFF_TEST)/clock_hold.odb SPEF= \
+	  HANDOFF_WORK=$(HANDOFF_TEST)/clock_hold $(call pnr_script,$(THREADS),scripts/hold_buffer_report.tcl) \
+	  | grep '^mode' || exit 1; done
+	$(EXPECT_FAILURE) "a clock buffer named as a hold buffer" "fit no class" \
+	  env STEP=report DB=$(HANDOFF_TEST)/clock_hold.odb HANDOFF_WORK=$(HANDOFF_TEST)/clock_hold \
+	  OUTPUT=$(HANDOFF_TEST)/clock_hold/hold_buffers.txt $(call pnr_script,$(THREADS),scripts/hold_buffer_report.tcl)

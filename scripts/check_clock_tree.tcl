@@ -33,30 +33,7 @@ set_propagated_clock [all_clocks]
 set parasitics [load_parasitics [from_env SPEF $build_dir/checks/extracted.spef]]
 puts "clocks propagated at SS, parasitics $parasitics"
 
-# Memory clock pins are found through the clocks that reach them, because the register
-# query misses a memory pin that launches nothing, such as a write clock.
-set memory_pins {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      set pin [sta::db_to_sta_pin $iterm]
-      foreach clock [get_property $pin clocks] {
-        dict lappend memory_pins [get_name $clock] $pin
-      }
-    }
-  }
-}
-
-proc clock_arrival {pin} {
-  set arrival [get_property $pin arrival_max_rise]
-  if {$arrival eq "" || $arrival > 1e6} {
-    check_fail "no clock arrival at [get_full_name $pin]"
-  }
-  return $arrival
-}
+set memory_pins [memory_clock_pins]
 
 set failed 0
 foreach clock $domains {

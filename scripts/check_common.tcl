@@ -129,3 +129,32 @@ proc load_parasitics {spef} {
   estimate_parasitics -placement
   return "estimated from the placement (set_wire_rc)"
 }
+
+# CLOCK PINS
+# Memory clock pins are found through the clocks that reach them, because the register
+# query misses a memory pin that launches nothing, such as a write clock.
+proc memory_clock_pins {} {
+  set memory_pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set pin [sta::db_to_sta_pin $iterm]
+        foreach clock [get_property $pin clocks] {
+          dict lappend memory_pins [get_name $clock] $pin
+        }
+      }
+    }
+  }
+  return $memory_pins
+}
+
+proc clock_arrival {pin} {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || $arrival > 1e6} {
+    check_fail "no clock arrival at [get_full_name $pin]"
+  }
+  return $arrival
+}
