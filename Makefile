@@ -135,8 +135,16 @@ $(PNR_DIR)/5_grt.odb: $(STAMPS)/grt.sha
 	$(call pnr_run,$(PNR_DIR)/5_grt.log,flow/global_route.tcl)
 	@sed -n '/after repair/,$$p' $(PNR_DIR)/5_grt_timing.txt
 
+# The fullest tiles of the global route, for the run record.
+$(STAMPS)/grt_tiles.sha: $(PNR_DIR)/5_grt.odb FORCE
+	@scripts/stamp.sh $@ $(PNR_DIR)/5_grt.odb scripts/grt_tiles.tcl scripts/check_common.tcl $(COMMON)
+
+$(PNR_DIR)/5_grt_tiles.txt: $(STAMPS)/grt_tiles.sha
+	DB=$(PNR_DIR)/5_grt.odb $(call pnr_script,$(THREADS),scripts/grt_tiles.tcl) > $@.log 2>&1 || { tail -3 $@.log; exit 1; }
+	@sed -n '/^tiles of/,$$p' $@.log > $@
+
 # DETAILED ROUTE AND FILL
-route: $(PNR_DIR)/6_final_modes.txt $(PNR_DIR)/6_final.png
+route: $(PNR_DIR)/6_final_modes.txt $(PNR_DIR)/6_final.png $(PNR_DIR)/5_grt_tiles.txt
 
 $(STAMPS)/route.sha: $(PNR_DIR)/5_grt.odb FORCE
 	@scripts/stamp.sh $@ $(PNR_DIR)/5_grt.odb flow/detail_route.tcl $(AFTER_TREE)
