@@ -312,6 +312,11 @@ switch $step {
               common clock path between a rising and a falling edge the sign-off credits and this timer\
               does not (see LOCKUP LATCHES); endpoint by endpoint the median difference is\
               [format %.1f $median] ps."
+          } elseif {!$fewer && !$spread && $end ne $their_end && [dict exists $their_slacks $end]} {
+            set theirs_here [format %.1f [expr {[dict get $their_slacks $end]}]]
+            lappend notes "$label ($diff ps): the worst endpoint here ($end) is another than the sign-off's,\
+              which times it at $theirs_here ps against [set $side] here; the delays differ by the parasitics\
+              (see PARASITICS), and endpoint by endpoint the median difference is [format %.1f $median] ps."
           } elseif {!$fewer && !$spread && $end eq $their_end} {
             lappend notes "$label ($diff ps): the same worst path as the sign-off's (to $end), with other delays,\
               which come from the parasitics (see PARASITICS); endpoint by endpoint the median difference is\
