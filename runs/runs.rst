@@ -62,3 +62,12 @@ come from the flow's own reports, sign-off figures from the sign-off report.
      - 0
      - 0
      - 4,790.7
+   * - r06 sign-off with the frozen outline
+     - 0138c68
+     - whole sign-off, SIGNOFF PASS, hand-off
+     - +54.4 (worst, func SS)
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0
+     - 4,787.2

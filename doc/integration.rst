@@ -1,0 +1,223 @@
+Chipkill slice integration notes
+================================
+
+The chipkill slice is one flat ASAP7 block of 166.320 by 103.950 um with nine two-clock
+memories placed inside it.
+These notes are for the team that places it at the top level.
+Every figure below comes from run r06 (commit 0138c68), its sign-off and the
+``make handoff`` that followed it on the same routed database.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views into ``build/handoff``, after ``make signoff``.
+
+============================== ====================================================================
+View                           How it is made
+============================== ====================================================================
+``chipkill_slice.gds``         the routed DEF streamed with the kit's cell layouts; the memories
+                               are cells that hold only their LEF pins
+``chipkill_slice.lef``         abstract of the routed database, written in the TT session, pins
+                               on their shapes, supply pins on the M7 straps, M1 to M7 obstructed
+``chipkill_slice_ss.lib``,     timing model of func mode, one session a corner, from the routed
+``_tt.lib``, ``_ff.lib``       database and SPEF, without the input driving cell
+``chipkill_slice.v``           the routed netlist, without taps, decaps and fillers
+``chipkill_slice.spef``        the router's extraction of the routed database
+``func.sdc``, ``shift.sdc``,   standalone constraints of each mode, written from the routed
+``capture.sdc``                database (see below)
+``hold_buffers.txt``           hold buffers and delay cells by count, area and place
+``clock_latency.txt``          clock latencies of each domain at SS, TT and FF
+``timing_check.txt``           the standalone constraints timed in a fresh session
+============================== ====================================================================
+
+The standalone SDCs hold no ``source`` command, no path and no Tcl.
+Each port budget counts from one register clock pin per clock, named in the file, which is
+the pin nearest the clock's mean arrival at SS, TT and FF at once (at most 0.7 ps off).
+The timer then takes that pin's latency at each corner.
+Each file was read in a fresh session with only the netlist, the SPEF, the kit's Liberty and
+the memory views.
+Its worst slacks stand beside the sign-off's here.
+
+======= ============ ============ ============
+Mode    Check        Hand-off     Sign-off
+======= ============ ============ ============
+func    setup, SS    +47.9 ps     +54.4 ps
+func    hold, TT     +19.4 ps     +18.8 ps
+func    hold, FF     +9.1 ps      +8.6 ps
+shift   setup, SS    +4445.9 ps   +4474.6 ps
+shift   hold, TT     +15.4 ps     +18.8 ps
+shift   hold, FF     +6.4 ps      +8.6 ps
+capture setup, SS    +4445.9 ps   +4474.6 ps
+capture hold, TT     +15.4 ps     +18.8 ps
+capture hold, FF     +6.4 ps      +8.6 ps
+======= ============ ============ ============
+
+The larger differences have three causes, which ``timing_check.txt`` gives path by path:
+
+* The sign-off extracts the layout again with its own settings and gets about 10% less wire
+  capacitance. Endpoint by endpoint the two agree to a median of 1 to 3 ps, and the
+  hand-off SPEF is the more pessimistic on the worst func setup path (-6.5 ps) and the
+  worst test-mode hold path (-3.4 ps at TT, on the scan input ``scan_in[14]``).
+* A lockup latch opens on the falling edge of the clock whose rising edge launches its data.
+  The sign-off credits the common clock path across the two edges, and the fresh session
+  does not, so test-mode setup through a latch reads 16 to 29 ps lower.
+* The kit's ICG Liberty has a conditional clock arc that a stock OpenSTA session takes
+  instead of the plain one when ``scan_en`` is held at 1, so that no rising clock passes any
+  clock gate in shift mode and most registers go untimed. The session of this check keeps
+  the plain arcs. A top-level timer must be seen to time all 16 clock gates in shift mode.
+
+Pins
+----
+
+=========== ===== ========================================================================
+Edge        Layer Pins
+=========== ===== ========================================================================
+north       M5    ``lnk_in_*`` on the west half, each data byte beside its enable, and
+                  ``lnk_out_*`` on the east half
+south       M5    ``dfi_*`` of subchannel 0 on the west half and subchannel 1 on the east
+                  half; the read and write bits of each device side by side, in device
+                  order from west to east
+west        M4    clocks, ``test_clk``, resets, ``test_mode``, ``scan_en``, ``scan_in``,
+                  ``scan_out``, ``sch_*`` and ``ahb_*``, from north to south
+east        none
+=========== ===== ========================================================================
+
+The supply pins are the block's M7 straps: 16 for ``VDD`` and 16 for ``VSS``, each 0.544 um
+wide, running the full core height (y = 1.341 to 102.609 um) at a pitch of 10.8 um.
+The top connects to them from M8 with vias onto every strap.
+The block draws nothing above M7.
+
+IR drop
+-------
+
+The sign-off measured 0.74% (5.2 mV) of static drop on each rail inside the block, with
+2.5 mW in each memory and every M7 strap held at the supply.
+The drops add, so 1.26% of the 2% per rail is left to the top's grid down to the M7 straps.
+
+Clocks
+------
+
+Each domain's tree starts at a clock mux by the west edge.
+In func mode ``clk_core``, ``clk_lnk`` and ``clk_fab`` are timed and ``test_clk`` is held
+low.
+In shift and capture mode ``test_clk`` drives all three trees, with ``test_mode`` at 1 and
+the functional clocks held low; ``scan_en`` is 1 in shift and 0 in capture.
+
+Latency from the clock port, with derates off and the hand-off SPEF
+(``clock_latency.txt``):
+
+======== ========= ==================== ================== ==================
+Corner   Clock     Registers, mean      Port registers     Memory clock pins
+                   (range)              (range)            (range)
+======== ========= ==================== ================== ==================
+SS       clk_core  284.8 (272.9-297.9)  274.4-297.9        219.6-230.8
+SS       clk_lnk   280.1 (267.8-283.2)  275.9-283.2        239.9-260.1
+SS       clk_fab   291.8 (277.3-295.5)  279.3-285.9
+TT       clk_core  214.1 (203.0-224.7)  204.4-224.7        163.1-168.2
+TT       clk_lnk   210.5 (199.3-213.4)  204.7-213.4        174.5-193.2
+TT       clk_fab   216.2 (206.1-219.6)  208.0-211.0
+FF       clk_core  174.4 (162.8-183.6)  164.6-183.6        131.2-133.3
+FF       clk_lnk   171.4 (160.8-174.3)  164.1-174.3        137.5-155.5
+FF       clk_fab   172.9 (164.8-176.3)  165.6-167.8
+======== ========= ==================== ================== ==================
+
+All figures are in ps.
+Port registers are the flip-flops within reach of a data port.
+The memory clock pins hang ahead of their domain's registers on purpose (40 ps asked of the
+tree, 30 to 60 ps at SS as built), to ease the memories' input hold.
+The top should balance each of its clocks to the mean register latency of the domain.
+The sign-off's own mean arrivals, from its extraction and with its derates, are 271.6,
+269.8 and 280.7 ps at SS.
+
+Port budgets
+------------
+
+Budgets count from each clock's mean arrival at its registers, through the reference pins of
+the standalone SDCs.
+The minimum input delays are the input hold that the block assumes: an input may change no
+earlier than that after the clock's mean arrival at the block's registers.
+
+=================== ========== ============= ============= =============
+Interface           Clock      Input, max    Input, min    Output, max
+=================== ========== ============= ============= =============
+host link           clk_lnk    400 ps        0 ps          400 ps
+DFI                 clk_core   500 ps        40 ps         500 ps
+scheduler           clk_core   450 ps        0 ps          450 ps
+AHB-Lite            clk_fab    1000 ps       0 ps          1000 ps
+test ports          test_clk   3000 ps       0 ps          3000 ps
+=================== ========== ============= ============= =============
+
+The minimum output delay is 0 on every output.
+Each reset is bounded at 1000 ps from its pin to its synchronizers, with removal not
+checked.
+Outputs are timed into 5 fF, the DFI write outputs into 10 fF.
+
+Hold repair padded the input paths against these minimum delays.
+Of the 2,330 hold buffers and delay cells (190.5 um2, 3.98% of the standard-cell area),
+1,287 sit on DFI inputs and 486 on link inputs (``hold_buffers.txt``).
+A top level that can promise a larger minimum input delay frees them, and the setup slack
+they cost.
+
+Resets
+------
+
+Each domain has its own reset, asserted asynchronously and released through a reset
+synchronizer on its own clock.
+Every reset must be held low for at least 32 cycles of its own clock.
+
+* A core reset alone empties both queues, clears the core side's counters, tags and
+  reservations, and still drives the write data cycles of accepted writes on the DFI, poisoned.
+  The link side raises ``lnk_out_flush`` until the link layer acknowledges on
+  ``lnk_in_flush_ack``.
+* A link reset alone clears the link side. The core side closes the scheduler port, lets
+  every accepted slot finish, then clears its pointers and reports ready.
+* A fabric reset alone clears the AHB-Lite registers and the fabric side of the counter
+  handshake.
+
+After a core reset the scheduler port stays closed for 24 core cycles after the reset ends,
+and until the link side is ready.
+
+Scan
+----
+
+``scan_en`` selects shift, and ``test_mode`` switches every tree to ``test_clk`` and passes
+the reset pins straight to their domains.
+In func mode both must be held at 0; ``scan_out`` is then held low.
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``.
+
+======== =========== ======== ==============
+Chains   Domain      Flops    Lockup latches
+======== =========== ======== ==============
+0 to 11  clk_core    429-430  1 to 4 each
+12 to 14 clk_lnk     410-411  1 to 5 each
+15       clk_fab     212      1
+======== =========== ======== ==============
+
+The chains hold 6,600 flops and 47 lockup latches (DLLx1) in all.
+A chain runs branch by branch, where a branch is the set of flops behind one clock gate, and
+a latch sits wherever the chain passes from one branch to the next.
+Shifting through every chain passed in a simulation of the routed netlist without delays.
+
+Thermal keep-out
+----------------
+
+The thermal sensor's keep-out is the square from (77.160, 28.650) to (89.160, 40.650) um.
+It holds no cell, no supply shape and no signal wire or via on M1 to M5; the floorplan check
+of the routed database counts zero of each.
+Only M6 and M7 cross it, so the top may route M6 and M7 over the sensor's site, and M8 and
+M9 anywhere over the block.
+
+Memory views
+------------
+
+The memory ``ram_1w1r_128x64`` has views of the project's own: a LEF of 17.064 by 24.840 um,
+Liberty at SS, TT and FF, and a behavioural model.
+They are scaled from the kit's typical single-port 128x64 abstract, so every figure that
+rests on a memory is an estimate, and the memories are empty cells in DRC and LVS.
+When the real views arrive, the following must be redone:
+
+* the floorplan, if the size or the pin places differ, since the nine memories fill the
+  core's width in one row;
+* the memory clock advance of 40 ps and the hold repair of the memory inputs;
+* the IR drop and power with the memories' own currents in place of 2.5 mW each;
+* DRC and LVS with the memories' layouts, and then the whole sign-off and the hand-off.
