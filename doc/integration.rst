@@ -82,7 +82,7 @@ west        M4    clocks, ``test_clk``, resets, ``test_mode``, ``scan_en``, ``sc
 east        none
 =========== ===== ========================================================================
 
-The supply pins are the block's M7 straps: 16 for ``VDD`` and 16 for ``VSS``, each 0.544 um
+The supply pins are the block's M7 straps: 15 for ``VDD`` and 15 for ``VSS``, each 0.544 um
 wide, running the full core height (y = 1.341 to 102.609 um) at a pitch of 10.8 um.
 The top connects to them from M8 with vias onto every strap.
 The block draws nothing above M7.

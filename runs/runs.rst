@@ -71,3 +71,12 @@ come from the flow's own reports, sign-off figures from the sign-off report.
      - 0
      - 0
      - 4,787.2
+   * - r07 release 1.0
+     - c840d38
+     - clean clone, whole sign-off with the release bars, SIGNOFF PASS
+     - +54.4 (worst, func SS)
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0
+     - 4,787.2

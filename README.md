@@ -14,7 +14,8 @@ off in functional, scan shift and stuck-at capture modes at SS, TT and FF.
 ## Targets and results
 
 Figures come from commit 0138c68: the sign-off run r06 (`runs/r06_closure_signoff.rst`) and
-the project's own checks on the same routed database. The memory views are estimates scaled
+the project's own checks on the same routed database. Run r07 rebuilt the release commit
+c840d38 from a clean clone into the same routed layout, byte for byte. The memory views are estimates scaled
 from the kit's typical single-port abstract, so every figure that involves the memories is an
 estimate.
 
@@ -42,11 +43,18 @@ estimate.
 The fill puts 29,688 decap cells (6,815.7 um2, about 80.8 pF at TT) into the free sites
 before detailed routing, and fillers into what is left.
 
+## Release
+
+Release 1.0 is commit c840d38, tagged `v1.0`. A clean clone of it gave SIGNOFF PASS in
+`make signoff` and again with the release bars (`signoff run --release`, run r07), with
+nothing pending.
+
 ## Status
 
-The last whole sign-off (run r06) gives SIGNOFF PASS: every check passed, including the
-frozen outline's goal on the die area, and frozen, antenna (the kit has no antenna rules),
-levels (no hardened block) and record (written by that run) do not apply. The project's
+The last whole sign-offs (run r06, and run r07 on a clean clone of the release) give
+SIGNOFF PASS: every check passed, including the frozen outline's goal on the die area and
+the recorded figures, and frozen, antenna (the kit has no antenna rules) and levels (no
+hardened block) do not apply. The project's
 own checks pass on the same routed database: scan shift through all 16 chains, the
 four-state simulation after reset, equivalence of the routed netlist with the RTL, TT hold
 in all three modes, the hold-cell and SLVT shares, utilization and aspect, the clock trees
