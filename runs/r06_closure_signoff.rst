@@ -225,18 +225,20 @@ check now compares with the sign-off's own slack at that endpoint (19.3 ps again
 and takes the parasitics as the reason. The hold-buffer report gives 2,330 cells, 3.98% of
 the standard-cell area, 2.37 points of it on DFI inputs.
 
-Setup on the worst core path
-----------------------------
-
-If the clock target moved, the first change is on the scheduler inputs: give them a minimum
-input delay from the scheduler's own hold time, or clock their registers from a leaf at the
-tree's mean arrival. Either frees the three hold cells on ``sch_kind`` (190 ps at SS), which
-is more than the rest of that path needs. The same holds for the link inputs, whose two hold
-cells cost 220 ps.
-
 Not checked
 -----------
 
 * The memory views are the project's estimates, so every figure that involves a memory pin
   is an estimate.
 * The decaps' capacitance is from devices alone, without their wiring.
+
+Setup on the worst core path
+----------------------------
+
+If the clock target moved, the first change is on the scheduler inputs: give them a minimum
+input delay from the scheduler's own hold time, or clock their registers from a leaf at the
+tree's mean arrival. Either frees the three hold cells on ``sch_kind`` (190 ps at SS), which
+would leave that path about 270 ps of slack. The link inputs gain the same way from their two
+hold cells (220 ps). The worst core path would then be the encoder's ten stages (+90.9 ps),
+which a split of the check-symbol sums over two stages would relieve at the cost of a cycle
+of write latency.
