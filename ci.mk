@@ -162,23 +162,20 @@ test_handoff_check:
 	  env STEP=table HANDOFF_DIR=$(HANDOFF_TEST)/check HANDOFF_WORK=$(HANDOFF_TEST)/check/work \
 	  SIGNOFF_REPORT=$(SIGNOFF_REPORT) DEF=$(PNR_DIR)/6_final.def $(call pnr_script,1,flow/handoff_check.tcl)
 
+# A copy of the database made by a test case, the three mode runs on it, and the report,
+# which must fail with the message given.
+hold_report_test = DB=$(PNR_DIR)/6_final.odb OUTPUT=$(HANDOFF_TEST)/$(1).odb \
+	  $(call pnr_script,$(THREADS),tests/cases/$(2)) > /dev/null && \
+	for mode in $(HANDOFF_MODES); do STEP=mode MODE=$$mode DB=$(HANDOFF_TEST)/$(1).odb SPEF= \
+	  HANDOFF_WORK=$(HANDOFF_TEST)/$(1) $(call pnr_script,$(THREADS),scripts/hold_buffer_report.tcl) \
+	  | grep '^mode' || exit 1; done && \
+	$(EXPECT_FAILURE) $(3) $(4) \
+	  env STEP=report DB=$(HANDOFF_TEST)/$(1).odb HANDOFF_WORK=$(HANDOFF_TEST)/$(1) \
+	  OUTPUT=$(HANDOFF_TEST)/$(1)/hold_buffers.txt $(call pnr_script,$(THREADS),scripts/hold_buffer_report.tcl)
+
 # A copy of the database with every standard cell renamed as hold repair names its buffers,
 # and one with only the clock root buffer so renamed, which no class fits.
 test_handoff_hold_buffers:
 	@mkdir -p $(HANDOFF_TEST)/all_hold $(HANDOFF_TEST)/clock_hold
-	DB=$(PNR_DIR)/6_final.odb OUTPUT=$(HANDOFF_TEST)/all_hold.odb \
-	  $(call pnr_script,$(THREADS),tests/cases/rename_cells_hold.tcl) > /dev/null
-	for mode in $(HANDOFF_MODES); do STEP=mode MODE=$$mode DB=$(HANDOFF_TEST)/all_hold.odb SPEF= \
-	  HANDOFF_WORK=$(HANDOFF_TEST)/all_hold $(call pnr_script,$(THREADS),scripts/hold_buffer_report.tcl) \
-	  | grep '^mode' || exit 1; done
-	$(EXPECT_FAILURE) "a database of hold buffers only" "the limit is under" \
-	  env STEP=report DB=$(HANDOFF_TEST)/all_hold.odb HANDOFF_WORK=$(HANDOFF_TEST)/all_hold \
-	  OUTPUT=$(HANDOFF_TEST)/all_hold/hold_buffers.txt $(call pnr_script,$(THREADS),scripts/hold_buffer_report.tcl)
-	DB=$(PNR_DIR)/6_final.odb OUTPUT=$(HANDOFF_TEST)/clock_hold.odb \
-	  $(call pnr_script,$(THREADS),tests/cases/rename_clock_buffer_hold.tcl)
-	for mode in $(HANDOFF_MODES); do STEP=mode MODE=$$mode DB=$(HANDOFF_TEST)/clock_hold.odb SPEF= \
-	  HANDOFF_WORK=$(HANDOFF_TEST)/clock_hold $(call pnr_script,$(THREADS),scripts/hold_buffer_report.tcl) \
-	  | grep '^mode' || exit 1; done
-	$(EXPECT_FAILURE) "a clock buffer named as a hold buffer" "fit no class" \
-	  env STEP=report DB=$(HANDOFF_TEST)/clock_hold.odb HANDOFF_WORK=$(HANDOFF_TEST)/clock_hold \
-	  OUTPUT=$(HANDOFF_TEST)/clock_hold/hold_buffers.txt $(call pnr_script,$(THREADS),scripts/hold_buffer_report.tcl)
+	$(call hold_report_test,all_hold,rename_cells_hold.tcl,"a database of hold buffers only","the limit is under")
+	$(call hold_report_test,clock_hold,rename_clock_buffer_hold.tcl,"a clock buffer named as a hold buffer","fit no class")

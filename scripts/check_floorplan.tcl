@@ -351,38 +351,33 @@ foreach net [$block getNets] {
 }
 
 # SUPPLY WIRING, PINS, OBSTRUCTIONS, FILL AND CELL VIEWS
+# A box of a special wire or a pin: a via at its place, or a rectangle.
+proc check_box {name box low_kind high_kind} {
+  if {[$box isVia]} {
+    set via [$box getBlockVia]
+    if {$via eq "NULL"} {
+      set via [$box getTechVia]
+    }
+    lassign [$box getViaXY] x y
+    check_via $name $via $x $y $low_kind $high_kind
+  } else {
+    check_rect $name [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      $low_kind $high_kind
+  }
+}
+
 foreach net [$block getNets] {
   set net_name [$net getName]
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {[$box isVia]} {
-        set via [$box getBlockVia]
-        if {$via eq "NULL"} {
-          set via [$box getTechVia]
-        }
-        lassign [$box getViaXY] x y
-        check_via $net_name $via $x $y supply_keepout high_special
-      } else {
-        check_rect $net_name [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] \
-          [$box yMax] supply_keepout high_special
-      }
+      check_box $net_name $box supply_keepout high_special
     }
   }
 }
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
-      if {[$box isVia]} {
-        set via [$box getBlockVia]
-        if {$via eq "NULL"} {
-          set via [$box getTechVia]
-        }
-        lassign [$box getViaXY] x y
-        check_via "pin [$bterm getName]" $via $x $y "" high_pins
-      } else {
-        check_rect "pin [$bterm getName]" [[$box getTechLayer] getName] [$box xMin] [$box yMin] \
-          [$box xMax] [$box yMax] "" high_pins
-      }
+      check_box "pin [$bterm getName]" $box "" high_pins
     }
   }
 }
