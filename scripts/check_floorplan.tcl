@@ -436,10 +436,14 @@ foreach master [array names instances_of] {
   }
 }
 
+# A patch that this tool's Tcl cannot give as a rectangle is undecided near the keep-out.
 if {$rects_unmeasured > 0} {
-  puts "$rects_unmeasured rectangles of the wiring not measured (this tool's Tcl gives no\
-    rectangle), [llength $rects_near] of them near the keep-out: [lrange $rects_near 0 4];\
-    laypnr on the .odb measures them"
+  puts "$rects_unmeasured rectangles of the wiring not measured, [llength $rects_near] of them\
+    near the keep-out"
+  if {[llength $rects_near] > 0} {
+    fail "[llength $rects_near] wiring rectangles near the keep-out cannot be measured here, such as\
+      [lrange $rects_near 0 2]; read the .odb with the place-and-route tool"
+  }
 }
 set signal_inside $shape_count(signal_keepout)
 set supply_inside $shape_count(supply_keepout)
