@@ -459,9 +459,23 @@ Every transfer (NONSEQ or SEQ with ``ahb_hsel`` and ``ahb_hready`` high) gets on
 ``ahb_hreadyout`` is low in the cycle after the address phase and high in the next one.
 Read data are valid in that second cycle.
 Write data are taken at the end of the data phase.
-``ahb_hresp`` is always OKAY.
-``ahb_hsize`` is ignored and every access acts on the whole word.
-Unmapped addresses read as zero and ignore writes.
+``ahb_hsize`` and ``ahb_haddr[1:0]`` are ignored, so the word address alone selects the
+register and every access acts on the whole word.
+
+From release 1.1 on, a transfer that no register serves gets the AHB-Lite ERROR response.
+These are the disallowed transfers:
+
+* a read or write of a word that holds no register, up to the top of the 4 KB window
+* a write of ID, STATUS or a counter, which are read-only
+* a read of CONTROL, which is write-only
+
+``ahb_hresp`` is high in both cycles of the data phase of a disallowed transfer, with
+``ahb_hreadyout`` low in the first cycle and high in the second, as for every transfer.
+A disallowed transfer changes no register and starts no command, and its read data are zero.
+Every other transfer is answered OKAY, and ``ahb_hresp`` is low in every cycle that is not in
+the data phase of a disallowed transfer, from reset on.
+A write of CONTROL while STATUS.BUSY is set is allowed: it is ignored and answered OKAY.
+Release 1.0 answered every transfer OKAY and read unmapped words as zero.
 
 ========== =============== ====== ==============================================================
 Offset     Name            Access Function
@@ -508,7 +522,19 @@ flit is written                                           three core cycles late
 read data with no tag                                     dropped and counted
 a link flit when the queue is full                        ``lnk_in_ready`` is low, so it does not transfer
 a counter read during a clear                             returns the last snapshot, unchanged
-CONTROL written while BUSY                                ignored
+CONTROL written while BUSY                                ignored, and answered OKAY
+a disallowed transfer (release 1.1)                       ERROR response over both data-phase cycles; no register
+                                                          changes, no command starts and the read data are zero
+a disallowed transfer right after an allowed one, or the  each transfer gets its own response: the ERROR response
+reverse (release 1.1)                                     of the first ends in the cycle in which the next one's
+                                                          address phase is taken, and the next one's response
+                                                          follows in its own data phase
+a disallowed transfer in the first cycle after            answered ERROR like any other
+``rst_fab_n`` is released through the synchronizer
+(release 1.1)
+a fabric reset during an AHB-Lite transfer                the transfer is abandoned: from the second ``clk_fab``
+                                                          edge after ``rst_fab_n`` falls, ``ahb_hreadyout`` is high
+                                                          and ``ahb_hresp`` is low
 a memory row written and read on the two clocks at once   never happens: a row is read only after the pointer that
                                                           covers it has crossed
 a port access in the first cycle after its reset ends     not accepted: every ready bit and ``lnk_in_ready`` are low
