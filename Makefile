@@ -188,16 +188,18 @@ $(STAMPS)/gds.sha: $(PNR_DIR)/6_final.def FORCE
 	@scripts/stamp.sh $@ $(PNR_DIR)/6_final.def $(MACRO_DIR)/ram_1w1r_128x64.lef flow/stream_gds.py \
 	  PLATFORM_DIR=$(PLATFORM_DIR)
 
-$(PNR_DIR)/6_final.gds: $(STAMPS)/gds.sha
-	$(KLAYOUT) -zz -rd def_file=$(PNR_DIR)/6_final.def -rd gds_file=$@ \
+CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# Streams the DEF $(1) into the GDS $(2), with the kit's cells and the memories left empty.
+stream_gds = $(KLAYOUT) -zz -rd def_file=$(1) -rd gds_file=$(2) \
 	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  -rd lef_files="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-	    $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	    $(MACRO_DIR)/ram_1w1r_128x64.lef" \
+	  -rd lef_files="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_DIR)/ram_1w1r_128x64.lef" \
 	  -rd cell_files="$(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
-	  -rd allow_empty=ram_1w1r_128x64 -r flow/stream_gds.py > $(PNR_DIR)/6_final_gds.log 2>&1 \
-	  || { tail -5 $(PNR_DIR)/6_final_gds.log; exit 1; }
-	@tail -1 $(PNR_DIR)/6_final_gds.log
+	  -rd allow_empty=ram_1w1r_128x64 -r flow/stream_gds.py > $(2:.gds=_gds.log) 2>&1 \
+	  || { tail -5 $(2:.gds=_gds.log); exit 1; }; tail -1 $(2:.gds=_gds.log)
+
+$(PNR_DIR)/6_final.gds: $(STAMPS)/gds.sha
+	@$(call stream_gds,$(PNR_DIR)/6_final.def,$@)
 
 # The decap cells' capacitance and leakage at each corner, for the fill settings.
 decap_capacitance:
@@ -222,5 +224,6 @@ clean:
 
 FORCE:
 
+include eco.mk
 include checks.mk
 include ci.mk

@@ -1,0 +1,135 @@
+include = "signoff/chipkill_slice.limits.toml"
+name = "chipkill_slice-eco"
+design = "eco/design.json"
+
+[vars]
+layout = "build/eco/pnr/7_eco"
+netlist = "build/eco/synth/chipkill_slice.v"
+
+[files]
+synth = "$netlist"
+def = "$layout.def"
+gds = "$layout.gds"
+
+[[macro]]
+name = "ram_1w1r_128x64"
+lef = "macros/ram_1w1r_128x64.lef"
+lib = { slow = "macros/ram_1w1r_128x64_ss.lib", typical = "macros/ram_1w1r_128x64_tt.lib", fast = "macros/ram_1w1r_128x64_ff.lib" }
+model = ["macros/ram_1w1r_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops replace plain ones after the floorplan, and the chains are stitched after global placement"
+
+[[rebuilt]]
+committed = "macros/ram_1w1r_128x64*"
+built = "build/views/ram_1w1r_128x64*"
+
+# ECO
+# Release 1.0's routed layout is the start. Its ports, pins and their order, the outline and
+# the place of every cell stay. The ECO removes one cell, the tie cell that held ahb_hresp low,
+# since the patch leaves it driving nothing. Decaps and fillers are not compared.
+[frozen]
+start = "build/pnr/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["_29180_"]
+reason = "the tie cell of ahb_hresp, which the port buffer no longer reads"
+
+# The bounds come from the patch. Its cone in the patched netlist is 20 cells (the ahb_hresp
+# register and 19 gates), which drive 20 new nets and reach 18 nets of the released design
+# (16 input ports and 2 register outputs). The new flop also joins its clock leaf, the scan
+# enable net and the chain net of the flop before it, and the tie cell's net goes.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 20
+
+[[goal]]
+figure = "cells_removed"
+max = 1
+
+[[goal]]
+figure = "nets_rerouted"
+max = 42
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n", "rst_lnk_n", "rst_fab_n"]
+reason = "each reset is asserted asynchronously into its reset synchronizers, one on its own clock and one on the clock of the other queue side, and leaves them through a plain register"
+
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["rst_core_n", "rst_lnk_n", "rst_fab_n"]
+reason = "in test the reset synchronizers pass the reset pins straight through, so that the tester controls every reset; the tester changes them only while test_clk is stopped"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_ingress.wq_fill_gray", "u_slice_control.wq_head_gray", "u_slice_control.rq_fill_gray", "u_link_egress.rq_drain_gray"]
+reason = "Gray-coded queue pointers, each of which changes one bit per source cycle"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_slice_control.core_ready", "u_link_ingress.link_open"]
+reason = "ready levels of the two queue sides, which open the queues only when both are high"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_registers.snapshot_req", "u_error_counters.snapshot_ack"]
+reason = "request and acknowledge of the four-phase counter handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link_ingress.link_lost_lines"]
+reason = "held stable while the link side reports ready, and sampled when the synchronized ready level rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_registers.snapshot_cmd"]
+reason = "held stable while the request is high, and sampled once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_error_counters.snapshot_words"]
+reason = "held stable while the acknowledge is high, and copied once the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_read_queue.poison"]
+reason = "a row's poison bit is read only after the synchronized fill pointer covers its line, which is at least two link cycles after it was written"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain moves between gated clock branches"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]", "ahb_hwdata[*]"]
+reason = "every access acts on a whole word, SEQ and NONSEQ are treated alike, and CONTROL holds only two bits"
+
+# FAULTS
+[[fault]]
+patch = "tests/faults/parity_without_enable.patch"
+command = "make bench_inject"
+says = "BENCH FAIL"
