@@ -11,6 +11,7 @@ CHECKS := $(BUILD)/checks
 CHECK_DIR := $(CHECKS)/$(CHECK_STAGE)
 CHECK_NETLIST := $(CHECK_DIR)/chipkill_slice.v
 CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+TB_DIR ?= tb
 MEASURE = DB=$(DB) SPEF=$(CHECK_DIR)/extracted.spef
 
 .PHONY: checks scan_shift xcheck equiv check_hold check_hold_cells check_vt check_utilization \
@@ -36,7 +37,7 @@ $(CHECK_DIR)/scan_lengths.txt: $(dir $(DB))scan_chains.txt $(CHECK_NETLIST) scri
 
 scan_shift: $(CHECK_NETLIST) $(CHECK_DIR)/scan_lengths.txt $(CHECKS)/cells/cells.f
 	{ cat $(CHECKS)/cells/cells.f; echo $(MACRO_DIR)/ram_1w1r_128x64.sv; echo $(CHECK_NETLIST); \
-	  echo tb/scan_shift_tb.sv; } > $(CHECK_DIR)/scan_shift.f
+	  echo $(TB_DIR)/scan_shift_tb.sv; } > $(CHECK_DIR)/scan_shift.f
 	$(call sim_gates,$(CHECK_DIR)/scan_shift.f,scan_shift_tb,1) +lengths=$(CHECK_DIR)/scan_lengths.txt
 
 # UNKNOWN CONTROL OUTPUTS AFTER RESET
@@ -44,7 +45,7 @@ scan_shift: $(CHECK_NETLIST) $(CHECK_DIR)/scan_lengths.txt $(CHECKS)/cells/cells
 XCHECK_SEEDS ?= 1 2 3
 ICG_MODEL = $(firstword $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_*.v))
 xcheck_files = test -n "$(ICG_MODEL)" || { echo "FAIL: no cell models in $(CELL_MODEL_DIR)"; exit 1; }; \
-  mkdir -p $(dir $(2)) && printf '%s\n' $(ICG_MODEL) $(1) $(MACRO_DIR)/ram_1w1r_128x64.sv tb/xcheck_tb.sv > $(2)
+  mkdir -p $(dir $(2)) && printf '%s\n' $(ICG_MODEL) $(1) $(MACRO_DIR)/ram_1w1r_128x64.sv $(TB_DIR)/xcheck_tb.sv > $(2)
 
 xcheck:
 	@$(call xcheck_files,$(RTL_FILES),$(CHECKS)/xcheck/xcheck.f)
@@ -119,7 +120,7 @@ test_scan_shift: scan_shift
 	@mkdir -p $(TEST_DIR)
 	sed "0,/\.SE(net[0-9]*)/s//.SE(1'b0)/" $(CHECK_NETLIST) > $(TEST_DIR)/scan_enable_cut.v
 	{ cat $(CHECKS)/cells/cells.f; echo $(MACRO_DIR)/ram_1w1r_128x64.sv; \
-	  echo $(TEST_DIR)/scan_enable_cut.v; echo tb/scan_shift_tb.sv; } > $(TEST_DIR)/scan_shift.f
+	  echo $(TEST_DIR)/scan_enable_cut.v; echo $(TB_DIR)/scan_shift_tb.sv; } > $(TEST_DIR)/scan_shift.f
 	$(EXPECT_FAILURE) "a flop out of its chain" "scan shift failed on 1 of 16 chains" \
 	  $(call sim_gates,$(TEST_DIR)/scan_shift.f,scan_shift_tb,1) +lengths=$(CHECK_DIR)/scan_lengths.txt
 

@@ -5,10 +5,12 @@ SIGNOFF_OUT := $(BUILD)/signoff
 .PHONY: ci equiv_placed tools_present signoff_function signoff_early signoff signoff_run views_rebuilt doc_picture handoff
 
 # CONTINUOUS INTEGRATION
-# The function checks (coverage since RTL freeze), the flow through placement with its own
-# checks, the early sign-off of the placed layout and equivalence of the placed netlist.
+# The function checks (coverage since RTL freeze), the lock, design and bench checks of the
+# ECO configuration on the patched copy, the flow through placement with its own checks, the
+# early sign-off of the placed layout and equivalence of the placed netlist.
 # Every step runs even after a failure, and the count is taken from their exit codes.
-CI_STEPS := tools_present signoff_function place check_floorplan test signoff_early equiv_placed
+CI_STEPS := tools_present signoff_function eco_signoff_function place check_floorplan test signoff_early \
+  equiv_placed
 
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
@@ -31,25 +33,29 @@ signoff_early: $(PNR_DIR)/3_place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_OUT)/early
 
 # SIGN-OFF
-# The whole layout, the project's own checks on the routed database, then the sign-off
-# command. The hand-off comes last, since its timing check compares with this sign-off's
-# figures.
+# Release 1.0's layout, the project's own checks on its routed database and its sign-off;
+# then the ECO of release 1.1 on that database, the same checks on the ECO database and the
+# ECO's sign-off. The hand-off of release 1.1 comes last, since its timing check compares with
+# the ECO sign-off's figures. A failed step stops the target.
 signoff: route gds
 	$(MAKE) checks DB=$(PNR_DIR)/6_final.odb
 	$(MAKE) signoff_run
+	$(MAKE) eco
+	$(MAKE) eco_checks
+	$(MAKE) eco_signoff_run
 	$(MAKE) handoff
 
 SIGNOFF_FLAGS ?=
-signoff_run: views_rebuilt doc_picture
+signoff_run: views_rebuilt
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/chipkill_slice
 
 # PICTURE
-# The small picture of the routed layout in the README, without the wiring: cells, macros,
-# pins and the keep-out. The GUI, offscreen, highlights the cells and outlines the keep-out.
-# The placement density goes with the run record, in the layout folder.
-doc_picture: $(PNR_DIR)/6_final.def
-	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=doc/layout.png DENSITY_IMAGE=$(PNR_DIR)/6_final_density.png \
-	  RESOLUTION=0.3 $(OPENROAD) -gui -exit -no_init -no_splash flow/draw.tcl > $(PNR_DIR)/doc_picture.log 2>&1
+# The small picture of release 1.1's routed layout in the README, without the wiring: cells,
+# macros, pins and the keep-out. The GUI, offscreen, highlights the cells and outlines the
+# keep-out. The placement density goes with the run record, in the layout folder.
+doc_picture: $(ECO_PNR)/7_eco.def
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=doc/layout.png DENSITY_IMAGE=$(ECO_PNR)/7_eco_density.png \
+	  RESOLUTION=0.3 $(OPENROAD) -gui -exit -no_init -no_splash flow/draw.tcl > $(ECO_PNR)/doc_picture.log 2>&1
 
 # HAND-OFF VIEWS
 # GDS, netlist, parasitics, the abstract and a timing view for each corner, and one
@@ -58,11 +64,13 @@ doc_picture: $(PNR_DIR)/6_final.def
 # this machine or the project, read back against its sources, and timed in a fresh timing
 # session with the hand-off files alone beside the sign-off's figures (timing_check.txt); and
 # the hold-buffer report (hold_buffers.txt). Work files go to build/handoff_work.
-HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_WORK := $(BUILD)/handoff_work
+LAYOUT ?= $(ECO_PNR)/7_eco
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_WORK ?= $(BUILD)/handoff_work
+LAYOUT_FILES = DB=$(LAYOUT).odb SPEF=$(LAYOUT).spef
 HANDOFF_MODES := func shift capture
 HANDOFF_CORNERS := SS TT FF
-SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/chipkill_slice/report.json
+SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/chipkill_slice-eco/report.json
 HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(mode).sdc)
 sta_run = $(call pnr_script,1,$(2)) > $(1) 2>&1
 # Runs a step of a hand-off script once per mode (or mode and corner), and shows the FAIL lines
@@ -72,20 +80,21 @@ handoff_steps = status=0; for mode in $(HANDOFF_MODES); do for corner in $(2); d
   MODE=$$mode CORNER=$$corner $(3) > $$log 2>&1 || { grep -h '^FAIL\|^Error' $$log; status=1; }; \
   done; done; test $$status -eq 0
 
-handoff: $(PNR_DIR)/6_final.gds
+handoff: $(LAYOUT).gds
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	for corner in SS TT FF; do \
-	  CORNER=$$corner $(call pnr_run,$(HANDOFF_DIR)/views_$$corner.log,flow/handoff.tcl) || exit 1; \
+	  CORNER=$$corner LAYOUT=$(LAYOUT) HANDOFF_DIR=$(HANDOFF_DIR) \
+	    $(call pnr_run,$(HANDOFF_DIR)/views_$$corner.log,flow/handoff.tcl) || exit 1; \
 	done
-	cp $(PNR_DIR)/6_final.gds $(HANDOFF_DIR)/chipkill_slice.gds
-	cp $(PNR_DIR)/6_final.v $(HANDOFF_DIR)/chipkill_slice.v
-	cp $(PNR_DIR)/6_final.spef $(HANDOFF_DIR)/chipkill_slice.spef
+	cp $(LAYOUT).gds $(HANDOFF_DIR)/chipkill_slice.gds
+	cp $(LAYOUT).v $(HANDOFF_DIR)/chipkill_slice.v
+	cp $(LAYOUT).spef $(HANDOFF_DIR)/chipkill_slice.spef
 	rm -f $(HANDOFF_DIR)/common.tcl $(HANDOFF_DIR)/test_ports.tcl
-	@$(call handoff_steps,measure,$(HANDOFF_CORNERS),STEP=measure HANDOFF_DIR=$(HANDOFF_DIR) \
+	@$(call handoff_steps,measure,$(HANDOFF_CORNERS),STEP=measure $(LAYOUT_FILES) HANDOFF_DIR=$(HANDOFF_DIR) \
 	  HANDOFF_WORK=$(HANDOFF_WORK) $(call pnr_script,$(THREADS),flow/handoff_sdc.tcl))
-	@$(call handoff_steps,write,all,STEP=write HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) \
+	@$(call handoff_steps,write,all,STEP=write $(LAYOUT_FILES) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) \
 	  $(call pnr_script,$(THREADS),flow/handoff_sdc.tcl))
-	@$(call handoff_steps,readback,all,STEP=readback HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) \
+	@$(call handoff_steps,readback,all,STEP=readback $(LAYOUT_FILES) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) \
 	  $(call pnr_script,$(THREADS),flow/handoff_sdc.tcl))
 	@grep -h '^pass' $(HANDOFF_WORK)/readback_*_all.log
 	SDC_FILES="$(HANDOFF_SDCS)" $(call pnr_script,1,flow/handoff_scan.tcl)
@@ -96,15 +105,15 @@ handoff: $(PNR_DIR)/6_final.gds
 	done; done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	grep -h '^mode\|^FAIL\|^Error' $(HANDOFF_WORK)/time_*.log; test $$status -eq 0
 	STEP=table HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) SIGNOFF_REPORT=$(SIGNOFF_REPORT) \
-	  DEF=$(PNR_DIR)/6_final.def $(call pnr_script,1,flow/handoff_check.tcl)
-	@$(call handoff_steps,hold,TT,STEP=mode DB=$(PNR_DIR)/6_final.odb SPEF=$(PNR_DIR)/6_final.spef \
+	  DEF=$(LAYOUT).def $(call pnr_script,1,flow/handoff_check.tcl)
+	@$(call handoff_steps,hold,TT,STEP=mode $(LAYOUT_FILES) \
 	  HANDOFF_WORK=$(HANDOFF_WORK) $(call pnr_script,$(THREADS),scripts/hold_buffer_report.tcl))
-	STEP=report DB=$(PNR_DIR)/6_final.odb HANDOFF_WORK=$(HANDOFF_WORK) OUTPUT=$(HANDOFF_DIR)/hold_buffers.txt \
+	STEP=report DB=$(LAYOUT).odb HANDOFF_WORK=$(HANDOFF_WORK) OUTPUT=$(HANDOFF_DIR)/hold_buffers.txt \
 	  $(call pnr_script,$(THREADS),scripts/hold_buffer_report.tcl) > $(HANDOFF_WORK)/hold_report.log 2>&1 || \
 	  { grep '^FAIL\|undecided' $(HANDOFF_WORK)/hold_report.log; exit 1; }
 	@grep '^pass\|^hold' $(HANDOFF_WORK)/hold_report.log
 	for corner in $(HANDOFF_CORNERS); do \
-	  CORNER=$$corner DB=$(PNR_DIR)/6_final.odb SPEF=$(PNR_DIR)/6_final.spef \
+	  CORNER=$$corner $(LAYOUT_FILES) \
 	    $(call pnr_script,$(THREADS),scripts/clock_report.tcl) > $(HANDOFF_WORK)/clocks_$$corner.log 2>&1 \
 	    || { grep '^FAIL\|^Error' $(HANDOFF_WORK)/clocks_$$corner.log; exit 1; }; \
 	done
@@ -160,11 +169,11 @@ test_handoff_check:
 	  $(call pnr_script,1,flow/handoff_check.tcl) | grep '^mode'
 	$(EXPECT_FAILURE) "func timed with ideal clocks" "no reason found" \
 	  env STEP=table HANDOFF_DIR=$(HANDOFF_TEST)/check HANDOFF_WORK=$(HANDOFF_TEST)/check/work \
-	  SIGNOFF_REPORT=$(SIGNOFF_REPORT) DEF=$(PNR_DIR)/6_final.def $(call pnr_script,1,flow/handoff_check.tcl)
+	  SIGNOFF_REPORT=$(SIGNOFF_REPORT) DEF=$(LAYOUT).def $(call pnr_script,1,flow/handoff_check.tcl)
 
 # A copy of the database made by a test case, the three mode runs on it, and the report,
 # which must fail with the message given.
-hold_report_test = DB=$(PNR_DIR)/6_final.odb OUTPUT=$(HANDOFF_TEST)/$(1).odb \
+hold_report_test = DB=$(LAYOUT).odb OUTPUT=$(HANDOFF_TEST)/$(1).odb \
 	  $(call pnr_script,$(THREADS),tests/cases/$(2)) > /dev/null && \
 	for mode in $(HANDOFF_MODES); do STEP=mode MODE=$$mode DB=$(HANDOFF_TEST)/$(1).odb SPEF= \
 	  HANDOFF_WORK=$(HANDOFF_TEST)/$(1) $(call pnr_script,$(THREADS),scripts/hold_buffer_report.tcl) \

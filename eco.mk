@@ -44,7 +44,7 @@ $(ECO_PNR)/cone.txt: $(ECO_STAMPS)/cone.sha
 
 # ECO ON THE ROUTED DATABASE
 # flow/eco.tcl starts from release 1.0's routed database and writes build/eco/pnr/7_eco.*.
-eco: $(ECO_PNR)/7_eco_modes.txt $(ECO_PNR)/7_eco.gds
+eco: $(ECO_PNR)/7_eco_modes.txt $(ECO_PNR)/7_eco.gds $(ECO_PNR)/7_eco_paths_eco.txt
 
 $(ECO_STAMPS)/eco.sha: $(ECO_PNR)/cone.txt $(PNR_DIR)/6_final.odb FORCE
 	@scripts/stamp.sh $@ $(ECO_PNR)/cone.txt $(PNR_DIR)/6_final.odb $(PNR_DIR)/scan_chains.txt flow/eco.tcl \
@@ -84,3 +84,14 @@ eco_signoff_run: eco views_rebuilt doc_picture
 # The lock, design and bench checks of the ECO configuration, for CI
 eco_signoff_function: eco_sources
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/eco_function
+
+# The paths through the ECO's cells in every mode and corner, for the run record
+ECO_REGISTERS := u_ahb_registers.ahb_hresp*
+
+$(ECO_PNR)/7_eco_paths_eco.txt: $(ECO_PNR)/7_eco.odb scripts/eco_paths.tcl
+	@for mode in $(MODES); do for corner in $(CORNERS); do \
+	  MODE=$$mode CORNER=$$corner DB=$(ECO_PNR)/7_eco.odb SPEF=$(ECO_PNR)/7_eco.spef REGISTERS='$(ECO_REGISTERS)' \
+	    $(call pnr_script,$(THREADS),scripts/eco_paths.tcl) > $@.log 2>&1 || { grep FAIL $@.log; exit 1; }; \
+	  grep -E '^(func|shift|capture) ' $@.log; \
+	done; done > $@
+	@cat $@

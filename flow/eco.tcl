@@ -446,7 +446,9 @@ dict for {name cell} $cells {
   set chain_lines $updated
 }
 set channel [open $pnr_dir/scan_chains.txt w]
-puts $channel [join $chain_lines \n]
+foreach line $chain_lines {
+  puts $channel [expr {[string index $line 0] eq "#" ? $line : [join $line " "]}]
+}
 close $channel
 global_connect
 check_supplies

@@ -189,7 +189,8 @@ switch $step {
       foreach {- name value} [regexp -all -inline {"((?:setup|hold)_slack_\w+_(?:SS|TT|FF)_ns)":\s*(-?[0-9.eE+-]+)} $text] {
         dict set figures $name $value
       }
-      if {[regexp {"[^"]*pnr/6_final\.def":\s*"([0-9a-f]+)"} $text -> signed]} {
+      set def_pattern [string map [list NAME [string map {. \\.} [file tail $def]]] {"[^"]*NAME":\s*"([0-9a-f]+)"}]
+      if {[regexp $def_pattern $text -> signed]} {
         set same_layout [expr {$signed eq $digest}]
       }
       set source [expr {$same_layout ? "the sign-off's report.json of this layout"
@@ -336,7 +337,7 @@ switch $step {
     puts $channel "$design.v, $design.spef, the kit's Liberty of the corner and the memory views"
     puts $channel "of the corner, with the recovery, removal and clock-gating checks on, as the sign-off times a"
     puts $channel "mode. Worst slack in ps beside the sign-off's, from $source"
-    puts $channel "(6_final.def $digest)."
+    puts $channel "([file tail $def] $digest)."
     puts $channel "Rows marked * are the figures of the integration notes: setup at SS, hold at FF and TT."
     puts $channel "Endpoints are those timed, here and in the sign-off's reports."
     puts $channel ""

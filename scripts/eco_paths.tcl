@@ -1,0 +1,42 @@
+source scripts/check_common.tcl
+
+set mode [from_env MODE func]
+set corner [from_env CORNER SS]
+read_corner_liberty $corner
+read_database
+set clock_tree_built [tree_in_database]
+if {!$clock_tree_built} {
+  check_fail "no clock tree in $::env(DB)"
+}
+read_sdc constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+set parasitics [load_parasitics $::env(SPEF)]
+
+# PATHS OF THE ECO
+# Every path through an output of a new cell, and every path into a new register.
+set registers [get_cells $::env(REGISTERS)]
+set cells [concat [get_cells -quiet eco_cell_*] $registers]
+if {[llength $registers] == 0 || [llength $cells] == [llength $registers]} {
+  check_fail "no ECO cells in $::env(DB)"
+}
+set outputs [get_pins -of_objects $cells -filter "direction == output"]
+set inputs [get_pins -of_objects $registers -filter "direction == input"]
+puts "mode $mode at $corner, parasitics $parasitics"
+foreach side {max min} {
+  set paths [concat \
+    [find_timing_paths -path_delay $side -through $outputs -group_path_count 5 -endpoint_path_count 1] \
+    [find_timing_paths -path_delay $side -to $inputs -group_path_count 5 -endpoint_path_count 1]]
+  if {[llength $paths] == 0} {
+    check_fail "no $side path of the ECO in mode $mode"
+  }
+  set rows {}
+  foreach path $paths {
+    lappend rows [list [get_full_name [$path startpoint]] [get_full_name [$path pin]] \
+                    [expr {[$path slack] * 1e12}]]
+  }
+  foreach row [lrange [lsort -unique -real -index 2 $rows] 0 4] {
+    lassign $row start end slack
+    puts [format "%-7s %-2s %-5s %9.1f  %s -> %s" $mode $corner [expr {$side eq "max" ? "setup" : "hold"}] \
+      $slack $start $end]
+  }
+}
