@@ -88,7 +88,11 @@ eco_signoff_function: eco_sources
 # The paths through the ECO's cells in every mode and corner, for the run record
 ECO_REGISTERS := u_ahb_registers.ahb_hresp*
 
-$(ECO_PNR)/7_eco_paths_eco.txt: $(ECO_PNR)/7_eco.odb scripts/eco_paths.tcl
+$(ECO_STAMPS)/paths.sha: $(ECO_PNR)/7_eco.odb FORCE
+	@scripts/stamp.sh $@ $(ECO_PNR)/7_eco.odb $(ECO_PNR)/7_eco.spef scripts/eco_paths.tcl scripts/check_common.tcl \
+	  $(SDC_MODES) $(SDC_INCLUDES) $(CORNER_VIEWS) ECO_REGISTERS='$(ECO_REGISTERS)'
+
+$(ECO_PNR)/7_eco_paths_eco.txt: $(ECO_STAMPS)/paths.sha
 	@for mode in $(MODES); do for corner in $(CORNERS); do \
 	  MODE=$$mode CORNER=$$corner DB=$(ECO_PNR)/7_eco.odb SPEF=$(ECO_PNR)/7_eco.spef REGISTERS='$(ECO_REGISTERS)' \
 	    $(call pnr_script,$(THREADS),scripts/eco_paths.tcl) > $@.log 2>&1 || { grep FAIL $@.log; exit 1; }; \

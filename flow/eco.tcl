@@ -85,10 +85,13 @@ if {[llength $registers] == 0 || [dict size $cells] == 0} {
   flow_fail "$cone_file holds no cone"
 }
 set start_names {}
-global_route -start_incremental
 foreach inst [$block getInsts] {
   dict set start_names [$inst getName] 1
 }
+
+# From here the global router keeps the routes of the released nets, and routes again only
+# those whose wires the ECO destroys.
+global_route -start_incremental
 
 # BOUNDARY NETS
 # An input port is taken behind its port buffer and any hold cells in series, so that the
