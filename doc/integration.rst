@@ -4,8 +4,29 @@ Chipkill slice integration notes
 The chipkill slice is one flat ASAP7 block of 166.320 by 103.950 um with nine two-clock
 memories placed inside it.
 These notes are for the team that places it at the top level.
-Every figure below comes from run r06 (commit 0138c68), its sign-off and the
-``make handoff`` that followed it on the same routed database.
+They describe release 1.1, which is release 1.0's routed layout with one functional ECO.
+Every figure below comes from run r08, its sign-off and the ``make handoff`` that followed
+it on the ECO database.
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 answers a disallowed AHB-Lite transfer with the two-cycle ERROR response, as
+``doc/interface.rst`` specifies. Release 1.0 answered every transfer OKAY.
+For the top level this changes the following:
+
+* ``ahb_hresp`` is now driven by a register of ``clk_fab`` through its port buffer, and is
+  timed against the AHB-Lite output budget of 1000 ps. Release 1.0 tied it low.
+* Chain 15 holds one more flop (``u_ahb_registers.ahb_hresp``), between
+  ``u_ahb_registers.word_q[9]`` and ``u_rst_fab_sync.reset_q``. It is now 214 cells long
+  (213 flops and 1 lockup latch), and it inverts once more, so the test patterns of chain 15
+  must be generated again. The other 15 chains are unchanged.
+* Every hand-off view is written again from the ECO database.
+
+The outline, the pins and their order, the supply straps, the clock trees (one more sink on
+a ``clk_fab`` leaf), the port budgets and the place of every release 1.0 cell are unchanged.
+The ECO added 20 cells beside the AHB-Lite registers, in sites freed from decaps, and removed
+the tie cell of ``ahb_hresp``.
 
 Hand-off views
 --------------
@@ -41,14 +62,14 @@ Its worst slacks stand beside the sign-off's here.
 ======= ============ ============ ============
 Mode    Check        Hand-off     Sign-off
 ======= ============ ============ ============
-func    setup, SS    +47.9 ps     +54.4 ps
+func    setup, SS    +47.9 ps     +54.2 ps
 func    hold, TT     +19.4 ps     +18.8 ps
 func    hold, FF     +9.1 ps      +8.6 ps
-shift   setup, SS    +4445.9 ps   +4474.6 ps
-shift   hold, TT     +15.4 ps     +18.8 ps
+shift   setup, SS    +4445.1 ps   +4473.3 ps
+shift   hold, TT     +15.5 ps     +18.8 ps
 shift   hold, FF     +6.4 ps      +8.6 ps
-capture setup, SS    +4445.9 ps   +4474.6 ps
-capture hold, TT     +15.4 ps     +18.8 ps
+capture setup, SS    +4445.1 ps   +4473.3 ps
+capture hold, TT     +15.5 ps     +18.8 ps
 capture hold, FF     +6.4 ps      +8.6 ps
 ======= ============ ============ ============
 
@@ -56,11 +77,12 @@ The larger differences have three causes, which ``timing_check.txt`` gives path 
 
 * The sign-off extracts the layout again with its own settings and gets about 10% less wire
   capacitance. Endpoint by endpoint the two agree to a median of 1 to 3 ps, and the
-  hand-off SPEF is the more pessimistic on the worst func setup path (-6.5 ps) and the
-  worst test-mode hold path (-3.4 ps at TT, on the scan input ``scan_in[14]``).
+  hand-off SPEF is the more pessimistic on the worst func setup path (-6.3 ps) and the
+  worst test-mode hold path (-3.3 ps at TT, at the scan input of
+  ``u_link_egress.skid_second[254]``).
 * A lockup latch opens on the falling edge of the clock whose rising edge launches its data.
   The sign-off credits the common clock path across the two edges, and the fresh session
-  does not, so test-mode setup through a latch reads 16 to 29 ps lower.
+  does not, so test-mode setup through a latch reads 16 to 28 ps lower.
 * The kit's ICG Liberty has a conditional clock arc that a stock OpenSTA session takes
   instead of the plain one when ``scan_en`` is held at 1, so that no rising clock passes any
   clock gate in shift mode and most registers go untimed. The session of this check keeps
@@ -110,15 +132,15 @@ Latency from the clock port, with derates off and the hand-off SPEF
 Corner   Clock     Registers, mean      Port registers     Memory clock pins
                    (range)              (range)            (range)
 ======== ========= ==================== ================== ==================
-SS       clk_core  284.8 (272.9-297.9)  274.4-297.9        219.6-230.8
+SS       clk_core  284.9 (272.9-298.0)  274.5-298.0        219.6-230.8
 SS       clk_lnk   280.1 (267.8-283.2)  275.9-283.2        239.9-260.1
-SS       clk_fab   291.8 (277.3-295.5)  279.3-285.9
+SS       clk_fab   292.0 (279.3-295.7)  282.4-286.1
 TT       clk_core  214.1 (203.0-224.7)  204.4-224.7        163.1-168.2
 TT       clk_lnk   210.5 (199.3-213.4)  204.7-213.4        174.5-193.2
-TT       clk_fab   216.2 (206.1-219.6)  208.0-211.0
-FF       clk_core  174.4 (162.8-183.6)  164.6-183.6        131.2-133.3
-FF       clk_lnk   171.4 (160.8-174.3)  164.1-174.3        137.5-155.5
-FF       clk_fab   172.9 (164.8-176.3)  165.6-167.8
+TT       clk_fab   216.4 (207.2-219.7)  208.5-211.2
+FF       clk_core  174.4 (162.8-183.6)  164.6-183.6        131.3-133.4
+FF       clk_lnk   171.4 (160.8-174.2)  164.1-174.2        137.5-155.5
+FF       clk_fab   173.1 (165.5-176.4)  165.7-168.9
 ======== ========= ==================== ================== ==================
 
 All figures are in ps.
@@ -126,8 +148,8 @@ Port registers are the flip-flops within reach of a data port.
 The memory clock pins hang ahead of their domain's registers on purpose (40 ps asked of the
 tree, 30 to 60 ps at SS as built), to ease the memories' input hold.
 The top should balance each of its clocks to the mean register latency of the domain.
-The sign-off's own mean arrivals, from its extraction and with its derates, are 271.6,
-269.8 and 280.7 ps at SS.
+The sign-off's own mean arrivals, from its extraction and with its derates, are 271.8,
+269.9 and 281.1 ps at SS.
 
 Port budgets
 ------------
@@ -190,10 +212,10 @@ Chains   Domain      Flops    Lockup latches
 ======== =========== ======== ==============
 0 to 11  clk_core    429-430  1 to 4 each
 12 to 14 clk_lnk     410-411  1 to 5 each
-15       clk_fab     212      1
+15       clk_fab     213      1
 ======== =========== ======== ==============
 
-The chains hold 6,600 flops and 47 lockup latches (DLLx1) in all.
+The chains hold 6,601 flops and 47 lockup latches (DLLx1) in all.
 A chain runs branch by branch, where a branch is the set of flops behind one clock gate, and
 a latch sits wherever the chain passes from one branch to the next.
 Shifting through every chain passed in a simulation of the routed netlist without delays.

@@ -25,7 +25,8 @@ The project's own checks passed on the clone's routed database, the routed floor
 among them, and the hand-off's timing table is the same as in r06.
 
 The whole run took 19 minutes on 8 threads.
-Commit c840d38 is tagged ``v1.0``.
+The release is named by its commit, c840d38. A tag ``v1.0`` was made on it here, but tags do
+not reach the landed history, so no document relies on one.
 
 Not checked
 -----------

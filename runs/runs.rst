@@ -80,3 +80,12 @@ come from the flow's own reports, sign-off figures from the sign-off report.
      - 0
      - 0
      - 4,787.2
+   * - r08 ECO of the ERROR response (release 1.1)
+     - 9f157cf
+     - ECO on r06's routed database, whole sign-off of the ECO, SIGNOFF PASS, hand-off
+     - +54.2 (worst, func SS)
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0
+     - 4,789.1

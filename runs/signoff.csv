@@ -16,3 +16,20 @@ chipkill_slice,setup_slack_ns,0.054376
 chipkill_slice,synth_cells,26549
 chipkill_slice,timed_endpoints,44875
 chipkill_slice,wire_length_um,260735
+chipkill_slice-eco,bench_cycles,4760
+chipkill_slice-eco,bench_dfi_lines_per_cycle,1
+chipkill_slice-eco,bench_link_flits_per_cycle,1
+chipkill_slice-eco,bench_rmw_cycles,6
+chipkill_slice-eco,cell_area_um2,4789.06
+chipkill_slice-eco,core_area_um2,16402.5
+chipkill_slice-eco,die_area_um2,17289
+chipkill_slice-eco,excepted_endpoints,760
+chipkill_slice-eco,exceptions,20
+chipkill_slice-eco,hold_slack_ns,0.008609
+chipkill_slice-eco,max_delays_ns,1
+chipkill_slice-eco,period_ns,1
+chipkill_slice-eco,power_mw,41.8557
+chipkill_slice-eco,setup_slack_ns,0.054151
+chipkill_slice-eco,synth_cells,26509
+chipkill_slice-eco,timed_endpoints,44885
+chipkill_slice-eco,wire_length_um,261072
