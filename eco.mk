@@ -33,8 +33,9 @@ $(ECO_NETLIST): $(ECO_SRC)/applied FORCE
 	@$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)"
 
 # CONE OF THE PATCH
-# The gates that feed the registers and outputs that the patch changes, from the patched
-# netlist, with the registers and ports of the released design at their boundary.
+# The gates that feed the patch's new registers and the outputs that a tie cell drove before,
+# from the patched netlist, with the registers and ports of the released design at their
+# boundary.
 $(ECO_STAMPS)/cone.sha: $(NETLIST) $(ECO_NETLIST) FORCE
 	@scripts/stamp.sh $@ $(NETLIST) $(ECO_NETLIST) scripts/eco_cone.py $(CELL_LEFS) $(MACRO_VIEWS)
 

@@ -369,6 +369,8 @@ check_keepout
 # SCAN
 # Each new flop joins the chain of its clock's nearest released flop, between two flops on
 # the same clock net of the patched netlist (so no lockup latch), where it adds the least wire.
+# Only a hop wired straight from QN to SI qualifies: a hop through a hold buffer would leave
+# that buffer's routed net on the second flop's SI.
 set chain_lines {}
 set channel [open $start_chains]
 foreach line [split [read $channel] \n] {
@@ -414,8 +416,13 @@ dict for {name cell} $cells {
         || [lsearch -exact $same_clock $first_name] < 0 || [lsearch -exact $same_clock $second_name] < 0} {
       continue
     }
-    set first [centre [$block findInst $first_name]]
-    set second [centre [$block findInst $second_name]]
+    set first_inst [$block findInst $first_name]
+    set second_inst [$block findInst $second_name]
+    if {[[$second_inst findITerm SI] getNet] ne [[$first_inst findITerm QN] getNet]} {
+      continue
+    }
+    set first [centre $first_inst]
+    set second [centre $second_inst]
     set here [centre $flop]
     set cost [expr {[distance $first $here] + [distance $here $second] - [distance $first $second]}]
     if {$best eq "" || $cost < [lindex $best 1]} {

@@ -93,7 +93,10 @@ def main():
     # CHANGED REGISTERS AND OUTPUTS
     # Registers keep their names across synthesis runs, and gates and nets do not. The changed
     # registers are those that the released netlist lacks, and the changed outputs are those
-    # that a tie cell drove before.
+    # that a tie cell drove before. A patch that changes the logic of a released register is
+    # beyond this script, and structure cannot show one, since two synthesis runs give the
+    # same register different gates and even different inputs. The equivalence checks of the
+    # ECO database against the patched RTL then fail.
     old_registers = released.registers()
     new_registers = sorted(patched.registers() - old_registers)
     gone = sorted(old_registers - patched.registers())
