@@ -139,3 +139,52 @@ Second reading
      - Each parity bit covers its data byte and that byte's enable.
      - injection bench (enable bit flips), and the sign-off fault that leaves the enable out
        of the parity bit
+
+Release 1.1
+-----------
+
+The ERROR response of release 1.1 and its ECO were reviewed in the same way, once the ECO
+database had signed off (run r08): the patched RTL against the specification, case by case
+and cycle by cycle in a directed simulation, and the ECO scripts against the routed
+database. No case of the specified behaviour failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 18
+     - ``rst_fab_n`` falls in the address phase of a disallowed transfer. The slave's
+       registers reset one edge later, so the transfer is taken and its ERROR response ends
+       after the first cycle, with ``ahb_hreadyout`` high and OKAY in the second. A fall in
+       the second ERROR cycle cuts the next transfer's response in the same way. AHB-Lite
+       asks for two ERROR cycles, and the specification did not say which rule wins.
+     - minor
+     - No RTL change. The specification states that a fabric reset abandons a transfer and
+       may cut its response after the first cycle, and the integration notes require
+       ``rst_fab_n`` to reset the AHB-Lite master too.
+     - ``errors`` (fabric resets in either cycle of an ERROR and of an OKAY response; the
+       outputs are checked from the second edge after ``rst_fab_n`` falls, the cut response
+       itself is not)
+   * - 19
+     - The ECO script puts a new scan flop between two chain neighbours by moving the second
+       one's SI onto the new flop. Where that SI is driven through a hold buffer or an
+       inverter (56 of the released SI pins, one hop in chain 15), the buffer's routed net
+       would stay on the pin and short to the new net.
+     - minor (not met in this ECO)
+     - Only a hop wired straight from QN to SI can take a new flop.
+     - run r08 (the chosen hop is direct, and the ECO database is the same with the fix)
+   * - 20
+     - The cone script finds only registers that the released netlist lacks and outputs that
+       a tie cell drove. A patch that changes a released register's logic would be copied
+       without that change, with no message from the script.
+     - minor (not met in this ECO)
+     - None in the script: two synthesis runs give a released register other gates and, for
+       43 registers in this ECO, other inputs, so structure cannot find such a change. The
+       script states its scope.
+     - the equivalence checks of the ECO database against the patched RTL
+       (``make eco_checks``, sign-off ``equiv`` and ``rtl``), which fail on such a netlist

@@ -194,7 +194,8 @@ Every reset must be held low for at least 32 cycles of its own clock.
 * A link reset alone clears the link side. The core side closes the scheduler port, lets
   every accepted slot finish, then clears its pointers and reports ready.
 * A fabric reset alone clears the AHB-Lite registers and the fabric side of the counter
-  handshake.
+  handshake. It abandons an AHB-Lite transfer in progress and can cut an ERROR response
+  after its first cycle, so ``rst_fab_n`` must also reset the AHB-Lite master (release 1.1).
 
 After a core reset the scheduler port stays closed for 24 core cycles after the reset ends,
 and until the link side is ready.

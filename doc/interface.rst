@@ -475,6 +475,9 @@ A disallowed transfer changes no register and starts no command, and its read da
 Every other transfer is answered OKAY, and ``ahb_hresp`` is low in every cycle that is not in
 the data phase of a disallowed transfer, from reset on.
 A write of CONTROL while STATUS.BUSY is set is allowed: it is ignored and answered OKAY.
+A fabric reset abandons the transfer in progress, and can cut its ERROR response, or that of
+a transfer taken in the cycle in which ``rst_fab_n`` falls, after the first cycle.
+``rst_fab_n`` must therefore also reset the AHB-Lite master.
 Release 1.0 answered every transfer OKAY and read unmapped words as zero.
 
 ========== =============== ====== ==============================================================
@@ -534,7 +537,8 @@ a disallowed transfer in the first cycle after            answered ERROR like an
 (release 1.1)
 a fabric reset during an AHB-Lite transfer                the transfer is abandoned: from the second ``clk_fab``
                                                           edge after ``rst_fab_n`` falls, ``ahb_hreadyout`` is high
-                                                          and ``ahb_hresp`` is low
+                                                          and ``ahb_hresp`` is low, so an ERROR response can end
+                                                          after its first cycle (release 1.1)
 a memory row written and read on the two clocks at once   never happens: a row is read only after the pointer that
                                                           covers it has crossed
 a port access in the first cycle after its reset ends     not accepted: every ready bit and ``lnk_in_ready`` are low
