@@ -89,3 +89,12 @@ come from the flow's own reports, sign-off figures from the sign-off report.
      - 0
      - 0
      - 4,789.1
+   * - r09 release 1.1
+     - 3061809
+     - clean clone, both sign-offs in ``make signoff``, the ECO's with the release bars, SIGNOFF PASS
+     - +54.2 (worst, func SS)
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0
+     - 4,789.1

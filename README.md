@@ -13,23 +13,23 @@ off in functional, scan shift and stuck-at capture modes at SS, TT and FF.
 
 ## Targets and results
 
-Figures come from commit 0138c68: the sign-off run r06 (`runs/r06_closure_signoff.rst`) and
-the project's own checks on the same routed database. Run r07 rebuilt the release commit
-c840d38 from a clean clone into the same routed layout, byte for byte. The memory views are estimates scaled
-from the kit's typical single-port abstract, so every figure that involves the memories is an
-estimate.
+Figures are those of release 1.1 (see Releases below): the sign-off run r08 of the ECO
+database on commit 9f157cf (`runs/r08_eco_error_response.rst`) and the project's own
+checks on the same database. Run r09 rebuilt the release commit 3061809 from a clean clone
+into the same routed layouts, byte for byte. The memory views are estimates scaled from the kit's typical
+single-port abstract, so every figure that involves the memories is an estimate.
 
 | Target | Limit | Result | Measured by |
 | --- | --- | --- | --- |
-| Setup, all modes, SS with 5% OCV | slack >= 0 | +54.4 ps (func) | sign-off slack |
+| Setup, all modes, SS with 5% OCV | slack >= 0 | +54.2 ps (func) | sign-off slack |
 | Hold, all modes, SS, TT and FF | slack >= 0 | +8.6 ps (FF) | sign-off slack |
 | Hold at TT, all modes | slack >= 0 | +19.4 ps | own script |
 | Hold buffers and delay cells | < 8% of cell area | 3.98% | own script, hand-off report |
 | SLVT cells | <= 28% | 1.40% | own script |
 | Die area, frozen at RTL freeze | <= 17,290 um2 | 17,289.0 um2 (166.320 x 103.950 um) | sign-off goals |
-| Utilization, aspect | 53% (52 to 54%), 1.6:1 | 52.73%, 1.6000:1 | own script |
-| Clock skew per domain (core, link, fabric) | <= 80 ps | 25.0, 15.4, 18.2 ps | own script |
-| Insertion delay per domain | <= 350 ps | 297.9, 283.2, 295.5 ps | own script |
+| Utilization, aspect | 53% (52 to 54%), 1.6:1 | 52.75%, 1.6000:1 | own script |
+| Clock skew per domain (core, link, fabric) | <= 80 ps | 25.0, 15.3, 16.4 ps | own script |
+| Insertion delay per domain | <= 350 ps | 298.0, 283.2, 295.7 ps | own script |
 | Port registers against the mean arrival | <= 30 ps | 12.7 ps | sign-off clocks |
 | Static IR drop, 2.5 mW per memory | <= 2% per rail | 0.74% (5.2 mV) | sign-off ir |
 | Thermal keep-out after routing | no cell or wire below M6 | 0 cells, 0 signal and 0 supply shapes | own script |
@@ -38,28 +38,42 @@ estimate.
 | Read-modify-write turnaround | <= 7 cycles | 6 | testbench |
 | Scan chains | 16, <= 800 flops, one domain each | 16, at most 430, one domain each | own script, scan shift simulation |
 | DRC, LVS | no error | 0 DRC markers beyond the stock ones, LVS clean | sign-off drc, lvs |
-| Cells | about 48,000 | 26,549 synthesized, 32,463 placed (see below) | synthesis |
+| Cells | about 48,000 | 26,509 synthesized from the patched RTL, 32,482 placed (see below) | synthesis |
 
 The fill puts 29,688 decap cells (6,815.7 um2, about 80.8 pF at TT) into the free sites
-before detailed routing, and fillers into what is left.
+before detailed routing, and fillers into what is left. The ECO of release 1.1 took 24 of
+them out for its 20 cells and put 22 back.
 
-## Release
+## Releases
 
-Release 1.0 is commit c840d38, tagged `v1.0`. A clean clone of it gave SIGNOFF PASS in
-`make signoff` and again with the release bars (`signoff run --release`, run r07), with
-nothing pending.
+| Release | Commit | Signed off by | Change |
+| --- | --- | --- | --- |
+| 1.0 | c840d38 | run r07: a clean clone, `make signoff` and `signoff run --release`, SIGNOFF PASS | first release |
+| 1.1 | 3061809 | run r09: a clean clone, `make signoff` and `signoff run --release` on the ECO configuration, SIGNOFF PASS | the AHB-Lite ERROR response, as an ECO on release 1.0's routed layout |
+
+A release is named by its commit. Release 1.1 keeps release 1.0's RTL, tests and scripts as
+they are, so `make` still rebuilds release 1.0's routed database byte for byte. The change is
+a set of patches in `eco/`, which make applies to a copy, and `flow/eco.tcl`, which copies the
+cone of the patched netlist into release 1.0's routed database: 20 cells added, the tie cell
+of `ahb_hresp` removed, no released cell moved and 42 nets rerouted. It has its own sign-off
+configuration, `signoff/chipkill_slice_eco.toml`, with the same locked limits, a `[frozen]`
+table that starts from release 1.0's routed layout, and goals on the cells moved, added and
+removed and the nets rerouted. The ECO stage takes 6 s, and `make eco` from the two netlists
+57 s, against 97 s for a full rebuild to GDS.
 
 ## Status
 
-The last whole sign-offs (run r06, and run r07 on a clean clone of the release) give
-SIGNOFF PASS: every check passed, including the frozen outline's goal on the die area and
-the recorded figures, and frozen, antenna (the kit has no antenna rules) and levels (no
-hardened block) do not apply. The project's
-own checks pass on the same routed database: scan shift through all 16 chains, the
-four-state simulation after reset, equivalence of the routed netlist with the RTL, TT hold
-in all three modes, the hold-cell and SLVT shares, utilization and aspect, the clock trees
-and the floorplan with the thermal keep-out. The sign-off's RTL check pairs every register
-with no exception. Nothing is pending.
+Release 1.1 is signed off. The last whole sign-offs give SIGNOFF PASS for both
+configurations: release 1.0's layout under `signoff/chipkill_slice.toml` (runs r06 and r07,
+and again in r09) and the ECO's under `signoff/chipkill_slice_eco.toml` (runs r08 and r09).
+Every check passed, including the frozen outline's goal on the die area, the ECO's frozen
+table and goals, and the recorded figures. Antenna (the kit has no antenna rules) and levels
+(no hardened block) do not apply, nor does frozen for release 1.0. The project's own checks
+pass on both routed databases: scan shift through all 16 chains, the four-state simulation
+after reset, equivalence of the routed netlist with its RTL (the patched RTL for the ECO),
+TT hold in all three modes, the hold-cell and SLVT shares, utilization and aspect, the clock
+trees and the floorplan with the thermal keep-out. The sign-off's RTL check pairs every
+register with no exception. Nothing is pending.
 
 What stays open or was not checked:
 
@@ -72,7 +86,18 @@ What stays open or was not checked:
 * The decaps' capacitance is estimated from their devices alone, and the power figure leaves
   their leakage out, since the kit's Liberty has no entry for them.
 * One mutant survives: the write-queue read port's clock gate held open. The memory reads
-  only when its own read enable is high, so no port can show it.
+  only when its own read enable is high, so no port can show it. Six more draws (seeds 2 to
+  7), run on release 1.1's testbench while it was written, left 26 survivors in release
+  1.0's logic: lost resets, the test-mode paths of the clock muxes and reset synchronizers,
+  clock-gate enables held open, and a few in the link ingress and egress, slice control,
+  reservation table and decoder lanes. They have no better test yet.
+* The ECO copies the patched netlist's cone down to registers and ports, so it repeats the
+  reset and address-phase gates that the released design already has (within its 20 cells).
+* A check of release 1.0's testbench expects STATUS.BUSY in the read right after a command,
+  which holds for its background traffic but not for every random sequence of it.
+* A fabric reset can cut an ERROR response after its first cycle. The specification allows
+  it, the top level must reset the AHB-Lite master with `rst_fab_n`, and the testbench does
+  not check the cut response itself (review row 18).
 * The sign-off takes the reset bypass of the test modes on its written reason alone.
 * The sign-off's RTL check still rests 106 of 21,540 compare points, in the decoder's
   syndrome registers, on random cycles; the project's own equivalence check proves them.
@@ -89,13 +114,14 @@ The block has one level, so timing flat across a hierarchy does not apply.
 
     make handoff
 
-writes the views for the top level to `build/handoff` after `make signoff`: the GDS, the
+writes release 1.1's views for the top level to `build/handoff` from the ECO database,
+after `make signoff`: the GDS, the
 abstract LEF, Liberty timing models at SS, TT and FF, the routed netlist and its SPEF, one
 standalone SDC for each of func, shift and capture, the hold-buffer report, the clock
 latencies of each domain, and the timing of the standalone SDCs in a fresh session beside
-the sign-off's. `doc/integration.rst` is the integration note for the top level: the views,
-pins and supply straps, IR drop share, clocks, port budgets, resets, scan chains, thermal
-keep-out and memory views.
+the sign-off's. `doc/integration.rst` is the integration note for the top level: what
+release 1.1 changed, the views, pins and supply straps, IR drop share, clocks, port budgets,
+resets, scan chains, thermal keep-out and memory views.
 
 ## Building and testing
 
@@ -103,14 +129,17 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-It runs the sign-off's lock, design, bench and mutant checks, the flow through placement
-with its own checks and the floorplan check, the early sign-off of the placed layout, and
+It runs the sign-off's lock, design, bench, coverage and mutant checks, the lock, design and
+bench checks of the ECO configuration on the patched copy, the flow through placement with
+its own checks and the floorplan check, the early sign-off of the placed layout, and
 equivalence checking of the placed netlist against the RTL.
 
     make signoff
 
 rebuilds every stage from a clean checkout to GDS, runs the project's own checks on the
-routed database (`make checks`), the whole sign-off and the hand-off. `make bench_extra` runs the testbench at `LANES` = 4, the
+routed database (`make checks`) and release 1.0's whole sign-off, then applies the ECO
+(`make eco`), runs the same checks on the ECO database (`make eco_checks`), the ECO's whole
+sign-off and the hand-off. `make bench_extra` runs the testbench at `LANES` = 4, the
 error-injection testbench and the reference model's test.
 
 The project needs the machine's `signoff` command, which is its sign-off, and the tools that
@@ -127,8 +156,9 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `build/` is best made a link to a folder 
 | `macros/` | generator and generated views of `ram_1w1r_128x64` |
 | `model/`, `tb/` | reference model and testbenches |
 | `constraints/` | one SDC per mode, and the flow's own repair constraints |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing and hand-off scripts |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and hand-off scripts |
 | `scripts/`, `tests/` | the project's own checks and their bad inputs |
-| `signoff/` | sign-off configuration and the locked limits |
+| `signoff/` | sign-off configurations of release 1.0 and of the ECO, and the locked limits |
+| `eco/` | the RTL, testbench and model patches of release 1.1, and its design description |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | the tool include, the synthesis script and the tool notes |
