@@ -503,12 +503,46 @@ Counter values occupy bits 15 to 0; bits 31 to 16 read as zero.
 Test
 ----
 
-``test_mode`` selects ``test_clk`` for all three clock trees and makes each reset synchronizer
-pass its reset pin straight through, so the tester controls every reset.
+``test_mode`` selects ``test_clk`` for all three clock trees, so ``clk_core``, ``clk_lnk`` and
+``clk_fab`` have no effect while it is high.
+With ``scan_en`` low, everything above holds with ``test_clk`` as the clock of all three
+domains, except the reset timing given below.
 ``scan_en`` shifts the 16 chains and enables every clock gate.
 The chains are stitched after placement. Each lies inside one clock domain and holds at most
 800 flip-flops. The scan flip-flops of the kit have an inverted output, so data invert at every
 stage of a chain.
+
+Resets in test mode
+~~~~~~~~~~~~~~~~~~~
+
+``test_mode`` also passes each reset pin around its reset synchronizers, so that the tester
+controls every reset.
+Only the assertion is bypassed.
+With ``scan_en`` low, a domain's registers take the reset at the first ``test_clk`` edge after
+its pin falls, and the other queue side, which sees that reset through a synchronizer of its
+own, sees it at the same edge.
+In functional mode the synchronizer's output register passes the reset on at the first edge of
+the domain's clock, so everything that a falling reset pin starts happens one edge later.
+The release is the same in both modes.
+The falling pin clears the synchronizer's two flip-flops, its output register follows them, and
+the domain's registers act again from the fourth edge after the pin rises.
+The output register is a scan flip-flop, and these edges hold while no scan load has changed it
+since the pin last moved.
+
+For a reset pin that falls between ``test_clk`` edges n and n+1, the ports show:
+
+============ ====== =========================================================================
+Pin          Edge   Ports after the edge
+============ ====== =========================================================================
+rst_core_n   n+1    ``sch_ready_*`` low, and the link side has closed: ``lnk_out_flush`` high
+                    and ``lnk_in_ready`` low
+rst_lnk_n    n+1    ``lnk_out_flush`` high, and ``lnk_in_ready``, ``lnk_in_credit`` and
+                    ``lnk_out_valid`` low
+rst_lnk_n    n+3    ``sch_ready_*`` low: the core side closes the scheduler port at this edge
+                    and not before
+rst_fab_n    n+1    ``ahb_hreadyout`` high and ``ahb_hresp`` low. An address phase offered in
+                    cycle n is not taken
+============ ====== =========================================================================
 
 Where requests meet
 -------------------
