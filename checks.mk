@@ -190,7 +190,7 @@ test_floorplan_routed: check_floorplan_routed
 # The main testbench at LANES = 4, the error-injection bench that flips stored write-queue
 # bits, and the reference model's own test, all in the simulator's four states.
 BENCH_RUNS := workload devices poison writes reorder backpressure refused bad_slots reset_core \
-  reset_link registers
+  reset_link registers test_mode
 BENCH_DIR := $(CHECKS)/bench
 bench_files = mkdir -p $(BENCH_DIR) && printf '%s\n' +incdir+tb $(ICG_MODEL) $(RTL_FILES) \
   $(MACRO_DIR)/ram_1w1r_128x64.sv model/chipkill_model_pkg.sv tb/chipkill_tb_pkg.sv \

@@ -294,6 +294,9 @@ bad_slots      slots on lines that the queues do not hold or free, untagged burs
 reset_core     core resets in mid-traffic, alone and with the link
 reset_link     link resets in mid-traffic
 registers      AHB-Lite registers, snapshot, clear and fabric resets
+test_mode      ``test_mode`` high and ``scan_en`` low from the start, with the functional
+               clocks held low: lines both ways and register accesses on ``test_clk`` alone,
+               and each reset pin's assertion and release at its ``test_clk`` edges
 ============== ===========================================================================
 
 Every run is also built at ``LANES`` = 4.

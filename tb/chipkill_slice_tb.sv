@@ -14,10 +14,14 @@ module chipkill_slice_tb;
   // CLOCKS
   real core_period = 1.0;
   real link_period = 1.0;
+  bit test_clock_only = 1'b0;     // every domain runs on test_clk, and the clock pins stay low
   logic clk_core = 1'b0;
   logic clk_lnk  = 1'b0;
   logic clk_fab  = 1'b0;
   logic test_clk = 1'b0;
+  logic clk_core_pin = 1'b0;
+  logic clk_lnk_pin  = 1'b0;
+  logic clk_fab_pin  = 1'b0;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.0;
@@ -26,17 +30,29 @@ module chipkill_slice_tb;
 
   initial begin
     #0.11;
-    forever #(core_period / 2.0) clk_core = ~clk_core;
+    if (test_clock_only) forever @(test_clk) clk_core = test_clk;
+    else forever #(core_period / 2.0) begin
+      clk_core = ~clk_core;
+      clk_core_pin = clk_core;
+    end
   end
 
   initial begin
     #0.37;
-    forever #(link_period / 2.0) clk_lnk = ~clk_lnk;
+    if (test_clock_only) forever @(test_clk) clk_lnk = test_clk;
+    else forever #(link_period / 2.0) begin
+      clk_lnk = ~clk_lnk;
+      clk_lnk_pin = clk_lnk;
+    end
   end
 
   initial begin
     #0.71;
-    forever #1.0 clk_fab = ~clk_fab;
+    if (test_clock_only) forever @(test_clk) clk_fab = test_clk;
+    else forever #1.0 begin
+      clk_fab = ~clk_fab;
+      clk_fab_pin = clk_fab;
+    end
   end
 
   initial forever #5.0 test_clk = ~test_clk;
@@ -91,9 +107,9 @@ module chipkill_slice_tb;
   logic         ahb_hresp;
 
   chipkill_slice dut (
-    .clk_core         (clk_core),
-    .clk_lnk          (clk_lnk),
-    .clk_fab          (clk_fab),
+    .clk_core         (clk_core_pin),
+    .clk_lnk          (clk_lnk_pin),
+    .clk_fab          (clk_fab_pin),
     .test_clk         (test_clk),
     .rst_core_n       (rst_core_n),
     .rst_lnk_n        (rst_lnk_n),
@@ -1801,14 +1817,14 @@ module chipkill_slice_tb;
 
   // Assert the core reset at once; it must not fall within DRIVE_DELAY of a core edge.
   // The synchronizer's output register passes the reset on at the first edge, so the domain's
-  // registers take it at the second.
+  // registers take it at the second. In test mode the pin reaches them at the first.
   task automatic reset_core_now(int cycles);
     rst_core_n = 1'b0;
     sch_valid = 1'b0;
     offer_valid = 1'b0;
     pending_valid = 1'b0;
     core_resets++;
-    core_reset_edge = core_edge + 2;
+    core_reset_edge = core_edge + (test_clock_only ? 1 : 2);
     port_open = 1'b0;
     flush_ack_raised = 1'b0;
     for (int i = 0; i < COUNTERS; i++) expected_count[i] = 0;
@@ -1912,6 +1928,7 @@ module chipkill_slice_tb;
   end
 
   `include "chipkill_slice_tests.svh"
+  `include "chipkill_slice_test_mode.svh"
 
   // WATCHDOG AND RESULT
   real watchdog_ns = 200000.0;

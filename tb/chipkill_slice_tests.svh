@@ -825,6 +825,7 @@
       "reset_link":   test_reset_link();
       "registers":    test_registers();
       "parity":       test_parity();
+      "test_mode":    test_test_mode();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
