@@ -123,9 +123,90 @@ mode.
 In capture mode all three trees carry ``test_clk``, so every crossing, the queue memories
 included, is timed as an ordinary path of one clock.
 
-Integrated clock gates gate both ports of each queue and the pipeline banks (decoder,
-merge and encoder, each subchannel's DFI output register, link ingress and egress).
-Their test enable is ``scan_en``.
+Integrated clock gates gate both ports of each queue, the pipeline banks (decoder,
+merge and encoder, each subchannel's DFI output register, link ingress and egress), the
+tag-queue storage and both copies of the error counters.
+Their test enable is ``scan_en``, so every gate is open while it is high.
+In functional mode, with ``scan_en`` low, a gated clock may tick only at the edges of its
+domain clock that the table below gives, and it must be quiet at every other edge.
+The edges follow from events at the ports.
+Edge e is the edge at which a scheduler slot transfers, as in the slot timing table of the
+interface document, and held and free lines are as its line outcomes define them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 62
+
+   * - Gate
+     - Clock
+     - Edges at which the gated clock may tick
+   * - ingress flit register (``u_link_ingress.u_flit_gate``)
+     - link
+     - an edge at which a flit transfers on ``lnk_in_``
+   * - write-queue write port (``u_write_queue.u_wr_gate``)
+     - link
+     - the edge after one at which a flit transfers on ``lnk_in_``
+   * - write-queue read port (``u_write_queue.u_rd_gate``)
+     - core
+     - e+2 and e+3 of a write, and e+19 and e+20 of a read-modify-write, on a held line
+   * - read-queue write port (``u_read_queue.u_wr_gate``)
+     - core
+     - e+20 and e+21 of a read on a free line
+   * - read-queue read port (``u_read_queue.u_rd_gate``)
+     - link
+     - bounded as described below
+   * - decoder pipeline (``u_chipkill_decoder.u_pipeline_gate``)
+     - core
+     - edges n to n+3, where read data of either subchannel are sampled at edge n
+   * - merge and encoder (``u_merge_encoder.u_merge_gate``)
+     - core
+     - e+3 to e+5 of a write, and e+20 to e+22 of a read-modify-write, whether the line is
+       held or not
+   * - DFI output of subchannel s (``u_merge_encoder.g_output[s].u_output_gate``)
+     - core
+     - an edge after which bit s of ``dfi_wrdata_en`` is high
+   * - egress output register (``u_link_egress.u_out_gate``)
+     - link
+     - an edge after which ``lnk_out_valid`` is high, unless it was also high before the edge
+       and no flit transferred at it
+   * - egress skid entries (``u_link_egress.u_skid0_gate`` and ``u_skid1_gate``)
+     - link
+     - an edge after which ``lnk_out_valid`` is high, and the first edge after
+       ``lnk_out_flush`` rises
+   * - tag queue of subchannel s (``u_slice_control.g_tags[s].u_tag_queue.u_storage_gate``)
+     - core
+     - e+1 of a read or read-modify-write on subchannel s
+   * - counter snapshot (``u_error_counters.u_snapshot_gate``)
+     - core
+     - one edge within six core cycles after a CONTROL write with SNAPSHOT set takes effect
+   * - counter registers (``u_ahb_registers.u_counter_gate``)
+     - fabric
+     - one edge within six fabric cycles after a CONTROL write with SNAPSHOT set takes effect,
+       and every edge from the first after ``rst_fab_n`` falls to the third after it rises
+
+Three gates depend on timing that the ports do not show exactly, so their rows are bounds.
+The read-queue read port reads ahead of the egress into the output register and the two skid
+entries, as soon as the fill pointer has crossed.
+Counted from the last fall of ``lnk_out_flush``, it ticks at no more edges than the number of
+flits that have transferred on ``lnk_out_`` plus three.
+It is quiet from the second edge after ``lnk_out_flush`` rises until the flush ends.
+A CONTROL write takes effect at the fabric edge that ends its data phase.
+The snapshot gate ticks at the core edge at which the synchronized request is first seen,
+which is the third core edge after the write.
+The counter gate ticks at the fabric edge at which the synchronized acknowledge meets the
+request, which is the fourth fabric edge after it.
+A write that is ignored because STATUS.BUSY is set gives no tick, which the ports cannot
+show, so each write with SNAPSHOT set allows at most one tick of each of the two gates.
+A core reset holds the handshake, and both windows then start again when the core domain
+leaves reset.
+The counter registers have a synchronous reset, which is why their gate also opens while the
+fabric reset is in effect.
+
+The ``wr_en`` and ``rd_en`` pins of each queue memory are the enables of their port's gate.
+A pin may be high in a cycle only if the gate of its port may tick at the edge that ends the
+cycle, and the read pins of the read queue keep the same bound as their gate.
+At the first two edges after a domain's reset pin falls, the reset synchronizer has not yet
+reset the domain, and the gates of that domain are not held to the table.
 
 Each memory clock pin hangs on its domain's register tree, at a leaf level chosen so that
 the memory's input hold needs few delay cells.
