@@ -196,8 +196,8 @@ bench_files = mkdir -p $(BENCH_DIR) && printf '%s\n' +incdir+tb $(ICG_MODEL) $(R
   $(MACRO_DIR)/ram_1w1r_128x64.sv model/chipkill_model_pkg.sv tb/chipkill_tb_pkg.sv \
   tb/chipkill_slice_tb.sv $(1) > $(2)
 
-.PHONY: bench_lanes4 bench_inject model_test bench_extra
-bench_extra: model_test bench_inject bench_lanes4
+.PHONY: bench_lanes4 bench_inject model_test bench_extra bench_gates test_bench_gates
+bench_extra: model_test bench_inject bench_lanes4 bench_gates
 
 model_test:
 	@mkdir -p $(BENCH_DIR)
@@ -219,3 +219,28 @@ bench_lanes4:
 	  if [ $$? -eq 0 ] && [ "$$(tail -1 $(BENCH_DIR)/lanes4_$$run.log)" = "BENCH PASS" ]; then \
 	    echo "pass: LANES=4 $$run"; else echo "FAIL: LANES=4 $$run"; status=1; fi; \
 	done; exit $$status
+
+# Internal observation of the clock gates: a bench around the main one counts the edges of each
+# gated clock, and the enables of each queue memory, where they must be quiet. Its runs are
+# those of its entry in the sign-off's configuration.
+GATE_RUNS := registers backpressure
+
+bench_gates:
+	@$(call bench_files,tb/chipkill_gate_tb.sv,$(BENCH_DIR)/gates.f)
+	@status=0; for run in $(GATE_RUNS); do \
+	  $(call sim_rtl,$(BENCH_DIR)/gates.f,chipkill_gate_tb,1) --timescale 1ns/1ps +test=$$run +period_ns=1.0 \
+	    > $(BENCH_DIR)/gates_$$run.log 2> $(BENCH_DIR)/gates_$$run.err; \
+	  if [ $$? -eq 0 ] && [ "$$(tail -1 $(BENCH_DIR)/gates_$$run.log)" = "BENCH PASS" ]; then \
+	    echo "pass: gates $$run"; \
+	  else grep -m 3 "internal observation" $(BENCH_DIR)/gates_$$run.log; \
+	    echo "FAIL: gates $$run, $$(tail -1 $(BENCH_DIR)/gates_$$run.log)"; status=1; fi; \
+	done; exit $$status
+
+# The decoder's pipeline gate held open, as the sign-off's fault of the same patch has it.
+test_bench_gates:
+	@mkdir -p $(TEST_DIR)/gates/rtl
+	cp rtl/chipkill_decoder.sv $(TEST_DIR)/gates/rtl/
+	patch -s -p1 -d $(TEST_DIR)/gates < tests/faults/decoder_gate_open.patch
+	$(EXPECT_FAILURE) "a decoder pipeline gate held open" "internal observation: the decoder pipeline clock" \
+	  $(MAKE) -s bench_gates GATE_RUNS=registers BENCH_DIR=$(TEST_DIR)/gates \
+	  RTL_FILES="$(filter-out rtl/chipkill_decoder.sv,$(RTL_FILES)) $(TEST_DIR)/gates/rtl/chipkill_decoder.sv"
