@@ -102,8 +102,27 @@ what = "unread_input"
 names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]", "ahb_hwdata[*]"]
 reason = "every access acts on a whole word, SEQ and NONSEQ are treated alike, and CONTROL holds only two bits"
 
+# EXTRA BENCHES
+# Both wrap the main bench and reach inside the design through bind alone, so they also run on
+# a flattened netlist. The clock-gate bench is an internal observation of the gated clocks and
+# of the queue memories' enables, and the injection bench flips stored write-queue bits.
+[[extra_bench]]
+top = "chipkill_gate_tb"
+files = ["model/chipkill_model_pkg.sv", "tb/chipkill_tb_pkg.sv", "tb/chipkill_slice_tb.sv", "tb/chipkill_gate_tb.sv"]
+plusargs = ["+test=registers", "+test=backpressure"]
+
+[[extra_bench]]
+top = "chipkill_inject_tb"
+files = ["model/chipkill_model_pkg.sv", "tb/chipkill_tb_pkg.sv", "tb/chipkill_slice_tb.sv", "tb/chipkill_inject_tb.sv"]
+plusargs = ["+test=parity"]
+
 # FAULTS
 [[fault]]
 patch = "tests/faults/parity_without_enable.patch"
 command = "make bench_inject"
+says = "BENCH FAIL"
+
+[[fault]]
+patch = "tests/faults/decoder_gate_open.patch"
+command = "make bench_gates"
 says = "BENCH FAIL"
