@@ -379,6 +379,19 @@ registers      AHB-Lite registers, snapshot, clear and fabric resets
 
 Every run is also built at ``LANES`` = 4.
 A second testbench flips stored write-queue bits (data, enable and parity).
+A third testbench observes the clock gates from inside the design, because an enable held
+open changes no port.
+It wraps the main testbench, runs ``registers`` and ``backpressure``, and counts the edges of
+every gated clock, and the cycles in which a queue memory's ``wr_en`` or ``rd_en`` is high,
+where the clock-gate table in Clocks and resets says they must be quiet.
+Any such edge fails the run with a message that names it as an internal observation.
+``make bench_gates`` runs it in the project's simulator.
+Both extra testbenches reach inside the design only through ``bind``, so they also run on
+the flattened netlist of the mutant check, and the sign-off counts them for coverage and
+mutants but not at a release.
+Between them, the two runs tick every gate and leave each one quiet for hundreds of edges.
+That the gates open with ``scan_en`` high is not observed there, since no run raises it, and
+is shown instead by the scan shift of the layout netlists.
 The RTL asserts that every published Gray pointer changes one bit per cycle while its side
 is open.
 Scan shift through every chain, a four-state simulation of the RTL after reset,
