@@ -208,8 +208,15 @@ The link layer sends each write line as two flits, half 0 first.
 The flits of one line are consecutive transfers on ``lnk_in_``, but idle cycles may lie
 between them.
 A flit is taken at an edge at which ``lnk_in_valid`` and ``lnk_in_ready`` are both high.
-``lnk_in_ready`` is high whenever the ingress is open and the write queue, as the link side
-sees it, has room for the flit.
+``lnk_in_ready`` is high in a cycle when the ingress is open and the write queue, as the link
+side sees it, has room for the next flit, and low otherwise.
+The second flit of a line always has room, because its row was counted with the first.
+A first flit has room while the link side counts fewer than 64 lines in the queue.
+It counts every line whose second flit has transferred, up to and including the edge that
+begins the cycle, less the lines that it has seen released.
+The link side learns of released lines through the crossing of the head pointer, so it sees a
+line released no earlier than the core side releases it, and no later than it returns the
+credit for that release.
 Byte enables give the bytes that the host writes.
 A line whose 64 enables are all high is a full line, any other line is a partial line.
 
@@ -256,6 +263,7 @@ Each ready bit is a register.
 Bit s of ``sch_ready_rd``, ``sch_ready_wr`` or ``sch_ready_rmw`` is high in cycle c when the
 port is open and a slot of that kind on subchannel s, transferring at edge c+1, would find
 every resource below free, given every slot that transferred at edges up to and including c.
+It is low in every other cycle.
 The ready bits do not depend on the line, so a slot that names a line the queue does not hold
 still transfers (see the outcomes below).
 
@@ -358,6 +366,8 @@ each row in flip-flops.
 When both rows of a claimed line are written, the line is done.
 The core-side fill pointer steps over one done line per core cycle at most, and its Gray code
 crosses to the link side.
+Lines can be done in any order. A line done ahead of the fill pointer stays done, and claimed,
+until the pointer steps over it.
 
 The egress drains lines in order, each as two flits.
 ``lnk_out_last`` is high on the second flit of each line.
@@ -523,7 +533,8 @@ a slot on a line that the queue does not hold or free     bad slot (see line out
 a write slot offered in the cycle that the line's second  not held yet: the core side sees the fill pointer two or
 flit is written                                           three core cycles later, so the slot is a bad slot
 read data with no tag                                     dropped and counted
-a link flit when the queue is full                        ``lnk_in_ready`` is low, so it does not transfer
+a link flit when the queue is full, also in the cycle     ``lnk_in_ready`` is low, so it does not transfer
+right after the second flit of the line that fills it
 a counter read during a clear                             returns the last snapshot, unchanged
 CONTROL written while BUSY                                ignored, and answered OKAY
 a disallowed transfer (release 1.1)                       ERROR response over both data-phase cycles; no register
