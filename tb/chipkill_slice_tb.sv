@@ -1911,6 +1911,7 @@ module chipkill_slice_tb;
       fail("ahb_hrdata, ahb_hreadyout or ahb_hresp changed between rising edges of clk_fab");
   end
 
+  `include "chipkill_slice_queues.svh"
   `include "chipkill_slice_tests.svh"
 
   // WATCHDOG AND RESULT

@@ -245,11 +245,11 @@
     if (lines_delivered != 80) fail($sformatf("%0d read lines delivered, 80 expected", lines_delivered));
     check_counters("80 reads");
 
-    // the write queue full: the 65th line waits for room
+    // the write queue full: the 65th line, offered at once without a credit, waits for room
     sch_writes_on = 1'b0;
+    host_ignore_credits = 1'b1;
     host_enable = 1'b1;
     for (guard = 0; host_lines_sent < 64 && guard < 1000; guard++) core_cycles(1);
-    host_ignore_credits = 1'b1;
     core_cycles(200);
     if (host_lines_sent != 64 || !in_offer || in_offer_half)
       fail($sformatf("write queue full: %0d lines sent", host_lines_sent));
