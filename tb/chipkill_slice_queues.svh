@@ -38,3 +38,24 @@
     #(DRIVE_DELAY * 1.5);
     check_ingress_ready();
   end
+
+  // READ-QUEUE LINES NAMED TWICE
+  // Newest line first, so every line but the oldest is done before the fill pointer reaches
+  // it. The second slot on each line finds it claimed.
+  task automatic name_read_lines_twice();
+    int oldest;
+    int bad_before;
+
+    drain("before naming read lines twice");
+    bad_before = expected_count[CNT_BAD_SLOTS];
+    oldest = drain_lines;
+    for (int seq = oldest + 63; seq >= oldest; seq--) begin
+      add_slot(KIND_READ, seq[0], seq & 63, -1, 1'b0);
+      add_slot(KIND_READ, !seq[0], seq & 63, -1, 1'b0);
+    end
+    wait_directed("read lines named twice");
+    drain("read lines named twice");
+    if (expected_count[CNT_BAD_SLOTS] != bad_before + 64)
+      fail($sformatf("bench: %0d read slots on claimed lines predicted, 64 named",
+                     expected_count[CNT_BAD_SLOTS] - bad_before));
+  endtask

@@ -373,6 +373,7 @@
     sch_reads_left = 10;
     for (guard = 0; sch_reads_left > 0 && guard < 1000; guard++) core_cycles(1);
     drain("bad slots");
+    name_read_lines_twice();
     check_counters("bad slots");
 
     // read the poisoned zero lines back
