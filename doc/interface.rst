@@ -178,6 +178,13 @@ any other pair               uncorrectable       symbols 0 to 7 as received
 An error in a check symbol (i = 8 or 9) is corrected too, so it counts as corrected while
 the data are unchanged.
 
+Each codeword is classified by its own syndromes alone, whichever codeword of the burst it
+is, on either subchannel and with either number of lanes.
+Two symbols in error with equal values give S0 = 0 and S1 != 0, so the codeword is
+uncorrectable even where S1 is a power alpha^i with i <= 9.
+Two symbols in error with other values give S0 != 0, and the codeword is taken as corrected,
+with symbol i changed, when S1/S0 happens to be alpha^i with i <= 9.
+
 Poisoning
 ~~~~~~~~~
 

@@ -194,6 +194,7 @@
     core_cycles(600);
     drain("poisoning under traffic");
     check_counters("poisoning under traffic");
+    two_symbol_errors();
   endtask
 
   // PARTIAL AND FULL WRITES
