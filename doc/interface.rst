@@ -507,6 +507,64 @@ Offset     Name            Access Function
 
 Counter values occupy bits 15 to 0; bits 31 to 16 read as zero.
 
+Snapshot handshake and BUSY
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A CONTROL write starts a command when bit 0 or bit 1 of its data is set and BUSY is clear in
+the last cycle of its data phase.
+A write with both bits zero starts nothing and leaves BUSY as it was.
+Below, W is the ``clk_fab`` edge that ends the data phase of a write that starts a command,
+the edge at which its data are taken.
+The handshake takes these steps:
+
+1. At edge W the fabric side raises its request, and BUSY is set.
+2. The request crosses to ``clk_core`` through a two-flop synchronizer. At the third
+   ``clk_core`` edge after W the core side copies the counters into the snapshot register,
+   clears them if asked, and raises its acknowledge.
+3. The acknowledge crosses back through a two-flop synchronizer. At the third ``clk_fab``
+   edge after the acknowledge rises, the fabric side copies the snapshot into the counter
+   registers, for a command with SNAPSHOT set, and lowers its request.
+4. At the third ``clk_core`` edge after the request falls, the core side lowers its
+   acknowledge.
+5. BUSY falls at the second ``clk_fab`` edge after the acknowledge falls.
+
+Each synchronizer takes a change at the first edge of its clock after the change, as in
+simulation.
+In silicon a change inside the setup window of the first flip-flop can be taken one edge
+later, which adds one cycle of the receiving clock to that step and is not counted below.
+
+The counter registers take the snapshot at edge W + M and BUSY falls at edge W + N, counted in
+``clk_fab`` cycles.
+Step 2 waits up to one ``clk_core`` period for the first edge after W and step 3 up to one
+``clk_fab`` period for the first edge after the acknowledge, so with the periods Tcore and
+Tfab
+
+    2 Tcore + 2 Tfab < M Tfab <= 3 Tcore + 3 Tfab
+
+    2 Tcore + Tfab < (N - M) Tfab <= 3 Tcore + 2 Tfab
+
+At the periods of the clock ports (1.000 ns and 2.000 ns) only M = 4 and N = 7 satisfy these,
+whatever the phase of the two clocks.
+
+A STATUS read returns BUSY as it is in the first cycle of its data phase.
+A read whose address phase is taken at edge a therefore shows BUSY set when W <= a < W + N,
+and clear when a >= W + N until the next command.
+The first transfer after the CONTROL write can be taken at W itself, so a STATUS read right
+behind the write always shows BUSY set.
+A counter read taken at edge a returns the previous snapshot when a < W + M and the new one
+when a >= W + M.
+Because M < N, every counter read taken after a STATUS read that shows BUSY clear returns the
+new snapshot.
+
+A fabric reset clears the request and BUSY.
+The core side lowers its acknowledge at most 2 Tfab + 3 Tcore after ``rst_fab_n`` falls, and
+the fabric side samples the acknowledge again once it leaves reset.
+After a reset of the required 32 cycles BUSY therefore reads clear from the first transfer,
+and it is set again only by a command.
+A shorter reset could end while the core side still holds its acknowledge. BUSY would then be
+set from the end of the reset until the acknowledge is seen low, and no command could start
+meanwhile.
+
 Test
 ----
 
@@ -533,6 +591,10 @@ read data with no tag                                     dropped and counted
 a link flit when the queue is full                        ``lnk_in_ready`` is low, so it does not transfer
 a counter read during a clear                             returns the last snapshot, unchanged
 CONTROL written while BUSY                                ignored, and answered OKAY
+a STATUS read right behind the CONTROL write that starts  BUSY set, as the snapshot handshake gives it
+a command
+a CONTROL write whose data phase spans the fall of BUSY   starts a command only if BUSY is clear in the last cycle
+                                                          of its data phase
 a disallowed transfer (release 1.1)                       ERROR response over both data-phase cycles; no register
                                                           changes, no command starts and the read data are zero
 a disallowed transfer right after an allowed one, or the  each transfer gets its own response: the ERROR response
