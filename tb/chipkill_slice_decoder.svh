@@ -163,3 +163,264 @@
     failed_device = devices;
     host_full_percent = full_percent;
   endtask
+
+  // STATUS.BUSY AND THE COUNTER REGISTERS AT THE PORT
+  // Bounds in clk_fab edges after the edge W that ends the data phase of an accepted command
+  localparam real FAB_PERIOD = 2.0;
+  int snapshot_load_first;
+  int snapshot_load_last;
+  int busy_fall_first;
+  int busy_fall_last;
+
+  bit       watch_active = 1'b0;        // a transfer of this slave is in its data phase
+  bit       watch_write;
+  bit [9:0] watch_word;
+  int       watch_taken;                // edge that took its address phase
+  int       watch_cycle;
+
+  bit       busy_running = 1'b0;
+  bit       busy_unknown = 1'b0;        // a write fell where the rule cannot say whether it started a command
+  int       busy_unknown_until = 0;
+  int       busy_command_edge = 0;
+  int       busy_set_before = 0;        // BUSY is set in every cycle from W up to this edge
+  int       busy_clear_from = 0;
+  int       busy_accepted = 0;
+  int       busy_clears = 0;
+  int       busy_ignored = 0;
+  int       busy_reads [3] = '{0, 0, 0};   // reads that must see BUSY clear, set, and either
+  bit [31:0] busy_offsets = '0;         // STATUS reads by cycles after W
+
+  bit [15:0] counter_value [COUNTERS];
+  bit        counter_known [COUNTERS];
+  bit [15:0] counter_previous [COUNTERS];
+  bit        counter_previous_known [COUNTERS];
+  int        counter_old_before = 0;    // reads sampled before this edge return the previous snapshot
+  int        counter_new_from = 0;
+
+  function automatic int bound_above(real value);
+    return int'($floor(value + 1.0e-6)) + 1;
+  endfunction
+
+  function automatic int bound_at_most(real value);
+    return int'($floor(value + 1.0e-6));
+  endfunction
+
+  function automatic void handshake_reset();
+    watch_active = 1'b0;
+    busy_running = 1'b0;
+    busy_unknown = 1'b0;
+    counter_old_before = 0;
+    counter_new_from = 0;
+    for (int i = 0; i < COUNTERS; i++) begin
+      counter_value[i] = '0;
+      counter_known[i] = 1'b1;
+      counter_previous_known[i] = 1'b0;
+    end
+  endfunction
+
+  // 1 set, 0 clear, -1 either, in the cycle that begins at edge x
+  function automatic int busy_expected(int x);
+    if (busy_unknown) return -1;
+    if (!busy_running) return 0;
+    if (x < busy_set_before) return 1;
+    if (x >= busy_clear_from) return 0;
+    return -1;
+  endfunction
+
+  // The command is decided in the last cycle of the write's data phase
+  function automatic void control_written(int last_cycle, bit [1:0] command);
+    int expected;
+    if (command == 2'b00) return;
+    expected = busy_expected(last_cycle);
+    if (expected == 1) begin
+      busy_ignored++;
+      return;
+    end
+    if (expected < 0) begin
+      if (!busy_unknown) note("a CONTROL write fell where BUSY may or may not be set: its command is not followed");
+      busy_unknown = 1'b1;
+      if (last_cycle + 1 + busy_fall_last > busy_unknown_until) busy_unknown_until = last_cycle + 1 + busy_fall_last;
+      for (int i = 0; i < COUNTERS; i++) counter_known[i] = 1'b0;
+      return;
+    end
+    busy_accepted++;
+    if (command[1]) busy_clears++;
+    busy_running = 1'b1;
+    busy_command_edge = last_cycle + 1;
+    busy_set_before = busy_command_edge + busy_fall_first;
+    busy_clear_from = busy_command_edge + busy_fall_last;
+    if (command[0]) begin
+      counter_previous = counter_value;
+      counter_previous_known = counter_known;
+      for (int i = 0; i < COUNTERS; i++) counter_known[i] = 1'b0;
+      counter_old_before = busy_command_edge + snapshot_load_first;
+      counter_new_from = busy_command_edge + snapshot_load_last;
+    end
+  endfunction
+
+  // A STATUS read returns BUSY as it is in the first cycle of its data phase
+  function automatic void status_read(int sampled, bit seen);
+    int expected;
+    expected = busy_expected(sampled);
+    busy_reads[expected < 0 ? 2 : expected]++;
+    if (busy_running && !busy_unknown && sampled >= busy_command_edge && sampled - busy_command_edge < 32)
+      busy_offsets[sampled - busy_command_edge] = 1'b1;
+    if (expected == 1 && !seen)
+      fail($sformatf("STATUS.BUSY clear %0d clk_fab cycles after the command, which keeps it set for at least %0d",
+                     sampled - busy_command_edge, busy_fall_first));
+    else if (expected == 0 && seen && busy_running)
+      fail($sformatf("STATUS.BUSY set %0d clk_fab cycles after the command, which clears it after at most %0d",
+                     sampled - busy_command_edge, busy_fall_last));
+    else if (expected == 0 && seen)
+      fail("STATUS.BUSY set with no command since the fabric reset or the last fall");
+    else if (busy_unknown) begin
+      if (!seen && sampled >= busy_unknown_until) begin
+        busy_unknown = 1'b0;
+        busy_running = 1'b0;
+        counter_old_before = 0;
+        counter_new_from = 0;
+      end
+    end else if (expected < 0) begin
+      if (seen) busy_set_before = sampled + 1;
+      else busy_clear_from = sampled;
+    end
+  endfunction
+
+  function automatic void counter_read(int sampled, int index, bit [31:0] value);
+    bit [11:0] addr;
+    addr = REG_COUNTERS + 12'(4 * index);
+    if (value[31:16] != 0) fail($sformatf("counter at 0x%03h reads 0x%08h", addr, value));
+    if (busy_unknown) return;
+    if (sampled < counter_old_before) begin
+      if (counter_previous_known[index] && value[15:0] != counter_previous[index])
+        fail($sformatf("counter at 0x%03h reads %0d %0d clk_fab cycles after the snapshot command, before it may load (previous %0d)",
+                       addr, value[15:0], sampled - busy_command_edge, counter_previous[index]));
+    end else if (sampled >= counter_new_from) begin
+      if (!counter_known[index]) begin
+        counter_known[index] = 1'b1;
+        counter_value[index] = value[15:0];
+      end else if (value[15:0] != counter_value[index])
+        fail($sformatf("counter at 0x%03h changed from %0d to %0d with no snapshot", addr, counter_value[index],
+                       value[15:0]));
+    end
+  endfunction
+
+  function automatic void transfer_done(int last_cycle);
+    int index;
+    if (watch_write) begin
+      if (watch_word == REG_CONTROL[11:2]) control_written(last_cycle, ahb_hwdata[1:0]);
+      return;
+    end
+    if (watch_word == REG_STATUS[11:2]) status_read(watch_taken, ahb_hrdata[0]);
+    index = int'(watch_word) - int'(REG_COUNTERS[11:2]);
+    if (index >= 0 && index < COUNTERS) counter_read(watch_taken, index, ahb_hrdata);
+  endfunction
+
+  // Inputs and outputs are both settled at the falling edge. A transfer that gets no wait state
+  // was not taken, because the slave was still in reset.
+  function automatic void handshake_step();
+    if (!rst_fab_n) begin
+      handshake_reset();
+      return;
+    end
+    if (watch_active) begin
+      if (watch_cycle == 0 && ahb_hreadyout) watch_active = 1'b0;
+      else if (ahb_hready) begin
+        transfer_done(fab_edge);
+        watch_active = 1'b0;
+      end
+      watch_cycle++;
+    end
+    if (ahb_hsel && ahb_hready && ahb_htrans[1]) begin
+      watch_active = 1'b1;
+      watch_write = ahb_hwrite;
+      watch_word = ahb_haddr[11:2];
+      watch_taken = fab_edge + 1;
+      watch_cycle = 0;
+    end
+  endfunction
+
+  initial begin
+    #1.0;
+    snapshot_load_first = bound_above((2.0 * core_period + 2.0 * FAB_PERIOD) / FAB_PERIOD);
+    snapshot_load_last = bound_at_most((3.0 * core_period + 3.0 * FAB_PERIOD) / FAB_PERIOD);
+    busy_fall_first = snapshot_load_first + bound_above((2.0 * core_period + FAB_PERIOD) / FAB_PERIOD);
+    busy_fall_last = snapshot_load_last + bound_at_most((3.0 * core_period + 2.0 * FAB_PERIOD) / FAB_PERIOD);
+    handshake_reset();
+    forever begin
+      @(negedge clk_fab);
+      handshake_step();
+    end
+  end
+
+  // STATUS READS AROUND COMMANDS
+  function automatic bit [11:0] register_behind();
+    case (fab_random(4))
+      0, 1:    return REG_STATUS;
+      2:       return REG_COUNTERS + 4 * CNT_CORRECTED0;
+      default: return REG_COUNTERS + 12'(4 * fab_random(COUNTERS));
+    endcase
+  endfunction
+
+  // A command, some reads queued right behind it, a second command at times, a random gap
+  // and more reads, then reads until BUSY is clear
+  task automatic busy_round(bit [31:0] command, int second, int behind, int gap);
+    int id;
+    int reads;
+    id = ahb_issue(1'b1, REG_CONTROL, command);
+    for (int i = 0; i < behind; i++)
+      id = ahb_issue(1'b0, i % 2 == 0 ? REG_STATUS : REG_COUNTERS + 12'(4 * (i / 2 % 2)), '0);
+    if (second >= 0) id = ahb_issue(1'b1, REG_CONTROL, 32'(second));
+    ahb_wait(id);
+    fab_cycles(gap);
+    reads = 1 + int'(fab_random(3));
+    for (int i = 0; i < reads; i++) id = ahb_issue(1'b0, register_behind(), '0);
+    ahb_wait(id);
+    wait_not_busy("reads around a command");
+
+    // the new snapshot, for the reads behind the next command
+    id = ahb_issue(1'b0, REG_COUNTERS + 4 * CNT_CORRECTED0, '0);
+    id = ahb_issue(1'b0, REG_COUNTERS + 4 * CNT_CORRECTED1, '0);
+    ahb_wait(id);
+  endtask
+
+  task automatic status_around_commands();
+    int devices [2];
+    int clears;
+    devices = failed_device;
+
+    // snapshots under traffic, so that each one differs from the last
+    failed_device[0] = 4;
+    failed_device[1] = 6;
+    mixed_settings();
+    traffic(1'b1, 1'b1);
+    for (int round = 0; round < 12; round++) begin
+      ahb_noise = round % 3 == 2;
+      case (round % 4)
+        0:       busy_round(32'h1, -1, 4, 0);
+        1:       busy_round(32'h1, 32'h1, 1, int'(fab_random(8)));
+        2:       busy_round(round % 8 == 2 ? 32'h0 : 32'hFFFF_FFFC, 32'h1, 2, int'(fab_random(4)));
+        default: busy_round(32'h1, -1, int'(fab_random(5)), int'(fab_random(12)));
+      endcase
+    end
+    ahb_noise = 1'b0;
+    drain("reads around snapshots");
+    check_counters("reads around snapshots");
+
+    // clears, with nothing in flight so that the counts stay put
+    for (int round = 0; round < 6; round++) begin
+      ahb_noise = round % 2 == 1;
+      clears = busy_clears;
+      busy_round(round < 2 ? 32'h2 : 32'h3, round % 3 == 0 ? 1 : -1, 3 + round % 2, int'(fab_random(6)));
+      if (busy_clears != clears) for (int i = 0; i < COUNTERS; i++) expected_count[i] = 0;
+    end
+    ahb_noise = 1'b0;
+    check_counters("reads around clears");
+    note($sformatf("STATUS reads: %0d must show BUSY clear, %0d set, %0d either; cycles after a command %b",
+                   busy_reads[0], busy_reads[1], busy_reads[2], busy_offsets));
+    note($sformatf("commands: %0d accepted, %0d clears, %0d ignored while BUSY", busy_accepted, busy_clears,
+                   busy_ignored));
+    if (!busy_offsets[0] || busy_ignored == 0)
+      fail("bench: no STATUS read right behind a command, or no command ignored while BUSY");
+    failed_device = devices;
+  endtask

@@ -666,7 +666,6 @@
     ids[2] = ahb_issue(1'b0, REG_COUNTERS + 4 * CNT_CORRECTED0, 0);
     ids[3] = ahb_issue(1'b0, REG_COUNTERS + 4 * CNT_CORRECTED1, 0);
     ahb_wait(ids[3]);
-    if (!ahb_result[ids[1]][0]) fail("STATUS.BUSY not set during a clear");
     if (ahb_result[ids[2]] != snapshot[CNT_CORRECTED0] || ahb_result[ids[3]] != snapshot[CNT_CORRECTED1])
       fail("a counter read during a clear did not return the last snapshot");
     wait_not_busy("clear");
@@ -696,6 +695,7 @@
       if (value != 32'(expected_count[i])) fail($sformatf("snapshot: counter %0d reads %0d, expected %0d", i, value, expected_count[i]));
     end
     check_counters("CONTROL written while BUSY");
+    status_around_commands();
 
     // every counter that the ports can move holds a count in its register
     move_counters();
