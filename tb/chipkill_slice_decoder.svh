@@ -340,12 +340,17 @@
     end
   endfunction
 
+  // In the test_mode run both domains run on test_clk
   initial begin
+    real core_clock;
+    real fab_clock;
     #1.0;
-    snapshot_load_first = bound_above((2.0 * core_period + 2.0 * FAB_PERIOD) / FAB_PERIOD);
-    snapshot_load_last = bound_at_most((3.0 * core_period + 3.0 * FAB_PERIOD) / FAB_PERIOD);
-    busy_fall_first = snapshot_load_first + bound_above((2.0 * core_period + FAB_PERIOD) / FAB_PERIOD);
-    busy_fall_last = snapshot_load_last + bound_at_most((3.0 * core_period + 2.0 * FAB_PERIOD) / FAB_PERIOD);
+    core_clock = test_clock_only ? 10.0 : core_period;
+    fab_clock = test_clock_only ? 10.0 : FAB_PERIOD;
+    snapshot_load_first = bound_above((2.0 * core_clock + 2.0 * fab_clock) / fab_clock);
+    snapshot_load_last = bound_at_most((3.0 * core_clock + 3.0 * fab_clock) / fab_clock);
+    busy_fall_first = snapshot_load_first + bound_above((2.0 * core_clock + fab_clock) / fab_clock);
+    busy_fall_last = snapshot_load_last + bound_at_most((3.0 * core_clock + 2.0 * fab_clock) / fab_clock);
     handshake_reset();
     forever begin
       @(negedge clk_fab);
