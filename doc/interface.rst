@@ -374,7 +374,17 @@ Each domain has its own reset, asserted asynchronously and released through a re
 synchronizer.
 Every reset must be held low for at least 32 cycles of its own clock.
 All registers of a domain return to their reset state, except the DFI write schedule, which
-is described below.
+is described below, and the outputs that have no reset value.
+
+In functional mode the synchronizer's output register passes a fall of the pin on at the
+first rising edge of the domain's clock after it, so the domain's registers take the reset at
+the second edge and still act on their inputs as usual at the first.
+After the pin rises they stay in reset up to and including the third edge, and act again from
+the fourth.
+The copy of the other queue domain's reset has the same timing on the clock that receives it,
+so the link side acts on a fall of ``rst_core_n`` at the second ``clk_lnk`` edge after it, and
+the core side on a fall of ``rst_lnk_n`` at the second ``clk_core`` edge.
+In test mode the pins reach the registers directly (see Test).
 
 The link and core sides of both queues open together.
 The core side is ready when it is out of reset, has finished the slots that it had
@@ -386,14 +396,95 @@ any length is seen.
 While either side is not ready, ``sch_ready_*`` are low, ``lnk_in_ready`` is low and no
 credit is returned.
 
+Outputs and registers in a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first table gives each output while its own domain is in reset, as timed above, and
+after the reset ends.
+
+==================== ==================== ====================================================
+Output               In reset             After the reset ends
+==================== ==================== ====================================================
+``sch_ready_*``      low                  low until the queues reopen
+``sch_wq_fill``      0                    0 until the queues reopen
+``sch_rq_drain``     0                    0 until the queues reopen
+``dfi_wrdata_en``    high only in the     low until a write or read-modify-write slot
+                     write cycles of      transfers after the queues reopen
+                     slots accepted
+                     before the reset
+``dfi_wrdata``       no reset value       see below
+``lnk_in_ready``     low                  low until the queues reopen
+``lnk_in_credit``    low                  low until the queues reopen
+``lnk_out_valid``    low                  low until the queues reopen
+``lnk_out_data``     no reset value       see below
+``lnk_out_poison``   no reset value       see below
+``lnk_out_last``     no reset value       see below
+``lnk_out_flush``    high                 high until the queues reopen
+``ahb_hrdata``       0                    0 until the wait state of the first transfer ends
+``ahb_hreadyout``    high                 low only in the wait state of a transfer
+``ahb_hresp``        low                  as for every transfer
+==================== ==================== ====================================================
+
+A reset of the other queue domain shows at these outputs, with edges counted on the output's
+own clock after the other domain's pin falls.
+A fabric reset changes no core or link output, and a core or link reset changes the AHB-Lite
+outputs only through the register values in the last table.
+
+=================== ==========================================================================
+Output              In a reset of the other queue domain
+=================== ==========================================================================
+``lnk_out_flush``   high from the second ``clk_lnk`` edge after ``rst_core_n`` falls until the
+                    queues reopen
+``lnk_in_ready``    low over the same cycles
+``lnk_in_credit``   low over the same cycles
+``lnk_out_valid``   high while a flit that was on the port waits to transfer, and for the line
+                    that the egress completes (see the flush handshake), then low until the
+                    queues reopen
+``sch_ready_*``     low from the fourth ``clk_core`` edge after ``rst_lnk_n`` falls until the
+                    queues reopen. A slot can still transfer at that edge.
+``sch_wq_fill``     unchanged from the second ``clk_core`` edge after ``rst_lnk_n`` falls
+                    until the core side has finished its slots after the link reset, then 0
+                    until the queues reopen
+``sch_rq_drain``    as ``sch_wq_fill``
+``dfi_wrdata_en``   high in the write cycles of the accepted slots, as in normal operation
+=================== ==========================================================================
+
+The outputs below are loaded only at certain edges and hold their value otherwise.
+The data outputs of the DFI and of the egress have no reset value.
+
+* ``dfi_wrdata`` of subchannel s is loaded only at an edge after which ``dfi_wrdata_en[s]`` is
+  high, and holds its value otherwise, through a core reset too.
+  It is unknown from power-up until the first write cycle of its subchannel.
+* ``lnk_out_data``, ``lnk_out_poison`` and ``lnk_out_last`` are loaded only at an edge after
+  which ``lnk_out_valid`` is high, or at the edge at which the link side takes its reset.
+  They mean nothing while ``lnk_out_valid`` is low.
+* ``ahb_hrdata`` is loaded only at the last edge of a wait state (with the read data, or zero
+  for a write), and otherwise changes only to zero as the fabric side takes its reset.
+
+The registers that software reads see a reset of each domain as follows.
+A snapshot taken after a reset shows the counters behind the counter registers.
+
+==================== ============================ ========================== ===================
+Register             Core reset                   Link reset                 Fabric reset
+==================== ============================ ========================== ===================
+ID                   unchanged                    unchanged                  unchanged
+STATUS.BUSY          stays set while a command    unchanged                  0
+                     waits for the core side
+STATUS.LANES8        unchanged                    unchanged                  unchanged
+counter registers    keep the last snapshot       keep the last snapshot     0
+counters             0                            unchanged until the lost   unchanged
+                                                  lines are counted
+==================== ============================ ========================== ===================
+
 Flush handshake
 ~~~~~~~~~~~~~~~
 
 ``lnk_out_flush`` is high from the link side's reset, and from the moment the link side sees
-a core reset, until the queues reopen.
+a core reset, until the queues reopen. It rises at no other time.
 The link layer answers by raising ``lnk_in_flush_ack`` once it holds zero credits and its next
 write flit and its next expected read flit are the first halves of lines.
-When both sides are ready and the acknowledge is high, ``lnk_out_flush`` falls.
+When both sides are ready and the link side has sampled the acknowledge high at a ``clk_lnk``
+edge, ``lnk_out_flush`` falls at the next edge, and never earlier.
 The link layer then lowers ``lnk_in_flush_ack``, and the ingress opens and returns 64 credits.
 If the link side closes after the egress has offered the first flit of a line, the egress
 completes the line before it stops.
@@ -431,6 +522,7 @@ Link reset alone
   Then it counts the lines it loses in ``LOST_LINES`` (write lines filled but not released,
   read lines filled but not drained, and read lines claimed by a slot), clears its pointers
   and maps, and reports ready.
+  It finishes only once the link reset has ended.
 
 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
@@ -438,6 +530,8 @@ Fabric reset alone
 Only the AHB-Lite registers and the fabric side of the counter handshake are cleared.
 A snapshot or clear in progress is abandoned, and no new one starts until the core side has
 lowered its acknowledge.
+The core side lowers it within a few core cycles of the fall of ``rst_fab_n``, well inside the
+32 cycles of the reset, so STATUS.BUSY reads 0 from the first transfer after the reset.
 
 A reset of the core and the link together empties both queues with nothing counted.
 
@@ -541,6 +635,8 @@ a fabric reset during an AHB-Lite transfer                the transfer is abando
                                                           after its first cycle (release 1.1)
 a memory row written and read on the two clocks at once   never happens: a row is read only after the pointer that
                                                           covers it has crossed
+a snapshot or clear written while the core side is in     STATUS.BUSY stays set, and the command is carried out on
+reset                                                     the cleared counters once the reset has ended
 a port access in the first cycle after its reset ends     not accepted: every ready bit and ``lnk_in_ready`` are low
                                                           until the queues reopen. AHB-Lite transfers are accepted
                                                           from the first cycle after ``rst_fab_n`` is released
