@@ -1912,6 +1912,7 @@ module chipkill_slice_tb;
   end
 
   `include "chipkill_slice_tests.svh"
+  `include "chipkill_slice_resets.svh"
 
   // WATCHDOG AND RESULT
   real watchdog_ns = 200000.0;

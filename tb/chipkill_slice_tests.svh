@@ -539,6 +539,7 @@
     note($sformatf("lines completed after core resets: %0d with a poisoned second flit, %0d with their own",
                    cut_lines_poisoned, cut_lines_kept));
     if (cut_lines_poisoned == 0) fail("bench: no line was completed with a poisoned second flit");
+    core_reset_from_idle();
   endtask
 
   // LINK RESET IN MID-TRAFFIC
@@ -577,6 +578,7 @@
     core_cycles(400);
     drain("after the link resets");
     check_counters("after the link resets");
+    link_reset_from_idle();
   endtask
 
   // AHB-LITE REGISTERS AND THE FABRIC RESET
@@ -726,6 +728,7 @@
     end
     drain("fabric reset");
     check_counters("after the fabric reset");
+    fab_reset_from_idle();
 
     // a fabric reset during a clear
     // a fabric reset during a clear: the clear may or may not reach the core side
