@@ -635,6 +635,9 @@ a fabric reset during an AHB-Lite transfer                the transfer is abando
                                                           after its first cycle (release 1.1)
 a memory row written and read on the two clocks at once   never happens: a row is read only after the pointer that
                                                           covers it has crossed
+a core reset after ``lnk_out_flush`` has fallen, while    the queues stay closed: ``lnk_out_flush`` rises again at
+the link layer still holds ``lnk_in_flush_ack`` high      the second ``clk_lnk`` edge after ``rst_core_n`` falls,
+                                                          and the flush handshake starts over
 a snapshot or clear written while the core side is in     STATUS.BUSY stays set, and the command is carried out on
 reset                                                     the cleared counters once the reset has ended
 a port access in the first cycle after its reset ends     not accepted: every ready bit and ``lnk_in_ready`` are low
