@@ -330,6 +330,23 @@
     read_counter_registers("snapshot after a core reset from idle", zero);
     wait_port_open("core reset from idle");
     check_counters("after a core reset from idle");
+    core_reset_while_reopening();
+  endtask
+
+  // CORE RESET WHILE THE QUEUES REOPEN
+  // The link layer holds its acknowledge after the flush falls, so the link side waits to open,
+  // and the core side resets in that window. The flush rises again and the handshake restarts.
+  task automatic core_reset_while_reopening();
+    flush_ack_held = 1'b1;
+    reset_core(33);
+    @(negedge lnk_out_flush);
+    reset_core(33);
+    @(posedge clk_lnk);
+    #(2 * DRIVE_DELAY);
+    flush_ack_held = 1'b0;
+    lnk_in_flush_ack = 1'b0;
+    wait_port_open("core reset while the queues reopen");
+    check_counters("after a core reset while the queues reopen");
   endtask
 
   // LINK RESET FROM IDLE

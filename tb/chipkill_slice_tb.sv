@@ -1148,6 +1148,7 @@ module chipkill_slice_tb;
   int egress_flits = 0;
 
   bit flush_seen = 1'b0;
+  bit flush_ack_held = 1'b0;       // keep lnk_in_flush_ack high after lnk_out_flush falls
   int link_window_cycles = 0;
   int window_in_flits = 0;
   int window_out_flits = 0;
@@ -1351,9 +1352,9 @@ module chipkill_slice_tb;
       end
     end else if (flush_seen) begin
       flush_seen = 1'b0;
-      lnk_in_flush_ack = 1'b0;
+      lnk_in_flush_ack = flush_ack_held;
       note($sformatf("flush ended at link edge %0d", link_edge));
-    end else if (lnk_in_flush_ack) begin
+    end else if (lnk_in_flush_ack && !flush_ack_held) begin
       fail("lnk_out_flush fell before lnk_in_flush_ack rose");
       lnk_in_flush_ack = 1'b0;
     end
