@@ -351,6 +351,7 @@
 
   // LINK RESET FROM IDLE
   task automatic link_reset_from_idle();
+    bit [31:0] value;
     int last_snapshot [COUNTERS];
 
     traffic(1'b1, 1'b1);
@@ -364,6 +365,10 @@
       watch_link_fall();
       begin
         @(negedge rst_lnk_n);
+        ahb_read(REG_ID, value);
+        if (value != ID_VALUE) fail($sformatf("ID reads 0x%08h in a link reset", value));
+        ahb_read(REG_STATUS, value);
+        if (value != {30'b0, LANES == 8, 1'b0}) fail($sformatf("STATUS reads 0x%08h in a link reset", value));
         read_counter_registers("link reset", last_snapshot);
       end
     join
