@@ -1164,6 +1164,7 @@ module chipkill_slice_tb;
   int egress_flits = 0;
 
   bit flush_seen = 1'b0;
+  bit flush_ack_held = 1'b0;       // keep lnk_in_flush_ack high after lnk_out_flush falls
   int link_window_cycles = 0;
   int window_in_flits = 0;
   int window_out_flits = 0;
@@ -1367,9 +1368,9 @@ module chipkill_slice_tb;
       end
     end else if (flush_seen) begin
       flush_seen = 1'b0;
-      lnk_in_flush_ack = 1'b0;
+      lnk_in_flush_ack = flush_ack_held;
       note($sformatf("flush ended at link edge %0d", link_edge));
-    end else if (lnk_in_flush_ack) begin
+    end else if (lnk_in_flush_ack && !flush_ack_held) begin
       fail("lnk_out_flush fell before lnk_in_flush_ack rose");
       lnk_in_flush_ack = 1'b0;
     end
@@ -1930,6 +1931,7 @@ module chipkill_slice_tb;
   `include "chipkill_slice_tests.svh"
   `include "chipkill_slice_test_mode.svh"
   `include "chipkill_slice_decoder.svh"
+  `include "chipkill_slice_resets.svh"
 
   // WATCHDOG AND RESULT
   real watchdog_ns = 200000.0;
