@@ -171,6 +171,7 @@
   int snapshot_load_last;
   int busy_fall_first;
   int busy_fall_last;
+  int core_release_lag;                 // clk_fab cycles from the rise of rst_core_n to the core side's first edge
 
   bit       watch_active = 1'b0;        // a transfer of this slave is in its data phase
   bit       watch_write;
@@ -179,6 +180,15 @@
   int       watch_cycle;
 
   bit       busy_running = 1'b0;
+  bit       busy_core_hold = 1'b0;      // a command written in a core reset waits for the core side
+  bit       busy_core_wait = 1'b0;      // a core reset met a command, which runs again after it
+  real      core_fall_time = 0.0;       // last fall of rst_core_n
+  real      core_period_seen = 1.0;
+
+  initial forever begin
+    @(negedge rst_core_n);
+    core_fall_time = $realtime;
+  end
   bit       busy_unknown = 1'b0;        // a write fell where the rule cannot say whether it started a command
   int       busy_unknown_until = 0;
   int       busy_command_edge = 0;
@@ -208,6 +218,8 @@
   function automatic void handshake_reset();
     watch_active = 1'b0;
     busy_running = 1'b0;
+    busy_core_hold = 1'b0;
+    busy_core_wait = 1'b0;
     busy_unknown = 1'b0;
     counter_old_before = 0;
     counter_new_from = 0;
@@ -249,6 +261,7 @@
     busy_command_edge = last_cycle + 1;
     busy_set_before = busy_command_edge + busy_fall_first;
     busy_clear_from = busy_command_edge + busy_fall_last;
+    if (!rst_core_n && $realtime > core_fall_time + 4.0 * core_period_seen) busy_core_hold = 1'b1;
     if (command[0]) begin
       counter_previous = counter_value;
       counter_previous_known = counter_known;
@@ -265,7 +278,11 @@
     busy_reads[expected < 0 ? 2 : expected]++;
     if (busy_running && !busy_unknown && sampled >= busy_command_edge && sampled - busy_command_edge < 32)
       busy_offsets[sampled - busy_command_edge] = 1'b1;
-    if (expected == 1 && !seen)
+    if (busy_core_hold && !seen)
+      fail("STATUS.BUSY clear while a command waits for the core side, which is in reset");
+    else if (busy_unknown && seen && sampled >= busy_unknown_until)
+      fail($sformatf("STATUS.BUSY set %0d clk_fab cycles after it must have cleared", sampled - busy_unknown_until + 1));
+    else if (expected == 1 && !seen)
       fail($sformatf("STATUS.BUSY clear %0d clk_fab cycles after the command, which keeps it set for at least %0d",
                      sampled - busy_command_edge, busy_fall_first));
     else if (expected == 0 && seen && busy_running)
@@ -323,6 +340,21 @@
       handshake_reset();
       return;
     end
+    // A command written while the core side is in reset waits for it with BUSY set, and then
+    // runs from step 2 on the cleared counters. A core reset that meets a command in progress
+    // leaves BUSY unjudged until the bound after the core side is back.
+    if (!rst_core_n && !busy_core_wait &&
+        (busy_unknown ? fab_edge < busy_unknown_until : busy_running && fab_edge < busy_clear_from)) begin
+      note("a core reset meets the command in progress");
+      busy_core_wait = 1'b1;
+      busy_unknown = 1'b1;
+      busy_unknown_until = 1 << 30;
+      for (int i = 0; i < COUNTERS; i++) counter_known[i] = 1'b0;
+    end else if (busy_core_wait && rst_core_n) begin
+      busy_core_wait = 1'b0;
+      busy_core_hold = 1'b0;
+      busy_unknown_until = fab_edge + busy_fall_last + core_release_lag;
+    end
     if (watch_active) begin
       if (watch_cycle == 0 && ahb_hreadyout) watch_active = 1'b0;
       else if (ahb_hready) begin
@@ -351,6 +383,8 @@
     snapshot_load_last = bound_at_most((3.0 * core_clock + 3.0 * fab_clock) / fab_clock);
     busy_fall_first = snapshot_load_first + bound_above((2.0 * core_clock + fab_clock) / fab_clock);
     busy_fall_last = snapshot_load_last + bound_at_most((3.0 * core_clock + 2.0 * fab_clock) / fab_clock);
+    core_release_lag = bound_above(4.0 * core_clock / fab_clock);
+    core_period_seen = core_clock;
     handshake_reset();
     forever begin
       @(negedge clk_fab);

@@ -44,17 +44,22 @@
     fab_edges_after_fab_rise = 0;
   end
 
-  // A domain is in reset from the second edge after its pin falls to the third after it rises
+  // A domain is in reset from the second edge after its pin falls (the first in test mode) to the
+  // third after it rises
+  function automatic int reset_lag();
+    return test_clock_only ? 1 : 2;
+  endfunction
+
   function automatic bit core_in_reset();
-    return rst_core_n ? core_edges_after_core_rise <= 3 : core_edges_after_core_fall >= 2;
+    return rst_core_n ? core_edges_after_core_rise <= 3 : core_edges_after_core_fall >= reset_lag();
   endfunction
 
   function automatic bit link_in_reset();
-    return rst_lnk_n ? link_edges_after_link_rise <= 3 : link_edges_after_link_fall >= 2;
+    return rst_lnk_n ? link_edges_after_link_rise <= 3 : link_edges_after_link_fall >= reset_lag();
   endfunction
 
   function automatic bit fab_in_reset();
-    return rst_fab_n ? fab_edges_after_fab_rise <= 3 : fab_edges_after_fab_fall >= 2;
+    return rst_fab_n ? fab_edges_after_fab_rise <= 3 : fab_edges_after_fab_fall >= reset_lag();
   endfunction
 
   function automatic bit [5:0] ready_bits();
@@ -87,11 +92,12 @@
     end
     if (!core_known) return;
 
-    // a link reset: the port closes at the fourth edge, the pointers stop at the second
-    if (!rst_lnk_n && core_edges_after_link_fall >= 4 && ready_bits() !== '0)
+    // a link reset: the port closes at the fourth edge, the pointers stop at the second (one edge
+    // earlier in test mode)
+    if (!rst_lnk_n && core_edges_after_link_fall >= reset_lag() + 2 && ready_bits() !== '0)
       fail($sformatf("sch_ready_* %b at the clk_core edge %0d after rst_lnk_n fell", ready_bits(),
                      core_edges_after_link_fall));
-    if (!rst_lnk_n && core_edges_after_link_fall == 2 && !core_in_reset()) begin
+    if (!rst_lnk_n && core_edges_after_link_fall == reset_lag() && !core_in_reset()) begin
       pointers_frozen = 1'b1;
       frozen_fill = sch_wq_fill;
       frozen_drain = sch_rq_drain;
@@ -139,7 +145,7 @@
 
     compare = link_known;
     flit = {lnk_out_data, lnk_out_poison, lnk_out_last};
-    core_seen = rst_core_n ? link_edges_after_core_rise <= 24 : link_edges_after_core_fall >= 2;
+    core_seen = rst_core_n ? link_edges_after_core_rise <= 24 : link_edges_after_core_fall >= reset_lag();
     if (link_in_reset()) begin
       link_known = 1'b1;
       link_reopen_pending = 1'b1;
@@ -166,7 +172,7 @@
 
     // the flush rises only with a reset and falls only on the acknowledge of a ready core side
     if (previous_flush === 1'b0 && lnk_out_flush === 1'b1 &&
-        link_edges_after_core_fall != 2 && link_edges_after_link_fall != 2)
+        link_edges_after_core_fall != reset_lag() && link_edges_after_link_fall != reset_lag())
       fail($sformatf("lnk_out_flush rose %0d clk_lnk edges after rst_core_n fell and %0d after rst_lnk_n fell",
                      link_edges_after_core_fall, link_edges_after_link_fall));
     if (previous_flush === 1'b1 && lnk_out_flush === 1'b0) begin
@@ -176,7 +182,7 @@
     end
 
     // the flit outputs move only with a flit on the port, or as the link side takes its reset
-    if (lnk_out_valid !== 1'b1 && flit !== previous_flit && !(!rst_lnk_n && link_edges_after_link_fall == 2))
+    if (lnk_out_valid !== 1'b1 && flit !== previous_flit && !(!rst_lnk_n && link_edges_after_link_fall == reset_lag()))
       fail($sformatf("lnk_out_data, lnk_out_poison or lnk_out_last changed at link edge %0d with lnk_out_valid low",
                      link_edge));
 
@@ -213,7 +219,7 @@
 
     // read data load as a wait state ends, and clear as the reset is taken
     if (compare && ahb_hrdata !== previous_hrdata_seen && previous_hreadyout !== 1'b0 &&
-        !(!rst_fab_n && fab_edges_after_fab_fall == 2))
+        !(!rst_fab_n && fab_edges_after_fab_fall == reset_lag()))
       fail($sformatf("ahb_hrdata changed from 0x%08h to 0x%08h at an edge that ends no wait state",
                      previous_hrdata_seen, ahb_hrdata));
     previous_hrdata_seen = ahb_hrdata;
