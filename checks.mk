@@ -197,7 +197,7 @@ bench_files = mkdir -p $(BENCH_DIR) && printf '%s\n' +incdir+tb $(ICG_MODEL) $(R
   tb/chipkill_slice_tb.sv $(1) > $(2)
 
 .PHONY: bench_lanes4 bench_inject model_test bench_extra bench_gates test_bench_gates
-bench_extra: model_test bench_inject bench_lanes4 bench_gates
+bench_extra: model_test bench_inject bench_lanes4 bench_gates test_bench_gates
 
 model_test:
 	@mkdir -p $(BENCH_DIR)

@@ -6,11 +6,12 @@ SIGNOFF_OUT := $(BUILD)/signoff
 
 # CONTINUOUS INTEGRATION
 # The function checks (coverage since RTL freeze), the lock, design and bench checks of the
-# ECO configuration on the patched copy, the flow through placement with its own checks, the
-# early sign-off of the placed layout and equivalence of the placed netlist.
+# ECO configuration on the patched copy, the benches outside the sign-off, the flow through
+# placement with its own checks, the early sign-off of the placed layout and equivalence of the
+# placed netlist.
 # Every step runs even after a failure, and the count is taken from their exit codes.
-CI_STEPS := tools_present signoff_function eco_signoff_function place check_floorplan test signoff_early \
-  equiv_placed
+CI_STEPS := tools_present signoff_function eco_signoff_function bench_extra place check_floorplan test \
+  signoff_early equiv_placed
 
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \

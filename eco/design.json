@@ -84,8 +84,8 @@
       "+test=bad_slots",
       "+test=reset_core",
       "+test=reset_link",
-      "+test=registers",
-      "+test=errors"
+      "+test=registers +errors",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,7 +1,7 @@
 diff -ruN a/tb/chipkill_slice_tb.sv b/tb/chipkill_slice_tb.sv
---- a/tb/chipkill_slice_tb.sv	2026-12-20 23:12:05.652428581 +0000
-+++ b/tb/chipkill_slice_tb.sv	2026-12-20 23:12:05.654593093 +0000
-@@ -1427,14 +1427,22 @@
+--- a/tb/chipkill_slice_tb.sv
++++ b/tb/chipkill_slice_tb.sv
+@@ -1444,14 +1444,22 @@
      bit [11:0] addr;
      bit [31:0] data;
      bit [2:0]  size;
@@ -24,7 +24,7 @@ diff -ruN a/tb/chipkill_slice_tb.sv b/tb/chipkill_slice_tb.sv
    int ahb_start_edge = 0;          // no address phase before this fabric edge
    bit ahb_checks_on = 1'b0;
  
-@@ -1444,16 +1452,28 @@
+@@ -1461,16 +1469,28 @@
    bit data_active = 1'b0;          // our data phase is on the bus in this cycle
    ahb_request_t data_request;
    int data_cycle = 0;
@@ -54,7 +54,7 @@ diff -ruN a/tb/chipkill_slice_tb.sv b/tb/chipkill_slice_tb.sv
  
    assign ahb_hready = (data_active || probe_on) ? ahb_hreadyout : hready_other;
  
-@@ -1470,13 +1490,20 @@
+@@ -1487,13 +1507,20 @@
    // accepted, and one sampled at an earlier edge is not.
    function automatic void probe_step();
      int first_edge;
@@ -77,7 +77,7 @@ diff -ruN a/tb/chipkill_slice_tb.sv b/tb/chipkill_slice_tb.sv
        probe_on = 1'b0;
        ahb_start_edge = fab_edge;
        return;
-@@ -1487,6 +1514,8 @@
+@@ -1504,6 +1531,8 @@
            fail($sformatf("AHB-Lite transfer accepted at fabric edge %0d after rst_fab_n rose, %0d edge(s) before the synchronizer releases the slave",
                           fab_edge - probe_release_edge, first_edge - fab_edge));
          probe_waited = 1'b1;
@@ -86,7 +86,7 @@ diff -ruN a/tb/chipkill_slice_tb.sv b/tb/chipkill_slice_tb.sv
          return;
        end
        if (fab_edge >= first_edge) begin
-@@ -1498,22 +1527,27 @@
+@@ -1515,22 +1544,27 @@
      end
      ahb_hsel = 1'b1;
      ahb_htrans = 2'b10;
@@ -117,7 +117,7 @@ diff -ruN a/tb/chipkill_slice_tb.sv b/tb/chipkill_slice_tb.sv
          ahb_completed = data_request.id + 1;
          data_active = 1'b0;
        end
-@@ -1531,13 +1565,13 @@
+@@ -1548,13 +1582,13 @@
      end else if (data_active) begin
        data_cycle++;
      end
@@ -133,7 +133,7 @@ diff -ruN a/tb/chipkill_slice_tb.sv b/tb/chipkill_slice_tb.sv
        if (data_active && data_cycle == 0 && ahb_hreadyout)
          fail($sformatf("no wait state on the transfer to 0x%03h", data_request.addr));
        if (data_active && data_cycle == 1 && !ahb_hreadyout)
-@@ -1545,27 +1579,44 @@
+@@ -1562,27 +1596,44 @@
        if (!data_active && !ahb_hreadyout) fail("ahb_hreadyout low outside a data phase");
      end
  
@@ -183,7 +183,7 @@ diff -ruN a/tb/chipkill_slice_tb.sv b/tb/chipkill_slice_tb.sv
            end
            1: begin                 // a transfer to another slave
              addr_active = 1'b1;
-@@ -1577,8 +1628,10 @@
+@@ -1594,8 +1645,10 @@
        end
      end
      ahb_hwdata = (data_active && data_request.write) ? data_request.data : 32'(fab_random(1 << 30)) ^ 32'hDEAD_0000;
@@ -194,7 +194,7 @@ diff -ruN a/tb/chipkill_slice_tb.sv b/tb/chipkill_slice_tb.sv
      previous_hrdata = ahb_hrdata;
    endfunction
  
-@@ -1591,30 +1644,144 @@
+@@ -1608,30 +1661,170 @@
      end
    end
  
@@ -204,10 +204,16 @@ diff -ruN a/tb/chipkill_slice_tb.sv b/tb/chipkill_slice_tb.sv
 +  // transfer that the slave accepts. The model says which transfers are disallowed. In the
 +  // data phase of a disallowed transfer ahb_hresp is high in both cycles, with ahb_hreadyout low
 +  // in the first and high in the second, and the read data are zero; in every other cycle
-+  // ahb_hresp is low. Once rst_fab_n falls, ahb_hreadyout is high and ahb_hresp low from the
-+  // second edge on, and no transfer is accepted before the fourth edge after it rises.
++  // ahb_hresp is low. Once rst_fab_n falls, the slave goes on as usual up to the second edge
++  // (the first in the test_mode run), and from that edge on ahb_hreadyout is high and ahb_hresp
++  // low. No transfer is accepted before the fourth edge after rst_fab_n rises.
 +  bit mon_reset = 1'b1;            // rst_fab_n was low at the last look
++  bit mon_fall_seen = 1'b0;        // the last reset began with a fall that the monitor saw
 +  int mon_reset_cycle = 0;         // cycle in which rst_fab_n last fell
++  bit mon_first_error = 1'b0;      // the last cycle judged was the first cycle of an ERROR response
++  bit mon_second_error = 1'b0;     // the last cycle judged was the second cycle of an ERROR response
++  int mon_cut_first = 0;           // ERROR responses that the reset cut after their first cycle
++  int mon_whole_before_reset = 0;  // ERROR responses that ended whole as the reset took effect
 +  int mon_release_edge = 1 << 30;  // last edge before rst_fab_n last rose
 +  bit mon_data = 1'b0;             // a data phase of this slave is on the bus
 +  int mon_index = 0;               // its cycle
@@ -232,20 +238,37 @@ diff -ruN a/tb/chipkill_slice_tb.sv b/tb/chipkill_slice_tb.sv
 +
 +  function automatic void monitor_step();
 +    bit accept;
++    int reset_lag;
++    reset_lag = test_clock_only ? 1 : 2;
 +    if (!rst_fab_n) begin
-+      if (!mon_reset) mon_reset_cycle = fab_edge;
++      if (!mon_reset) begin
++        mon_reset_cycle = fab_edge;
++        mon_fall_seen = 1'b1;
++      end
 +      mon_reset = 1'b1;
-+      mon_data = 1'b0;
-+      if (fab_edge >= mon_reset_cycle + 2 && (ahb_hresp !== 1'b0 || ahb_hreadyout !== 1'b1))
-+        fail($sformatf("ahb_hreadyout %b, ahb_hresp %b in fabric cycle %0d after rst_fab_n fell (1 and 0 expected)",
-+                       ahb_hreadyout, ahb_hresp, fab_edge - mon_reset_cycle));
-+      return;
++      if (!mon_fall_seen || fab_edge >= mon_reset_cycle + reset_lag) begin
++        if (mon_fall_seen && fab_edge == mon_reset_cycle + reset_lag) begin
++          if (mon_first_error) mon_cut_first++;
++          if (mon_second_error) mon_whole_before_reset++;
++        end
++        mon_data = 1'b0;
++        mon_first_error = 1'b0;
++        mon_second_error = 1'b0;
++        if (fab_edge >= mon_reset_cycle + reset_lag && (ahb_hresp !== 1'b0 || ahb_hreadyout !== 1'b1))
++          fail($sformatf("ahb_hreadyout %b, ahb_hresp %b in fabric cycle %0d after rst_fab_n fell (1 and 0 expected)",
++                         ahb_hreadyout, ahb_hresp, fab_edge - mon_reset_cycle));
++        return;
++      end
++    end else begin
++      if (mon_reset) mon_release_edge = fab_edge;
++      mon_reset = 1'b0;
++      mon_fall_seen = 1'b0;
 +    end
-+    if (mon_reset) mon_release_edge = fab_edge;
-+    mon_reset = 1'b0;
 +
-+    // this cycle
-+    if (fab_edge >= mon_reset_cycle + 2) begin
++    // this cycle, also in the cycles between the fall of rst_fab_n and the edge that resets the slave
++    mon_first_error = mon_data && mon_index == 0 && mon_error;
++    mon_second_error = mon_data && mon_index == 1 && mon_error;
++    if (fab_edge >= mon_reset_cycle + 2 || mon_fall_seen) begin
 +      if (mon_data && mon_index == 0) begin
 +        if (ahb_hresp !== mon_error || ahb_hreadyout !== 1'b0)
 +          fail($sformatf("first data-phase cycle of the %s (%s): ahb_hresp %b, ahb_hreadyout %b, expected %b and 0",
@@ -264,10 +287,13 @@ diff -ruN a/tb/chipkill_slice_tb.sv b/tb/chipkill_slice_tb.sv
 +    end
 +
 +    // the next edge
-+    if (mon_data && !ahb_hready && mon_index < 2) begin
++    // The slave's own wait state holds its data phase, also where the bench has already
++    // abandoned the transfer to a fabric reset.
++    if (mon_data && !(ahb_hready && ahb_hreadyout) && mon_index < 2) begin
 +      mon_index++;
 +    end else begin
-+      accept = ahb_hready && ahb_hsel && ahb_htrans[1] && fab_edge + 1 >= mon_release_edge + 4;
++      accept = ahb_hready && ahb_hsel && ahb_htrans[1] && fab_edge + 1 >= mon_release_edge + 4 &&
++               !(mon_reset && fab_edge + 1 >= mon_reset_cycle + reset_lag);
 +      mon_data = accept;
 +      mon_index = 0;
 +      if (accept) begin
@@ -342,7 +368,7 @@ diff -ruN a/tb/chipkill_slice_tb.sv b/tb/chipkill_slice_tb.sv
    task automatic ahb_read(bit [11:0] addr, output bit [31:0] data);
      int id;
      id = ahb_issue(1'b0, addr, '0);
-@@ -1847,7 +2014,18 @@
+@@ -1863,7 +2056,27 @@
    task automatic reset_fab(int cycles);
      @(posedge clk_fab);
      #(RESET_DELAY);
@@ -354,6 +380,15 @@ diff -ruN a/tb/chipkill_slice_tb.sv b/tb/chipkill_slice_tb.sv
 +  // abandoned and listed in fab_abandoned.
 +  int fab_abandoned [$];
 +
++  // Assert the fabric reset while an address phase of ours is on the bus, and keep it there up to
++  // the next edge, at which the slave, not yet in reset, takes it.
++  task automatic reset_fab_behind_address(int cycles);
++    rst_fab_n = 1'b0;
++    @(posedge clk_fab);
++    #(DRIVE_DELAY * 2.0);
++    reset_fab_now(cycles - 1);
++  endtask
++
 +  task automatic reset_fab_now(int cycles);
      rst_fab_n = 1'b0;
 +    if (data_active) fab_abandoned.push_back(data_request.id);
@@ -362,9 +397,9 @@ diff -ruN a/tb/chipkill_slice_tb.sv b/tb/chipkill_slice_tb.sv
      addr_active = 1'b0;
      data_active = 1'b0;
 diff -ruN a/tb/chipkill_slice_tests.svh b/tb/chipkill_slice_tests.svh
---- a/tb/chipkill_slice_tests.svh	2026-12-20 23:12:05.652531744 +0000
-+++ b/tb/chipkill_slice_tests.svh	2026-12-20 23:12:05.654718002 +0000
-@@ -636,13 +636,22 @@
+--- a/tb/chipkill_slice_tests.svh
++++ b/tb/chipkill_slice_tests.svh
+@@ -640,13 +640,22 @@
      if (value != ID_VALUE) fail($sformatf("ID reads 0x%08h", value));
      ahb_read(REG_STATUS, value);
      if (value != {30'b0, LANES == 8, 1'b0}) fail($sformatf("STATUS reads 0x%08h", value));
@@ -391,7 +426,7 @@ diff -ruN a/tb/chipkill_slice_tests.svh b/tb/chipkill_slice_tests.svh
      ahb_read(REG_ID, value);
      if (value != ID_VALUE) fail("a write changed ID");
      ahb_read(REG_COUNTERS, value);
-@@ -689,6 +698,8 @@
+@@ -692,6 +701,8 @@
      ids[0] = ahb_issue(1'b1, REG_CONTROL, 32'h1);
      ids[1] = ahb_issue(1'b1, REG_CONTROL, 32'h2);
      ahb_wait(ids[1]);
@@ -400,7 +435,7 @@ diff -ruN a/tb/chipkill_slice_tests.svh b/tb/chipkill_slice_tests.svh
      wait_not_busy("busy write");
      for (int i = 0; i < COUNTERS; i++) begin
        ahb_read(REG_COUNTERS + 12'(4 * i), value);
-@@ -811,6 +822,359 @@
+@@ -816,6 +827,387 @@
      check_counters("reading back");
    endtask
  
@@ -485,6 +520,17 @@ diff -ruN a/tb/chipkill_slice_tests.svh b/tb/chipkill_slice_tests.svh
 +          ahb_allowed(data_request.addr, data_request.write) != error) return;
 +    end
 +    fail($sformatf("%s: bench: no data phase to cut", where));
++  endtask
++
++  // Wait until an address phase of ours is on the bus and the slave takes it at the next edge
++  task automatic wait_address_phase(bit error, string where);
++    for (int guard = 0; guard < 400; guard++) begin
++      @(posedge clk_fab);
++      #(DRIVE_DELAY * 2.0);
++      if (rst_fab_n && addr_active && addr_ours && ahb_hready &&
++          ahb_allowed(addr_request.addr, addr_request.write) != error) return;
++    end
++    fail($sformatf("%s: bench: no address phase to cut", where));
 +  endtask
 +
 +  // A fabric reset whose first accepted transfer is the given one
@@ -744,6 +790,23 @@ diff -ruN a/tb/chipkill_slice_tests.svh b/tb/chipkill_slice_tests.svh
 +      check_transfers("transfers around a fabric reset");
 +    end
 +    ahb_noise = 1'b0;
++
++    // 8. A disallowed transfer whose address phase is on the bus as rst_fab_n falls is taken at
++    // the next edge, before the reset reaches the slave, and its ERROR response is cut after the
++    // first cycle. Resets that fall in the first ERROR cycle (cuts 0 and 4 above) leave both
++    // cycles whole, and one in the second cycle (cut 1) ends with the response.
++    for (int round = 0; round < 3; round++) begin
++      expect_transfer(1'b0, REG_ID, '0, 3'd2, 2'b10, 1'b0, 1'b0, 1'b1, ID_VALUE);
++      expect_transfer(round[0], words[(5 * round) % words.size()], 32'h3, 3'd2, 2'b10, 1'b0, 1'b1, 1'b0, '0);
++      expect_transfer(1'b0, REG_STATUS, '0, 3'd2, 2'b10, 1'b0, 1'b0, 1'b1, status_idle);
++      wait_address_phase(1'b1, "fabric reset behind an address phase");
++      #0.1;
++      reset_fab_behind_address(7 + round);
++      check_transfers("a transfer taken as rst_fab_n falls");
++    end
++    if (mon_cut_first < 3 || mon_whole_before_reset < 2)
++      fail($sformatf("bench: %0d ERROR responses cut after the first cycle and %0d whole at a fabric reset",
++                     mon_cut_first, mon_whole_before_reset));
 +    if (fab_abandoned.size() == 0) fail("bench: no transfer was abandoned to a fabric reset");
 +    check_register_file(zero, "after fabric resets in traffic");
 +
@@ -752,19 +815,22 @@ diff -ruN a/tb/chipkill_slice_tests.svh b/tb/chipkill_slice_tests.svh
 +    core_cycles(100);
 +    drain("after the ERROR responses");
 +    check_counters("after the ERROR responses");
-+    note($sformatf("AHB-Lite transfers seen by the monitor: %0d allowed, %0d disallowed, %0d ERROR cycles, %0d cancelled",
-+                   mon_okay_transfers, mon_error_transfers, mon_error_cycles, ahb_cancelled));
++    note($sformatf("AHB-Lite transfers seen by the monitor: %0d allowed, %0d disallowed, %0d ERROR cycles, %0d cancelled, %0d cut by a reset",
++                   mon_okay_transfers, mon_error_transfers, mon_error_cycles, ahb_cancelled, mon_cut_first));
 +    if (mon_error_transfers < 300) fail("bench: too few disallowed transfers");
 +  endtask
 +
    task automatic run_test();
      case (test_name)
        "workload":     test_workload();
-@@ -824,6 +1188,7 @@
+@@ -829,8 +1221,10 @@
        "reset_core":   test_reset_core();
        "reset_link":   test_reset_link();
        "registers":    test_registers();
 +      "errors":       test_errors();
        "parity":       test_parity();
+       "test_mode":    test_test_mode();
        default:        fail($sformatf("unknown test %s", test_name));
      endcase
++    if (test_name != "errors" && $test$plusargs("errors")) test_errors();
+   endtask

@@ -128,8 +128,26 @@ what = "unread_input"
 names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]", "ahb_hwdata[*]"]
 reason = "every access acts on a whole word, SEQ and NONSEQ are treated alike, and CONTROL holds only two bits"
 
+# EXTRA BENCHES
+# The same internal observation of the gated clocks and the memories' enables, and the same
+# injection of stored write-queue bits, around the patched testbench
+[[extra_bench]]
+top = "chipkill_gate_tb"
+files = ["build/eco/src/model/chipkill_model_pkg.sv", "build/eco/src/tb/chipkill_tb_pkg.sv", "build/eco/src/tb/chipkill_slice_tb.sv", "build/eco/src/tb/chipkill_gate_tb.sv"]
+plusargs = ["+test=registers", "+test=backpressure"]
+
+[[extra_bench]]
+top = "chipkill_inject_tb"
+files = ["build/eco/src/model/chipkill_model_pkg.sv", "build/eco/src/tb/chipkill_tb_pkg.sv", "build/eco/src/tb/chipkill_slice_tb.sv", "build/eco/src/tb/chipkill_inject_tb.sv"]
+plusargs = ["+test=parity"]
+
 # FAULTS
 [[fault]]
 patch = "tests/faults/parity_without_enable.patch"
 command = "make bench_inject"
+says = "BENCH FAIL"
+
+[[fault]]
+patch = "tests/faults/decoder_gate_open.patch"
+command = "make bench_gates"
 says = "BENCH FAIL"
