@@ -167,9 +167,12 @@ database. No case of the specified behaviour failed.
      - No RTL change. The specification states that a fabric reset abandons a transfer and
        may cut its response after the first cycle, and the integration notes require
        ``rst_fab_n`` to reset the AHB-Lite master too.
-     - ``errors`` (fabric resets in either cycle of an ERROR and of an OKAY response; the
-       outputs are checked from the second edge after ``rst_fab_n`` falls, the cut response
-       itself is not)
+     - the ERROR test in the ``registers`` run of release 1.1: fabric resets in either cycle
+       of an ERROR and of an OKAY response, and with a disallowed address phase on the bus as
+       ``rst_fab_n`` falls (behind the second cycle of an OKAY response). The response monitor
+       checks the outputs in every cycle, before and after the edge at which the reset reaches
+       the slave, so the cut response is checked cycle by cycle. A fall in the second ERROR
+       cycle with the next transfer's address phase on the bus is not run.
    * - 19
      - The ECO script puts a new scan flop between two chain neighbours by moving the second
        one's SI onto the new flop. Where that SI is driven through a hold buffer or an

@@ -586,8 +586,14 @@ A disallowed transfer changes no register and starts no command, and its read da
 Every other transfer is answered OKAY, and ``ahb_hresp`` is low in every cycle that is not in
 the data phase of a disallowed transfer, from reset on.
 A write of CONTROL while STATUS.BUSY is set is allowed: it is ignored and answered OKAY.
-A fabric reset abandons the transfer in progress, and can cut its ERROR response, or that of
-a transfer taken in the cycle in which ``rst_fab_n`` falls, after the first cycle.
+A fabric reset abandons the transfer in progress.
+The slave goes on as usual up to the second ``clk_fab`` edge after ``rst_fab_n`` falls (the
+first in test mode), and from that edge ``ahb_hreadyout`` is high and ``ahb_hresp`` low.
+A reset that falls in either cycle of an ERROR response therefore leaves both cycles whole.
+An address phase on the bus in the cycle in which ``rst_fab_n`` falls is still taken at the
+next edge, and the ERROR response of such a transfer is cut after its first cycle: the master
+sees ``ahb_hresp`` high with ``ahb_hreadyout`` low, and then ``ahb_hreadyout`` high with
+``ahb_hresp`` low.
 ``rst_fab_n`` must therefore also reset the AHB-Lite master.
 Release 1.0 answered every transfer OKAY and read unmapped words as zero.
 
@@ -743,10 +749,9 @@ reverse (release 1.1)                                     of the first ends in t
 a disallowed transfer in the first cycle after            answered ERROR like any other
 ``rst_fab_n`` is released through the synchronizer
 (release 1.1)
-a fabric reset during an AHB-Lite transfer                the transfer is abandoned: from the second ``clk_fab``
-                                                          edge after ``rst_fab_n`` falls, ``ahb_hreadyout`` is high
-                                                          and ``ahb_hresp`` is low, so an ERROR response can end
-                                                          after its first cycle (release 1.1)
+a fabric reset during an AHB-Lite transfer                the transfer is abandoned, and an ERROR response of a
+                                                          transfer taken at the first edge after ``rst_fab_n`` falls
+                                                          is cut after its first cycle (release 1.1, see above)
 a memory row written and read on the two clocks at once   never happens: a row is read only after the pointer that
                                                           covers it has crossed
 a core reset after ``lnk_out_flush`` has fallen, while    the queues stay closed: ``lnk_out_flush`` rises again at
