@@ -405,6 +405,23 @@
       fail($sformatf("bench: %0d bad slots, %0d bursts with no slot", expected_count[CNT_BAD_SLOTS],
                      expected_count[CNT_UNTAGGED]));
 
+    // A burst with no slot behind each of 33 reads on each subchannel, so that it meets each
+    // tag queue empty at every value of its pointers
+    for (int round = 0; round < 33; round++) begin
+      add_slot(KIND_READ, 1'b0, -1, 70 + round, 1'b0);
+      add_slot(KIND_READ, 1'b1, -1, 70 + round, 1'b0);
+      wait_directed("reads between bursts with no slot");
+      untagged_requests[0] = 1;
+      untagged_requests[1] = 1;
+      for (guard = 0; (untagged_requests[0] != 0 || untagged_requests[1] != 0) && guard < 200; guard++)
+        core_cycles(1);
+    end
+    core_cycles(40);
+    drain("bursts with no slot between reads");
+    check_counters("bursts with no slot between reads");
+    if (expected_count[CNT_UNTAGGED] != 10 + 66)
+      fail($sformatf("bench: %0d bursts with no slot, %0d expected", expected_count[CNT_UNTAGGED], 10 + 66));
+
     // the queues keep working
     mixed_settings();
     traffic(1'b1, 1'b1);
