@@ -399,7 +399,7 @@ diff -ruN a/tb/chipkill_slice_tb.sv b/tb/chipkill_slice_tb.sv
 diff -ruN a/tb/chipkill_slice_tests.svh b/tb/chipkill_slice_tests.svh
 --- a/tb/chipkill_slice_tests.svh
 +++ b/tb/chipkill_slice_tests.svh
-@@ -640,13 +640,22 @@
+@@ -657,13 +657,22 @@
      if (value != ID_VALUE) fail($sformatf("ID reads 0x%08h", value));
      ahb_read(REG_STATUS, value);
      if (value != {30'b0, LANES == 8, 1'b0}) fail($sformatf("STATUS reads 0x%08h", value));
@@ -426,7 +426,7 @@ diff -ruN a/tb/chipkill_slice_tests.svh b/tb/chipkill_slice_tests.svh
      ahb_read(REG_ID, value);
      if (value != ID_VALUE) fail("a write changed ID");
      ahb_read(REG_COUNTERS, value);
-@@ -692,6 +701,8 @@
+@@ -709,6 +718,8 @@
      ids[0] = ahb_issue(1'b1, REG_CONTROL, 32'h1);
      ids[1] = ahb_issue(1'b1, REG_CONTROL, 32'h2);
      ahb_wait(ids[1]);
@@ -435,7 +435,7 @@ diff -ruN a/tb/chipkill_slice_tests.svh b/tb/chipkill_slice_tests.svh
      wait_not_busy("busy write");
      for (int i = 0; i < COUNTERS; i++) begin
        ahb_read(REG_COUNTERS + 12'(4 * i), value);
-@@ -816,6 +827,387 @@
+@@ -833,6 +844,387 @@
      check_counters("reading back");
    endtask
  
@@ -823,7 +823,7 @@ diff -ruN a/tb/chipkill_slice_tests.svh b/tb/chipkill_slice_tests.svh
    task automatic run_test();
      case (test_name)
        "workload":     test_workload();
-@@ -829,8 +1221,10 @@
+@@ -846,8 +1238,10 @@
        "reset_core":   test_reset_core();
        "reset_link":   test_reset_link();
        "registers":    test_registers();
