@@ -366,15 +366,18 @@ workload       sustained balanced load, both subchannels alternating; prints the
                throughput and turnaround figures and gives the activity for power
 devices        a failed device on subchannel 0, on 1 and on both
 poison         two-device errors in reads and read-modify-writes, poisoned lines read back
-               under a failed device
+               under a failed device, directed two-symbol errors through every lane
 writes         partial and full lines as writes and as read-modify-writes
 reorder        lines named in reverse pairs, link clock 0.7% slower than the core clock
 backpressure   back-pressure on every port with the queues full
 refused        slots offered while their ready bit is low
-bad_slots      slots on lines that the queues do not hold or free, untagged bursts
-reset_core     core resets in mid-traffic, alone and with the link
-reset_link     link resets in mid-traffic
-registers      AHB-Lite registers, snapshot, clear and fabric resets
+bad_slots      slots on lines that the queues do not hold or free, untagged bursts, every
+               read line named twice
+reset_core     core resets in mid-traffic, alone and with the link, from idle, and while
+               the link layer holds the flush acknowledge
+reset_link     link resets in mid-traffic and from idle
+registers      AHB-Lite registers, snapshot and clear commands at random gaps, fabric
+               resets in mid-traffic and from idle
 test_mode      ``test_mode`` high and ``scan_en`` low from the start, with the functional
                clocks held low: lines both ways and register accesses on ``test_clk`` alone,
                and each reset pin's assertion and release at its ``test_clk`` edges
