@@ -98,3 +98,13 @@ come from the flow's own reports, sign-off figures from the sign-off report.
      - 0
      - 0
      - 4,789.1
+   * - r10 testbench for the survivors
+     - cbd1398
+     - clean clone, both sign-offs in ``make signoff``, SIGNOFF PASS; the official and six extra
+       mutant draws of both configurations on the new testbench
+     - +54.2 (worst, func SS)
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0
+     - 4,789.1
