@@ -1,7 +1,7 @@
 diff -ruN a/tb/chipkill_slice_tb.sv b/tb/chipkill_slice_tb.sv
 --- a/tb/chipkill_slice_tb.sv
 +++ b/tb/chipkill_slice_tb.sv
-@@ -1444,14 +1444,22 @@
+@@ -1492,14 +1492,22 @@
      bit [11:0] addr;
      bit [31:0] data;
      bit [2:0]  size;
@@ -24,7 +24,7 @@ diff -ruN a/tb/chipkill_slice_tb.sv b/tb/chipkill_slice_tb.sv
    int ahb_start_edge = 0;          // no address phase before this fabric edge
    bit ahb_checks_on = 1'b0;
  
-@@ -1461,16 +1469,28 @@
+@@ -1509,16 +1517,28 @@
    bit data_active = 1'b0;          // our data phase is on the bus in this cycle
    ahb_request_t data_request;
    int data_cycle = 0;
@@ -54,7 +54,7 @@ diff -ruN a/tb/chipkill_slice_tb.sv b/tb/chipkill_slice_tb.sv
  
    assign ahb_hready = (data_active || probe_on) ? ahb_hreadyout : hready_other;
  
-@@ -1487,13 +1507,20 @@
+@@ -1535,13 +1555,20 @@
    // accepted, and one sampled at an earlier edge is not.
    function automatic void probe_step();
      int first_edge;
@@ -77,7 +77,7 @@ diff -ruN a/tb/chipkill_slice_tb.sv b/tb/chipkill_slice_tb.sv
        probe_on = 1'b0;
        ahb_start_edge = fab_edge;
        return;
-@@ -1504,6 +1531,8 @@
+@@ -1552,6 +1579,8 @@
            fail($sformatf("AHB-Lite transfer accepted at fabric edge %0d after rst_fab_n rose, %0d edge(s) before the synchronizer releases the slave",
                           fab_edge - probe_release_edge, first_edge - fab_edge));
          probe_waited = 1'b1;
@@ -86,7 +86,7 @@ diff -ruN a/tb/chipkill_slice_tb.sv b/tb/chipkill_slice_tb.sv
          return;
        end
        if (fab_edge >= first_edge) begin
-@@ -1515,22 +1544,27 @@
+@@ -1563,22 +1592,27 @@
      end
      ahb_hsel = 1'b1;
      ahb_htrans = 2'b10;
@@ -117,7 +117,7 @@ diff -ruN a/tb/chipkill_slice_tb.sv b/tb/chipkill_slice_tb.sv
          ahb_completed = data_request.id + 1;
          data_active = 1'b0;
        end
-@@ -1548,13 +1582,13 @@
+@@ -1596,13 +1630,13 @@
      end else if (data_active) begin
        data_cycle++;
      end
@@ -133,7 +133,7 @@ diff -ruN a/tb/chipkill_slice_tb.sv b/tb/chipkill_slice_tb.sv
        if (data_active && data_cycle == 0 && ahb_hreadyout)
          fail($sformatf("no wait state on the transfer to 0x%03h", data_request.addr));
        if (data_active && data_cycle == 1 && !ahb_hreadyout)
-@@ -1562,27 +1596,44 @@
+@@ -1610,27 +1644,44 @@
        if (!data_active && !ahb_hreadyout) fail("ahb_hreadyout low outside a data phase");
      end
  
@@ -183,7 +183,7 @@ diff -ruN a/tb/chipkill_slice_tb.sv b/tb/chipkill_slice_tb.sv
            end
            1: begin                 // a transfer to another slave
              addr_active = 1'b1;
-@@ -1594,8 +1645,10 @@
+@@ -1642,8 +1693,10 @@
        end
      end
      ahb_hwdata = (data_active && data_request.write) ? data_request.data : 32'(fab_random(1 << 30)) ^ 32'hDEAD_0000;
@@ -194,7 +194,7 @@ diff -ruN a/tb/chipkill_slice_tb.sv b/tb/chipkill_slice_tb.sv
      previous_hrdata = ahb_hrdata;
    endfunction
  
-@@ -1608,30 +1661,170 @@
+@@ -1656,30 +1709,170 @@
      end
    end
  
@@ -368,7 +368,7 @@ diff -ruN a/tb/chipkill_slice_tb.sv b/tb/chipkill_slice_tb.sv
    task automatic ahb_read(bit [11:0] addr, output bit [31:0] data);
      int id;
      id = ahb_issue(1'b0, addr, '0);
-@@ -1863,7 +2056,27 @@
+@@ -2011,7 +2204,27 @@
    task automatic reset_fab(int cycles);
      @(posedge clk_fab);
      #(RESET_DELAY);
@@ -399,7 +399,7 @@ diff -ruN a/tb/chipkill_slice_tb.sv b/tb/chipkill_slice_tb.sv
 diff -ruN a/tb/chipkill_slice_tests.svh b/tb/chipkill_slice_tests.svh
 --- a/tb/chipkill_slice_tests.svh
 +++ b/tb/chipkill_slice_tests.svh
-@@ -657,13 +657,22 @@
+@@ -692,13 +692,22 @@
      if (value != ID_VALUE) fail($sformatf("ID reads 0x%08h", value));
      ahb_read(REG_STATUS, value);
      if (value != {30'b0, LANES == 8, 1'b0}) fail($sformatf("STATUS reads 0x%08h", value));
@@ -426,16 +426,16 @@ diff -ruN a/tb/chipkill_slice_tests.svh b/tb/chipkill_slice_tests.svh
      ahb_read(REG_ID, value);
      if (value != ID_VALUE) fail("a write changed ID");
      ahb_read(REG_COUNTERS, value);
-@@ -709,6 +718,8 @@
-     ids[0] = ahb_issue(1'b1, REG_CONTROL, 32'h1);
+@@ -747,6 +756,8 @@
      ids[1] = ahb_issue(1'b1, REG_CONTROL, 32'h2);
      ahb_wait(ids[1]);
+     ahb_noise = 1'b1;
 +    expect_response(ids[0], 1'b0, "write of CONTROL");
 +    expect_response(ids[1], 1'b0, "write of CONTROL while BUSY");
      wait_not_busy("busy write");
      for (int i = 0; i < COUNTERS; i++) begin
        ahb_read(REG_COUNTERS + 12'(4 * i), value);
-@@ -833,6 +844,387 @@
+@@ -871,6 +882,423 @@
      check_counters("reading back");
    endtask
  
@@ -533,6 +533,18 @@ diff -ruN a/tb/chipkill_slice_tests.svh b/tb/chipkill_slice_tests.svh
 +    fail($sformatf("%s: bench: no address phase to cut", where));
 +  endtask
 +
++  // Wait for the second cycle of an ERROR response while the next address phase of ours is on
++  // the bus, so that the slave takes it at the next edge
++  task automatic wait_error_with_next(string where);
++    for (int guard = 0; guard < 400; guard++) begin
++      @(posedge clk_fab);
++      #(DRIVE_DELAY * 2.0);
++      if (rst_fab_n && data_active && data_cycle == 1 && !ahb_allowed(data_request.addr, data_request.write) &&
++          addr_active && addr_ours && ahb_hready) return;
++    end
++    fail($sformatf("%s: bench: no second ERROR cycle with an address phase behind it", where));
++  endtask
++
 +  // A fabric reset whose first accepted transfer is the given one
 +  task automatic reset_with_probe(bit write, bit [11:0] addr, bit [31:0] data, bit [2:0] size,
 +                                  bit error, int cycles, string where);
@@ -578,6 +590,7 @@ diff -ruN a/tb/chipkill_slice_tests.svh b/tb/chipkill_slice_tests.svh
 +    int changed;
 +    int k;
 +    int pick;
++    int cut_before;
 +
 +    status_idle = {30'b0, LANES == 8, 1'b0};
 +    status_busy = {30'b0, LANES == 8, 1'b1};
@@ -714,8 +727,8 @@ diff -ruN a/tb/chipkill_slice_tests.svh b/tb/chipkill_slice_tests.svh
 +    drain("counts before a busy write");
 +    expect_transfer(1'b1, REG_CONTROL, 32'h1, 3'd2, 2'b10, 1'b0, 1'b0, 1'b0, '0);
 +    expect_transfer(1'b1, REG_CONTROL, 32'h2, 3'd2, 2'b10, 1'b0, 1'b0, 1'b0, '0);
-+    expect_transfer(1'b0, REG_STATUS, '0, 3'd2, 2'b10, 1'b0, 1'b0, 1'b1, status_busy);
 +    expect_transfer(1'b1, REG_CONTROL, 32'h3, 3'd1, 2'b11, 1'b0, 1'b0, 1'b0, '0);
++    expect_transfer(1'b0, REG_STATUS, '0, 3'd2, 2'b10, 1'b0, 1'b0, 1'b1, status_busy);
 +    expect_transfer(1'b1, 12'h044 ^ 12'h400, 32'h3, 3'd2, 2'b10, 1'b0, 1'b1, 1'b0, '0);
 +    expect_transfer(1'b0, REG_CONTROL, '0, 3'd2, 2'b10, 1'b0, 1'b1, 1'b1, '0);
 +    expect_transfer(1'b1, REG_STATUS, 32'h0, 3'd2, 2'b10, 1'b0, 1'b1, 1'b0, '0);
@@ -730,7 +743,9 @@ diff -ruN a/tb/chipkill_slice_tests.svh b/tb/chipkill_slice_tests.svh
 +    ahb_noise = 1'b1;
 +    ahb_busy_trans = 1'b1;
 +    ahb_cancel_after_error = 1'b1;
-+    for (int round = 0; round < 3; round++) begin
++    // the rounds go on until one address phase was cancelled, since the other masters' random
++    // transfers can keep ours off the bus in an ERROR response's first cycle
++    for (int round = 0; round < 12 && (round < 3 || ahb_cancelled == 0); round++) begin
 +      expect_transfer(1'b0, 12'h068, '0, 3'd2, 2'b10, 1'b0, 1'b1, 1'b1, '0);
 +      expect_transfer(1'b1, REG_CONTROL, 32'h1, 3'd2, 2'b10, 1'b0, 1'b0, 1'b0, '0);
 +      expect_transfer(1'b0, REG_STATUS, '0, 3'd2, 2'b10, 1'b0, 1'b0, 1'b0, '0);
@@ -808,6 +823,27 @@ diff -ruN a/tb/chipkill_slice_tests.svh b/tb/chipkill_slice_tests.svh
 +      fail($sformatf("bench: %0d ERROR responses cut after the first cycle and %0d whole at a fabric reset",
 +                     mon_cut_first, mon_whole_before_reset));
 +    if (fab_abandoned.size() == 0) fail("bench: no transfer was abandoned to a fabric reset");
++
++    // 9. A fall of rst_fab_n in the second cycle of an ERROR response with the next transfer's
++    // address phase on the bus. The response ends whole, and the next transfer is taken at the
++    // next edge. Its own ERROR response is cut after the first cycle, and an allowed one ends
++    // as the reset reaches the slave.
++    for (int round = 0; round < 3; round++) begin
++      cut_before = mon_cut_first;
++      expect_transfer(round[0], words[(3 * round + 1) % words.size()], 32'h3, 3'd2, 2'b10, 1'b0, 1'b1, 1'b0, '0);
++      if (round < 2)
++        expect_transfer(!round[0], words[(3 * round + 2) % words.size()], 32'h3, 3'd2, 2'b10, 1'b0, 1'b1, 1'b0, '0);
++      else
++        expect_transfer(1'b0, REG_ID, '0, 3'd2, 2'b10, 1'b0, 1'b0, 1'b1, ID_VALUE);
++      expect_transfer(1'b0, REG_STATUS, '0, 3'd2, 2'b10, 1'b0, 1'b0, 1'b1, status_idle);
++      wait_error_with_next("fabric reset in the second ERROR cycle");
++      #0.1;
++      reset_fab_behind_address(8 + round);
++      check_transfers("a fabric reset in the second ERROR cycle with the next address phase on the bus");
++      if (mon_cut_first != cut_before + (round < 2 ? 1 : 0))
++        fail($sformatf("bench: %0d ERROR responses cut after the first cycle behind a reset in the second ERROR cycle, %0d expected",
++                       mon_cut_first - cut_before, round < 2 ? 1 : 0));
++    end
 +    check_register_file(zero, "after fabric resets in traffic");
 +
 +    // the core side kept its counts through all of it
@@ -823,7 +859,7 @@ diff -ruN a/tb/chipkill_slice_tests.svh b/tb/chipkill_slice_tests.svh
    task automatic run_test();
      case (test_name)
        "workload":     test_workload();
-@@ -846,8 +1238,10 @@
+@@ -884,8 +1312,10 @@
        "reset_core":   test_reset_core();
        "reset_link":   test_reset_link();
        "registers":    test_registers();

@@ -183,9 +183,11 @@ module chipkill_gate_tb;
 
   // SNAPSHOT WINDOWS
   // Each CONTROL write with SNAPSHOT set lets each of the two gates tick once before its deadline.
+  // The counter registers load at most snapshot_load_last fabric edges after the data phase, and
+  // their gate is given two edges more.
   real snapshot_deadlines [$];
   real counter_deadlines [$];
-  real fab_period = 2.0;
+  real fab_period = u_bench.FAB_PERIOD;
 
   function automatic bit take_window(ref real deadlines [$]);
     while (deadlines.size() > 0 && deadlines[0] < $realtime) void'(deadlines.pop_front());
@@ -201,8 +203,8 @@ module chipkill_gate_tb;
     foreach (snapshot_deadlines[i])
       if (snapshot_deadlines[i] < $realtime + 7.0 * core_period) snapshot_deadlines[i] = $realtime + 7.0 * core_period;
     foreach (counter_deadlines[i])
-      if (counter_deadlines[i] < $realtime + 7.0 * core_period + 6.5 * fab_period)
-        counter_deadlines[i] = $realtime + 7.0 * core_period + 6.5 * fab_period;
+      if (counter_deadlines[i] < $realtime + 7.0 * core_period + (u_bench.snapshot_load_last + 2.5) * fab_period)
+        counter_deadlines[i] = $realtime + 7.0 * core_period + (u_bench.snapshot_load_last + 2.5) * fab_period;
   endfunction
 
   // CORE DOMAIN
@@ -439,7 +441,7 @@ module chipkill_gate_tb;
     // a CONTROL write with SNAPSHOT set takes effect at the edge that ends its data phase
     if (n == control_data_cycle && u_bench.rst_fab_n && u_bench.ahb_hwdata[0]) begin
       snapshot_deadlines.push_back($realtime + 0.5 * fab_period + 6.0 * u_bench.core_period);
-      counter_deadlines.push_back($realtime + 6.5 * fab_period);
+      counter_deadlines.push_back($realtime + (u_bench.snapshot_load_last + 2.5) * fab_period);
     end
     if (u_bench.rst_fab_n && u_bench.ahb_hsel && u_bench.ahb_hready && u_bench.ahb_htrans[1] && u_bench.ahb_hwrite &&
         u_bench.ahb_haddr[11:2] == REG_CONTROL[11:2])
@@ -450,8 +452,8 @@ module chipkill_gate_tb;
       if (counter_deadlines.size() == 0) quiet_edges[COUNTER_GATE]++;
       for (int i = 0; i < ticks; i++)
         if (!take_window(counter_deadlines))
-          u_bench.fail($sformatf("internal observation: the %s clock ticked at fabric edge %0d, out of reset and with no CONTROL write with SNAPSHOT set in the six fabric cycles before",
-                                 gate_name(COUNTER_GATE), n));
+          u_bench.fail($sformatf("internal observation: the %s clock ticked at fabric edge %0d, out of reset and with no CONTROL write with SNAPSHOT set in the %0d fabric cycles before",
+                                 gate_name(COUNTER_GATE), n, u_bench.snapshot_load_last + 2));
     end
   endfunction
 

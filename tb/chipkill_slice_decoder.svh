@@ -166,7 +166,6 @@
 
   // STATUS.BUSY AND THE COUNTER REGISTERS AT THE PORT
   // Bounds in clk_fab edges after the edge W that ends the data phase of an accepted command
-  localparam real FAB_PERIOD = 2.0;
   int snapshot_load_first;
   int snapshot_load_last;
   int busy_fall_first;
@@ -182,12 +181,11 @@
   bit       busy_running = 1'b0;
   bit       busy_core_hold = 1'b0;      // a command written in a core reset waits for the core side
   bit       busy_core_wait = 1'b0;      // a core reset met a command, which runs again after it
-  real      core_fall_time = 0.0;       // last fall of rst_core_n
-  real      core_period_seen = 1.0;
+  int       core_fall_edge = 0;         // last core edge before rst_core_n last fell
 
   initial forever begin
     @(negedge rst_core_n);
-    core_fall_time = $realtime;
+    core_fall_edge = core_edge;
   end
   bit       busy_unknown = 1'b0;        // a write fell where the rule cannot say whether it started a command
   int       busy_unknown_until = 0;
@@ -261,7 +259,7 @@
     busy_command_edge = last_cycle + 1;
     busy_set_before = busy_command_edge + busy_fall_first;
     busy_clear_from = busy_command_edge + busy_fall_last;
-    if (!rst_core_n && $realtime > core_fall_time + 4.0 * core_period_seen) busy_core_hold = 1'b1;
+    if (!rst_core_n && core_edge >= core_fall_edge + 4) busy_core_hold = 1'b1;
     if (command[0]) begin
       counter_previous = counter_value;
       counter_previous_known = counter_known;
@@ -384,7 +382,6 @@
     busy_fall_first = snapshot_load_first + bound_above((2.0 * core_clock + fab_clock) / fab_clock);
     busy_fall_last = snapshot_load_last + bound_at_most((3.0 * core_clock + 2.0 * fab_clock) / fab_clock);
     core_release_lag = bound_above(4.0 * core_clock / fab_clock);
-    core_period_seen = core_clock;
     handshake_reset();
     forever begin
       @(negedge clk_fab);

@@ -7,7 +7,6 @@
   int link_edges_after_link_fall = -1;
   int link_edges_after_link_rise = 0;
   int link_edges_after_core_fall = -1;
-  int link_edges_after_core_rise = 0;
   int fab_edges_after_fab_fall = -1;
   int fab_edges_after_fab_rise = 0;
 
@@ -20,7 +19,6 @@
   initial forever begin
     @(posedge rst_core_n);
     core_edges_after_core_rise = 0;
-    link_edges_after_core_rise = 0;
   end
 
   initial forever begin
@@ -145,7 +143,7 @@
 
     compare = link_known;
     flit = {lnk_out_data, lnk_out_poison, lnk_out_last};
-    core_seen = rst_core_n ? link_edges_after_core_rise <= 24 : link_edges_after_core_fall >= reset_lag();
+    core_seen = rst_core_n ? core_edges_after_core_rise <= 24 : link_edges_after_core_fall >= reset_lag();
     if (link_in_reset()) begin
       link_known = 1'b1;
       link_reopen_pending = 1'b1;
@@ -161,9 +159,9 @@
     end
 
     if (core_seen && (lnk_out_flush !== 1'b1 || lnk_in_ready !== 1'b0 || lnk_in_credit !== 1'b0))
-      fail($sformatf("lnk_out_flush %b, lnk_in_ready %b, lnk_in_credit %b at the clk_lnk edge %0d after rst_core_n %s",
-                     lnk_out_flush, lnk_in_ready, lnk_in_credit,
-                     rst_core_n ? link_edges_after_core_rise : link_edges_after_core_fall,
+      fail($sformatf("lnk_out_flush %b, lnk_in_ready %b, lnk_in_credit %b at the %s edge %0d after rst_core_n %s",
+                     lnk_out_flush, lnk_in_ready, lnk_in_credit, rst_core_n ? "clk_core" : "clk_lnk",
+                     rst_core_n ? core_edges_after_core_rise : link_edges_after_core_fall,
                      rst_core_n ? "rose" : "fell"));
     if (link_reopen_pending) begin
       if (lnk_out_flush === 1'b0) link_reopen_pending = 1'b0;
@@ -196,7 +194,6 @@
     link_edges_after_link_fall++;
     link_edges_after_link_rise++;
     link_edges_after_core_fall++;
-    link_edges_after_core_rise++;
     #(DRIVE_DELAY / 2.0);
     check_link_resets();
   end
@@ -291,6 +288,33 @@
                      lnk_in_ready));
   endfunction
 
+  // RESETS HELD FOR THE FABRIC SIDE
+  // The fabric side's accesses take a number of clk_fab cycles, so the reset is held for the
+  // given count of its own cycles and until they are done.
+  bit fabric_side_done = 1'b0;
+
+  task automatic reset_core_until_done(int cycles);
+    core_reset_extended = 1'b1;
+    fork
+      reset_core(cycles);
+      begin
+        wait (fabric_side_done);
+        core_reset_extended = 1'b0;
+      end
+    join
+  endtask
+
+  task automatic reset_link_until_done(int cycles);
+    link_reset_extended = 1'b1;
+    fork
+      reset_link(cycles);
+      begin
+        wait (fabric_side_done);
+        link_reset_extended = 1'b0;
+      end
+    join
+  endtask
+
   // CORE RESET FROM IDLE
   // The counters hold counts and the fabric side a snapshot of them. A snapshot written while
   // the core side is in reset waits for it to end, and then shows the cleared counters.
@@ -315,8 +339,9 @@
         fail($sformatf("bench: counter at 0x%03h is zero before the core reset", REG_COUNTERS + 4 * i));
     end
     expect_idle("core reset from idle");
+    fabric_side_done = 1'b0;
     fork
-      reset_core(200);
+      reset_core_until_done(200);
       watch_core_fall();
       begin
         @(negedge rst_core_n);
@@ -330,6 +355,7 @@
         ahb_read(REG_STATUS, value);
         if (!value[0]) fail("STATUS.BUSY cleared while the core side was in reset");
         if (rst_core_n) fail("bench: the core reset ended before the snapshot could be checked");
+        fabric_side_done = 1'b1;
       end
     join
     wait_not_busy("snapshot after a core reset");
@@ -366,8 +392,9 @@
     check_counters("before a link reset from idle");
     for (int i = 0; i < COUNTERS; i++) last_snapshot[i] = expected_count[i];
     expect_idle("link reset from idle");
+    fabric_side_done = 1'b0;
     fork
-      reset_link(40);
+      reset_link_until_done(40);
       watch_link_fall();
       begin
         @(negedge rst_lnk_n);
@@ -376,6 +403,8 @@
         ahb_read(REG_STATUS, value);
         if (value != {30'b0, LANES == 8, 1'b0}) fail($sformatf("STATUS reads 0x%08h in a link reset", value));
         read_counter_registers("link reset", last_snapshot);
+        if (rst_lnk_n) fail("bench: the link reset ended before the registers were read");
+        fabric_side_done = 1'b1;
       end
     join
     host_probe = 1'b1;

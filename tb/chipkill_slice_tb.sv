@@ -23,33 +23,51 @@ module chipkill_slice_tb;
   logic clk_lnk_pin  = 1'b0;
   logic clk_fab_pin  = 1'b0;
 
-  initial begin
+  int core_period_ps = 1000;
+  int link_period_ps = 1000;
+  localparam real FAB_PERIOD = 2.0;
+
+  // Each period is kept in whole picoseconds and split into a high phase of half of it, rounded
+  // down, and a low phase of the rest, so that every cycle is exactly the period asked for.
+  function automatic void read_periods();
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.0;
     if (!$value$plusargs("link_period_ns=%f", link_period)) link_period = 1.0;
-  end
+    core_period_ps = int'(core_period * 1000.0);
+    link_period_ps = int'(link_period * 1000.0);
+    core_period = core_period_ps / 1000.0;
+    link_period = link_period_ps / 1000.0;
+  endfunction
 
   initial begin
     #0.11;
     if (test_clock_only) forever @(test_clk) clk_core = test_clk;
-    else forever #(core_period / 2.0) begin
-      clk_core = ~clk_core;
-      clk_core_pin = clk_core;
+    else forever begin
+      #((core_period_ps - core_period_ps / 2) / 1000.0);
+      clk_core = 1'b1;
+      clk_core_pin = 1'b1;
+      #((core_period_ps / 2) / 1000.0);
+      clk_core = 1'b0;
+      clk_core_pin = 1'b0;
     end
   end
 
   initial begin
     #0.37;
     if (test_clock_only) forever @(test_clk) clk_lnk = test_clk;
-    else forever #(link_period / 2.0) begin
-      clk_lnk = ~clk_lnk;
-      clk_lnk_pin = clk_lnk;
+    else forever begin
+      #((link_period_ps - link_period_ps / 2) / 1000.0);
+      clk_lnk = 1'b1;
+      clk_lnk_pin = 1'b1;
+      #((link_period_ps / 2) / 1000.0);
+      clk_lnk = 1'b0;
+      clk_lnk_pin = 1'b0;
     end
   end
 
   initial begin
     #0.71;
     if (test_clock_only) forever @(test_clk) clk_fab = test_clk;
-    else forever #1.0 begin
+    else forever #(FAB_PERIOD / 2.0) begin
       clk_fab = ~clk_fab;
       clk_fab_pin = clk_fab;
     end
@@ -696,6 +714,28 @@ module chipkill_slice_tb;
     end
   endfunction
 
+  // POISONED READS
+  // A burst driven after edge D writes its rows into the read queue at edges D + 5 and D + 6. A
+  // link reset that falls after edge F stops these writes from edge F + 5 on (F + 4 in test
+  // mode), and only rows written are counted.
+  localparam int ROW_WRITE_LAG = 5;
+  typedef struct {
+    int write_edge;
+    int core_resets;
+    int link_resets;
+  } poisoned_row_t;
+  poisoned_row_t poisoned_rows [$];
+
+  function automatic void count_poisoned_rows();
+    while (poisoned_rows.size() > 0 && poisoned_rows[0].write_edge <= core_edge) begin
+      if (poisoned_rows[0].core_resets == core_resets &&
+          (poisoned_rows[0].link_resets == link_resets ||
+           poisoned_rows[0].write_edge <= link_reset_core_edge + reset_lag() + 2))
+        count_event(CNT_POISONED_READS, 1);
+      void'(poisoned_rows.pop_front());
+    end
+  endfunction
+
   // DFI READ DRIVE
   function automatic void count_burst(bit sub, half_decode_t first, half_decode_t second);
     if (!core_counting()) return;
@@ -757,7 +797,11 @@ module chipkill_slice_tb;
           rq_expect[slot.seq] = entry;
           reads_completed++;
           record_corrections(sub[0], dram_read(dram_key), burst);
-          if (core_counting()) count_event(CNT_POISONED_READS, entry.poison[0] + entry.poison[1]);
+          if (core_counting())
+            for (int half = 0; half < 2; half++)
+              if (entry.poison[half])
+                poisoned_rows.push_back('{write_edge: core_edge + ROW_WRITE_LAG + half, core_resets: core_resets,
+                                          link_resets: link_resets});
 
           // host view: clean halves read back the bytes the host wrote
           expected_bytes = shadow_read(dram_key);
@@ -1090,6 +1134,7 @@ module chipkill_slice_tb;
       if (core_edge < core_reset_edge || rst_core_n && core_edge >= core_release_edge)
         commit_slot(pending_slot, pending_directed);
     end
+    count_poisoned_rows();
     check_known_core();
     check_port();
     check_dfi_writes();
@@ -1152,6 +1197,7 @@ module chipkill_slice_tb;
   bit [257:0] out_prev_flit = '0;
   int egress_ready_percent = 100;
   bit egress_stop_mid_line = 1'b0;
+  bit egress_stop_line_start = 1'b0;  // hold the first flit of the next line on the port
   bit closing_line = 1'b0;         // the egress completes a line after the link side closed
   bit closing_half = 1'b0;
   bit closing_known = 1'b0;
@@ -1247,9 +1293,10 @@ module chipkill_slice_tb;
           fail("first flit completed after a core reset differs from the line's own");
         closing_half = 1'b1;
       end else begin
-        if (lnk_out_poison && lnk_out_data == '0) cut_lines_poisoned++;
-        else if (!closing_poisoned && closing_known && lnk_out_data == closing_entry.data[511:256] &&
-                 lnk_out_poison == closing_entry.poison[1]) cut_lines_kept++;
+        // a line whose own second half reads back poisoned and all-zero counts as kept
+        if (!closing_poisoned && closing_known && lnk_out_data == closing_entry.data[511:256] &&
+            lnk_out_poison == closing_entry.poison[1]) cut_lines_kept++;
+        else if (lnk_out_poison && lnk_out_data == '0) cut_lines_poisoned++;
         else fail($sformatf("second flit after a core reset is neither the line's own nor poisoned zero (poison %0d)",
                             lnk_out_poison));
         closing_line = 1'b0;
@@ -1382,6 +1429,7 @@ module chipkill_slice_tb;
         fail("egress flit changed before it transferred");
       take = (int'(link_random(100)) < egress_ready_percent);
       if (egress_stop_mid_line && egress_half) take = 1'b0;
+      if (egress_stop_line_start && !egress_half) take = 1'b0;
       if (take) begin
         check_egress_flit();
         out_pending = 1'b1;
@@ -1658,6 +1706,20 @@ module chipkill_slice_tb;
   task automatic check_counters(string where);
     bit [31:0] value;
     bit [31:0] status;
+    bit enable_before;
+    int guard;
+
+    // The snapshot is taken at a core edge that is known only to within the handshake's window,
+    // and the registers are read after it, so no counted event may come in between: new slots
+    // wait, and the slots and bursts in flight finish first.
+    enable_before = sch_enable;
+    sch_enable = 1'b0;
+    for (guard = 0; (offer_valid || pending_valid || core_edge <= last_slot_edge + 40 ||
+                     untagged_requests[0] != 0 || untagged_requests[1] != 0 ||
+                     untagged_active[0] || untagged_active[1]) && guard < 3000; guard++)
+      @(posedge clk_core);
+    if (guard >= 3000) fail($sformatf("%s: slots still in flight before the snapshot", where));
+
     ahb_write(REG_CONTROL, 32'h1);
     ahb_read(REG_STATUS, status);   // BUSY is judged by the handshake monitor, whatever the gap
     wait_not_busy(where);
@@ -1675,6 +1737,7 @@ module chipkill_slice_tb;
     end
     lost_slack = 0;
     note($sformatf("%s: counters %p", where, expected_count));
+    sch_enable = enable_before;
   endtask
 
   // TEST CONTROL
@@ -1711,6 +1774,7 @@ module chipkill_slice_tb;
     sch_writes_on = 1'b1;
     egress_ready_percent = 100;
     egress_stop_mid_line = 1'b0;
+    egress_stop_line_start = 1'b0;
     guard = 0;
     while (!(host_half == 0 && !in_offer && fill_lines == host_lines_sent && wq_name_next >= fill_lines &&
              directed.size() == 0 && !offer_valid && core_edge > last_slot_edge + 40 &&
@@ -1726,6 +1790,7 @@ module chipkill_slice_tb;
       end
     end
     core_cycles(8);
+    for (guard = 0; drain_lines != lines_delivered && guard < 100; guard++) core_cycles(1);
     if (credits != 64) fail($sformatf("%s: link layer holds %0d credits after draining", where, credits));
     if (rq_expect.num() != 0) fail($sformatf("%s: %0d read lines never delivered", where, rq_expect.num()));
     if (drain_lines != lines_delivered)
@@ -1782,36 +1847,117 @@ module chipkill_slice_tb;
     end
   endtask
 
+  // The reset pins rise from power-up in processes of their own, since the simulator used by the
+  // sign-off could not build a fork at this place of the test's process.
+  bit core_started = 1'b0;
+  bit link_started = 1'b0;
+  bit fab_started = 1'b0;
+
+  initial begin
+    core_cycles(40);
+    reset_pin_delay(1'b1, 1'b0, core_period);
+    rst_core_n = 1'b1;
+    core_release_edge = core_edge + 1;
+    core_started = 1'b1;
+  end
+
+  initial begin
+    link_cycles(45);
+    reset_pin_delay(1'b0, 1'b1, link_period);
+    rst_lnk_n = 1'b1;
+    link_started = 1'b1;
+  end
+
+  initial begin
+    fab_cycles(36);
+    #(RESET_DELAY);
+    rst_fab_n = 1'b1;
+    fab_released();
+    fab_started = 1'b1;
+  end
+
   task automatic start_up();
-    fork
-      begin
-        core_cycles(40);
-        #(RESET_DELAY);
-        rst_core_n = 1'b1;
-        core_release_edge = core_edge + 1;
-      end
-      begin
-        link_cycles(45);
-        #(RESET_DELAY);
-        rst_lnk_n = 1'b1;
-      end
-      begin
-        fab_cycles(36);
-        #(RESET_DELAY);
-        rst_fab_n = 1'b1;
-        fab_released();
-      end
-    join
+    wait (core_started && link_started && fab_started);
     dfi_checks_on = 1'b1;
     fab_cycles(3);
     ahb_checks_on = 1'b1;
     wait_port_open("start-up");
   endtask
 
+  // RESET PIN INSTANTS
+  // A reset pin moves about RESET_DELAY after an edge of its own clock. The other domains that
+  // watch it sample at their edges and a few DRIVE_DELAY steps after them, and a pin that moved in
+  // the same time step as one of those samples would leave the order of events to decide which
+  // edge saw it first. Such instants are skipped by moving the pin a few picoseconds later or
+  // earlier in the same cycle.
+  localparam real SAMPLE_MARGIN = 0.005;
+  realtime core_rise_time = 0.0;
+  realtime link_rise_time = 0.0;
+  realtime fab_rise_time = 0.0;
+
+  initial forever begin
+    @(posedge clk_core);
+    core_rise_time = $realtime;
+  end
+
+  initial forever begin
+    @(posedge clk_lnk);
+    link_rise_time = $realtime;
+  end
+
+  initial forever begin
+    @(posedge clk_fab);
+    fab_rise_time = $realtime;
+  end
+
+  function automatic bit meets_samples(realtime when, realtime rise, real period, real high);
+    real phase;
+    real instants [7];
+    real distance;
+    instants = '{0.0, DRIVE_DELAY / 2.0, DRIVE_DELAY, DRIVE_DELAY * 1.5, DRIVE_DELAY * 2.0, high,
+                 high + DRIVE_DELAY / 2.0};
+    phase = when - rise;
+    phase = phase - period * $floor(phase / period);
+    foreach (instants[i])
+      for (int wrap = -1; wrap <= 1; wrap++) begin
+        distance = phase - instants[i] - wrap * period;
+        if (distance < SAMPLE_MARGIN && distance > -SAMPLE_MARGIN) return 1'b1;
+      end
+    return 1'b0;
+  endfunction
+
+  function automatic bit instant_clear(realtime when, bit core_pin, bit link_pin);
+    if (test_clock_only) return 1'b1;
+    if ((core_pin || link_pin) &&
+        meets_samples(when, core_rise_time, core_period, (core_period_ps / 2) / 1000.0)) return 1'b0;
+    if ((core_pin || link_pin) &&
+        meets_samples(when, link_rise_time, link_period, (link_period_ps / 2) / 1000.0)) return 1'b0;
+    if (core_pin && meets_samples(when, fab_rise_time, FAB_PERIOD, FAB_PERIOD / 2.0)) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Called at an edge of the pin's own clock, of the given period
+  task automatic reset_pin_delay(bit core_pin, bit link_pin, real own_period);
+    real offset;
+    for (int step = 0; step <= 240; step++) begin
+      offset = RESET_DELAY + (step % 2 == 0 ? 1.0 : -1.0) * ((step + 1) / 2) * 0.001;
+      if (offset > DRIVE_DELAY * 3.0 && offset < own_period - DRIVE_DELAY * 3.0 &&
+          instant_clear($realtime + offset, core_pin, link_pin)) begin
+        #(offset);
+        return;
+      end
+    end
+    fail("bench: no instant for a reset pin clear of the other domains' samples");
+    #(RESET_DELAY);
+  endtask
+
   // RESETS IN MID-TRAFFIC
+  bit core_reset_extended = 1'b0;  // hold the pin low past the given count, until this falls
+  bit link_reset_extended = 1'b0;
+
   task automatic reset_core(int cycles);
     @(posedge clk_core);
-    #(RESET_DELAY);
+    reset_pin_delay(1'b1, 1'b0, core_period);
     reset_core_now(cycles);
   endtask
 
@@ -1831,14 +1977,15 @@ module chipkill_slice_tb;
     rmw_watch.delete();
     note($sformatf("rst_core_n low before core edge %0d", core_reset_edge));
     core_cycles(cycles);
-    #(RESET_DELAY);
+    while (core_reset_extended) @(posedge clk_core);
+    reset_pin_delay(1'b1, 1'b0, core_period);
     rst_core_n = 1'b1;
     core_release_edge = core_edge + 1;
   endtask
 
   task automatic reset_link(int cycles);
     @(posedge clk_lnk);
-    #(RESET_DELAY);
+    reset_pin_delay(1'b0, 1'b1, link_period);
     rst_lnk_n = 1'b0;
     lnk_in_valid = 1'b0;
     lnk_out_ready = 1'b0;
@@ -1856,7 +2003,8 @@ module chipkill_slice_tb;
     link_layer_clear();
     note($sformatf("rst_lnk_n low at link edge %0d", link_edge));
     link_cycles(cycles);
-    #(RESET_DELAY);
+    while (link_reset_extended) @(posedge clk_lnk);
+    reset_pin_delay(1'b0, 1'b1, link_period);
     rst_lnk_n = 1'b1;
   endtask
 
@@ -1954,8 +2102,9 @@ module chipkill_slice_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     debug_on = $test$plusargs("debug");
-    note($sformatf("test %s, LANES %0d, core period %0.3f ns, link period %0.3f ns", test_name, LANES,
-                   core_period, link_period));
+    read_periods();
+    note($sformatf("test %s, LANES %0d, core period %0d ps (%0d high), link period %0d ps (%0d high)", test_name,
+                   LANES, core_period_ps, core_period_ps / 2, link_period_ps, link_period_ps / 2));
     start_up();
     run_test();
     finish_test();

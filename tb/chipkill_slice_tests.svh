@@ -1,6 +1,6 @@
   task automatic reset_both(int cycles);
     @(posedge clk_core);
-    #(RESET_DELAY);
+    reset_pin_delay(1'b1, 1'b1, core_period);
     rst_core_n = 1'b0;
     rst_lnk_n = 1'b0;
     core_resets++;
@@ -24,9 +24,11 @@
     closing_line = 1'b0;
     link_layer_clear();
     note("rst_core_n and rst_lnk_n low together");
-    core_cycles(cycles);
-    link_cycles(2);
-    #(RESET_DELAY);
+    fork
+      core_cycles(cycles);
+      link_cycles(cycles + 1);
+    join
+    reset_pin_delay(1'b1, 1'b1, link_period);
     rst_core_n = 1'b1;
     rst_lnk_n = 1'b1;
     core_release_edge = core_edge + 1;
@@ -132,6 +134,17 @@
         core_cycles(20);
         if (device_covered(1'b0, device) && device_covered(1'b1, 9 - device)) break;
       end
+    end
+
+    // The values drawn above depend on how the two clocks interleave, so a value still missing
+    // gets more reads through a failed data device
+    for (int round = 0; round < 64 && (corrected_values[0][255:1] != '1 || corrected_values[1][255:1] != '1);
+         round++) begin
+      failed_device[0] = round % 8;
+      failed_device[1] = 7 - round % 8;
+      sch_reads_left = 8;
+      for (guard = 0; sch_reads_left > 0 && guard < 500; guard++) core_cycles(1);
+      core_cycles(20);
     end
     drain("every device position");
     check_counters("every device position");
@@ -251,7 +264,8 @@
     host_ignore_credits = 1'b1;
     host_enable = 1'b1;
     for (guard = 0; host_lines_sent < 64 && guard < 1000; guard++) core_cycles(1);
-    core_cycles(200);
+    for (guard = 0; !(in_offer && !in_offer_half) && guard < 200; guard++) link_cycles(1);
+    link_cycles(200);
     if (host_lines_sent != 64 || !in_offer || in_offer_half)
       fail($sformatf("write queue full: %0d lines sent", host_lines_sent));
     if (lnk_in_ready) fail("lnk_in_ready high with the write queue full");
@@ -259,7 +273,7 @@
     host_ignore_credits = 1'b0;
     sent = host_flits;
     sch_writes_on = 1'b1;
-    core_cycles(100);
+    for (guard = 0; host_flits <= sent && guard < 400; guard++) link_cycles(1);
     if (host_flits <= sent) fail("the waiting flit did not transfer after lines were released");
     drain("write queue full");
 
@@ -454,6 +468,8 @@
   task automatic test_reset_core();
     bit [31:0] value;
     int guard;
+    int kept_before;
+    int poisoned_before;
 
     // 100 lines through each queue, then 40 more held in each, so that both fill pointers have
     // wrapped past 127 and the pointers behind them have not
@@ -473,7 +489,10 @@
     // the egress stops inside a line, and writes are in flight
     egress_ready_percent = 100;
     egress_stop_mid_line = 1'b1;
-    core_cycles(20);
+    for (guard = 0; !(egress_half && lnk_out_valid) && guard < 200; guard++) begin
+      @(posedge clk_lnk);
+      #(DRIVE_DELAY * 2.0);
+    end
     sch_writes_on = 1'b1;
     core_cycles(4);
     if (!egress_half) fail("bench: the egress did not stop inside a line");
@@ -516,7 +535,8 @@
     drain("after core and link reset");
     check_counters("after core and link reset");
 
-    // a core reset right after the first flit of a line transferred
+    // A core reset right after the first flit of a line transferred. The second flit is held
+    // on the port, so it goes out unchanged.
     traffic(1'b1, 1'b1);
     core_cycles(200);
     sch_reads_on = 1'b0;
@@ -529,9 +549,9 @@
       #(DRIVE_DELAY * 2.0);
     end
     @(posedge clk_lnk);
-    #0.2;
+    kept_before = cut_lines_kept;
     fork
-      reset_core_now(36);
+      reset_core(36);
       begin
         wait (flush_seen);
         egress_stop_mid_line = 1'b0;
@@ -540,21 +560,36 @@
     run_reset_probes();
     check_counters("core reset after a first flit");
     drain("after a core reset after a first flit");
+    if (cut_lines_kept == kept_before) fail("bench: the line cut after its first flit did not keep its second");
 
-    // a second core reset with no line cut in the egress
+    // A second core reset while the first flit of a line is held on the port. The line is
+    // completed with a poisoned second flit.
     traffic(1'b1, 1'b1);
     core_cycles(300);
     sch_reads_on = 1'b0;
-    egress_ready_percent = 0;
+    egress_stop_line_start = 1'b1;
     core_cycles(60);
-    reset_core(33);
-    egress_ready_percent = 100;
+    for (guard = 0; !(lnk_out_valid && !egress_half && !out_pending) && guard < 200; guard++) begin
+      @(posedge clk_lnk);
+      #(DRIVE_DELAY * 2.0);
+    end
+    if (!lnk_out_valid || egress_half) fail("bench: no first flit held on the port");
+    poisoned_before = cut_lines_poisoned;
+    fork
+      reset_core(33);
+      begin
+        wait (flush_seen);
+        egress_stop_line_start = 1'b0;
+      end
+    join
     wait_port_open("second core reset");
     ahb_read(REG_ID, value);
     traffic(1'b1, 1'b1);
     core_cycles(300);
     drain("after the second core reset");
     check_counters("after the second core reset");
+    if (cut_lines_poisoned == poisoned_before)
+      fail("bench: the line held at its first flit was not completed with a poisoned second flit");
     note($sformatf("lines completed after core resets: %0d with a poisoned second flit, %0d with their own",
                    cut_lines_poisoned, cut_lines_kept));
     if (cut_lines_poisoned == 0) fail("bench: no line was completed with a poisoned second flit");
@@ -706,9 +741,12 @@
     traffic(1'b1, 1'b1);
     core_cycles(300);
     drain("counts before a busy write");
+    // the second write must follow the first while BUSY is set, so no other master comes between
+    ahb_noise = 1'b0;
     ids[0] = ahb_issue(1'b1, REG_CONTROL, 32'h1);
     ids[1] = ahb_issue(1'b1, REG_CONTROL, 32'h2);
     ahb_wait(ids[1]);
+    ahb_noise = 1'b1;
     wait_not_busy("busy write");
     for (int i = 0; i < COUNTERS; i++) begin
       ahb_read(REG_COUNTERS + 12'(4 * i), value);
