@@ -188,7 +188,8 @@ test_floorplan_routed: check_floorplan_routed
 
 # BENCH RUNS OUTSIDE THE SIGN-OFF
 # The main testbench at LANES = 4, the error-injection bench that flips stored write-queue
-# bits, and the reference model's own test, all in the simulator's four states.
+# bits, the reference model's own test, and every bench at the speed grade's clock periods, all
+# in the simulator's four states.
 BENCH_RUNS := workload devices poison writes reorder backpressure refused bad_slots reset_core \
   reset_link registers test_mode
 BENCH_DIR := $(CHECKS)/bench
@@ -197,7 +198,7 @@ bench_files = mkdir -p $(BENCH_DIR) && printf '%s\n' +incdir+tb $(ICG_MODEL) $(R
   tb/chipkill_slice_tb.sv $(1) > $(2)
 
 .PHONY: bench_lanes4 bench_inject model_test bench_extra bench_gates test_bench_gates
-bench_extra: model_test bench_inject bench_lanes4 bench_gates test_bench_gates
+bench_extra: model_test bench_inject bench_lanes4 bench_gates test_bench_gates bench_speed_grade test_bench_periods
 
 model_test:
 	@mkdir -p $(BENCH_DIR)
@@ -235,6 +236,71 @@ bench_gates:
 	  else grep -m 3 "internal observation" $(BENCH_DIR)/gates_$$run.log; \
 	    echo "FAIL: gates $$run, $$(tail -1 $(BENCH_DIR)/gates_$$run.log)"; status=1; fi; \
 	done; exit $$status
+
+# THE BENCH AT OTHER CLOCK PERIODS
+# Every run of the design's bench and of both extra benches with clk_core and clk_lnk at the
+# periods given in ns, on release 1.0's RTL and on release 1.1's patched copy, for instance
+# make bench_periods CORE_NS=0.909 LINK_NS=0.915. A run that sets its own link period gets
+# LINK_NS instead. Each run must report the periods asked for, in whole picoseconds.
+# bench_speed_grade runs every pair in PERIOD_PAIRS. The throughput figures are only reported,
+# since the slower clock sets them where the periods differ.
+CORE_NS ?= 1.0
+LINK_NS ?= 1.0
+PERIOD_PAIRS ?= 1.0/1.0 0.909/0.909 0.909/0.915 0.909/1.0 1.0/0.909
+PERIOD_DIR = $(CHECKS)/periods/$(CORE_NS)_$(LINK_NS)
+PERIOD_TB ?= tb
+period_files = printf '%s\n' +incdir+$(2) $(ICG_MODEL) $(addprefix $(1)/,$(RTL_FILES)) \
+  $(MACRO_DIR)/ram_1w1r_128x64.sv $(1)/model/chipkill_model_pkg.sv $(2)/chipkill_tb_pkg.sv \
+  $(2)/chipkill_slice_tb.sv $(3) > $(4)
+bench_plusargs = python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(1)
+
+.PHONY: bench_periods bench_speed_grade test_bench_periods
+bench_periods: eco_sources
+	@test -n "$(ICG_MODEL)" || { echo "FAIL: no cell models in $(CELL_MODEL_DIR)"; exit 1; }
+	@rm -rf $(PERIOD_DIR) && mkdir -p $(PERIOD_DIR)
+	@$(call period_files,.,$(PERIOD_TB),,$(PERIOD_DIR)/release_main.f)
+	@$(call period_files,.,$(PERIOD_TB),$(PERIOD_TB)/chipkill_gate_tb.sv,$(PERIOD_DIR)/release_gates.f)
+	@$(call period_files,.,$(PERIOD_TB),$(PERIOD_TB)/chipkill_inject_tb.sv,$(PERIOD_DIR)/release_inject.f)
+	@$(call period_files,$(ECO_SRC),$(ECO_SRC)/tb,,$(PERIOD_DIR)/eco_main.f)
+	@$(call period_files,$(ECO_SRC),$(ECO_SRC)/tb,$(ECO_SRC)/tb/chipkill_gate_tb.sv,$(PERIOD_DIR)/eco_gates.f)
+	@$(call period_files,$(ECO_SRC),$(ECO_SRC)/tb,$(ECO_SRC)/tb/chipkill_inject_tb.sv,$(PERIOD_DIR)/eco_inject.f)
+	@for config in release eco; do \
+	  json=design.json; test $$config = eco && json=eco/design.json; \
+	  $(call bench_plusargs,$$json) | sed "s/^/$$config main chipkill_slice_tb /"; \
+	  for run in $(GATE_RUNS); do echo "$$config gates chipkill_gate_tb +test=$$run"; done; \
+	  echo "$$config inject chipkill_inject_tb +test=parity"; \
+	done > $(PERIOD_DIR)/runs.txt
+	@core_ps=$$(python3 -c 'import sys; print(round(float(sys.argv[1]) * 1000))' $(CORE_NS)); \
+	link_ps=$$(python3 -c 'import sys; print(round(float(sys.argv[1]) * 1000))' $(LINK_NS)); \
+	status=0; while read config bench top args; do \
+	  args=$$(echo "$$args" | sed 's/ *+link_period_ns=[^ ]*//'); \
+	  name=$${config}_$${bench}_$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
+	  $(call sim_bench,$(PERIOD_DIR)/$${config}_$${bench}.f,$$top) $$args +period_ns=$(CORE_NS) \
+	    +link_period_ns=$(LINK_NS) > $(PERIOD_DIR)/$$name.log 2> $(PERIOD_DIR)/$$name.err; \
+	  result=$$?; \
+	  if ! grep -q "core period $$core_ps ps .*, link period $$link_ps ps" $(PERIOD_DIR)/$$name.log; then \
+	    reported=$$(grep -m 1 -o 'core period.*' $(PERIOD_DIR)/$$name.log); \
+	    echo "FAIL: $$name at $(CORE_NS)/$(LINK_NS) ns: $$reported, $$core_ps and $$link_ps ps asked for"; status=1; \
+	  elif [ $$result -eq 0 ] && [ "$$(tail -1 $(PERIOD_DIR)/$$name.log)" = "BENCH PASS" ]; then \
+	    echo "pass: $$name at $(CORE_NS)/$(LINK_NS) ns $$(grep '^FIGURE .*_per_cycle' $(PERIOD_DIR)/$$name.log | \
+	      cut -d' ' -f2- | tr '\n' ' ')"; \
+	  else grep -m 3 "BENCH ERROR" $(PERIOD_DIR)/$$name.log; \
+	    echo "FAIL: $$name at $(CORE_NS)/$(LINK_NS) ns, $$(tail -1 $(PERIOD_DIR)/$$name.log)"; status=1; fi; \
+	done < $(PERIOD_DIR)/runs.txt; exit $$status
+
+bench_speed_grade:
+	@failed=0; for pair in $(PERIOD_PAIRS); do \
+	  $(MAKE) --no-print-directory bench_periods CORE_NS=$${pair%/*} LINK_NS=$${pair#*/} || failed=$$((failed + 1)); \
+	done; echo "bench_speed_grade: $$failed of $(words $(PERIOD_PAIRS)) period pairs failed"; test $$failed -eq 0
+
+# The clock generator of the old bench, which rounds each half period to the picosecond, must be
+# caught giving 0.910 ns where 0.909 ns was asked for.
+test_bench_periods:
+	@mkdir -p $(TEST_DIR)/periods
+	rm -rf $(TEST_DIR)/periods/tb && cp -r tb $(TEST_DIR)/periods/
+	patch -s -p1 -d $(TEST_DIR)/periods < tests/faults/clock_half_period.patch
+	$(EXPECT_FAILURE) "a clock generator that rounds half periods" "core period 910 ps.*909 and 909 ps asked for" \
+	  $(MAKE) -s bench_periods CORE_NS=0.909 LINK_NS=0.909 PERIOD_TB=$(TEST_DIR)/periods/tb
 
 # The decoder's pipeline gate held open, as the sign-off's fault of the same patch has it.
 test_bench_gates:
