@@ -399,7 +399,7 @@ diff -ruN a/tb/chipkill_slice_tb.sv b/tb/chipkill_slice_tb.sv
 diff -ruN a/tb/chipkill_slice_tests.svh b/tb/chipkill_slice_tests.svh
 --- a/tb/chipkill_slice_tests.svh
 +++ b/tb/chipkill_slice_tests.svh
-@@ -692,13 +692,22 @@
+@@ -694,13 +694,22 @@
      if (value != ID_VALUE) fail($sformatf("ID reads 0x%08h", value));
      ahb_read(REG_STATUS, value);
      if (value != {30'b0, LANES == 8, 1'b0}) fail($sformatf("STATUS reads 0x%08h", value));
@@ -426,7 +426,7 @@ diff -ruN a/tb/chipkill_slice_tests.svh b/tb/chipkill_slice_tests.svh
      ahb_read(REG_ID, value);
      if (value != ID_VALUE) fail("a write changed ID");
      ahb_read(REG_COUNTERS, value);
-@@ -747,6 +756,8 @@
+@@ -749,6 +758,8 @@
      ids[1] = ahb_issue(1'b1, REG_CONTROL, 32'h2);
      ahb_wait(ids[1]);
      ahb_noise = 1'b1;
@@ -435,7 +435,7 @@ diff -ruN a/tb/chipkill_slice_tests.svh b/tb/chipkill_slice_tests.svh
      wait_not_busy("busy write");
      for (int i = 0; i < COUNTERS; i++) begin
        ahb_read(REG_COUNTERS + 12'(4 * i), value);
-@@ -871,6 +882,423 @@
+@@ -873,6 +884,423 @@
      check_counters("reading back");
    endtask
  
@@ -859,7 +859,7 @@ diff -ruN a/tb/chipkill_slice_tests.svh b/tb/chipkill_slice_tests.svh
    task automatic run_test();
      case (test_name)
        "workload":     test_workload();
-@@ -884,8 +1312,10 @@
+@@ -886,8 +1314,10 @@
        "reset_core":   test_reset_core();
        "reset_link":   test_reset_link();
        "registers":    test_registers();

@@ -1428,7 +1428,7 @@ module chipkill_slice_tb;
           {lnk_out_poison, lnk_out_last, lnk_out_data} != out_prev_flit)
         fail("egress flit changed before it transferred");
       take = (int'(link_random(100)) < egress_ready_percent);
-      if (egress_stop_mid_line && egress_half) take = 1'b0;
+      if (egress_stop_mid_line && (egress_half || closing_line && closing_half)) take = 1'b0;
       if (egress_stop_line_start && !egress_half) take = 1'b0;
       if (take) begin
         check_egress_flit();

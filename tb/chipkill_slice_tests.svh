@@ -536,7 +536,7 @@
     check_counters("after core and link reset");
 
     // A core reset right after the first flit of a line transferred. The second flit is held
-    // on the port, so it goes out unchanged.
+    // on the port for a few cycles after the link side closes, and goes out unchanged.
     traffic(1'b1, 1'b1);
     core_cycles(200);
     sch_reads_on = 1'b0;
@@ -554,6 +554,7 @@
       reset_core(36);
       begin
         wait (flush_seen);
+        link_cycles(4);
         egress_stop_mid_line = 1'b0;
       end
     join
@@ -562,8 +563,8 @@
     drain("after a core reset after a first flit");
     if (cut_lines_kept == kept_before) fail("bench: the line cut after its first flit did not keep its second");
 
-    // A second core reset while the first flit of a line is held on the port. The line is
-    // completed with a poisoned second flit.
+    // A second core reset while the first flit of a line is held on the port, also for a few
+    // cycles after the link side closes. The line is completed with a poisoned second flit.
     traffic(1'b1, 1'b1);
     core_cycles(300);
     sch_reads_on = 1'b0;
@@ -579,6 +580,7 @@
       reset_core(33);
       begin
         wait (flush_seen);
+        link_cycles(4);
         egress_stop_line_start = 1'b0;
       end
     join
