@@ -655,6 +655,8 @@ Tfab
 
 At the periods of the clock ports (1.000 ns and 2.000 ns) only M = 4 and N = 7 satisfy these,
 whatever the phase of the two clocks.
+At the DDR5-8800 grade's ``clk_core`` period of 0.909 ns they allow M = 3 or 4 and N = 5, 6
+or 7, so only a STATUS read whose address phase is taken by W + 4 is sure to show BUSY set.
 
 A STATUS read returns BUSY as it is in the first cycle of its data phase.
 A read whose address phase is taken at edge a therefore shows BUSY set when W <= a < W + N,

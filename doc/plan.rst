@@ -374,7 +374,8 @@ refused        slots offered while their ready bit is low
 bad_slots      slots on lines that the queues do not hold or free, untagged bursts, every
                read line named twice
 reset_core     core resets in mid-traffic, alone and with the link, from idle, and while
-               the link layer holds the flush acknowledge
+               the link layer holds the flush acknowledge; a line cut with its second flit
+               held on the port and one cut with its first flit held
 reset_link     link resets in mid-traffic and from idle
 registers      AHB-Lite registers, snapshot and clear commands at random gaps, fabric
                resets in mid-traffic and from idle
@@ -400,6 +401,21 @@ That the gates open with ``scan_en`` high is not observed there, since no run ra
 is shown instead by the scan shift of the layout netlists.
 The RTL asserts that every published Gray pointer changes one bit per cycle while its side
 is open.
+
+The testbenches place every case by the clock edges and events that it needs, never by a
+delay in ns or a count of another domain's cycles, so that they pass at any pair of core and
+link periods. The clock generator applies each period in whole picoseconds and the bench
+reports it. A reset pin moves about 0.3 ns after an edge of its own clock, and a few
+picoseconds earlier or later where that instant meets an edge of another clock that watches
+the pin, or one of the bench's samples just after such an edge. A counter snapshot waits
+until no slot or burst is in flight, since its core edge is known only to within the
+handshake's window.
+``make bench_periods CORE_NS=0.909 LINK_NS=0.915`` runs every run of the three testbenches,
+on release 1.0's RTL and on release 1.1's patched copy, at one pair of periods in ns, and
+``make bench_speed_grade`` runs the pairs of the DDR5-8800 grade (0.909/0.909, 0.909/0.915,
+0.909/1.0 and 1.0/0.909) and the released 1.0/1.0.
+Where the periods differ, the slower clock sets the throughput figures, which are then only
+reported.
 Scan shift through every chain, a four-state simulation of the RTL after reset,
 equivalence of a layout netlist with the RTL, TT hold, the shares of hold cells and SLVT
 cells, utilization and the clock trees are checked by the project's own scripts
