@@ -300,7 +300,8 @@ test_bench_periods:
 	rm -rf $(TEST_DIR)/periods/tb && cp -r tb $(TEST_DIR)/periods/
 	patch -s -p1 -d $(TEST_DIR)/periods < tests/faults/clock_half_period.patch
 	$(EXPECT_FAILURE) "a clock generator that rounds half periods" "core period 910 ps.*909 and 909 ps asked for" \
-	  $(MAKE) -s bench_periods CORE_NS=0.909 LINK_NS=0.909 PERIOD_TB=$(TEST_DIR)/periods/tb
+	  $(MAKE) -s bench_periods CORE_NS=0.909 LINK_NS=0.909 PERIOD_TB=$(TEST_DIR)/periods/tb \
+	  PERIOD_DIR=$(TEST_DIR)/periods/runs
 
 # The decoder's pipeline gate held open, as the sign-off's fault of the same patch has it.
 test_bench_gates:
