@@ -1,7 +1,7 @@
 diff -ruN a/tb/chipkill_slice_tb.sv b/tb/chipkill_slice_tb.sv
 --- a/tb/chipkill_slice_tb.sv
 +++ b/tb/chipkill_slice_tb.sv
-@@ -1492,14 +1492,22 @@
+@@ -1494,14 +1494,22 @@
      bit [11:0] addr;
      bit [31:0] data;
      bit [2:0]  size;
@@ -24,7 +24,7 @@ diff -ruN a/tb/chipkill_slice_tb.sv b/tb/chipkill_slice_tb.sv
    int ahb_start_edge = 0;          // no address phase before this fabric edge
    bit ahb_checks_on = 1'b0;
  
-@@ -1509,16 +1517,28 @@
+@@ -1511,16 +1519,28 @@
    bit data_active = 1'b0;          // our data phase is on the bus in this cycle
    ahb_request_t data_request;
    int data_cycle = 0;
@@ -54,7 +54,7 @@ diff -ruN a/tb/chipkill_slice_tb.sv b/tb/chipkill_slice_tb.sv
  
    assign ahb_hready = (data_active || probe_on) ? ahb_hreadyout : hready_other;
  
-@@ -1535,13 +1555,20 @@
+@@ -1537,13 +1557,20 @@
    // accepted, and one sampled at an earlier edge is not.
    function automatic void probe_step();
      int first_edge;
@@ -77,7 +77,7 @@ diff -ruN a/tb/chipkill_slice_tb.sv b/tb/chipkill_slice_tb.sv
        probe_on = 1'b0;
        ahb_start_edge = fab_edge;
        return;
-@@ -1552,6 +1579,8 @@
+@@ -1554,6 +1581,8 @@
            fail($sformatf("AHB-Lite transfer accepted at fabric edge %0d after rst_fab_n rose, %0d edge(s) before the synchronizer releases the slave",
                           fab_edge - probe_release_edge, first_edge - fab_edge));
          probe_waited = 1'b1;
@@ -86,7 +86,7 @@ diff -ruN a/tb/chipkill_slice_tb.sv b/tb/chipkill_slice_tb.sv
          return;
        end
        if (fab_edge >= first_edge) begin
-@@ -1563,22 +1592,27 @@
+@@ -1565,22 +1594,27 @@
      end
      ahb_hsel = 1'b1;
      ahb_htrans = 2'b10;
@@ -117,7 +117,7 @@ diff -ruN a/tb/chipkill_slice_tb.sv b/tb/chipkill_slice_tb.sv
          ahb_completed = data_request.id + 1;
          data_active = 1'b0;
        end
-@@ -1596,13 +1630,13 @@
+@@ -1598,13 +1632,13 @@
      end else if (data_active) begin
        data_cycle++;
      end
@@ -133,7 +133,7 @@ diff -ruN a/tb/chipkill_slice_tb.sv b/tb/chipkill_slice_tb.sv
        if (data_active && data_cycle == 0 && ahb_hreadyout)
          fail($sformatf("no wait state on the transfer to 0x%03h", data_request.addr));
        if (data_active && data_cycle == 1 && !ahb_hreadyout)
-@@ -1610,27 +1644,44 @@
+@@ -1612,27 +1646,44 @@
        if (!data_active && !ahb_hreadyout) fail("ahb_hreadyout low outside a data phase");
      end
  
@@ -183,7 +183,7 @@ diff -ruN a/tb/chipkill_slice_tb.sv b/tb/chipkill_slice_tb.sv
            end
            1: begin                 // a transfer to another slave
              addr_active = 1'b1;
-@@ -1642,8 +1693,10 @@
+@@ -1644,8 +1695,10 @@
        end
      end
      ahb_hwdata = (data_active && data_request.write) ? data_request.data : 32'(fab_random(1 << 30)) ^ 32'hDEAD_0000;
@@ -194,7 +194,7 @@ diff -ruN a/tb/chipkill_slice_tb.sv b/tb/chipkill_slice_tb.sv
      previous_hrdata = ahb_hrdata;
    endfunction
  
-@@ -1656,30 +1709,170 @@
+@@ -1658,30 +1711,170 @@
      end
    end
  
@@ -368,7 +368,7 @@ diff -ruN a/tb/chipkill_slice_tb.sv b/tb/chipkill_slice_tb.sv
    task automatic ahb_read(bit [11:0] addr, output bit [31:0] data);
      int id;
      id = ahb_issue(1'b0, addr, '0);
-@@ -2011,7 +2204,27 @@
+@@ -2013,7 +2206,27 @@
    task automatic reset_fab(int cycles);
      @(posedge clk_fab);
      #(RESET_DELAY);
@@ -399,7 +399,7 @@ diff -ruN a/tb/chipkill_slice_tb.sv b/tb/chipkill_slice_tb.sv
 diff -ruN a/tb/chipkill_slice_tests.svh b/tb/chipkill_slice_tests.svh
 --- a/tb/chipkill_slice_tests.svh
 +++ b/tb/chipkill_slice_tests.svh
-@@ -694,13 +694,22 @@
+@@ -719,13 +719,22 @@
      if (value != ID_VALUE) fail($sformatf("ID reads 0x%08h", value));
      ahb_read(REG_STATUS, value);
      if (value != {30'b0, LANES == 8, 1'b0}) fail($sformatf("STATUS reads 0x%08h", value));
@@ -426,7 +426,7 @@ diff -ruN a/tb/chipkill_slice_tests.svh b/tb/chipkill_slice_tests.svh
      ahb_read(REG_ID, value);
      if (value != ID_VALUE) fail("a write changed ID");
      ahb_read(REG_COUNTERS, value);
-@@ -749,6 +758,8 @@
+@@ -774,6 +783,8 @@
      ids[1] = ahb_issue(1'b1, REG_CONTROL, 32'h2);
      ahb_wait(ids[1]);
      ahb_noise = 1'b1;
@@ -435,7 +435,7 @@ diff -ruN a/tb/chipkill_slice_tests.svh b/tb/chipkill_slice_tests.svh
      wait_not_busy("busy write");
      for (int i = 0; i < COUNTERS; i++) begin
        ahb_read(REG_COUNTERS + 12'(4 * i), value);
-@@ -873,6 +884,423 @@
+@@ -898,6 +909,423 @@
      check_counters("reading back");
    endtask
  
@@ -859,7 +859,7 @@ diff -ruN a/tb/chipkill_slice_tests.svh b/tb/chipkill_slice_tests.svh
    task automatic run_test();
      case (test_name)
        "workload":     test_workload();
-@@ -886,8 +1314,10 @@
+@@ -911,8 +1339,10 @@
        "reset_core":   test_reset_core();
        "reset_link":   test_reset_link();
        "registers":    test_registers();

@@ -1179,6 +1179,7 @@ module chipkill_slice_tb;
   int credit_pulses = 0;
   int credit_released = 0;
   int last_credit_edge = -10;
+  int credit_streak = 0;           // link edges in a row, up to the last one, with a credit
   bit host_half = 1'b0;            // next flit of the current line
   host_line_t current_line;
   bit in_offer = 1'b0;
@@ -1392,6 +1393,7 @@ module chipkill_slice_tb;
         if (credit_pulses > 64) credit_released++;
         if (credit_pulses > 64 + released_max)
           fail($sformatf("%0d credits returned with %0d lines released", credit_pulses, released_max));
+        credit_streak = (last_credit_edge == link_edge - 1) ? credit_streak + 1 : 1;
         last_credit_edge = link_edge;
       end
     end

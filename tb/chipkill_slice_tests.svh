@@ -97,6 +97,11 @@
     $display("FIGURE link_flits_per_cycle %0.4f", link_rate);
     $display("FIGURE rmw_cycles %0d", rmw_measured_max);
     if (rmw_measured_max != 6) fail($sformatf("read-modify-write turnaround %0d edges (6 expected)", rmw_measured_max));
+
+    // where the periods differ, the slower clock sets the figures, which are then only reported
+    if (core_period_ps == link_period_ps && (dfi_rate < 1.0 || link_rate < 1.0))
+      fail($sformatf("%0.4f DFI lines per core cycle and %0.4f link flits per cycle under balanced load, 1.0 expected",
+                     dfi_rate, link_rate));
   endtask
 
   // FAILED DEVICES
@@ -498,6 +503,14 @@
     if (!egress_half) fail("bench: the egress did not stop inside a line");
     if (slot_total == 0 || last_slot_edge < core_edge - 10) fail("bench: no writes in flight");
 
+    // the link side closes while it returns credits, with more lines released
+    for (guard = 0; !(credit_streak >= 2 && last_credit_edge == link_edge && released_max - credit_released >= 2) &&
+                    guard < 200; guard++) begin
+      @(posedge clk_lnk);
+      #(DRIVE_DELAY * 2.0);
+    end
+    if (guard >= 200) fail("bench: no credits returned in a row before the core reset");
+
     fork
       reset_core(40);
       begin
@@ -595,6 +608,18 @@
     note($sformatf("lines completed after core resets: %0d with a poisoned second flit, %0d with their own",
                    cut_lines_poisoned, cut_lines_kept));
     if (cut_lines_poisoned == 0) fail("bench: no line was completed with a poisoned second flit");
+
+    // A core reset while the link side returns its 64 credits after the queues reopen, so that
+    // the close meets a credit due. No credit comes with it.
+    reset_core(33);
+    for (guard = 0; credit_pulses < 4 && guard < 400; guard++) begin
+      @(posedge clk_lnk);
+      #(DRIVE_DELAY * 2.0);
+    end
+    if (credit_pulses < 4 || credit_pulses > 32) fail("bench: no credits in return after the queues reopened");
+    reset_core(33);
+    wait_port_open("core reset while credits return");
+    check_counters("core reset while credits return");
     core_reset_from_idle();
   endtask
 
