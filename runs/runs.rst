@@ -108,3 +108,14 @@ come from the flow's own reports, sign-off figures from the sign-off report.
      - 0
      - 0
      - 4,789.1
+   * - r11 testbench at the DDR5-8800 grade's clocks
+     - 7f5f97d
+     - clean clone, both sign-offs in ``make signoff``, SIGNOFF PASS; every bench of both
+       configurations at the grade's period pairs and 169 pairs in all; six extra mutant
+       draws of both configurations
+     - +54.2 (worst, func SS)
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0
+     - 4,789.1

@@ -16,9 +16,10 @@ off in functional, scan shift and stuck-at capture modes at SS, TT and FF.
 Figures are those of release 1.1 (see Releases below): the sign-off run r08 of the ECO
 database on commit 9f157cf (`runs/r08_eco_error_response.rst`) and the project's own
 checks on the same database. Run r09 rebuilt the release commit 3061809 from a clean clone
-into the same routed layouts, byte for byte, and so did run r10 from commit cbd1398, which
-changed only the tests and documents. The testbench's figures (runs, bench time, coverage
-and mutants) are those of run r10 (`runs/r10_testbench_survivors.rst`). The memory views
+into the same routed layouts, byte for byte, and so did runs r10 and r11 (commits cbd1398
+and 7f5f97d), which changed only the tests and documents. The testbench's figures (runs,
+bench time, coverage and mutants) are those of run r11 (`runs/r11_speed_grade_bench.rst`).
+The memory views
 are estimates scaled from the kit's typical single-port abstract, so every figure that
 involves the memories is an estimate.
 
@@ -41,8 +42,8 @@ involves the memories is an estimate.
 | Read-modify-write turnaround | <= 7 cycles | 6 | testbench |
 | Scan chains | 16, <= 800 flops, one domain each | 16, at most 430, one domain each | own script, scan shift simulation |
 | DRC, LVS | no error | 0 DRC markers beyond the stock ones, LVS clean | sign-off drc, lvs |
-| Line and branch coverage | >= 90% each | 99.69% and 99.49% (release 1.0), 99.70% and 99.50% (release 1.1) | sign-off coverage, run r10 |
-| Mutants caught, official draw | >= 85% of 30 and 70% of 20 | 30 of 30 and 20 of 20 in both configurations, 29 of 30 by the design's own bench | sign-off mutants, run r10 |
+| Line and branch coverage | >= 90% each | 99.69% and 99.49% (release 1.0), 99.70% and 99.50% (release 1.1) | sign-off coverage, run r11 |
+| Mutants caught, official draw | >= 85% of 30 and 70% of 20 | 30 of 30 and 20 of 20 in both configurations, 29 of 30 by the design's own bench | sign-off mutants, run r11 |
 | Cells | about 48,000 | 26,509 synthesized from the patched RTL, 32,482 placed (see below) | synthesis |
 
 The fill puts 29,688 decap cells (6,815.7 um2, about 80.8 pF at TT) into the free sites
@@ -68,13 +69,17 @@ removed and the nets rerouted. The ECO stage takes 6 s, and `make eco` from the 
 
 ## Status
 
-Release 1.1 is signed off, and its testbench has since been strengthened for the next job
-(run r10), with the RTL, constraints, flow and both routed layouts unchanged. The last whole
-sign-offs give SIGNOFF PASS for both configurations: release 1.0's layout under
-`signoff/chipkill_slice.toml` (runs r06 and r07, and again in r09 and r10) and the ECO's
-under `signoff/chipkill_slice_eco.toml` (runs r08, r09 and r10). Run r10 was `make signoff`
-on a clean clone of commit cbd1398, and rebuilt both routed DEFs byte for byte. No new test
-found a fault in either release.
+Release 1.1 is signed off. Its testbench has since been made to run at the DDR5-8800 grade's
+clocks (run r11), with the RTL, constraints, flow and both routed layouts unchanged. Every
+case of the three testbenches is now placed by the clock edges and events that it needs, and
+every run of both configurations passes at 169 pairs of core and link periods from 0.80 to
+1.10 ns, the grade's pairs among them (`make bench_speed_grade`). Release 1.1's testbench
+failed the `reset_core` run at 0.909 ns; the cause was the testbench, and the RTL does what
+the specification says. The last whole sign-offs give SIGNOFF PASS for both configurations:
+release 1.0's layout under `signoff/chipkill_slice.toml` (runs r06 and r07, and again in r09,
+r10 and r11) and the ECO's under `signoff/chipkill_slice_eco.toml` (runs r08 to r11). Run
+r11 was `make signoff` on a clean clone of commit 7f5f97d, and rebuilt both routed DEFs
+byte for byte. No new test found a fault in either release.
 Every check passed, including the frozen outline's goal on the die area, the ECO's frozen
 table and goals, and the recorded figures. Antenna (the kit has no antenna rules) and levels
 (no hardened block) do not apply, nor does frozen for release 1.0. The project's own checks
@@ -94,13 +99,12 @@ What stays open or was not checked:
   and LVS.
 * The decaps' capacitance is estimated from their devices alone, and the power figure leaves
   their leakage out, since the kit's Liberty has no entry for them.
-* Mutants (run r10). The official draw and six more (seeds 2 to 7) were run on the present
-  testbench in both configurations. The official draws catch every mutant. The other draws
-  leave 11 survivors in release 1.0's configuration and 10 in the ECO's, down from 29 and
-  27. Each is a lost or changed reset value that the 32-cycle reset clears, a register that
-  is always written before it is read, or a reservation bit that no ready decision reads,
-  and run r10 gives the reason for each. These reasons come from reading the logic, not
-  from a proof.
+* Mutants (run r11). The official draw and six more (seeds 2 to 7) were run on the present
+  testbench in both configurations. The official draws catch every mutant. The other draws leave 11 survivors in release
+  1.0's configuration and 10 in the ECO's, the same mutants as in run r10. Each survivor is a lost or changed reset value
+  that the 32-cycle reset clears, a register that is always written before it is read, or a
+  reservation bit that no ready decision reads, and run r10 gives the reason for each. These
+  reasons come from reading the logic, not from a proof.
 * Seven survivors of those draws, the official draw's among them (the write-queue read
   port's gate held open), change no port. They are caught only by the clock-gate testbench,
   which observes the gated clocks and the memories' enables from inside the design, or by
@@ -110,11 +114,16 @@ What stays open or was not checked:
   reset and address-phase gates that the released design already has (within its 20 cells).
 * A fabric reset can cut an ERROR response after its first cycle. The specification states
   it cycle by cycle, the top level must reset the AHB-Lite master with `rst_fab_n`, and
-  release 1.1's testbench checks the cut response (review row 18). A fall of `rst_fab_n` in
-  the second ERROR cycle with the next transfer's address phase on the bus is not run.
+  release 1.1's testbench checks the cut response (review row 18), also for a fall of
+  `rst_fab_n` in the second ERROR cycle with the next transfer's address phase on the bus.
 * The STATUS.BUSY bounds of the specification count each synchronizer as taking a change at
   the first edge after it, as the simulator does. In silicon each step can take one cycle
   more, which the specification states and no test can show.
+* The period sweep of run r11 ran in the project's simulator. Verilator, which the sign-off
+  uses, ran the five pairs of `make bench_speed_grade` only. No sign-off configuration with
+  the grade's 0.909 ns clocks exists yet.
+* The "clear cut by the fabric reset" case of `registers` ends "cleared" at every pair run,
+  so its other branch is never reached.
 * The sign-off takes the reset bypass of the test modes on its written reason alone.
 * The sign-off's RTL check still rests 106 of 21,540 compare points, in the decoder's
   syndrome registers, on random cycles; the project's own equivalence check proves them.
@@ -164,6 +173,14 @@ which flips stored write-queue bits, and the clock-gate bench, an internal obser
 counts the edges of every gated clock and the memories' enables where the specification's
 clock-gate table says they must be quiet. The sign-off counts both for coverage and mutants,
 and `make bench_extra` runs them with the testbench at `LANES` = 4 and the model's test.
+
+    make bench_periods CORE_NS=0.909 LINK_NS=0.915
+
+runs every run of the three testbenches, on release 1.0's RTL and on release 1.1's patched
+copy, with `clk_core` and `clk_lnk` at the periods given in ns, and checks that each run
+applied them to the picosecond. `make bench_speed_grade` runs the DDR5-8800 grade's pairs
+(0.909/0.909, 0.909/0.915, 0.909/1.0 and 1.0/0.909) and the released 1.0/1.0, and is part of
+`make bench_extra`.
 
 The project needs the machine's `signoff` command, which is its sign-off, and the tools that
 `tools/README.rst` lists, with OpenROAD, KLayout, Verilator and the ASAP7 platform of
