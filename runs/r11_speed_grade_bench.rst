@@ -244,6 +244,9 @@ The official draws catch 30 of 30 and 20 of 20 in both configurations. Number 15
 write-queue read gate's enable stuck at 1, is caught by the clock-gate testbench alone, so
 with the release bars the draw stays at 29 of 30, as in run r10.
 
+CI (``make ci``, nine steps, with the speed grade's pairs now among the benches outside the
+sign-off) passed on a clean clone of commit a497e70 in 8 minutes 26 seconds.
+
 Not run or not checked
 ----------------------
 
