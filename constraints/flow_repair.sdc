@@ -5,9 +5,10 @@
 # capture modes.
 
 # CLOCKS
-create_clock -name clk_core -period 1000 [get_ports clk_core]
-create_clock -name clk_lnk -period 1000 [get_ports clk_lnk]
-create_clock -name clk_fab -period 2000 [get_ports clk_fab]
+source constraints/speed_grade.tcl
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_lnk -period $link_period [get_ports clk_lnk]
+create_clock -name clk_fab -period $fabric_period [get_ports clk_fab]
 create_clock -name test_clk -period 10000 [get_ports test_clk]
 set_clock_uncertainty -setup 30 [get_clocks {clk_core clk_lnk}]
 set_clock_uncertainty -setup 60 [get_clocks clk_fab]
@@ -85,7 +86,7 @@ set resets [get_ports {rst_core_n rst_lnk_n rst_fab_n}]
 set_input_delay -add_delay 0 -clock clk_core [get_ports rst_core_n]
 set_input_delay -add_delay 0 -clock clk_lnk [get_ports rst_lnk_n]
 set_input_delay -add_delay 0 -clock clk_fab [get_ports rst_fab_n]
-set_max_delay 1000 -ignore_clock_latency -from $resets -to $functional
+set_max_delay $crossing_bound -ignore_clock_latency -from $resets -to $functional
 set_false_path -hold -from $resets -to $functional
 
 # CLOCK CROSSINGS
@@ -94,7 +95,7 @@ set_false_path -hold -from $resets -to $functional
 foreach from {clk_core clk_lnk clk_fab} {
   foreach to {clk_core clk_lnk clk_fab} {
     if {$from ne $to} {
-      set_max_delay 1000 -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
+      set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
       set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
     }
   }

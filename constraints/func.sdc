@@ -1,7 +1,8 @@
 # CLOCKS
-create_clock -name clk_core -period 1000 [get_ports clk_core]
-create_clock -name clk_lnk -period 1000 [get_ports clk_lnk]
-create_clock -name clk_fab -period 2000 [get_ports clk_fab]
+source constraints/speed_grade.tcl
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_lnk -period $link_period [get_ports clk_lnk]
+create_clock -name clk_fab -period $fabric_period [get_ports clk_fab]
 set_clock_uncertainty -setup 30 [get_clocks {clk_core clk_lnk}]
 set_clock_uncertainty -setup 60 [get_clocks clk_fab]
 set_clock_uncertainty -hold 10 [get_clocks {clk_core clk_lnk clk_fab}]
@@ -67,31 +68,31 @@ set_input_delay 0 -clock clk_fab [get_ports rst_fab_n]
 set resets [get_ports {rst_core_n rst_lnk_n rst_fab_n}]
 # A reset asserts at any time and is released through its synchronizer, so only the wire to the
 # synchronizer needs a bound.
-set_max_delay 1000 -ignore_clock_latency -from $resets
+set_max_delay $crossing_bound -ignore_clock_latency -from $resets
 # The synchronizer removes the release's metastability, so removal at its flops is not checked.
 set_false_path -hold -from $resets
 
 # CLOCK CROSSINGS
 # Link to core: Gray pointers of both queues, the link reset and flush indications, each through a synchronizer.
 # The bound keeps the bits of a pointer within one fast period of each other.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_lnk] -to [get_clocks clk_core]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_lnk] -to [get_clocks clk_core]
 # The clocks have no fixed phase and every path ends in a synchronizer, so hold is not checked.
 set_false_path -hold -from [get_clocks clk_lnk] -to [get_clocks clk_core]
 
 # Core to link: Gray pointers of both queues and the core reset indication through synchronizers. Queue rows
 # cross only once the pointer that covers them has crossed, and the bound keeps the pointer bits together.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_lnk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_lnk]
 # No fixed phase between the clocks, and every path ends in a synchronizer or a word held stable.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_lnk]
 
 # Core to fabric: the error count snapshot, held stable while the fabric side samples it, and the
 # acknowledge of the counter handshake through a synchronizer.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fab]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fab]
 # No fixed phase between the clocks, and the sampled words are stable.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fab]
 
 # Fabric to core: the counter snapshot and clear request through a synchronizer, with its command held
 # stable while the request is high.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_core]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_core]
 # No fixed phase between the clocks, and the command is stable when sampled.
 set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_core]
