@@ -10,6 +10,11 @@ PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 
 export THREADS BUILD MACRO_DIR SDC_FUNC SDC_FLOW RTL_FILES
 
+# The speed grade of the constraints, 8000 when unset
+ifneq ($(SPEED_GRADE),)
+export SPEED_GRADE
+endif
+
 include tools/tools.mk
 
 SYNTH_DIR := $(BUILD)/synth
@@ -21,7 +26,7 @@ CORNER_VIEWS := $(MACRO_DIR)/ram_1w1r_128x64.lef \
   $(foreach corner,ss tt ff,$(MACRO_DIR)/ram_1w1r_128x64_$(corner).lib)
 SDC_INCLUDES := $(wildcard constraints/*.tcl)
 SDC_MODES := constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
-COMMON := flow/settings.tcl flow/checks.tcl tools/tools.mk THREADS=$(THREADS)
+COMMON := flow/settings.tcl $(wildcard flow/settings_*.tcl) flow/checks.tcl tools/tools.mk THREADS=$(THREADS) $(if $(SPEED_GRADE),SPEED_GRADE=$(SPEED_GRADE))
 AFTER_TREE := $(SDC_FLOW) $(SDC_INCLUDES) $(CORNER_VIEWS) flow/reports.tcl $(COMMON)
 MODES := func shift capture
 CORNERS := SS TT FF
@@ -87,7 +92,7 @@ $(PNR_DIR)/3_stitch.odb: $(STAMPS)/stitch.sha
 	$(call pnr_run,$(PNR_DIR)/3_stitch.log,flow/scan_stitch.tcl)
 
 $(STAMPS)/detail.sha: $(PNR_DIR)/3_stitch.odb FORCE
-	@scripts/stamp.sh $@ $(PNR_DIR)/3_stitch.odb $(SDC_FUNC) $(SDC_INCLUDES) $(MACRO_VIEWS) flow/detail_place.tcl $(COMMON)
+	@scripts/stamp.sh $@ $(PNR_DIR)/3_stitch.odb $(SDC_FUNC) $(SDC_INCLUDES) $(MACRO_VIEWS) flow/detail_place.tcl flow/spares.tcl $(COMMON)
 
 $(PNR_DIR)/3_place.odb: $(STAMPS)/detail.sha
 	$(call pnr_run,$(PNR_DIR)/3_place.log,flow/detail_place.tcl)
@@ -225,5 +230,6 @@ clean:
 FORCE:
 
 include eco.mk
+include grade.mk
 include checks.mk
 include ci.mk

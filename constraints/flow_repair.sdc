@@ -58,10 +58,17 @@ set_input_delay {*}$fabric -min 0 $ahb_inputs
 set_output_delay {*}$fabric -max 1000 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 
-set_input_delay {*}$core -max 500 [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 500 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# The scan ports have no functional budget in any mode, since the chip ties them off outside
+# test. The DDR5-8000 grade's flow times them against clk_core like DFI ports. At the
+# DDR5-8800 grade that bound, one period across the die to the far chains, left the shift
+# paths from scan_in no room for their hold cells, so that grade's flow times them against
+# test_clk alone, as the shift and capture modes do.
+if {$speed_grade == 8000} {
+  set_input_delay {*}$core -max 500 [get_ports {scan_in[*]}]
+  set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+  set_output_delay {*}$core -max 500 [get_ports {scan_out[*]}]
+  set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+}
 
 # TEST PORTS
 # Test mode gets no delay: it also selects the clocks, and a delay there would start data

@@ -12,12 +12,21 @@ source $rc_script
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# SPARE CELLS
+set spares [expr {[llength $spare_cells] > 0}]
+if {$spares} {
+  source flow/spares.tcl
+}
+
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement -verbose
 check_supplies
+if {$spares} {
+  fix_spare_cells
+}
 
 write_db $pnr_dir/3_place.odb
 write_def $pnr_dir/3_place.def

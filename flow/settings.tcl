@@ -176,3 +176,11 @@ set fill_cells {
   FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 }
+
+# SPEED GRADE
+# The DDR5-8800 grade adds its own settings to those above.
+set speed_grade [from_env SPEED_GRADE 8000]
+set spare_cells {}
+if {$speed_grade != 8000} {
+  source flow/settings_$speed_grade.tcl
+}
