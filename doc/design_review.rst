@@ -191,3 +191,130 @@ database. No case of the specified behaviour failed.
        script states its scope.
      - the equivalence checks of the ECO database against the patched RTL
        (``make eco_checks``, sign-off ``equiv`` and ``rtl``), which fail on such a netlist
+
+DDR5-8800 speed grade
+---------------------
+
+The plan's section on the DDR5-8800 speed grade was reviewed in the same way, by one reviewer
+who had no part in it and was given only the requirements, the specification and the grade's
+definition. The grade's first routed layout (run r13) was built while the review ran, and the
+fixes below went into the layout that followed. Cell figures below come from the
+kit's RVT Liberty at FF (0.77 V, 0 C) and SS (0.63 V, 100 C), with the input slew doubled at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 21
+     - The plan explains the 220 ps of hold delay on a direct link input by delay cells that are
+       four times slower at SS than at FF, against 1.7 for a buffer. The kit gives about 2.2 for
+       both (BUFx2 16 and 35 ps, HB1xp67 20 and 43 ps, HB4xp67 48 and 104 ps). The 220 ps at SS
+       is then about 100 ps at FF (two HB4xp67 give 95 and 207 ps), twice the 35 to 55 ps that
+       the plan's own hold sum asks for, and the choice between delay cells and buffers saves
+       nothing at SS.
+     - serious
+     - The plan drops the ratio of four and the cell kind as a lever. Run r12 works the hold of
+       one direct link input at FF: it needs 33 ps beyond its buffer and has two delay cells of
+       54 ps there, 137 ps at SS. The 220 ps belong to the parity bits (row 22).
+     - run r12, then hold at FF and SS in every mode on the grade's routed design
+   * - 22
+     - The baseline puts the link group (-44.8 ps, 24 endpoints) on two hold cells on a direct
+       input. At SS a direct input with its buffer (35 ps), 220 ps of cells, 38 ps of setup and
+       5% derates on 255 to 396 ps of insertion still has 150 to 175 ps of slack in its 479 ps.
+       The failing endpoints carry another 180 to 220 ps, which fits the parity bits (24 of 32)
+       behind the same cells. The scheduler path at -21.9 ps has about 160 ps of logic and wire
+       at SS besides its three cells, about 75 ps at FF, which already covers its hold, so those
+       cells serve a shorter branch of ``sch_kind``.
+     - serious
+     - The baseline names these causes. Synthesis at the grade's period takes the parity off
+       the full-adder cells, and the grade's own layout meets both groups with their hold cells
+       where repair puts them (run r13). Hold delay behind the fan-out stays the next lever if a
+       later change needs it.
+     - run r12 (worst path of each group with its cells and fan-out), then slack and hold on
+       the grade's routed design
+   * - 23
+     - The hold sum puts the ingress row register 25 ps after the mean arrival at FF, behind its
+       flit gate. The gate's delay grows by about 2.2 from FF to SS (ICGx1 40 and 90 ps at 12 fF),
+       so the register is about 55 ps late at SS, over the 30 ps allowed for port registers. If
+       it is within 30 ps at SS, it is within about 14 ps at FF and the hold sum needs about
+       12 ps less.
+     - minor
+     - The plan states that the 30 ps rule holds at SS, TT and FF, as the sign-off measures
+       it, and the hold sum takes the measured 34 ps between the reference and the register at
+       FF from run r12.
+     - sign-off clocks (port registers) at SS and FF
+   * - 24
+     - The hold share of 8% is split as macro input pins 3%, DFI inputs 1%, capture crossings 2%
+       and scan hops 2%, with nothing for link and scheduler inputs. Two HB4xp67 on each of the
+       288 link data and enable inputs are 576 cells and 59 um2, or 1.2% of the 4,794 um2 of
+       standard cells of run r02.
+     - minor
+     - The plan states that the split is a first guess that leaves out the link and scheduler
+       inputs, where most hold cells of the releases sit, and that only the total of 8% is a
+       target.
+     - the hold-cell share on the grade's routed design
+   * - 25
+     - A change of period alone lowers every setup slack on ``clk_core`` and ``clk_lnk`` by
+       exactly 91 ps, since port delays, uncertainties and derates stay. Run r06's worst paths
+       less 91 ps give -37, -14, -12 and -0.1 ps for the four groups, and run r12 gives -44.8,
+       -21.9, -12.9 and -13.1 ps. The 8 to 13 ps beyond the period come from a difference of the
+       databases or from a grade constraint other than the period, and the baseline does not
+       say which.
+     - minor
+     - Run r12 also times release 1.1's database with the DDR5-8000 constraints. Every failing
+       endpoint then has exactly 91 ps more slack, so the period alone makes the difference, and
+       the 8 to 13 ps against run r06 come from release 1.0's layout and the sign-off's own
+       extraction there.
+     - run r12
+   * - 26
+     - Every crossing is bounded at 909 ps with clock latency ignored and hold not checked, while
+       skew may reach 80 ps in each domain. Bit a of the write-queue fill pointer changes at edge
+       k over a path at the bound from a flop clocked 80 ps late, and bit b changes at edge k+1
+       over a 50 ps path. Bit b arrives 30 ps before bit a, and with their sync flops 80 ps apart
+       a sample can take b new and a old over up to 110 ps. After 000, 001 and 011 the core side
+       can read 010 (line 3), one line ahead of the link side, and read a row not yet written.
+       Releases 1.0 and 1.1 have the same case at 1,000 ps. The crossings to and from
+       ``clk_fab`` work out, since their data are held for at least two receiving cycles.
+     - serious
+     - The grade bounds every Gray pointer bit from its register to the other side's
+       synchronizer at 700 ps (909 ps less 80 ps of skew on each side and 49 ps for the first
+       stage's setup and margin), in ``constraints/speed_grade.tcl`` with its reason. Releases
+       1.0 and 1.1 keep their constraints. Their routed pointer paths are 171 to 207 ps long
+       (release 1.1, the flow's extraction, run r12) with at most 26 ps of skew in either domain,
+       far inside one period.
+     - slack and clocks on the grade's routed design, and the spread report on the released
+       databases
+   * - 27
+     - The spare flip-flops are plain DFFHQNx1 cells outside every chain. A metal-only fix that
+       uses one adds state that stuck-at capture can neither load nor observe, against the
+       plan's rule that every flip-flop outside the reset synchronizers is a scan flip-flop, and
+       it cannot follow the release 1.1 ECO, which put its new flop on a chain. The 160 cells
+       also take 18.8 um2 in the kit, not about 15 um2, which is 0.11 point of the 16,402.5 um2
+       core.
+     - minor
+     - The spares use the kit's scan flip-flop (SDFHx1), with D, SI, SE and the clock tied low,
+       so that a used one can join a chain at a hop wired straight from QN to SI. The plan gives
+       the field's area, and the project's scan checks pass the spare flip-flops over by name.
+     - scan shift through every chain and the utilization check on the grade's routed design
+   * - 28
+     - The grade keeps release 1.1's outline as die 166.320 by 103.950 um and core 162.000 by
+       101.250 um, while the Sizing section gives the outline kept at RTL freeze as die 165.888
+       by 103.680 um, with run r02 at 52.8% of its core. In the larger core the same area is
+       52.5%. One of the two outlines is wrong.
+     - minor
+     - The Sizing section now gives the frozen outline (core 162.000 by 101.250 um), the
+       outline of both grades.
+     - frozen, and the floorplan check on the grade's placed design
+   * - 29
+     - The interface document still lets an input spend up to 470 ps in logic before its first
+       register and gives ``clk_core`` and ``clk_lnk`` as 1.000 ns. At the grade a DFI input has
+       379 ps, so a 420 ps input path meets the interface and fails the grade.
+     - minor
+     - The interface document gives the periods of both grades and the time an input may spend
+       before its first register at each, with the specification's budget table for the rest.
+     - slack on the grade's routed design

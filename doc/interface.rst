@@ -6,7 +6,9 @@ the DFI data of two subchannels and the scheduler port (both on ``clk_core``),
 AHB-Lite (on ``clk_fab``), and test.
 Every port is registered at the boundary, so no port reaches another port through logic.
 An input may pass through a small amount of logic before its first register, within the
-470 ps that the port budgets leave inside the block.
+time that the port budgets leave inside the block (470 ps on the DFI at the DDR5-8000 grade and
+379 ps at the DDR5-8800 grade; the specification's DDR5-8800 speed grade section gives every
+interface).
 All data ports are active high, all resets active low.
 
 Cycles are counted at the port.
@@ -23,8 +25,9 @@ Clocks, resets and test
 ============== ===== ====== ======================================================
 Port           Dir   Width  Function
 ============== ===== ====== ======================================================
-clk_core       in    1      core and DFI clock, 1.000 ns
-clk_lnk        in    1      link clock, 1.000 ns, asynchronous to clk_core
+clk_core       in    1      core and DFI clock, 1.000 ns (0.909 ns at DDR5-8800)
+clk_lnk        in    1      link clock, 1.000 ns (0.909 ns at DDR5-8800), asynchronous to
+                            clk_core
 clk_fab        in    1      fabric clock, 2.000 ns, asynchronous to both
 test_clk       in    1      test clock, 10.000 ns, drives all three trees when test_mode is high
 rst_core_n     in    1      core domain reset, asserted asynchronously

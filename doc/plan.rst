@@ -3,6 +3,8 @@ Chipkill slice specification
 
 The chipkill slice sits between the host link and one DDR5-8000 channel of a CXL memory
 expander, which has four such slices.
+Release 2.0, a speed grade for DDR5-8800 channels, keeps the function and outline of release
+1.1 (see DDR5-8800 speed grade).
 The channel has two subchannels of ten x4 devices each.
 The slice takes 64-byte write lines from the link, keeps them in a write queue, corrects every
 DRAM read with a Reed-Solomon code that survives the loss of a whole device, merges partial
@@ -115,6 +117,9 @@ clk_lnk      1.000 ns  link PLL, asynchronous to clk_core
 clk_fab      2.000 ns  fabric, asynchronous to both
 test_clk     10.000 ns test pin; drives all three trees when test_mode is high
 ============ ========= ======================================================
+
+These are the periods of the DDR5-8000 grade. The DDR5-8800 grade runs ``clk_core`` and
+``clk_lnk`` at 0.909 ns.
 
 Each domain's tree starts at a ``clock_mux`` on the west edge, where ``test_mode`` selects
 ``test_clk``.
@@ -247,6 +252,8 @@ Timing budgets
 
 The limits are SS at 0.63 V and 100 C with 5% on-chip variation for setup, and hold at SS,
 TT and FF, in three modes (functional, scan shift, stuck-at capture).
+The figures below are those of the DDR5-8000 grade, and DDR5-8800 speed grade gives the
+budgets at 0.909 ns.
 
 * Stage logic. One core cycle of 1,000 ps less 30 ps of uncertainty, up to 80 ps of adverse
   skew, and the flip-flop's clock-to-output and setup time at SS leaves about 800 ps.
@@ -323,8 +330,8 @@ No logic was added to reach the planned size.
 The formula gives a core of 161.568 by 100.980 um and a die of 165.888 by 103.680 um, with
 2.16 um between die and core for the pins.
 The first routed pass (run r02) has 4,794 um2 of standard cells and 3,815 um2 of memories,
-52.8% of the core, so the first outline already lands inside 52 to 54% and is kept at RTL
-freeze.
+52.8% of the core, inside 52 to 54%. At RTL freeze the core was set to 162.000 by 101.250 um
+(die 166.320 by 103.950 um), the outline of both grades.
 The memories take 153.6 um of the core's width, so each group sits flush with its core edge
 and the channel between them is 6.3 um wide.
 
@@ -339,6 +346,143 @@ port: 17.064 by 24.84 um.
 The SS and FF views scale the typical figures by the kit's cell delay ratios between corners
 (1.40 and 0.72).
 Every figure that rests on these views is an estimate.
+
+DDR5-8800 speed grade
+---------------------
+
+Release 2.0 is a speed grade of release 1.1 for DDR5-8800 channels. The DFI runs at 1:4 of the
+4.4 GHz DRAM clock, which puts ``clk_core`` at 1.1 GHz (0.909 ns). ``clk_lnk`` rises with it to
+0.909 ns, so that one flit per link cycle each way still carries one line per subchannel every
+two core cycles. ``clk_fab`` stays at 2.0 ns and ``test_clk`` at 10 ns. The function is that of
+release 1.1, which is release 1.0 with the AHB-Lite ERROR response, built from a patched copy
+of the RTL. The grade keeps release 1.1's outline (die 166.320 by 103.950 um, core 162.000 by
+101.250 um), pins and pin order, and the top level can take either grade in the same place.
+
+Budgets at 0.909 ns
+~~~~~~~~~~~~~~~~~~~
+
+The external port delays stay in absolute picoseconds, because the logic outside the block does
+not get faster, and each port path on ``clk_core`` or ``clk_lnk`` loses 91 ps inside the block.
+The time left is counted after the setup uncertainty (30 ps, and 60 ps on ``clk_fab``).
+
+============ =============================== ============ ==============
+Interface    External delay                  Left, 1.0 ns Left, 0.909 ns
+============ =============================== ============ ==============
+host link    400 ps                          570 ps       479 ps
+DFI          500 ps, 40 ps minimum on inputs 470 ps       379 ps
+scheduler    450 ps                          520 ps       429 ps
+AHB-Lite     1,000 ps on ``clk_fab``         940 ps       940 ps
+============ =============================== ============ ==============
+
+The stage budget worked out in Timing budgets (period less uncertainty, 5% OCV, clock-to-output,
+setup and skew) falls from about 700 ps of logic to about 610 ps.
+Every crossing between ``clk_core``, ``clk_lnk`` and ``clk_fab``, and the wire from each reset
+pin to its synchronizer, is bounded by one period of the fastest clock, now 909 ps.
+The bound is a ``set_max_delay -ignore_clock_latency`` with hold not checked, as at 1 GHz.
+That bound alone does not keep two steps of a Gray pointer in order, since the bits launch
+and are sampled up to 80 ps apart on each side. The grade therefore bounds each pointer bit
+from its register to the other side's synchronizer by 700 ps (909 ps less twice 80 ps of
+skew and 49 ps for the first stage's setup and margin). The routed pointer paths are about
+200 ps long, in the released layouts too, whose constraints stay as released.
+The read-modify-write turnaround stays exactly six core cycles (5.454 ns, against 6.0 ns at
+1 GHz). The burst grid needs an even count, and no stage may be added on that path.
+Static IR drop stays under 2% per rail with 2.75 mW in each memory, the 2.5 mW of 1 GHz scaled
+with the clock. Release 1.1 dropped 0.74% (5.2 mV) with 2.5 mW, so the grade has room for the
+10% more current of both the memories and the cells. Hold at SS, TT and FF in every mode, the shares of hold cells and SLVT cells,
+utilization and aspect, skew and insertion delay, the port registers' 30 ps from the mean
+arrival (at SS, TT and FF, as the sign-off measures it), the thermal keep-out, the scan chains,
+the clock gates and every other target of this document stand as at 1 GHz. The hold-cell split
+of Timing budgets is a first guess that leaves out the link and scheduler inputs, where most
+hold cells of the releases sit. Only the total of 8% is a target.
+
+The SDC of each mode (func, shift and capture) is shared between the grades. Periods and
+crossing bounds are set in one place, ``constraints/speed_grade.tcl``, which ``SPEED_GRADE``
+selects (8000 by default, or 8800), and release 1.0's and 1.1's constraints time exactly as
+before. The hand-off gets standalone SDCs of each grade.
+
+Levers and layout
+~~~~~~~~~~~~~~~~~
+
+To close the grade we may change cell sizes and threshold voltages, buffering and hold cells,
+the clock tree and placement inside the same floorplan. The RTL changes only where a path
+report gives the reason, as a patch set in ``grade_8800/`` applied to a further copy after
+release 1.1's patches. The function, the outline, pins and pin order, the memory views (macro
+timing is not a lever) and the six-cycle turnaround must not change, and release 1.0's and
+1.1's sources and scripts must still rebuild to the same routed layouts. The memory places and
+the floorplan stay unless a path report shows that a change closes a path group. Any such
+change is written into this section with its reason, and so far there is none.
+
+The grade is synthesized at 0.909 ns from its own copy of the RTL. The same floorplan script
+then applies the frozen outline and the same pins, and scan, clock trees, routing, fill and GDS
+follow into the grade's own build folder.
+
+Spare cells
+~~~~~~~~~~~
+
+The grade adds ten groups of spare cells for later metal-only fixes. Eight stand on a grid of
+four columns by two rows over the core south of the memory row, with the DFI and syndrome band
+in the south row and the lanes, merge and encoder in the middle row. The other two sit in the
+link band north of the memories, west over the ingress and east over the egress. A group whose
+grid point falls on a memory, on the keep-out or outside the rows is moved to the nearest legal
+site.
+
+=============================================== =========
+Cells (RVT, outputs open)                       Per group
+=============================================== =========
+INVx2, BUFx2, NAND2x1, NOR2x1                   2 of each
+AND2x2, OR2x2, XOR2x1, AOI22x1, OAI22x1         1 of each
+SDFHx1, scan flip-flop                          2
+TIELOx1, driving every input of its group       1
+=============================================== =========
+
+The 160 cells take about 19 um2, 0.11 point of utilization. They are placed after global
+placement and scan stitching and before detailed placement, fixed once legalized so that
+repair and the clock tree do not move them, and their names start with ``spare_``. The spare
+flip-flops are scan flip-flops, as every other flip-flop is, so that a fix can stitch one into
+a chain. Until then their clock, scan enable and scan input are tied, so they are on no chain
+and no clock tree and add no load to the trees, and the project's scan checks pass them over.
+
+Baseline and closure
+~~~~~~~~~~~~~~~~~~~~
+
+The baseline (run r12) times release 1.1's routed database against the grade's constraints,
+with no flow. It finds 31 failing setup endpoints at SS in functional mode, worst -44.8 ps,
+all on port paths or one encoder stage, and no hold miss in any mode. Timed against the
+DDR5-8000 constraints, every one of these endpoints has exactly 91 ps more slack.
+
+========================================================== ======== ============================
+Path                                                       Worst    Cause
+========================================================== ======== ============================
+``lnk_in_data``, ``lnk_in_be`` to the write-queue row's    -44.8 ps a delay cell of 135 ps ahead
+parity bits (24 endpoints)                                          of the parity tree, two
+                                                                    full-adder cells and a
+                                                                    second delay cell
+``sch_kind`` to ``rmw_slot`` and the reservation table     -21.9 ps three delay cells, 200 ps
+``dfi_rddata_valid`` to the decoder's clock-gate enable    -12.9 ps gate clock pin 177 ps before
+                                                                    the mean arrival, a slow
+                                                                    five-input OR
+encoder stage 4 to 5                                       -13.1 ps ten levels of GF products
+one DFI output                                             -0.4 ps
+========================================================== ======== ============================
+
+The hold cells on port inputs follow from the port budgets, which count from the mean clock
+arrival. The input delay's reference is a register at the mean arrival, derated early for
+hold, while the port register's own clock is derated late and, behind its clock gate, comes
+somewhat later than the mean. At FF the ingress row register's clock lies 34 ps after the
+reference, and with 10 ps of hold uncertainty and 5 ps of hold time, a direct input with
+only its buffer (16 ps) needs about 33 ps more. Hold repair met that with two delay cells of
+54 ps at FF, which take 137 ps at SS, since the delay cells and buffers alike are about 2.2
+times slower there. Where an input also feeds logic, as the link inputs feed the byte parity,
+the delay cell stands ahead of the fan-out, so the logic branch carries it too and ends at
+220 ps of delay cells. The failing link endpoints are parity bits, not the direct data bits,
+which keep about 230 ps of slack.
+
+We close the grade with synthesis at its own period first, which takes the ingress parity
+from full-adder cells (about 200 ps at SS) to faster gates, then the physical levers judged at
+placement or global route (threshold voltage and sizing, where the port-input hold cells sit,
+the clock tree within its rules, the placement of the port registers and stages), and a
+scripted ECO on the routed database for the last violations. The run records from r12 onward
+hold the grade's closure runs.
 
 Test
 ----
