@@ -107,3 +107,13 @@ foreach from {clk_core clk_lnk clk_fab} {
     }
   }
 }
+
+# Gray pointers, where the grade sets a bound of its own, as in the functional mode
+if {[info exists pointer_bound]} {
+  set link_pointers [get_cells {u_link_ingress.wq_fill_gray* u_link_egress.rq_drain_gray*}]
+  set core_pointers [get_cells {u_slice_control.wq_head_gray* u_slice_control.rq_fill_gray*}]
+  # Link-side pointers into the core side's synchronizers
+  set_max_delay $pointer_bound -ignore_clock_latency -from $link_pointers -to [get_clocks clk_core]
+  # Core-side pointers into the link side's synchronizers
+  set_max_delay $pointer_bound -ignore_clock_latency -from $core_pointers -to [get_clocks clk_lnk]
+}

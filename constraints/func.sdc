@@ -96,3 +96,14 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fab]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_core]
 # No fixed phase between the clocks, and the command is stable when sampled.
 set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_core]
+
+# Gray pointers, where the grade sets a bound of its own (see speed_grade.tcl). Each bound is
+# tighter than the crossing bound above, so that the bits of two pointer steps arrive in order.
+if {[info exists pointer_bound]} {
+  set link_pointers [get_cells {u_link_ingress.wq_fill_gray* u_link_egress.rq_drain_gray*}]
+  set core_pointers [get_cells {u_slice_control.wq_head_gray* u_slice_control.rq_fill_gray*}]
+  # Link-side pointers into the core side's synchronizers
+  set_max_delay $pointer_bound -ignore_clock_latency -from $link_pointers -to [get_clocks clk_core]
+  # Core-side pointers into the link side's synchronizers
+  set_max_delay $pointer_bound -ignore_clock_latency -from $core_pointers -to [get_clocks clk_lnk]
+}

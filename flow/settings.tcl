@@ -181,6 +181,7 @@ set fill_cells {
 # The DDR5-8800 grade adds its own settings to those above.
 set speed_grade [from_env SPEED_GRADE 8000]
 set spare_cells {}
+set spare_prefix spare_
 if {$speed_grade != 8000} {
   source flow/settings_$speed_grade.tcl
 }

@@ -1,8 +1,9 @@
 # SPARE CELLS
 # Ten groups for later metal-only fixes: a grid of four columns by two rows south of the memory
 # row, and two groups in the link band, west over the ingress and east over the egress. Each
-# group has the cells below, RVT for the lowest leakage, with every input on one tie cell of
-# its own. The flip-flops' clocks are tied too, so they stay off the trees and the chains.
+# group has the cells below, all RVT, with every input on one tie cell of its own. The
+# flip-flops are scan flops, as every other flop is, and their clock, scan enable and scan
+# input are tied too, so they stay off the trees and the chains until a fix takes them.
 set spare_cells {
   INVx2_ASAP7_75t_R    2
   BUFx2_ASAP7_75t_R    2
@@ -13,9 +14,8 @@ set spare_cells {
   XOR2x1_ASAP7_75t_R   1
   AOI22x1_ASAP7_75t_R  1
   OAI22x1_ASAP7_75t_R  1
-  DFFHQNx1_ASAP7_75t_R 2
+  SDFHx1_ASAP7_75t_R   2
 }
 set spare_tie_cell TIELOx1_ASAP7_75t_R
 set spare_columns 4
 set spare_rows 2
-set spare_prefix spare_

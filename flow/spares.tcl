@@ -62,7 +62,7 @@ foreach point $points {
   foreach inst $cells {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    if {![string match DFF* [[$inst getMaster] getName]]} {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
       $inst setDoNotTouch 1
     }
   }

@@ -654,9 +654,11 @@ if {$chain_file eq "" || ![file exists $chain_file]} {
     }
   }
   close $channel
+  # Spare scan flops have every input tied and join a chain only through a later fix.
   set scan_flops 0
   foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]]
+        && ![string match ${spare_prefix}* [$inst getName]]} {
       incr scan_flops
     }
   }

@@ -44,11 +44,13 @@ def main():
             listed[fields[3]] = kind
 
     # The list must describe this netlist: every scan flop on a chain and nothing else.
+    # Spare scan flops have every input tied and join a chain only through a later fix.
     if len(sys.argv) == 4:
         cells = netlist_cells(sys.argv[3])
         missing = sorted(name for name in listed if name not in cells)
         unlisted = sorted(name for name, cell in cells.items()
-                          if cell.startswith("SDFH") and name not in listed)
+                          if cell.startswith("SDFH") and name not in listed
+                          and not name.startswith("spare_"))
         for name in (missing + unlisted)[:5]:
             print(f"{name}: {'not in the netlist' if name in listed else 'on no chain'}")
         if missing or unlisted:
