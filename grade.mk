@@ -71,5 +71,5 @@ grade_baseline: eco
 	  MODE=$$mode CORNER=$$corner DB=$(ECO_PNR)/7_eco.odb SPEF=$(ECO_PNR)/7_eco.spef SPEED_GRADE=$(GRADE) \
 	    OUTPUT=$(GRADE_BASELINE)/$${mode}_$$corner.txt $(call pnr_script,$(THREADS),scripts/failing_paths.tcl) \
 	    > $(GRADE_BASELINE)/$${mode}_$$corner.log 2>&1 || { tail -3 $(GRADE_BASELINE)/$${mode}_$$corner.log; exit 1; }; \
-	  sed -n '1p;/failing endpoints in/,/^$$/p' $(GRADE_BASELINE)/$${mode}_$$corner.txt; \
+	  sed -n '1p;/endpoints under/,/^$$/p' $(GRADE_BASELINE)/$${mode}_$$corner.txt; \
 	done; done

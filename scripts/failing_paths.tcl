@@ -1,9 +1,11 @@
 source scripts/check_common.tcl
 
 # FAILING ENDPOINTS OF ONE MODE AT ONE CORNER
-# Every failing setup and hold endpoint of a routed database, sorted into classes by the unit
-# or port of its start and end, with the worst path of each class in full. For the run records.
+# Every setup and hold endpoint of a routed database with a slack under SLACK_PS (0 unless
+# given), sorted into classes by the unit or port of its start and end, with the worst path of
+# each class in full. For the run records.
 set mode [from_env MODE func]
+set slack_limit [from_env SLACK_PS 0]
 set corner [from_env CORNER SS]
 set output [from_env OUTPUT failing_paths.txt]
 set sdc constraints/$mode.sdc
@@ -58,7 +60,7 @@ puts $channel "mode $mode at $corner, parasitics $parasitics"
 foreach side {max min} {
   set title [expr {$side eq "max" ? "setup" : "hold"}]
   set ends [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 \
-              -slack_max 0]
+              -slack_max $slack_limit]
   set classes {}
   foreach path $ends {
     set key "[point_name [$path startpoint]] -> [point_name [$path endpoint]]"
@@ -74,7 +76,7 @@ foreach side {max min} {
     dict set classes $key [list [incr count] $worst [expr {$total + $slack}] $worst_path]
   }
   puts $channel ""
-  puts $channel "$title: [llength $ends] failing endpoints in [dict size $classes] classes"
+  puts $channel "$title: [llength $ends] endpoints under $slack_limit ps in [dict size $classes] classes"
   puts $channel [format "%8s %10s %10s %5s %8s  %s" endpoints worst_ps total_ps holds hold_ps class]
   set sorted [lsort -real -index 1 [lmap {key item} $classes {list $key {*}$item}]]
   foreach row $sorted {
@@ -94,4 +96,4 @@ foreach side {max min} {
   }
 }
 close $channel
-puts "pass: failing endpoints of $mode at $corner in $output"
+puts "pass: endpoints under $slack_limit ps of $mode at $corner in $output"
