@@ -2,16 +2,16 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/chipkill_slice.toml
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: ci equiv_placed tools_present signoff_function signoff_early signoff signoff_run views_rebuilt doc_picture handoff
+.PHONY: ci equiv_placed grade_equiv_placed tools_present signoff_function signoff_early signoff signoff_run views_rebuilt doc_picture handoff
 
 # CONTINUOUS INTEGRATION
 # The function checks (coverage since RTL freeze), the lock, design and bench checks of the
-# ECO configuration on the patched copy, the benches outside the sign-off, the flow through
-# placement with its own checks, the early sign-off of the placed layout and equivalence of the
-# placed netlist.
+# ECO configuration on the patched copy and of the DDR5-8800 grade on its copy, the benches
+# outside the sign-off, the flow through placement with its own checks, the early sign-off of
+# the placed layout and equivalence of the placed netlist, for release 1.0 and for the grade.
 # Every step runs even after a failure, and the count is taken from their exit codes.
-CI_STEPS := tools_present signoff_function eco_signoff_function bench_extra place check_floorplan test \
-  signoff_early equiv_placed
+CI_STEPS := tools_present signoff_function eco_signoff_function grade_signoff_function bench_extra place \
+  check_floorplan test signoff_early equiv_placed grade_place grade_signoff_early grade_equiv_placed
 
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
@@ -21,6 +21,9 @@ ci:
 
 equiv_placed: place
 	$(MAKE) equiv DB=$(PNR_DIR)/3_place.odb
+
+grade_equiv_placed: grade_place
+	$(MAKE) equiv $(GRADE_VARS) DB=$(GRADE_PNR)/3_place.odb
 
 tools_present:
 	@for command in $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQUIV_TOOL) $(SIGNOFF) $(OPENROAD) $(KLAYOUT); do \
@@ -36,15 +39,20 @@ signoff_early: $(PNR_DIR)/3_place.def
 # SIGN-OFF
 # Release 1.0's layout, the project's own checks on its routed database and its sign-off;
 # then the ECO of release 1.1 on that database, the same checks on the ECO database and the
-# ECO's sign-off. The hand-off of release 1.1 comes last, since its timing check compares with
-# the ECO sign-off's figures. A failed step stops the target.
+# ECO's sign-off; then the DDR5-8800 grade's layout, its checks and its sign-off. The hand-offs
+# of release 1.1 and of the grade come last, since their timing checks compare with the
+# sign-off's figures. A failed step stops the target.
 signoff: route gds
 	$(MAKE) checks DB=$(PNR_DIR)/6_final.odb
 	$(MAKE) signoff_run
 	$(MAKE) eco
 	$(MAKE) eco_checks
 	$(MAKE) eco_signoff_run
+	$(MAKE) grade
+	$(MAKE) grade_checks
+	$(MAKE) grade_signoff_run
 	$(MAKE) handoff
+	$(MAKE) grade_handoff
 
 SIGNOFF_FLAGS ?=
 signoff_run: views_rebuilt
