@@ -21,14 +21,14 @@ the test modes, on the 10 ns ``test_clk``, keep over 4.4 ns of setup slack.
 
    setup: 31 endpoints under 0 ps in 8 classes
    endpoints   worst_ps   total_ps holds  hold_ps  class
+         22      -44.8     -649.4     2    224.7  lnk_in_data -> u_link_ingress.wq_wr_row
+          2      -29.9      -48.4     2    221.9  lnk_in_be -> u_link_ingress.wq_wr_row
           1      -21.9      -21.9     3    207.0  sch_kind -> u_slice_control.rmw_slot
+          2      -13.1      -24.3     0      0.0  u_merge_encoder.s4_data_q -> u_merge_encoder.s5_beats_q
           1      -12.9      -12.9     1     32.0  dfi_rddata_valid -> u_chipkill_decoder.u_pipeline_gate.u_icg
           1       -2.9       -2.9     3    200.7  sch_kind -> u_slice_control.u_reservation_table.rq_port_busy
           1       -0.4       -0.4     0      0.0  u_merge_encoder.dfi_wrdata_q -> dfi_wrdata
           1       -0.1       -0.1     3    174.6  sch_kind -> u_slice_control.u_reservation_table.wq_port_busy
-          2      -13.1      -24.3     0      0.0  u_merge_encoder.s4_data_q -> u_merge_encoder.s5_beats_q
-          2      -29.9      -48.4     2    221.9  lnk_in_be -> u_link_ingress.wq_wr_row
-         22      -44.8     -649.4     2    224.7  lnk_in_data -> u_link_ingress.wq_wr_row
 
 ``holds`` and ``hold_ps`` count the hold repair's cells on the worst path of each class and
 their delay at SS. Timed with the DDR5-8000 constraints, the same endpoints have exactly 91 ps

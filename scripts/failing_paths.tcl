@@ -78,7 +78,7 @@ foreach side {max min} {
   puts $channel ""
   puts $channel "$title: [llength $ends] endpoints under $slack_limit ps in [dict size $classes] classes"
   puts $channel [format "%8s %10s %10s %5s %8s  %s" endpoints worst_ps total_ps holds hold_ps class]
-  set sorted [lsort -real -index 1 [lmap {key item} $classes {list $key {*}$item}]]
+  set sorted [lsort -real -index 2 [lmap {key item} $classes {list $key {*}$item}]]
   foreach row $sorted {
     lassign $row key count worst total path
     lassign [hold_delay $path] holds held
