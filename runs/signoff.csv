@@ -33,3 +33,20 @@ chipkill_slice-eco,setup_slack_ns,0.054151
 chipkill_slice-eco,synth_cells,26509
 chipkill_slice-eco,timed_endpoints,44885
 chipkill_slice-eco,wire_length_um,261072
+chipkill_slice_8800,bench_cycles,4792
+chipkill_slice_8800,bench_dfi_lines_per_cycle,1
+chipkill_slice_8800,bench_link_flits_per_cycle,1
+chipkill_slice_8800,bench_rmw_cycles,6
+chipkill_slice_8800,cell_area_um2,4858.49
+chipkill_slice_8800,core_area_um2,16402.5
+chipkill_slice_8800,die_area_um2,17289
+chipkill_slice_8800,excepted_endpoints,786
+chipkill_slice_8800,exceptions,22
+chipkill_slice_8800,hold_slack_ns,0.006334
+chipkill_slice_8800,max_delays_ns,1.609
+chipkill_slice_8800,period_ns,0.909
+chipkill_slice_8800,power_mw,46.0708
+chipkill_slice_8800,setup_slack_ns,0.04285
+chipkill_slice_8800,synth_cells,26631
+chipkill_slice_8800,timed_endpoints,44881
+chipkill_slice_8800,wire_length_um,256429
