@@ -15,7 +15,7 @@ GRADE_LAYOUT := $(GRADE_PNR)/6_final
 GRADE_VARS = BUILD=$(GRADE_BUILD) RTL_FILES="$(GRADE_RTL_FILES)" SPEED_GRADE=$(GRADE)
 
 .PHONY: grade_sources grade_synth grade_place grade grade_checks grade_signoff_run grade_signoff_function \
-  grade_signoff_early grade_handoff grade_baseline
+  grade_signoff_early grade_handoff grade_baseline grade_picture
 
 # PATCHED COPY
 grade_sources: $(GRADE_SRC)/applied
@@ -45,7 +45,7 @@ grade: $(GRADE_SRC)/applied
 grade_checks: grade
 	$(MAKE) checks $(GRADE_VARS) DB=$(GRADE_PNR)/6_final.odb TB_DIR=$(GRADE_SRC)/tb
 
-grade_signoff_run: grade views_rebuilt
+grade_signoff_run: grade views_rebuilt grade_picture
 	$(SIGNOFF) run $(GRADE_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/chipkill_slice_8800
 
 # The lock, design and bench checks of the grade's configuration, for CI
@@ -54,6 +54,12 @@ grade_signoff_function: grade_sources
 
 grade_signoff_early: grade_place
 	$(SIGNOFF) run $(GRADE_CONFIG) --early $(GRADE_PNR)/3_place.def --out $(SIGNOFF_OUT)/grade_early
+
+# PICTURE
+# The grade's routed layout for the README, drawn as release 1.1's is.
+grade_picture: grade
+	QT_QPA_PLATFORM=offscreen DEF=$(GRADE_LAYOUT).def IMAGE=doc/layout_8800.png DENSITY_IMAGE=$(GRADE_PNR)/6_final_density.png \
+	  RESOLUTION=0.3 $(OPENROAD) -gui -exit -no_init -no_splash flow/draw.tcl > $(GRADE_PNR)/doc_picture.log 2>&1
 
 # HAND-OFF
 grade_handoff:

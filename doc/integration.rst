@@ -6,7 +6,8 @@ memories placed inside it.
 These notes are for the team that places it at the top level.
 They describe release 1.1, which is release 1.0's routed layout with one functional ECO.
 Every figure below comes from run r08, its sign-off and the ``make handoff`` that followed
-it on the ECO database.
+it on the ECO database, except in the section on the DDR5-8800 grade, whose figures come from
+run r14.
 
 Changes in release 1.1
 ----------------------
@@ -27,6 +28,54 @@ The outline, the pins and their order, the supply straps, the clock trees (one m
 a ``clk_fab`` leaf), the port budgets and the place of every release 1.0 cell are unchanged.
 The ECO added 20 cells beside the AHB-Lite registers, in sites freed from decaps, and removed
 the tie cell of ``ahb_hresp``.
+
+The DDR5-8800 grade
+-------------------
+
+Release 2.0 is the same block for DDR5-8800 channels, with ``clk_core`` and ``clk_lnk`` at
+0.909 ns (1.1 GHz). ``clk_fab`` stays at 2.0 ns and ``test_clk`` at 10 ns. Its function is
+release 1.1's. It has its own netlist and routed layout, built afresh from synthesis at the
+grade's period, so every view differs from release 1.1's, but the following are the same, so
+that the top level can take either grade in the same place:
+
+* the outline (166.320 by 103.950 um), the pins, their layers and their order;
+* the supply straps on M7 and the keep-out, which holds no cell and no wire below M6;
+* the port budgets in ps (they do not scale with the period) and the output loads;
+* the nine memories' places, and 16 scan chains of one domain each (6,601 flops and 46
+  lockup latches, in a new order, so the test patterns must be generated for the grade).
+
+``make grade_handoff`` writes the grade's views, of the same names and kinds as release
+1.1's, into ``build/handoff_8800``. Its standalone SDCs carry the grade's periods, a bound of
+909 ps on every crossing and reset pin, and 700 ps on each Gray pointer bit between the
+queue sides. Timed in a fresh session with the hand-off files alone:
+
+======= ============ ============ ============
+Mode    Check        Hand-off     Sign-off
+======= ============ ============ ============
+func    setup, SS    +34.8 ps     +42.9 ps
+func    hold, TT     +11.6 ps     +12.1 ps
+func    hold, FF     +8.4 ps      +6.3 ps
+shift   setup, SS    +4447.9 ps   +4486.9 ps
+shift   hold, FF     +8.4 ps      +6.3 ps
+capture setup, SS    +4447.9 ps   +4486.9 ps
+capture hold, FF     +8.4 ps      +6.3 ps
+======= ============ ============ ============
+
+The differences have the causes given below for release 1.1. Further for the grade:
+
+* Static IR drop is 0.82% (5.7 mV) on each rail with 2.75 mW in each memory, which leaves
+  1.18% of the 2% to the top's grid.
+* Mean register latency at SS is 292.2 ps on ``clk_core``, 296.4 ps on ``clk_lnk`` and
+  311.3 ps on ``clk_fab`` (``clock_latency.txt``), so the top balances the grade's clocks to
+  other figures than release 1.1's.
+* Hold cells are 4.04% of the standard-cell area, 1,282 of them on DFI inputs and 650 on link
+  inputs (``hold_buffers.txt``).
+* The layout holds ten groups of spare cells for metal-only fixes, named ``spare_N_*``, each
+  with two scan flip-flops and thirteen gates on one tie cell. Eight stand on a grid of four
+  columns by two rows south of the memory row and two in the link band above the memories.
+  Their outputs are open, so they are invisible at the ports.
+* After a core reset the scheduler port stays closed for the same 24 core cycles, 21.8 ns at
+  the grade.
 
 Hand-off views
 --------------

@@ -119,3 +119,32 @@ come from the flow's own reports, sign-off figures from the sign-off report.
      - 0
      - 0
      - 4,789.1
+   * - r12 release 1.1 at the DDR5-8800 grade's clocks (baseline)
+     - eeaa329
+     - release 1.1's routed database timed against the grade's constraints, no flow
+     - -44.8 (func SS, 31 endpoints)
+     - -760.1
+     - +9.1 (FF)
+     - 0
+     - 0
+     - 4,789.1
+   * - r13 first layouts of the DDR5-8800 grade
+     - 5dd8ab5
+     - synthesis at 0.909 ns to detailed route and GDS, project checks, whole sign-off of the
+       grade (31 passed, no record row yet)
+     - +29.6 (sign-off, func SS)
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 0
+     - 4,833.9
+   * - r14 the DDR5-8800 grade after its review
+     - dc18871
+     - layout with the Gray pointer bound and scan spare flops, project checks, whole sign-off
+       of the grade with ``--record``, SIGNOFF PASS, hand-off
+     - +42.9 (sign-off, func SS)
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0
+     - 4,858.5

@@ -7,48 +7,57 @@ GF(2^8) that survives a failed x4 device, merges partial writes over corrected d
 re-encodes and drives the DFI at 1:4, and returns corrected read lines to the link through
 a read queue. It is one flat ASAP7 block with nine two-clock 128x64 memories, clocked at
 1 GHz (core and DFI), 1 GHz (link, asynchronous) and 500 MHz (AHB-Lite fabric), and signed
-off in functional, scan shift and stuck-at capture modes at SS, TT and FF.
+off in functional, scan shift and stuck-at capture modes at SS, TT and FF. Release 2.0 is
+its speed grade for DDR5-8800 channels, with the core and link clocks at 1.1 GHz (0.909 ns),
+in the same outline and pins.
 
 ![Routed layout: link pins north, DFI pins south, the memory row below the link band, the thermal keep-out in the middle](doc/layout.png)
 
 ## Targets and results
 
-Figures are those of release 1.1 (see Releases below): the sign-off run r08 of the ECO
-database on commit 9f157cf (`runs/r08_eco_error_response.rst`) and the project's own
-checks on the same database. Run r09 rebuilt the release commit 3061809 from a clean clone
-into the same routed layouts, byte for byte, and so did runs r10 and r11 (commits cbd1398
-and 7f5f97d), which changed only the tests and documents. The testbench's figures (runs,
-bench time, coverage and mutants) are those of run r11 (`runs/r11_speed_grade_bench.rst`).
-The memory views
-are estimates scaled from the kit's typical single-port abstract, so every figure that
-involves the memories is an estimate.
+The release 1.1 column gives the figures of the sign-off run r08 of the ECO database on
+commit 9f157cf (`runs/r08_eco_error_response.rst`) and the project's own checks on the same
+database. Run r09 rebuilt the release commit 3061809 from a clean clone into the same routed
+layouts, byte for byte, and so did runs r10 and r11 (commits cbd1398 and 7f5f97d), which
+changed only the tests and documents, and release 2.0's runs r13 and r14. Its testbench's figures (runs, bench time, coverage and mutants) are those of run
+r11 (`runs/r11_speed_grade_bench.rst`). The release 2.0 column gives the figures of the
+DDR5-8800 grade's sign-off run r14 on commit dc18871 (`runs/r14_grade_signoff.rst`), the
+project's own checks on the same routed database and its hand-off. The memory views are
+estimates scaled from the kit's typical single-port abstract, so every figure that involves
+the memories is an estimate.
 
-| Target | Limit | Result | Measured by |
-| --- | --- | --- | --- |
-| Setup, all modes, SS with 5% OCV | slack >= 0 | +54.2 ps (func) | sign-off slack |
-| Hold, all modes, SS, TT and FF | slack >= 0 | +8.6 ps (FF) | sign-off slack |
-| Hold at TT, all modes | slack >= 0 | +19.4 ps | own script |
-| Hold buffers and delay cells | < 8% of cell area | 3.98% | own script, hand-off report |
-| SLVT cells | <= 28% | 1.40% | own script |
-| Die area, frozen at RTL freeze | <= 17,290 um2 | 17,289.0 um2 (166.320 x 103.950 um) | sign-off goals |
-| Utilization, aspect | 53% (52 to 54%), 1.6:1 | 52.75%, 1.6000:1 | own script |
-| Clock skew per domain (core, link, fabric) | <= 80 ps | 25.0, 15.3, 16.4 ps | own script |
-| Insertion delay per domain | <= 350 ps | 298.0, 283.2, 295.7 ps | own script |
-| Port registers against the mean arrival | <= 30 ps | 12.7 ps | sign-off clocks |
-| Static IR drop, 2.5 mW per memory | <= 2% per rail | 0.74% (5.2 mV) | sign-off ir |
-| Thermal keep-out after routing | no cell or wire below M6 | 0 cells, 0 signal and 0 supply shapes | own script |
-| DFI lines per core cycle, balanced load | >= 1.0 | 1.0 | testbench |
-| Link flits per cycle, lesser direction | >= 1.0 | 1.0 | testbench |
-| Read-modify-write turnaround | <= 7 cycles | 6 | testbench |
-| Scan chains | 16, <= 800 flops, one domain each | 16, at most 430, one domain each | own script, scan shift simulation |
-| DRC, LVS | no error | 0 DRC markers beyond the stock ones, LVS clean | sign-off drc, lvs |
-| Line and branch coverage | >= 90% each | 99.69% and 99.49% (release 1.0), 99.70% and 99.50% (release 1.1) | sign-off coverage, run r11 |
-| Mutants caught, official draw | >= 85% of 30 and 70% of 20 | 30 of 30 and 20 of 20 in both configurations, 29 of 30 by the design's own bench | sign-off mutants, run r11 |
-| Cells | about 48,000 | 26,509 synthesized from the patched RTL, 32,482 placed (see below) | synthesis |
+| Target | Limit | Release 1.1 (1 GHz) | Release 2.0 (DDR5-8800, 1.1 GHz) | Measured by |
+| --- | --- | --- | --- | --- |
+| Setup, all modes, SS with 5% OCV | slack >= 0 | +54.2 ps (func) | +42.9 ps (func) | sign-off slack |
+| Hold, all modes, SS, TT and FF | slack >= 0 | +8.6 ps (FF) | +6.3 ps (FF) | sign-off slack |
+| Hold at TT, all modes | slack >= 0 | +19.4 ps | +11.6 ps | own script |
+| Hold buffers and delay cells | < 8% of cell area | 3.98% | 4.04% | own script, hand-off report |
+| SLVT cells | <= 28% | 1.40% | 3.37% | own script |
+| Die area, frozen at RTL freeze | <= 17,290 um2 | 17,289.0 um2 (166.320 x 103.950 um) | the same outline, frozen against release 1.0 | sign-off goals, frozen |
+| Utilization, aspect | 53% (52 to 54%), 1.6:1 | 52.75%, 1.6000:1 | 53.17%, 1.6000:1 | own script |
+| Clock skew per domain (core, link, fabric) | <= 80 ps | 25.0, 15.3, 16.4 ps | 28.9, 7.1, 20.8 ps | own script |
+| Insertion delay per domain | <= 350 ps | 298.0, 283.2, 295.7 ps | 303.4, 298.7, 316.4 ps | own script |
+| Port registers against the mean arrival | <= 30 ps | 12.7 ps | 23.0 ps | sign-off clocks |
+| Static IR drop per rail | <= 2% | 0.74% (5.2 mV) at 2.5 mW a memory | 0.82% (5.7 mV) at 2.75 mW a memory | sign-off ir |
+| Crossings, Gray pointer bits | <= one period; 700 ps at DDR5-8800 | within 1,000 ps | within 909 ps, pointer bits 191 ps of 700 | sign-off slack |
+| Thermal keep-out after routing | no cell or wire below M6 | 0 cells, 0 signal and 0 supply shapes | 0 cells, 0 signal and 0 supply shapes | own script |
+| DFI lines per core cycle, balanced load | >= 1.0 | 1.0 | 1.0 | testbench |
+| Link flits per cycle, lesser direction | >= 1.0 | 1.0 | 1.0 | testbench |
+| Read-modify-write turnaround | <= 7 cycles | 6 | 6 (5.454 ns) | testbench |
+| Scan chains | 16, <= 800 flops, one domain each | 16, at most 430, one domain each | 16, at most 430, one domain each | own script, scan shift simulation |
+| DRC, LVS | no error | 0 DRC markers beyond the stock ones, LVS clean | 0 DRC markers beyond the stock ones, LVS clean | sign-off drc, lvs |
+| Line and branch coverage | >= 90% each | 99.69% and 99.49% (release 1.0), 99.70% and 99.50% (release 1.1) | 99.70% and 99.50% | sign-off coverage |
+| Mutants caught, official draw | >= 85% of 30 and 70% of 20 | 30 of 30 and 20 of 20 in both configurations, 29 of 30 by the design's own bench | 30 of 30 and 20 of 20, 29 of 30 by the design's own bench | sign-off mutants |
+| Cells | about 48,000 | 26,509 synthesized from the patched RTL, 32,482 placed (see below) | 26,631 synthesized, 33,158 placed, 160 of them spare cells | synthesis, sign-off size |
 
 The fill puts 29,688 decap cells (6,815.7 um2, about 80.8 pF at TT) into the free sites
 before detailed routing, and fillers into what is left. The ECO of release 1.1 took 24 of
-them out for its 20 cells and put 22 back.
+them out for its 20 cells and put 22 back. The grade's layout has 28,794 decap cells
+(6,761.7 um2, 80.4 pF).
+
+![Routed layout of the DDR5-8800 grade, drawn in the same way](doc/layout_8800.png)
+
+The two pictures are drawn by `make doc_picture` and `make grade_picture` from the routed DEFs.
 
 ## Releases
 
@@ -67,7 +76,31 @@ table that starts from release 1.0's routed layout, and goals on the cells moved
 removed and the nets rerouted. The ECO stage takes 6 s, and `make eco` from the two netlists
 57 s, against 97 s for a full rebuild to GDS.
 
+Release 2.0, the DDR5-8800 grade, builds from release 1.1's patched copy, with the grade's
+own patches from `grade_8800/` applied after release 1.1's (none so far), and is laid out
+afresh into `build/grade` from its own netlist: synthesis at 0.909 ns, then release 1.0's
+stage scripts with the frozen outline and pins, which `make grade` runs in about 90 s. The
+mode constraints are shared between the grades, and `constraints/speed_grade.tcl` sets each
+grade's periods and bounds from `SPEED_GRADE`. Its sign-off configuration,
+`signoff/chipkill_slice_8800.toml`, includes the grade's locked limits, has its own design
+description with every bench run at the grade's clocks, and freezes release 1.0's ports,
+pins, pin order and outline. Releases 1.0 and 1.1 still rebuild to their routed DEFs, md5
+66150a99... and 8ee4374a...
+
 ## Status
+
+Release 2.0, the DDR5-8800 grade, passes its whole sign-off: SIGNOFF PASS for
+`chipkill_slice_8800` in run r14 (31 checks passed; antenna and levels do not apply), and the
+project's own checks pass on its routed database. Its release run, a clean clone through
+`make signoff` and the release bars, is recorded in the Releases table once made. Release 1.1's
+routed database, timed at the grade's clocks with no flow (run r12), failed 31 setup endpoints
+by up to 44.8 ps, on the link parity bits, `sch_kind`, the decoder's gate enable, one encoder
+stage and one DFI output. The grade's own synthesis at 0.909 ns closed every one of them. Its
+first layout missed hold on four scan inputs, because the flow timed the scan ports against
+`clk_core`, and the grade's flow now times them against `test_clk` alone (run r13). The
+grade's review (design review rows 21 to 29) added a 700 ps bound on each Gray pointer bit
+and scan flip-flops among the spare cells (run r14). No RTL patch, floorplan change or ECO was
+needed, and nothing is pending.
 
 Release 1.1 is signed off. Its testbench has since been made to run at the DDR5-8800 grade's
 clocks (run r11), with the RTL, constraints, flow and both routed layouts unchanged. Every
@@ -120,19 +153,32 @@ What stays open or was not checked:
   the first edge after it, as the simulator does. In silicon each step can take one cycle
   more, which the specification states and no test can show.
 * The period sweep of run r11 ran in the project's simulator. Verilator, which the sign-off
-  uses, ran the five pairs of `make bench_speed_grade` only. No sign-off configuration with
-  the grade's 0.909 ns clocks exists yet.
+  uses, ran the five pairs of `make bench_speed_grade` and, since release 2.0, every run of
+  the grade's configuration at 0.909 ns (0.909/0.915 for `reorder`).
 * The "clear cut by the fabric reset" case of `registers` ends "cleared" at every pair run,
   so its other branch is never reached.
 * The sign-off takes the reset bypass of the test modes on its written reason alone.
 * The sign-off's RTL check still rests 106 of 21,540 compare points, in the decoder's
   syndrome registers, on random cycles; the project's own equivalence check proves them.
 * The hold budget's planned split does not hold: most hold cells sit on port input paths,
-  though the total (3.98%) is well inside 8%.
+  though the total (3.98%, and 4.04% at the grade) is well inside 8%.
+* The grade's port-input hold cells still stand ahead of the fan-out where an input also
+  feeds logic (design review row 22). Moving them behind it was not tried, since those paths
+  keep 50 to 60 ps of setup slack at SS.
+* The 700 ps bound on the Gray pointer bits is the grade's. Releases 1.0 and 1.1 keep their
+  constraints, in which the crossing bound of 1,000 ps alone holds the pointers; their routed
+  pointer paths are 171 to 207 ps (release 1.1, the flow's extraction, run r12), with at most
+  26 ps of skew in either domain.
+* Only the official mutant draw ran on the grade's configuration. Its sources are release
+  1.1's, so the six extra draws of run r11 stand for its RTL, but they were not run there.
+* The grade's sign-off RTL check rests 101 of 21,542 compare points, in the decoder's
+  syndrome registers, on random cycles; the project's own equivalence check of the grade
+  proves them.
+* The spare cells' use was not tried: no metal-only fix has been made with them.
 
 The RTL was frozen at commit 4d00885 and changed once after it, at commit 6290ffe, to
 number the reservation table's rows from 0 (see the run record r06). The outline is
-166.320 by 103.950 um (core 162.000 by 101.250 um).
+166.320 by 103.950 um (core 162.000 by 101.250 um), in both grades.
 
 The block has one level, so timing flat across a hierarchy does not apply.
 
@@ -149,6 +195,12 @@ the sign-off's. `doc/integration.rst` is the integration note for the top level:
 release 1.1 changed, the views, pins and supply straps, IR drop share, clocks, port budgets,
 resets, scan chains, thermal keep-out and memory views.
 
+    make grade_handoff
+
+writes the DDR5-8800 grade's views of the same kinds to `build/handoff_8800`, from the
+grade's routed database, with standalone SDCs at the grade's clocks. `doc/integration.rst`
+says what differs for the grade.
+
 ## Building and testing
 
 The test command, which `.ci/run` calls, is
@@ -156,17 +208,20 @@ The test command, which `.ci/run` calls, is
     make ci
 
 It runs the sign-off's lock, design, bench, coverage and mutant checks, the lock, design and
-bench checks of the ECO configuration on the patched copy, the benches outside the sign-off
-(`make bench_extra`), the flow through placement with
+bench checks of the ECO configuration on the patched copy and of the DDR5-8800 grade on its
+copy, the benches outside the sign-off (`make bench_extra`), the flow through placement with
 its own checks and the floorplan check, the early sign-off of the placed layout, and
-equivalence checking of the placed netlist against the RTL.
+equivalence checking of the placed netlist against the RTL, for release 1.0 and for the
+grade.
 
     make signoff
 
 rebuilds every stage from a clean checkout to GDS, runs the project's own checks on the
 routed database (`make checks`) and release 1.0's whole sign-off, then applies the ECO
-(`make eco`), runs the same checks on the ECO database (`make eco_checks`), the ECO's whole
-sign-off and the hand-off.
+(`make eco`), runs the same checks on the ECO database (`make eco_checks`) and the ECO's whole
+sign-off, then builds the DDR5-8800 grade (`make grade`), runs the same checks on it
+(`make grade_checks`) and its whole sign-off, and writes both hand-offs.
+`make grade_baseline` times release 1.1's routed database at the grade's clocks.
 
 Besides the sign-off's own bench, two testbenches wrap the main one: the injection bench,
 which flips stored write-queue bits, and the clock-gate bench, an internal observation that
@@ -198,7 +253,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `build/` is best made a link to a folder 
 | `constraints/` | one SDC per mode, and the flow's own repair constraints |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and hand-off scripts |
 | `scripts/`, `tests/` | the project's own checks and their bad inputs |
-| `signoff/` | sign-off configurations of release 1.0 and of the ECO, and the locked limits |
+| `signoff/` | sign-off configurations of release 1.0, of the ECO and of the DDR5-8800 grade, and the locked limits |
 | `eco/` | the RTL, testbench and model patches of release 1.1, and its design description |
+| `grade_8800/` | the DDR5-8800 grade's design description, and its RTL patches (none so far) |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | the tool include, the synthesis script and the tool notes |
