@@ -148,3 +148,13 @@ come from the flow's own reports, sign-off figures from the sign-off report.
      - 0
      - 0
      - 4,858.5
+   * - r15 release 2.0 (DDR5-8800 grade)
+     - e843642
+     - clean clone, the three sign-offs in ``make signoff``, SIGNOFF PASS each; the grade's
+       with the release bars, SIGNOFF PASS; both hand-offs
+     - +42.9 (grade, func SS)
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0
+     - 4,858.5

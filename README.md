@@ -19,10 +19,13 @@ The release 1.1 column gives the figures of the sign-off run r08 of the ECO data
 commit 9f157cf (`runs/r08_eco_error_response.rst`) and the project's own checks on the same
 database. Run r09 rebuilt the release commit 3061809 from a clean clone into the same routed
 layouts, byte for byte, and so did runs r10 and r11 (commits cbd1398 and 7f5f97d), which
-changed only the tests and documents, and release 2.0's runs r13 and r14. Its testbench's figures (runs, bench time, coverage and mutants) are those of run
+changed only the tests and documents, and release 2.0's clean-clone run r15 (commit
+e843642). Its testbench's figures (runs, bench time, coverage and mutants) are those of run
 r11 (`runs/r11_speed_grade_bench.rst`). The release 2.0 column gives the figures of the
 DDR5-8800 grade's sign-off run r14 on commit dc18871 (`runs/r14_grade_signoff.rst`), the
-project's own checks on the same routed database and its hand-off. The memory views are
+project's own checks on the same routed database and its hand-off. Run r15 rebuilt release
+2.0's commit e843642 from a clean clone into the same routed layout, with the same sign-off
+figures (`runs/r15_release_2_0.rst`). The memory views are
 estimates scaled from the kit's typical single-port abstract, so every figure that involves
 the memories is an estimate.
 
@@ -65,6 +68,7 @@ The two pictures are drawn by `make doc_picture` and `make grade_picture` from t
 | --- | --- | --- | --- |
 | 1.0 | c840d38 | run r07: a clean clone, `make signoff` and `signoff run --release`, SIGNOFF PASS | first release |
 | 1.1 | 3061809 | run r09: a clean clone, `make signoff` and `signoff run --release` on the ECO configuration, SIGNOFF PASS | the AHB-Lite ERROR response, as an ECO on release 1.0's routed layout |
+| 2.0 | e843642 | run r15: a clean clone, `make signoff` (SIGNOFF PASS for all three configurations) and `signoff run --release` on the grade's configuration, SIGNOFF PASS | the DDR5-8800 speed grade, `clk_core` and `clk_lnk` at 0.909 ns, laid out afresh in the same outline and pins |
 
 A release is named by its commit. Release 1.1 keeps release 1.0's RTL, tests and scripts as
 they are, so `make` still rebuilds release 1.0's routed database byte for byte. The change is
@@ -91,8 +95,10 @@ pins, pin order and outline. Releases 1.0 and 1.1 still rebuild to their routed 
 
 Release 2.0, the DDR5-8800 grade, passes its whole sign-off: SIGNOFF PASS for
 `chipkill_slice_8800` in run r14 (31 checks passed; antenna and levels do not apply), and the
-project's own checks pass on its routed database. Its release run, a clean clone through
-`make signoff` and the release bars, is recorded in the Releases table once made. Release 1.1's
+project's own checks pass on its routed database. Run r15 made the release from a clean clone
+of commit e843642: `make signoff` gave SIGNOFF PASS for all three configurations and rebuilt
+the three routed DEFs byte for byte (releases 1.0 and 1.1 as released, the grade as in r14),
+and the release bars gave SIGNOFF PASS on the grade. Release 1.1's
 routed database, timed at the grade's clocks with no flow (run r12), failed 31 setup endpoints
 by up to 44.8 ps, on the link parity bits, `sch_kind`, the decoder's gate enable, one encoder
 stage and one DFI output. The grade's own synthesis at 0.909 ns closed every one of them. Its
