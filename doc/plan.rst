@@ -414,7 +414,9 @@ change is written into this section with its reason, and so far there is none.
 
 The grade is synthesized at 0.909 ns from its own copy of the RTL. The same floorplan script
 then applies the frozen outline and the same pins, and scan, clock trees, routing, fill and GDS
-follow into the grade's own build folder.
+follow into the grade's own build folder. The grade's sign-off runs every run of the testbench,
+the clock-gate testbench and the injection testbench with both clocks at 0.909 ns, except
+``reorder``, whose link clock is 0.915 ns so that the two clocks drift.
 
 Spare cells
 ~~~~~~~~~~~
