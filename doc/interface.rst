@@ -588,7 +588,9 @@ These are the disallowed transfers:
 A disallowed transfer changes no register and starts no command, and its read data are zero.
 Every other transfer is answered OKAY, and ``ahb_hresp`` is low in every cycle that is not in
 the data phase of a disallowed transfer, from reset on.
-A write of CONTROL while STATUS.BUSY is set is allowed: it is ignored and answered OKAY.
+In releases 1.1 and 2.0 a write of CONTROL while STATUS.BUSY is set is allowed: it is ignored
+and answered OKAY. From release 2.1 it is refused with the ERROR response (see CONTROL while
+BUSY, from release 2.1).
 A fabric reset abandons the transfer in progress.
 The slave goes on as usual up to the second ``clk_fab`` edge after ``rst_fab_n`` falls (the
 first in test mode), and from that edge ``ahb_hreadyout`` is high and ``ahb_hresp`` low.
@@ -603,8 +605,9 @@ Release 1.0 answered every transfer OKAY and read unmapped words as zero.
 ========== =============== ====== ==============================================================
 Offset     Name            Access Function
 ========== =============== ====== ==============================================================
-0x000      ID              RO     0x434B_0001
-0x004      CONTROL         WO     bit 0 SNAPSHOT, bit 1 CLEAR. Ignored while STATUS.BUSY is set
+0x000      ID              RO     0x434B_0001 in releases 1.0 to 2.0, 0x434B_0002 from release 2.1
+0x004      CONTROL         WO     bit 0 SNAPSHOT, bit 1 CLEAR. Ignored while STATUS.BUSY is set,
+                                  and from release 2.1 refused with the ERROR response
 0x008      STATUS          RO     bit 0 BUSY (a command is in progress), bit 1 LANES8 (LANES = 8)
 0x040      CORRECTED0      RO     codewords corrected on subchannel 0
 0x044      CORRECTED1      RO     codewords corrected on subchannel 1
@@ -624,7 +627,8 @@ Snapshot handshake and BUSY
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A CONTROL write starts a command when bit 0 or bit 1 of its data is set and BUSY is clear in
-the last cycle of its data phase.
+the last cycle of its data phase. From release 2.1 it must also not have been refused at its
+address phase (see CONTROL while BUSY, from release 2.1).
 A write with both bits zero starts nothing and leaves BUSY as it was.
 Below, W is the ``clk_fab`` edge that ends the data phase of a write that starts a command,
 the edge at which its data are taken.
@@ -679,6 +683,85 @@ and it is set again only by a command.
 A shorter reset could end while the core side still holds its acknowledge. BUSY would then be
 set from the end of the reset until the acknowledge is seen low, and no command could start
 meanwhile.
+
+CONTROL while BUSY, from release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 makes a CONTROL write that BUSY keeps from starting a command a disallowed transfer,
+so that a driver can tell that its snapshot or clear was dropped. Releases 1.0, 1.1 and 2.0
+answer such a write OKAY and ignore it.
+
+Let a be the ``clk_fab`` edge that takes the write's address phase, so that cycle a - 1 is the
+address phase and cycles a and a + 1 are the data phase. The write is refused when either
+holds:
+
+* STATUS.BUSY is set in cycle a - 1, that is BUSY as the registers hold it just before edge a;
+* a command starts at edge a itself, which is the edge that ends the data phase of an earlier
+  CONTROL write that starts a command.
+
+BUSY is therefore sampled at edge a, and a command that starts at that same edge counts as
+BUSY. The decision is taken at edge a, from the address phase alone, so it waits neither for
+the write data nor for the last cycle of the data phase, and it does not depend on the data:
+a refused write whose data bits are both zero is answered ERROR too.
+
+A refused write gets the ERROR response over both cycles of its data phase: ``ahb_hresp`` is
+high in cycles a and a + 1, with ``ahb_hreadyout`` low in cycle a and high in cycle a + 1, as
+for every disallowed transfer. It starts no command and changes no register: the request,
+the command, BUSY, the counter registers and every step of the snapshot handshake go on as
+if the write had not been made.
+
+A CONTROL write that is not refused is answered OKAY, and it starts its command at edge a + 2
+(edge W of the handshake below) when bit 0 or bit 1 of its data is set. BUSY is then clear in
+cycle a - 1 and no command starts at edge a. None can start at edge a + 1, which falls inside
+the write's own wait state, and only a command sets BUSY, so BUSY stays clear up to edge a + 2.
+The check of BUSY in the last cycle of the data phase, which releases 1.0 to 2.0 make, stays;
+it can only matter after a fabric reset shorter than the required 32 cycles, which may leave
+the core side's acknowledge to rise late (see Snapshot handshake and BUSY). Under the required
+reset a CONTROL write therefore gets ERROR exactly when BUSY keeps it from starting a command.
+
+A STATUS read taken at edge r returns BUSY as it is in cycle r, after edge r. A read that shows
+BUSY clear therefore means that BUSY fell by edge r, and a CONTROL write taken at any later edge
+is allowed unless a command has started in between.
+
+The cases, cycle by cycle, for a CONTROL write whose address phase is taken at edge a:
+
+=============================================== ================================================
+Case                                            Outcome from release 2.1
+=============================================== ================================================
+BUSY set in cycle a - 1 and falling at edge     refused: ``ahb_hresp`` high in cycles a and
+a + 1 or a + 2, inside the data phase           a + 1, and no command starts at a + 2. Release
+                                                2.0 answered OKAY and started the command at
+                                                a + 2 when BUSY fell at a + 1
+a write taken at the edge at which BUSY falls   refused, since BUSY is set in cycle a - 1. A STATUS
+(BUSY set in cycle a - 1, clear in cycle a)     read taken at edge a would show BUSY clear. The
+                                                next transfer, taken at a + 2 at the earliest, is
+                                                a CONTROL write that is allowed
+back-to-back CONTROL writes: the first taken    the first is allowed and starts its command at
+at a - 2 with BUSY clear and a data bit set,    edge a; the second is refused, since a command
+the second taken at a, in the first one's       starts at edge a, and starts nothing. Every further
+second data-phase cycle                         CONTROL write is refused until a write is taken
+                                                at an edge after BUSY has fallen. If the first
+                                                write's data bits are both zero, it starts nothing
+                                                and the second is allowed
+back-to-back CONTROL writes, the first refused  the second, taken at a, is refused when BUSY is
+                                                set in cycle a - 1; it is allowed when BUSY fell
+                                                at edge a - 1 or earlier
+a STATUS read right behind the CONTROL write,   behind an allowed write that starts a command,
+taken at edge a + 2                             BUSY set, as the handshake gives it; behind an
+                                                allowed write whose data bits are zero, BUSY
+                                                clear; behind a refused write, BUSY as the
+                                                handshake in progress leaves it in cycle a + 2,
+                                                set unless it fell at edge a + 1 or a + 2
+``rst_fab_n`` falls in cycle a or a + 1, inside  the slave goes on up to the second ``clk_fab``
+the ERROR response of a refused write           edge after the fall, so both cycles of the ERROR
+                                                response stay whole; from that edge
+                                                ``ahb_hreadyout`` is high, ``ahb_hresp`` low, and
+                                                the request and BUSY are clear. The refused write
+                                                has started nothing
+``rst_fab_n`` falls in cycle a - 1, the         the write is still taken at edge a, and its ERROR
+address phase of a write that BUSY refuses      response is cut after its first cycle, as for any
+                                                disallowed transfer (release 1.1). It starts nothing
+=============================================== ================================================
 
 Test
 ----
@@ -740,11 +823,13 @@ read data with no tag                                     dropped and counted
 a link flit when the queue is full, also in the cycle     ``lnk_in_ready`` is low, so it does not transfer
 right after the second flit of the line that fills it
 a counter read during a clear                             returns the last snapshot, unchanged
-CONTROL written while BUSY                                ignored, and answered OKAY
+CONTROL written while BUSY                                ignored, and answered OKAY in releases 1.0 to 2.0;
+                                                          refused with the ERROR response from release 2.1
 a STATUS read right behind the CONTROL write that starts  BUSY set, as the snapshot handshake gives it
 a command
-a CONTROL write whose data phase spans the fall of BUSY   starts a command only if BUSY is clear in the last cycle
-                                                          of its data phase
+a CONTROL write whose data phase spans the fall of BUSY   releases 1.0 to 2.0: starts a command only if BUSY is
+                                                          clear in the last cycle of its data phase. Release 2.1:
+                                                          refused, since BUSY was set at its address phase
 a disallowed transfer (release 1.1)                       ERROR response over both data-phase cycles; no register
                                                           changes, no command starts and the read data are zero
 a disallowed transfer right after an allowed one, or the  each transfer gets its own response: the ERROR response

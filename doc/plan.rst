@@ -4,7 +4,8 @@ Chipkill slice specification
 The chipkill slice sits between the host link and one DDR5-8000 channel of a CXL memory
 expander, which has four such slices.
 Release 2.0, a speed grade for DDR5-8800 channels, keeps the function and outline of release
-1.1 (see DDR5-8800 speed grade).
+1.1 (see DDR5-8800 speed grade). Release 2.1 changes two rules of the AHB-Lite registers by a
+metal-only ECO on release 2.0's routed layout, with its spare cells (see Release 2.1).
 The channel has two subchannels of ten x4 devices each.
 The slice takes 64-byte write lines from the link, keeps them in a write queue, corrects every
 DRAM read with a Reed-Solomon code that survives the loss of a whole device, merges partial
@@ -485,6 +486,144 @@ placement or global route (threshold voltage and sizing, where the port-input ho
 the clock tree within its rules, the placement of the port registers and stages), and a
 scripted ECO on the routed database for the last violations. The run records from r12 onward
 hold the grade's closure runs.
+
+Release 2.1: a metal-only ECO
+-----------------------------
+
+Release 2.1 changes two rules of the AHB-Lite registers on release 2.0's routed layout, as a
+fix after tape-out would: only metal and via masks change, and every gate of the fix is one
+of the spare cells that release 2.0 holds.
+
+The change
+~~~~~~~~~~
+
+* A CONTROL write whose address phase finds STATUS.BUSY set, or that is taken at the edge at
+  which another CONTROL write starts a command, is a disallowed transfer. It gets the ERROR
+  response over both cycles of its data phase and starts no command, whatever its data.
+  BUSY is sampled at the edge that takes the address phase, from the registers as they are
+  before it, so the decision waits neither for the write data nor for the last cycle of the
+  data phase. The interface document gives the rule and its cases cycle by cycle (CONTROL
+  while BUSY, from release 2.1). Releases 1.0 to 2.0 ignore such a write and answer OKAY.
+* ID reads 0x434B_0002, so that software can tell which rule it has. Releases 1.0, 1.1 and 2.0
+  keep 0x434B_0001.
+
+Every other rule of release 2.0, which is release 1.1's function, stands. In the RTL the
+change is one term more in the decode that sets ``ahb_hresp`` (a CONTROL write is allowed only
+with BUSY clear and no command starting), the start of a command also needs ``ahb_hresp`` low,
+and the ID constant. The start keeps its check of BUSY in the last cycle of the data phase.
+Under the required fabric reset of 32 cycles that check never decides, since BUSY cannot rise
+inside the data phase of a write that was allowed: only a command sets BUSY, and none can
+start at the edge inside the wait state. The ECO keeps the check because the start gate of
+release 2.0 already holds it.
+
+Masks
+~~~~~
+
+Only M1, V1, M2, V2, M3, V3 and M4 may change. Every base layer stays as in release 2.0: the
+wells, diffusion, gates, contacts and everything inside the cells, which the sign-off checks
+as the same cells, fill and decaps included, in the same places. V4 and every layer above it
+(M5 to M9 and their vias) stay as in release 2.0 too, so that the fix needs at most seven new
+masks. No cell is added, removed, moved or resized, and the clock trees and the scan chains
+stay as they are, since the fix needs no flip-flop.
+
+Mapping onto spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+No tool computes the patch. It is written by hand as a function of nets that release 2.0's
+layout already has (``eco/release_2_1/patch.sv``), and ``eco/release_2_1/taps.tcl`` names each
+of those nets by a pin of release 2.0's database, with the pin's cell master, and the pins that
+each new output takes over:
+
+================================= ====================================================
+Patch output                      Function, and the pin that it takes over
+================================= ====================================================
+ID bit 0                          D of ``ahb_hrdata[0]`` XOR the ID load term (release 2.0
+                                  loads a 1 into bit 0 on every ID read); D of
+                                  ``ahb_hrdata[0]``
+ID bit 1                          D of ``ahb_hrdata[1]`` OR the ID load term; D of
+                                  ``ahb_hrdata[1]``
+start of a command                release 2.0's data-phase term AND ``ahb_hresp`` low; input A
+                                  of the five-input AND that gates the start
+refusal of a CONTROL write        ``ahb_haddr[3]`` OR the start of a command OR BUSY (NAND
+                                  of the request's and the acknowledge's inverted outputs),
+                                  in place of ``ahb_haddr[3]`` in the OA21 that refuses
+                                  writes of the other words below 0x010
+================================= ====================================================
+
+Synthesis maps this function onto the spare cells' types alone (every other cell barred) and
+gives six gates: AND2x2, XOR2x1, NAND2x1 and three OR2x2. The ECO stage then gives each gate
+the nearest group, from the group's centre to the mean of the cells that the gate joins, that
+still has a free cell of its type. The equivalence check proves the patched layout's netlist
+equal to the patched RTL's netlist, which is the sign-off's synthesized netlist.
+
+Only nets that have no shape on V4 or above may be tapped, since each changed net is routed
+again below V4. Two nets that would have served, the request's non-inverted output and the
+inverter of ``ahb_hresp`` that drives its port, reach M5, so the patch takes the inverted
+outputs of the registers instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 16 34
+
+   * - Group
+     - Cells taken
+     - Distance to the cells that each gate joins
+     - Left in the group (16 cells and the tie cell)
+   * - 4 (middle row, west)
+     - ``spare_4_and2x2_0``, ``spare_4_xor2x1_0``, ``spare_4_or2x2_0``, ``spare_4_nand2x1_0``
+     - 23 to 25 um
+     - 12: INVx2 2, BUFx2 2, NAND2x1 1, NOR2x1 2, AOI22x1 1, OAI22x1 1, SDFHx1 2
+   * - 0 (south row, west)
+     - ``spare_0_or2x2_0``: ``ahb_haddr[3]`` OR the start
+     - 50 um
+     - 15: every cell but the OR2x2
+   * - 5 (middle row, second column)
+     - ``spare_5_or2x2_0``: the last OR, into the OA21
+     - 64 um
+     - 15: every cell but the OR2x2
+   * - 1 to 3, 6 to 9
+     - none
+     - none
+     - 16 each
+
+The AHB-Lite registers sit at the west edge of the core, about 20 um from group 4. Only one
+OR2x2 stands in each group, so the second and third OR come from groups 0 and 5. At the 2.0 ns
+``clk_fab`` period those distances cost little: the longest new route is some 75 um on M2 to
+M4, against 940 ps of budget after the port's 1,000 ps. Hold on the new paths grows with the
+wire.
+
+ECO stage
+~~~~~~~~~
+
+``make grade_eco`` runs the stage on release 2.0's routed database, in three sessions of the
+router and a splice:
+
+1. The netlist step finds every object by query: the taps by instance and pin, checked against
+   their masters; the spare groups by name, each with the net of its tie cell; and a free
+   cell, one whose inputs all sit on its group's tie net and whose output has no net. Each gate
+   takes its cell, its inputs move from the tie net to their nets, and its output joins the
+   pins that it takes over. The stage fails if a changed net has a shape on V4 or above. It
+   writes a DEF in which the changed nets have lost their wires and every other net keeps its
+   own, and the table of spare cells used and left in each group.
+2. A scratch session from that DEF makes every other net special, which the routers leave
+   alone; a net whose wires reach into the window 20 um around the changed nets keeps all its
+   shapes as special wires, which bound the new routes. The changed nets are routed on M2 to M4.
+3. The routed changed nets are spliced into the DEF of the first step, with checks that each
+   joins the same pins and uses no metal or via above M4.
+4. The spliced DEF is read into a database of its own and checked whole: placement, supplies,
+   the keep-out, open wiring and the router's design rules. Then come the netlist, the
+   parasitics, the timing tables and the GDS, as after the flow's last stage.
+
+Sign-off
+~~~~~~~~
+
+``signoff/chipkill_slice_8800_eco.toml`` (name ``chipkill_slice_8800-eco``) includes the grade's
+locked limits and has its own design description of the patched copy, with every bench at the
+grade's clocks as in release 2.0. Its frozen table starts from release 2.0's routed DEF and
+keeps the base layers, the ports, pins, pin order and outline, the layers V4 to M9, and the
+clock trees. Its goals allow no cell added, removed, moved or resized, and no more rerouted
+nets than the patch needs. The testbench's release 2.1 cases are in a patch of their own, with
+the model's new rule and ID.
 
 Test
 ----
