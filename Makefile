@@ -231,5 +231,6 @@ FORCE:
 
 include eco.mk
 include grade.mk
+include release_2_1.mk
 include checks.mk
 include ci.mk

@@ -13,19 +13,22 @@ set_propagated_clock [all_clocks]
 set parasitics [load_parasitics $::env(SPEF)]
 
 # PATHS OF THE ECO
-# Every path through an output of a new cell, and every path into a new register.
-set registers [get_cells $::env(REGISTERS)]
-set cells [concat [get_cells -quiet eco_cell_*] $registers]
-if {[llength $registers] == 0 || [llength $cells] == [llength $registers]} {
+# Every path through an output of an ECO cell (eco_cell_* unless CELLS names them), and every
+# path into a new register, if REGISTERS names any.
+set register_names [from_env REGISTERS ""]
+set registers [expr {$register_names eq "" ? {} : [get_cells $register_names]}]
+set cells [concat [get_cells -quiet [from_env CELLS eco_cell_*]] $registers]
+if {[llength $cells] == [llength $registers]} {
   check_fail "no ECO cells in $::env(DB)"
 }
 set outputs [get_pins -of_objects $cells -filter "direction == output"]
-set inputs [get_pins -of_objects $registers -filter "direction == input"]
+set inputs [get_pins -quiet -of_objects $registers -filter "direction == input"]
 puts "mode $mode at $corner, parasitics $parasitics"
 foreach side {max min} {
-  set paths [concat \
-    [find_timing_paths -path_delay $side -through $outputs -group_path_count 5 -endpoint_path_count 1] \
-    [find_timing_paths -path_delay $side -to $inputs -group_path_count 5 -endpoint_path_count 1]]
+  set paths [find_timing_paths -path_delay $side -through $outputs -group_path_count 5 -endpoint_path_count 1]
+  if {[llength $inputs] > 0} {
+    lappend paths {*}[find_timing_paths -path_delay $side -to $inputs -group_path_count 5 -endpoint_path_count 1]
+  }
   if {[llength $paths] == 0} {
     check_fail "no $side path of the ECO in mode $mode"
   }
