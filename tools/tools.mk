@@ -1,8 +1,6 @@
 # SYNTHESIS
 SYNTH_TOOL := gatesyn
 synth_run = $(SYNTH_TOOL) tools/synth.tcl > $(1) 2>&1
-# The patch of a metal-only ECO, $(1), mapped onto the spare cells' types into $(2)
-patch_synth_run = $(SYNTH_TOOL) tools/patch_synth.tcl $(1) $(2) > $(3) 2>&1
 
 # PLACE AND ROUTE
 # The layout scripts are plain OpenROAD Tcl. -no_init keeps a user's start-up file out.
