@@ -220,6 +220,7 @@ check_floorplan: $(PNR_DIR)/3_place.def
 
 test: $(PNR_DIR)/1_floorplan.odb
 	sh tests/run_checks.sh
+	sh tests/splice_checks.sh
 	$(call pnr_run,$(PNR_DIR)/test_flow_checks.log,tests/flow_checks.tcl) || \
 	  { grep -E '^(pass|FAIL)' $(PNR_DIR)/test_flow_checks.log; exit 1; }
 	@grep -E '^(pass|FAIL)|passed' $(PNR_DIR)/test_flow_checks.log

@@ -6,12 +6,13 @@ SIGNOFF_OUT := $(BUILD)/signoff
 
 # CONTINUOUS INTEGRATION
 # The function checks (coverage since RTL freeze), the lock, design and bench checks of the
-# ECO configuration on the patched copy and of the DDR5-8800 grade on its copy, the benches
-# outside the sign-off, the flow through placement with its own checks, the early sign-off of
-# the placed layout and equivalence of the placed netlist, for release 1.0 and for the grade.
+# ECO configuration on the patched copy, of the DDR5-8800 grade on its copy and of release 2.1
+# on its copy, the benches outside the sign-off, the flow through placement with its own
+# checks, the early sign-off of the placed layout and equivalence of the placed netlist, for
+# release 1.0 and for the grade.
 # Every step runs even after a failure, and the count is taken from their exit codes.
-CI_STEPS := tools_present signoff_function eco_signoff_function grade_signoff_function bench_extra place \
-  check_floorplan test signoff_early equiv_placed grade_place grade_signoff_early grade_equiv_placed
+CI_STEPS := tools_present signoff_function eco_signoff_function grade_signoff_function grade_eco_signoff_function \
+  bench_extra place check_floorplan test signoff_early equiv_placed grade_place grade_signoff_early grade_equiv_placed
 
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
@@ -39,8 +40,9 @@ signoff_early: $(PNR_DIR)/3_place.def
 # SIGN-OFF
 # Release 1.0's layout, the project's own checks on its routed database and its sign-off;
 # then the ECO of release 1.1 on that database, the same checks on the ECO database and the
-# ECO's sign-off; then the DDR5-8800 grade's layout, its checks and its sign-off. The hand-offs
-# of release 1.1 and of the grade come last, since their timing checks compare with the
+# ECO's sign-off; then the DDR5-8800 grade's layout, its checks and its sign-off; then release
+# 2.1's metal-only ECO on the grade's routed database, its checks and its sign-off. The
+# hand-offs of releases 1.1, 2.0 and 2.1 come last, since their timing checks compare with the
 # sign-off's figures. A failed step stops the target.
 signoff: route gds
 	$(MAKE) checks DB=$(PNR_DIR)/6_final.odb
@@ -51,8 +53,12 @@ signoff: route gds
 	$(MAKE) grade
 	$(MAKE) grade_checks
 	$(MAKE) grade_signoff_run
+	$(MAKE) grade_eco
+	$(MAKE) grade_eco_checks
+	$(MAKE) grade_eco_signoff_run
 	$(MAKE) handoff
 	$(MAKE) grade_handoff
+	$(MAKE) grade_eco_handoff
 
 SIGNOFF_FLAGS ?=
 signoff_run: views_rebuilt

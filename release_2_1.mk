@@ -1,8 +1,7 @@
 # RELEASE 2.1: A METAL-ONLY ECO ON RELEASE 2.0'S ROUTED LAYOUT
 # The patches in eco/release_2_1 are applied to a copy of the grade's sources, which is
-# synthesized on its own for the sign-off's netlist. The patch itself is a function of release
-# 2.0's nets, mapped onto the spare cells' types, and the ECO stage joins it to release 2.0's
-# routed database through its spare cells, in build/grade_eco.
+# synthesized on its own for the sign-off's netlist. The gate-level patch (patch.v) is joined
+# to release 2.0's routed database through its spare cells, in build/grade_eco.
 R21 := eco/release_2_1
 R21_BUILD := $(BUILD)/grade_eco
 R21_SRC := $(R21_BUILD)/src
@@ -13,14 +12,13 @@ R21_RTL_FILES = $(addprefix $(R21_SRC)/,$(RTL_FILES))
 R21_CONFIG := signoff/chipkill_slice_8800_eco.toml
 R21_LAYOUT := $(R21_PNR)/7_eco
 R21_VARS = BUILD=$(R21_BUILD) RTL_FILES="$(R21_RTL_FILES)" SPEED_GRADE=$(GRADE)
-R21_MAPPED := $(R21_BUILD)/patch/chipkill_slice_patch.v
+R21_MAPPED := $(R21)/patch.v
 
 # Only M1 to M4 and their vias may change.
 R21_TOP_LAYER := M4
 R21_HELD_FROM := V4
-R21_WINDOW_UM := 20
 
-.PHONY: grade_eco_sources grade_eco_synth grade_eco_patch grade_eco grade_eco_checks grade_eco_signoff_run \
+.PHONY: grade_eco_sources grade_eco_synth grade_eco grade_eco_checks grade_eco_signoff_run \
   grade_eco_signoff_function grade_eco_handoff grade_eco_picture
 
 # PATCHED COPY
@@ -42,28 +40,16 @@ $(R21_SRC)/applied: $(R21_STAMPS)/sources.sha
 grade_eco_synth: $(R21_SRC)/applied
 	@$(MAKE) --no-print-directory synth $(R21_VARS)
 
-# MAPPED PATCH
-grade_eco_patch: $(R21_MAPPED)
-
-$(R21_STAMPS)/patch.sha: FORCE
-	@scripts/stamp.sh $@ $(R21)/patch.sv tools/patch_synth.tcl $(COMMON) SPEED_GRADE=$(GRADE)
-
-$(R21_MAPPED): $(R21_STAMPS)/patch.sha
-	@mkdir -p $(dir $@)
-	SPEED_GRADE=$(GRADE) $(call patch_synth_run,$(R21)/patch.sv,$@,$(dir $@)patch.log) \
-	  || { tail -5 $(dir $@)patch.log; exit 1; }
-	@grep -E '^ +[0-9]+ +[0-9.]+ +[A-Z]' $(dir $@)patch.log
-
 # ECO STAGE
 # Three sessions and a splice: the netlist on release 2.0's database, the changed nets routed
 # in a scratch session from its DEF, the routed nets spliced into that DEF, and the result read
 # and checked whole. The scan chains stay as release 2.0 has them.
 grade_eco: $(R21_LAYOUT)_modes.txt $(R21_LAYOUT).gds $(R21_LAYOUT)_paths_eco.txt
 
-$(R21_STAMPS)/eco.sha: $(R21_MAPPED) $(GRADE_LAYOUT).odb FORCE
+$(R21_STAMPS)/eco.sha: $(GRADE_LAYOUT).odb FORCE
 	@scripts/stamp.sh $@ $(R21_MAPPED) $(R21)/taps.tcl $(GRADE_LAYOUT).odb $(GRADE_PNR)/scan_chains.txt \
 	  flow/spare_eco.tcl flow/spare_eco_route.tcl flow/spare_eco_final.tcl scripts/splice_routes.py $(AFTER_TREE) \
-	  SPEED_GRADE=$(GRADE) R21_TOP_LAYER=$(R21_TOP_LAYER) R21_HELD_FROM=$(R21_HELD_FROM) R21_WINDOW_UM=$(R21_WINDOW_UM)
+	  SPEED_GRADE=$(GRADE) R21_TOP_LAYER=$(R21_TOP_LAYER) R21_HELD_FROM=$(R21_HELD_FROM)
 
 r21_session = BUILD=$(R21_BUILD) SPEED_GRADE=$(GRADE) $(1) $(call pnr_run,$(R21_PNR)/$(2).log,flow/$(2).tcl) \
 	  || { grep -h '^FLOW CHECK\|ERROR\|^Error' $(R21_PNR)/$(2).log; exit 1; }
@@ -74,7 +60,7 @@ $(R21_LAYOUT).odb: $(R21_STAMPS)/eco.sha
 	$(call r21_session,START_DB=$(GRADE_LAYOUT).odb PATCH=$(R21_MAPPED) TAPS=$(R21)/taps.tcl \
 	  HELD_FROM=$(R21_HELD_FROM),spare_eco)
 	@grep '^eco:' $(R21_PNR)/spare_eco.log
-	$(call r21_session,ECO_TOP_LAYER=$(R21_TOP_LAYER) ECO_WINDOW_UM=$(R21_WINDOW_UM),spare_eco_route)
+	$(call r21_session,ECO_TOP_LAYER=$(R21_TOP_LAYER),spare_eco_route)
 	@grep '^eco route:' $(R21_PNR)/spare_eco_route.log
 	python3 scripts/splice_routes.py $(R21_PNR)/7_eco_edit.def $(R21_PNR)/7_eco_route.def $(R21_PNR)/7_eco_nets.txt \
 	  $(R21_TOP_LAYER) $(R21_LAYOUT).def
@@ -110,6 +96,29 @@ $(R21_LAYOUT)_paths_eco.txt: $(R21_STAMPS)/paths.sha
 	  grep -E '^(func|shift|capture) ' $@.log; \
 	done; done > $@
 	@cat $@
+
+# BEFORE AND AFTER
+# Slack at the endpoints of the changed logic and at the scan inputs on the tapped register
+# outputs, in release 2.0 and in the ECO, in every mode and corner, for the run record
+R21_ENDPOINTS := u_ahb_registers.ahb_hresp$$_DFFE_PP_/D u_ahb_registers.snapshot_req$$_DFFE_PP_/D \
+  u_ahb_registers.snapshot_cmd[0]$$_DFFE_PP_/D u_ahb_registers.snapshot_cmd[1]$$_DFFE_PP_/D \
+  u_ahb_registers.ahb_hrdata[0]$$_DFFE_PP_/D u_ahb_registers.ahb_hrdata[1]$$_DFFE_PP_/D \
+  u_ahb_registers.word_q[7]$$_DFFE_PP_/SI u_ahb_registers.snapshot_req$$_DFFE_PP_/SI \
+  u_ahb_registers.ahb_hrdata[4]$$_DFFE_PP_/SI
+
+.PHONY: grade_eco_compare
+grade_eco_compare: grade_eco
+	@for layout in $(GRADE_LAYOUT) $(R21_LAYOUT); do for mode in $(MODES); do for corner in $(CORNERS); do \
+	  MODE=$$mode CORNER=$$corner DB=$$layout.odb SPEF=$$layout.spef ENDPOINTS='$(R21_ENDPOINTS)' SPEED_GRADE=$(GRADE) \
+	    $(call pnr_script,$(THREADS),scripts/eco_paths.tcl) > $(R21_PNR)/compare.log 2>&1 \
+	    || { grep FAIL $(R21_PNR)/compare.log; exit 1; }; \
+	  grep -E '^(func|shift|capture) ' $(R21_PNR)/compare.log | sed "s|^|$$(basename $$layout) |"; \
+	done; done; done > $(R21_PNR)/7_eco_compare.txt
+	@python3 -c 'import sys, collections; rows = collections.OrderedDict(); \
+	  [rows.setdefault(tuple(w[1:4] + [w[5]]), {}).__setitem__(w[0], w[4]) for w in (l.split() for l in open(sys.argv[1]))]; \
+	  print("%-7s %-2s %-5s %9s %9s  %s" % ("mode", "co", "side", "2.0", "2.1", "endpoint")); \
+	  [print("%-7s %-2s %-5s %9s %9s  %s" % (k[0], k[1], k[2], v.get("6_final", "-"), v.get("7_eco", "-"), k[3])) for k, v in rows.items()]' \
+	  $(R21_PNR)/7_eco_compare.txt
 
 # CHECKS AND SIGN-OFF
 grade_eco_checks: grade_eco grade_eco_sources

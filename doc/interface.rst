@@ -680,14 +680,20 @@ The core side lowers its acknowledge at most 2 Tfab + 3 Tcore after ``rst_fab_n`
 the fabric side samples the acknowledge again once it leaves reset.
 After a reset of the required 32 cycles BUSY therefore reads clear from the first transfer,
 and it is set again only by a command.
-A shorter reset could end while the core side still holds its acknowledge. BUSY would then be
-set from the end of the reset until the acknowledge is seen low, and no command could start
-meanwhile.
+A fabric reset abandons the fabric side of a command in progress. The core side carries the
+command out if it has seen the request before the reset clears it: it copies the counters and
+clears them if CLEAR is set, and the next snapshot shows the counters after that. The counter
+registers read zero after the reset in either case.
+A reset that falls and rises between two ``clk_fab`` edges can end while the core side still
+holds its acknowledge. The fabric side's synchronized copy of the acknowledge then rises after
+the reset and sets BUSY until the copy falls again, and no command can start meanwhile. From
+release 2.1, a CONTROL write taken while that copy rises can be answered OKAY and still start
+no command. Every reset that spans a ``clk_fab`` edge ends after the acknowledge has fallen.
 
 CONTROL while BUSY, from release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.1 makes a CONTROL write that BUSY keeps from starting a command a disallowed transfer,
+Release 2.1 refuses a CONTROL write while a command is in progress, as a disallowed transfer,
 so that a driver can tell that its snapshot or clear was dropped. Releases 1.0, 1.1 and 2.0
 answer such a write OKAY and ignore it.
 
@@ -700,9 +706,11 @@ holds:
   CONTROL write that starts a command.
 
 BUSY is therefore sampled at edge a, and a command that starts at that same edge counts as
-BUSY. The decision is taken at edge a, from the address phase alone, so it waits neither for
-the write data nor for the last cycle of the data phase, and it does not depend on the data:
-a refused write whose data bits are both zero is answered ERROR too.
+BUSY. The decision is taken at edge a, so it waits neither for the write's own data nor for the
+last cycle of its data phase. It does not depend on the write's data: a refused write whose
+data bits are both zero is answered ERROR too. When the write is right behind another CONTROL
+write, the start of that write's command at edge a depends on that write's data, which are on
+``ahb_hwdata`` in cycle a - 1.
 
 A refused write gets the ERROR response over both cycles of its data phase: ``ahb_hresp`` is
 high in cycles a and a + 1, with ``ahb_hreadyout`` low in cycle a and high in cycle a + 1, as
@@ -714,10 +722,12 @@ A CONTROL write that is not refused is answered OKAY, and it starts its command 
 (edge W of the handshake below) when bit 0 or bit 1 of its data is set. BUSY is then clear in
 cycle a - 1 and no command starts at edge a. None can start at edge a + 1, which falls inside
 the write's own wait state, and only a command sets BUSY, so BUSY stays clear up to edge a + 2.
-The check of BUSY in the last cycle of the data phase, which releases 1.0 to 2.0 make, stays;
-it can only matter after a fabric reset shorter than the required 32 cycles, which may leave
-the core side's acknowledge to rise late (see Snapshot handshake and BUSY). Under the required
-reset a CONTROL write therefore gets ERROR exactly when BUSY keeps it from starting a command.
+The check of BUSY in the last cycle of the data phase, which releases 1.0 to 2.0 make, stays.
+It can only decide after a fabric reset that falls and rises between two ``clk_fab`` edges
+(see Snapshot handshake and BUSY). After any other fabric reset, and the required one lasts 32
+cycles, a CONTROL write gets ERROR exactly when BUSY is set in cycle a - 1 or a command starts
+at edge a, whatever its data, and every CONTROL write that is answered OKAY and has a data bit
+set starts its command.
 
 A STATUS read taken at edge r returns BUSY as it is in cycle r, after edge r. A read that shows
 BUSY clear therefore means that BUSY fell by edge r, and a CONTROL write taken at any later edge
@@ -729,13 +739,15 @@ The cases, cycle by cycle, for a CONTROL write whose address phase is taken at e
 Case                                            Outcome from release 2.1
 =============================================== ================================================
 BUSY set in cycle a - 1 and falling at edge     refused: ``ahb_hresp`` high in cycles a and
-a + 1 or a + 2, inside the data phase           a + 1, and no command starts at a + 2. Release
+a + 1, inside the data phase                    a + 1, and no command starts at a + 2. Release
                                                 2.0 answered OKAY and started the command at
-                                                a + 2 when BUSY fell at a + 1
+                                                a + 2
+BUSY set in cycle a - 1 and falling at edge     refused, as above. Release 2.0 answered OKAY
+a + 2, at the end of the data phase             and ignored the write
 a write taken at the edge at which BUSY falls   refused, since BUSY is set in cycle a - 1. A STATUS
-(BUSY set in cycle a - 1, clear in cycle a)     read taken at edge a would show BUSY clear. The
-                                                next transfer, taken at a + 2 at the earliest, is
-                                                a CONTROL write that is allowed
+(BUSY set in cycle a - 1, clear in cycle a)     read taken at edge a would show BUSY clear. A
+                                                CONTROL write taken at a + 2, the next edge that
+                                                can take one, is allowed
 back-to-back CONTROL writes: the first taken    the first is allowed and starts its command at
 at a - 2 with BUSY clear and a data bit set,    edge a; the second is refused, since a command
 the second taken at a, in the first one's       starts at edge a, and starts nothing. Every further
@@ -751,16 +763,26 @@ taken at edge a + 2                             BUSY set, as the handshake gives
                                                 allowed write whose data bits are zero, BUSY
                                                 clear; behind a refused write, BUSY as the
                                                 handshake in progress leaves it in cycle a + 2,
-                                                set unless it fell at edge a + 1 or a + 2
-``rst_fab_n`` falls in cycle a or a + 1, inside  the slave goes on up to the second ``clk_fab``
-the ERROR response of a refused write           edge after the fall, so both cycles of the ERROR
-                                                response stay whole; from that edge
-                                                ``ahb_hreadyout`` is high, ``ahb_hresp`` low, and
-                                                the request and BUSY are clear. The refused write
-                                                has started nothing
-``rst_fab_n`` falls in cycle a - 1, the         the write is still taken at edge a, and its ERROR
-address phase of a write that BUSY refuses      response is cut after its first cycle, as for any
-                                                disallowed transfer (release 1.1). It starts nothing
+                                                set unless it fell at edge a, a + 1 or a + 2
+``rst_fab_n`` falls in cycle a or a + 1, inside  functional mode: the slave goes on up to the
+the ERROR response of a refused write           second ``clk_fab`` edge after the fall, so both
+                                                cycles of the ERROR response stay whole; from
+                                                that edge ``ahb_hreadyout`` is high, ``ahb_hresp``
+                                                low, and the request and BUSY are clear. Test
+                                                mode: the reset is taken at the first
+                                                ``test_clk`` edge after the fall, so a fall in
+                                                cycle a cuts the response after its first cycle.
+                                                The refused write starts nothing in either mode
+``rst_fab_n`` falls in cycle a - 1, the         functional mode: the write is still taken at edge
+address phase of a write that BUSY refuses      a, and its ERROR response is cut after its first
+                                                cycle, as for any disallowed transfer (release
+                                                1.1). Test mode: the registers are in reset at
+                                                edge a and the write is not taken. It starts
+                                                nothing in either mode
+``rst_fab_n`` falls in cycle a - 1 or a, behind the earlier write's command has started at edge
+an allowed CONTROL write that started its       a. The fabric side abandons it, but the core side
+command at edge a, with the refused write       carries it out once the request has crossed (see
+taken at a                                      Snapshot handshake and BUSY)
 =============================================== ================================================
 
 Test

@@ -201,8 +201,10 @@ The snapshot gate ticks at the core edge at which the synchronized request is fi
 which is the third core edge after the write.
 The counter gate ticks at the fabric edge at which the synchronized acknowledge meets the
 request, which is the fourth fabric edge after it.
-A write that is ignored because STATUS.BUSY is set gives no tick, which the ports cannot
-show, so each write with SNAPSHOT set allows at most one tick of each of the two gates.
+A write that is ignored because STATUS.BUSY is set gives no tick. Releases 1.0 to 2.0 answer
+it OKAY, which the ports cannot tell apart, so each write with SNAPSHOT set allows at most one
+tick of each of the two gates. From release 2.1 such a write is answered ERROR, and only a
+write with SNAPSHOT set that is answered OKAY allows a tick.
 A core reset holds the handshake, and both windows then start again when the core domain
 leaves reset.
 The counter registers have a synchronous reset, which is why their gate also opens while the
@@ -501,8 +503,8 @@ The change
   which another CONTROL write starts a command, is a disallowed transfer. It gets the ERROR
   response over both cycles of its data phase and starts no command, whatever its data.
   BUSY is sampled at the edge that takes the address phase, from the registers as they are
-  before it, so the decision waits neither for the write data nor for the last cycle of the
-  data phase. The interface document gives the rule and its cases cycle by cycle (CONTROL
+  before it, so the decision waits neither for the write's own data nor for the last cycle of
+  its data phase. The interface document gives the rule and its cases cycle by cycle (CONTROL
   while BUSY, from release 2.1). Releases 1.0 to 2.0 ignore such a write and answer OKAY.
 * ID reads 0x434B_0002, so that software can tell which rule it has. Releases 1.0, 1.1 and 2.0
   keep 0x434B_0001.
@@ -511,10 +513,10 @@ Every other rule of release 2.0, which is release 1.1's function, stands. In the
 change is one term more in the decode that sets ``ahb_hresp`` (a CONTROL write is allowed only
 with BUSY clear and no command starting), the start of a command also needs ``ahb_hresp`` low,
 and the ID constant. The start keeps its check of BUSY in the last cycle of the data phase.
-Under the required fabric reset of 32 cycles that check never decides, since BUSY cannot rise
-inside the data phase of a write that was allowed: only a command sets BUSY, and none can
-start at the edge inside the wait state. The ECO keeps the check because the start gate of
-release 2.0 already holds it.
+After any fabric reset that spans a ``clk_fab`` edge, the required one included, that check
+never decides, since BUSY cannot rise inside the data phase of a write that was allowed: only
+a command sets BUSY, and none can start at the edge inside the wait state. The ECO keeps the
+check because the start gate of release 2.0 already holds it.
 
 Masks
 ~~~~~
@@ -529,68 +531,90 @@ stay as they are, since the fix needs no flip-flop.
 Mapping onto spare cells
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-No tool computes the patch. It is written by hand as a function of nets that release 2.0's
-layout already has (``eco/release_2_1/patch.sv``), and ``eco/release_2_1/taps.tcl`` names each
-of those nets by a pin of release 2.0's database, with the pin's cell master, and the pins that
-each new output takes over:
+No tool computes the patch. It is a gate-level netlist of spare cells' types
+(``eco/release_2_1/patch.v``) whose inputs are nets that release 2.0's layout already has, and
+``eco/release_2_1/taps.tcl`` names each of those nets by a pin of release 2.0's database, with
+the pin's cell master, and the pins that each new output takes over:
 
-================================= ====================================================
-Patch output                      Function, and the pin that it takes over
-================================= ====================================================
-ID bit 0                          D of ``ahb_hrdata[0]`` XOR the ID load term (release 2.0
-                                  loads a 1 into bit 0 on every ID read); D of
-                                  ``ahb_hrdata[0]``
-ID bit 1                          D of ``ahb_hrdata[1]`` OR the ID load term; D of
-                                  ``ahb_hrdata[1]``
-start of a command                release 2.0's data-phase term AND ``ahb_hresp`` low; input A
-                                  of the five-input AND that gates the start
-refusal of a CONTROL write        ``ahb_haddr[3]`` OR the start of a command OR BUSY (NAND
-                                  of the request's and the acknowledge's inverted outputs),
-                                  in place of ``ahb_haddr[3]`` in the OA21 that refuses
-                                  writes of the other words below 0x010
-================================= ====================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
 
-Synthesis maps this function onto the spare cells' types alone (every other cell barred) and
-gives six gates: AND2x2, XOR2x1, NAND2x1 and three OR2x2. The ECO stage then gives each gate
-the nearest group, from the group's centre to the mean of the cells that the gate joins, that
-still has a free cell of its type. The equivalence check proves the patched layout's netlist
-equal to the patched RTL's netlist, which is the sign-off's synthesized netlist.
+   * - Patch output
+     - Function
+     - Pin that it takes over
+   * - ID bit 0
+     - D of ``ahb_hrdata[0]`` XOR the ID load term (``_29292_/Y``), since release 2.0 loads a 1
+       into bit 0 whenever that term is high
+     - D of ``ahb_hrdata[0]``
+   * - ID bit 1
+     - D of ``ahb_hrdata[1]`` OR the ID load term
+     - D of ``ahb_hrdata[1]``
+   * - start of a command
+     - the data-phase term (``_29472_/Y``: ``data_phase``, ``write_q`` and ``word_q[9:8]``
+       clear) AND ``ahb_hresp`` low (QN of ``ahb_hresp``)
+     - input A of the five-input AND ``_29473_``, whose other inputs are the decode of
+       ``word_q[7:0]``, the request and the synchronized acknowledge
+   * - refusal of a CONTROL write
+     - ``ahb_haddr[3]`` (behind its port buffer) OR the start of a command (``_29474_/Y``, which
+       also holds ``ahb_hwdata[1:0]``) OR BUSY, the NAND of QN of ``snapshot_req`` and QN of the
+       fabric side's acknowledge synchronizer (``u_ack_sync.sync_q``)
+     - input A2 of the OA21 ``_29508_``, which refuses writes of the other words below 0x010
+
+The four functions take seven gates: XOR2x1, OR2x2 and AND2x2 for the first three, and NAND2x1,
+INVx2, NOR2x1 and NAND2x1 for the refusal. Synthesis of the same functions restricted to the
+spare cells' types gave six gates with three OR2x2 (run r16), but a group holds one OR2x2, so
+those gates took groups 4, 0 and 5 and put about 180 um of wire on the refusal path. The
+mapping by hand fits group 4 alone, the group nearest the AHB-Lite registers. The equivalence
+check proves the patched layout's netlist equal to the patched RTL's netlist, which is the
+sign-off's synthesized netlist.
+
+The ECO stage gives each gate the nearest group, from the group's centre to the mean of the
+cells that the gate joins, that still has a free cell of its type, taking the gates in the
+order of ``patch.v``. A gate that joins only other gates of the patch (the inverter of BUSY)
+waits until those have their cells, and counts their places instead. All seven land in group 4,
+18 to 25 um from the cells that they join.
 
 Only nets that have no shape on V4 or above may be tapped, since each changed net is routed
 again below V4. Two nets that would have served, the request's non-inverted output and the
 inverter of ``ahb_hresp`` that drives its port, reach M5, so the patch takes the inverted
-outputs of the registers instead.
+outputs of the registers instead. Three of the tapped outputs (the request, the acknowledge
+synchronizer and ``ahb_hresp``) also drive the scan input of the next flip-flop on their chains.
+Their order on the chains stays, but the hops are routed again, so their shift-mode hold is
+reported before and after the ECO.
+
+A changed net is any net whose pins change: the seven nets that the gates drive, the nine tapped
+nets, four of which also lose the pin that a new net takes over, and the tie net of group 4,
+whose inputs leave it. That makes 17 nets routed again, and every one of them must be free of
+V4 and the layers above.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 34 16 34
+   :widths: 16 42 42
 
    * - Group
      - Cells taken
-     - Distance to the cells that each gate joins
-     - Left in the group (16 cells and the tie cell)
+     - Left in the group (15 cells and the tie cell)
    * - 4 (middle row, west)
-     - ``spare_4_and2x2_0``, ``spare_4_xor2x1_0``, ``spare_4_or2x2_0``, ``spare_4_nand2x1_0``
-     - 23 to 25 um
-     - 12: INVx2 2, BUFx2 2, NAND2x1 1, NOR2x1 2, AOI22x1 1, OAI22x1 1, SDFHx1 2
-   * - 0 (south row, west)
-     - ``spare_0_or2x2_0``: ``ahb_haddr[3]`` OR the start
-     - 50 um
-     - 15: every cell but the OR2x2
-   * - 5 (middle row, second column)
-     - ``spare_5_or2x2_0``: the last OR, into the OA21
-     - 64 um
-     - 15: every cell but the OR2x2
-   * - 1 to 3, 6 to 9
+     - ``spare_4_xor2x1_0``, ``spare_4_or2x2_0``, ``spare_4_and2x2_0``, ``spare_4_nand2x1_0``,
+       ``spare_4_invx2_0``, ``spare_4_nor2x1_0``, ``spare_4_nand2x1_1``
+     - 8: INVx2 1, BUFx2 2, NOR2x1 1, AOI22x1 1, OAI22x1 1, SDFHx1 2
+   * - 0 to 3, 5 to 9
      - none
-     - none
-     - 16 each
+     - 15 each
 
-The AHB-Lite registers sit at the west edge of the core, about 20 um from group 4. Only one
-OR2x2 stands in each group, so the second and third OR come from groups 0 and 5. At the 2.0 ns
-``clk_fab`` period those distances cost little: the longest new route is some 75 um on M2 to
-M4, against 940 ps of budget after the port's 1,000 ps. Hold on the new paths grows with the
-wire.
+Timing
+~~~~~~
+
+The AHB-Lite registers sit at the west edge of the core, about 20 um from group 4, and the
+longest new route is some 25 um on M2 to M4. The new logic lies between ``clk_fab`` registers
+and AHB-Lite inputs, whose budget is 940 ps of the 2.0 ns period after the port's 1,000 ps.
+The decision to refuse is taken at the edge that takes the address phase, from the address and
+from the start of a command at that edge. For a CONTROL write right behind another, that start
+holds the earlier write's data in the same cycle, so ``ahb_hwdata[1:0]`` reach the
+``ahb_hresp`` register through the patch. The paths to watch are those from ``ahb_hwdata`` and
+``ahb_haddr`` to ``ahb_hresp`` at SS and the hold of every new path and of the three scan hops
+at FF, and run r17 gives them before and after the ECO.
 
 ECO stage
 ~~~~~~~~~
@@ -606,8 +630,8 @@ router and a splice:
    writes a DEF in which the changed nets have lost their wires and every other net keeps its
    own, and the table of spare cells used and left in each group.
 2. A scratch session from that DEF makes every other net special, which the routers leave
-   alone; a net whose wires reach into the window 20 um around the changed nets keeps all its
-   shapes as special wires, which bound the new routes. The changed nets are routed on M2 to M4.
+   alone, with all its shapes as special wires, which bound the new routes. The changed nets are
+   routed on M2 to M4.
 3. The routed changed nets are spliced into the DEF of the first step, with checks that each
    joins the same pins and uses no metal or via above M4.
 4. The spliced DEF is read into a database of its own and checked whole: placement, supplies,

@@ -68,7 +68,7 @@ if {[llength $gates] == 0} {
   flow_fail "$patch_file holds no gate"
 }
 set patch_ports {}
-foreach {- kind port} [regexp -all -inline {\n\s*(input|output)\s+(\w+)\s*;} $text] {
+foreach {- kind port} [regexp -all -inline {\n\s*(input|output)\s+(\w+)} $text] {
   dict set patch_ports $port $kind
 }
 dict for {port kind} $patch_ports {
@@ -180,78 +180,102 @@ set free_before [free_counts]
 
 # CHOICE OF CELLS
 # Each gate goes to the nearest group, from the group's centre to the mean of the cells that
-# the gate joins in the start database, that still has a free cell of its master.
+# the gate joins, that still has a free cell of its master. A gate that joins only other gates
+# of the patch waits until they have their cells.
 set changed {}
 set used {}
 set new_nets {}
+set cell_of {}
 proc changed_net {net} {
   dict set ::changed [$net getName] $net
 }
-set index 0
-foreach gate $gates {
-  lassign $gate name master pins
+proc gate_anchors {pins} {
   set anchors {}
   dict for {pin wire} $pins {
-    if {[dict exists $anchor_of $wire]} {
-      lappend anchors {*}[dict get $anchor_of $wire]
+    if {[dict exists $::anchor_of $wire]} {
+      lappend anchors {*}[dict get $::anchor_of $wire]
+    }
+    dict for {other inst} $::cell_of {
+      if {$wire in [dict values [lindex [dict get $::gate_of $other] 2]]} {
+        lappend anchors [centre $inst]
+      }
     }
   }
-  if {[llength $anchors] == 0} {
-    flow_fail "gate $name joins no net of the start database"
-  }
-  set sum_x 0
-  set sum_y 0
-  foreach point $anchors {
-    incr sum_x [lindex $point 0]
-    incr sum_y [lindex $point 1]
-  }
-  set point [list [expr {$sum_x / [llength $anchors]}] [expr {$sum_y / [llength $anchors]}]]
-  set best ""
-  dict for {group info} $groups {
-    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict get $info cells]] {
-      if {[[$inst getMaster] getName] eq $master && [is_free $inst [dict get $info tie]]} {
-        set far [distance [dict get $info centre] $point]
-        if {$best eq "" || $far < [lindex $best 1]} {
-          set best [list $inst $far $group]
+  return $anchors
+}
+set gate_of {}
+foreach gate $gates {
+  dict set gate_of [lindex $gate 0] $gate
+}
+set pending $gates
+while {[llength $pending] > 0} {
+  set waiting {}
+  foreach gate $pending {
+    lassign $gate name master pins
+    set anchors [gate_anchors $pins]
+    if {[llength $anchors] == 0} {
+      lappend waiting $gate
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach point $anchors {
+      incr sum_x [lindex $point 0]
+      incr sum_y [lindex $point 1]
+    }
+    set point [list [expr {$sum_x / [llength $anchors]}] [expr {$sum_y / [llength $anchors]}]]
+    set best ""
+    dict for {group info} $groups {
+      foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict get $info cells]] {
+        if {[[$inst getMaster] getName] eq $master && [is_free $inst [dict get $info tie]]} {
+          set far [distance [dict get $info centre] $point]
+          if {$best eq "" || $far < [lindex $best 1]} {
+            set best [list $inst $far $group]
+          }
+          break
         }
-        break
       }
     }
-  }
-  if {$best eq ""} {
-    flow_fail "no free spare $master is left for gate $name"
-  }
-  lassign $best inst far group
-  set tie [dict get $groups $group tie]
-  changed_net $tie
+    if {$best eq ""} {
+      flow_fail "no free spare $master is left for gate $name"
+    }
+    lassign $best inst far group
+    set tie [dict get $groups $group tie]
+    changed_net $tie
 
-  # The spare's pins leave the tie net for the patch's nets.
-  $inst setDoNotTouch 0
-  dict for {pin wire} $pins {
-    if {![dict exists $net_of $wire]} {
-      set net [odb::dbNet_create $block [expr {[dict exists $patch_ports $wire] ? "eco21_$wire" : "eco21_wire$index"}]]
-      if {$net eq "NULL"} {
-        flow_fail "cannot create the net for $wire"
+    # The spare's pins leave the tie net for the patch's nets.
+    $inst setDoNotTouch 0
+    dict for {pin wire} $pins {
+      if {![dict exists $net_of $wire]} {
+        set net [odb::dbNet_create $block eco21_$wire]
+        if {$net eq "NULL"} {
+          flow_fail "cannot create the net eco21_$wire"
+        }
+        dict set net_of $wire $net
+        dict set new_nets [$net getName] $net
       }
-      incr index
-      dict set net_of $wire $net
-      dict set new_nets [$net getName] $net
+      set net [dict get $net_of $wire]
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL"} {
+        flow_fail "[$inst getName] has no pin $pin"
+      }
+      if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+      }
+      $iterm connect $net
+      changed_net $net
     }
-    set net [dict get $net_of $wire]
-    set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL"} {
-      flow_fail "[$inst getName] has no pin $pin"
-    }
-    if {[$iterm getNet] ne "NULL"} {
-      $iterm disconnect
-    }
-    $iterm connect $net
-    changed_net $net
+    $inst setDoNotTouch 1
+    dict set cell_of $name $inst
+    set microns_far [expr {$far / double([$block getDbUnitsPerMicron])}]
+    lappend used [list $group [$inst getName] $master $name $microns_far]
+    puts [format "eco: gate %s (%s) takes %s of group %s, %.1f um from the cells that it joins" \
+      $name $master [$inst getName] $group $microns_far]
   }
-  $inst setDoNotTouch 1
-  lappend used [list $group [$inst getName] $master $name [expr {$far / double([$block getDbUnitsPerMicron])}]]
-  puts [format "eco: gate %s (%s) takes %s of group %s, %.1f um from the cells that it joins" \
-    $name $master [$inst getName] $group [expr {$far / double([$block getDbUnitsPerMicron])}]]
+  if {[llength $waiting] == [llength $pending]} {
+    flow_fail "gates [lmap gate $waiting {lindex $gate 0}] join no net of the start database"
+  }
+  set pending $waiting
 }
 
 # Each output takes over its pins, which leave their old nets.

@@ -12,6 +12,25 @@ read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 set parasitics [load_parasitics $::env(SPEF)]
 
+# SLACK AT NAMED ENDPOINTS
+# With ENDPOINTS given, only the worst setup and hold slack at each of those pins, for the run
+# records' before-and-after tables.
+if {[from_env ENDPOINTS ""] ne ""} {
+  puts "mode $mode at $corner, parasitics $parasitics"
+  foreach name $::env(ENDPOINTS) {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      check_fail "no pin $name in $::env(DB)"
+    }
+    foreach side {max min} {
+      set paths [find_timing_paths -path_delay $side -to $pin]
+      set slack [expr {[llength $paths] == 0 ? "untimed" : [format %.1f [expr {[[lindex $paths 0] slack] * 1e12}]]}]
+      puts [format "%-7s %-2s %-5s %9s  %s" $mode $corner [expr {$side eq "max" ? "setup" : "hold"}] $slack $name]
+    }
+  }
+  exit
+}
+
 # PATHS OF THE ECO
 # Every path through an output of an ECO cell (eco_cell_* unless CELLS names them), and every
 # path into a new register, if REGISTERS names any.

@@ -1,0 +1,11 @@
+VERSION 5.8 ;
+DESIGN splice_case ;
+UNITS DISTANCE MICRONS 1000 ;
+NETS 1 ;
+    - a ( u1 Y ) ( u2 A ) + USE SIGNAL
+      + ROUTED M2 ( 0 50 ) ( 100 * ) VIA23
+      NEW M3 ( 100 50 ) ( * 150 ) VIA34
+      NEW M4 ( 100 150 ) ( 200 * ) VIA45
+      NEW M5 ( 200 150 ) ( * 300 ) ;
+END NETS
+END DESIGN
