@@ -56,10 +56,10 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "cl
 layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "a metal-only fix on release 2.0's layout, through its spare cells, with only M1 to M4 and their vias changed"
 
-# The patch takes six spare cells and adds, removes, moves and resizes none. It needs 18 nets
-# routed again: the six nets that its gates drive, the nine nets of release 2.0 that its inputs
-# tap (four of which also lose the pin that a new net takes over), and the tie nets of the three
-# groups whose cells it takes.
+# The patch takes seven spare cells of group 4 and adds, removes, moves and resizes none. It
+# needs 17 nets routed again: the seven nets that its gates drive, the nine nets of release 2.0
+# that its inputs tap (four of which also lose the pin that a new net takes over), and group 4's
+# tie net, which its inputs leave.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -78,7 +78,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 18
+max = 17
 
 # CROSSINGS
 [[crossing]]
