@@ -318,3 +318,131 @@ kit's RVT Liberty at FF (0.77 V, 0 C) and SS (0.63 V, 100 C), with the input sle
      - The interface document gives the periods of both grades and the time an input may spend
        before its first register at each, with the specification's budget table for the rest.
      - slack on the grade's routed design
+
+Release 2.1
+-----------
+
+The specification's release 2.1 section and the interface document's rule for CONTROL while
+BUSY were reviewed in the same way, by one reviewer who had no part in them and was given only
+the requirements, the specification and the section. The review ran after the first ECO
+layout (run r16) had been built and before the hand-mapped ECO (run r17). The reviewer's wire
+delays and slews were estimates from generic ASAP7 wire values, and the rows give the
+extracted figures in their place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 30
+     - Synthesis onto the spare types gives three OR2x2 where each group holds one, so the two
+       ORs of the refusal come from groups 0 (50 um) and 5 (64 um), some 180 um of wire in series
+       on a port path. The nearest-group rule is also undefined for a gate that joins only other
+       new gates.
+     - minor
+     - The patch is mapped by hand onto group 4's free cells (a NOR2, an inverter and a second
+       NAND2 in place of two OR2x2). Gates take cells in the netlist's order, and one that joins
+       only new gates waits for their cells and counts their places.
+     - the ECO stage's table of spare cells (run r17): seven cells of group 4, 18 to 25 um from
+       the cells they join, 350 um of new wire
+   * - 31
+     - Behind another CONTROL write, the refusal depends on the start of that write's command,
+       which holds its ``ahb_hwdata[1:0]``, so the write data reach ``ahb_hresp`` through the
+       patch. The documents said that the decision came from the address phase alone.
+     - minor
+     - The specification and the interface document name the dependence, and the timing section
+       names the paths from ``ahb_hwdata`` and ``ahb_haddr`` to ``ahb_hresp`` to watch.
+     - the before-and-after table of run r17: ``ahb_hresp`` setup at SS from +565.5 to +537.6 ps
+   * - 32
+     - A group holds 15 cells and its tie cell, not 16 cells, so the table of cells left was one
+       too high in every group.
+     - minor
+     - The table gives 15 cells and the tie cell a group, and 8 left in group 4.
+     - the ECO stage's table of free cells before and after (run r17)
+   * - 33
+     - The case table's STATUS row left out BUSY falling at edge a, after which a read at a + 2
+       shows BUSY clear. Its first row called a fall at a + 2 a fall inside the data phase,
+       where release 2.0 ignored the write too.
+     - minor
+     - The STATUS row counts a fall at a, a + 1 or a + 2, and the first row is split into a fall
+       at a + 1 and one at a + 2.
+     - the ``registers`` run's rounds of CONTROL while BUSY, which place writes at the edges
+       around the measured fall of BUSY and compare every later read with reference rounds at
+       the same clock phase
+   * - 34
+     - "ERROR exactly when BUSY keeps it from starting a command" is false for a write with both
+       data bits zero, which is refused but would start nothing.
+     - minor
+     - The rule reads: ERROR exactly when BUSY is set in cycle a - 1 or a command starts at edge
+       a, whatever the write's data.
+     - the ``registers`` run, whose rounds include refused writes with both data bits zero and
+       a zero-data write that is allowed and starts nothing
+   * - 35
+     - In test mode a fabric reset is taken at the first ``test_clk`` edge after the fall, so a
+       reset in cycle a cuts the ERROR response to one cycle, and one in cycle a - 1 keeps the
+       write from being taken. The table gave only the functional outcomes.
+     - minor
+     - The table gives both modes' outcomes for both reset rows.
+     - the ``registers`` run (functional mode) and the ``test_mode`` run, which sample
+       ``ahb_hresp`` and ``ahb_hreadyout`` cycle by cycle around a refused write with
+       ``rst_fab_n`` falling in cycle a - 1, a or a + 1
+   * - 36
+     - A fabric reset inside the ERROR response of a write refused right behind an allowed
+       CONTROL write does not stop the allowed write's command on the core side, which may clear
+       the counters. The documents said that the command was abandoned.
+     - minor
+     - The interface document says that the core side carries the command out only if it takes
+       the request, at the third ``clk_core`` edge after W, no later than the edge at which the
+       reset reaches the fabric registers, which clears the command bits with the request. A
+       first fix said "once the request has crossed", and the testbench showed the RTL
+       keeping the counts where the request had crossed but the command bits were cleared
+       before the core side took it; the RTL is release 2.0's there, so the text was corrected.
+     - the ``registers`` and ``test_mode`` runs, which reset the fabric in cycle a - 1 and a
+       behind a clear and check the counters against the edge at which the core side took
+       the request
+   * - 37
+     - Three tapped register outputs (the request, the acknowledge synchronizer and
+       ``ahb_hresp``) also drive the next flop's scan input, and the ECO routes those nets
+       again, so their shift-mode hold changes.
+     - minor
+     - The specification names the three hops, and the run record gives their hold before and
+       after.
+     - run r17: hold at the three scan inputs rose at every corner (FF from +18.2 to +37.2 ps at
+       worst); scan shift through all 16 chains in ``make grade_eco_checks``
+   * - 38
+     - Nets that lose a pin and the tie nets change too, and a tie net that kept its old wire
+       would short to the signal on the pin that left it. The scratch session dropped the
+       shapes of nets outside a window around the changed nets, so a route that left the window
+       met no obstacle.
+     - note
+     - A changed net is any net whose pins change (17 in all), each must be free of V4 and above,
+       and every held net keeps all its shapes in the scratch session.
+     - the stage's list of changed nets, the sign-off's routing, frozen and goals checks
+   * - 39
+     - The mapping table named two taps loosely: the acknowledge must be the fabric side's
+       synchronizer flop, and the start gate's input must be named.
+     - note
+     - The table gives each tap's instance and pin, as ``eco/release_2_1/taps.tcl`` does, which
+       the stage checks against the masters.
+     - the stage's tap checks and the sign-off's crossings check
+   * - 40
+     - A fabric reset that falls and rises between two ``clk_fab`` edges can leave the
+       acknowledge high at the end of the reset. A CONTROL write taken while its synchronized
+       copy rises is then answered OKAY and starts nothing, and the interface document's account
+       of BUSY after such a reset was inexact.
+     - note
+     - The interface document describes the case and states that every reset that spans a
+       ``clk_fab`` edge ends after the acknowledge has fallen. The required reset lasts 32
+       cycles.
+     - not tested: the case needs a reset shorter than the specification allows
+   * - 41
+     - The clock-gate rule still said that an ignored CONTROL write gives no tick "which the
+       ports cannot show", which from release 2.1 they do with ERROR.
+     - note
+     - The rule allows a tick only after a write with SNAPSHOT set that is answered OKAY.
+     - the clock-gate testbench's ``registers`` run, which opens a window only for such a
+       write

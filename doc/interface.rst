@@ -548,8 +548,9 @@ Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
 
 Only the AHB-Lite registers and the fabric side of the counter handshake are cleared.
-A snapshot or clear in progress is abandoned, and no new one starts until the core side has
-lowered its acknowledge.
+A snapshot or clear in progress is abandoned on the fabric side, and no new one starts until
+the core side has lowered its acknowledge. The core side carries it out only if it has taken
+the request before the reset reaches the fabric registers (see Snapshot handshake and BUSY).
 The core side lowers it within a few core cycles of the fall of ``rst_fab_n``, well inside the
 32 cycles of the reset, so STATUS.BUSY reads 0 from the first transfer after the reset.
 
@@ -680,10 +681,13 @@ The core side lowers its acknowledge at most 2 Tfab + 3 Tcore after ``rst_fab_n`
 the fabric side samples the acknowledge again once it leaves reset.
 After a reset of the required 32 cycles BUSY therefore reads clear from the first transfer,
 and it is set again only by a command.
-A fabric reset abandons the fabric side of a command in progress. The core side carries the
-command out if it has seen the request before the reset clears it: it copies the counters and
-clears them if CLEAR is set, and the next snapshot shows the counters after that. The counter
-registers read zero after the reset in either case.
+A fabric reset abandons the fabric side of a command in progress, and clears the command bits
+with the request. The core side carries the command out only if it takes the request, at the
+third ``clk_core`` edge after W, no later than the edge at which the reset reaches the fabric
+registers: it then copies the counters and clears them if CLEAR is set, and the next snapshot
+shows the counters after that. Otherwise it takes the request with both command bits clear, or
+not at all, and copies and clears nothing. The counter registers read zero after the reset in
+either case.
 A reset that falls and rises between two ``clk_fab`` edges can end while the core side still
 holds its acknowledge. The fabric side's synchronized copy of the acknowledge then rises after
 the reset and sets BUSY until the copy falls again, and no command can start meanwhile. From
@@ -779,10 +783,17 @@ address phase of a write that BUSY refuses      a, and its ERROR response is cut
                                                 1.1). Test mode: the registers are in reset at
                                                 edge a and the write is not taken. It starts
                                                 nothing in either mode
-``rst_fab_n`` falls in cycle a - 1 or a, behind the earlier write's command has started at edge
-an allowed CONTROL write that started its       a. The fabric side abandons it, but the core side
-command at edge a, with the refused write       carries it out once the request has crossed (see
-taken at a                                      Snapshot handshake and BUSY)
+``rst_fab_n`` falls in cycle a - 1 or a, behind functional mode: the earlier write's command
+an allowed CONTROL write that starts its        starts at edge a, and the reset reaches the slave
+command at edge a, with the refused write       at edge a + 1 or a + 2. The core side carries the
+taken at a                                      command out only if it takes the request by then
+                                                (see Snapshot handshake and BUSY): always for a
+                                                fall in cycle a, and for a fall in cycle a - 1
+                                                only when its third edge after a comes within
+                                                one ``clk_fab`` period. Test mode: a fall in
+                                                cycle a - 1 keeps the command from starting, and
+                                                one in cycle a clears its command bits before
+                                                the core side takes the request
 =============================================== ================================================
 
 Test

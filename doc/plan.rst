@@ -647,7 +647,14 @@ grade's clocks as in release 2.0. Its frozen table starts from release 2.0's rou
 keeps the base layers, the ports, pins, pin order and outline, the layers V4 to M9, and the
 clock trees. Its goals allow no cell added, removed, moved or resized, and no more rerouted
 nets than the patch needs. The testbench's release 2.1 cases are in a patch of their own, with
-the model's new rule and ID.
+the model's new rule and ID. The ``registers`` run measures, at two phases of ``clk_core``
+against ``clk_fab``, the edges at which the counter registers load and BUSY falls after a
+command, and then places CONTROL writes at chosen edges around them at the same phases: every
+response must follow the model's rule and every later read must equal the reference rounds'
+read at its edge, since a refused write changes nothing. It also resets the fabric around a
+refused write, and the ``test_mode`` run does the same at ``test_clk``. The clock-gate
+testbench allows the counter gates a tick only after a write with SNAPSHOT set that is
+answered OKAY.
 
 Test
 ----
