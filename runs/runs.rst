@@ -158,3 +158,24 @@ come from the flow's own reports, sign-off figures from the sign-off report.
      - 0
      - 0
      - 4,858.5
+   * - r16 first metal-only ECO of release 2.1
+     - ae6ea54
+     - patch mapped by synthesis onto six spare cells of groups 4, 0 and 5, 18 nets rerouted on
+       M2 to M4, flow timing of every mode and corner; frozen, equiv, rtl, routing and
+       structure of the sign-off passed
+     - +34.8 (flow, func SS)
+     - 0
+     - +8.4 (FF, flow)
+     - 0
+     - 0
+     - 4,858.5
+   * - r17 release 2.1's ECO, mapped by hand
+     - d257706
+     - seven cells of group 4, 17 nets rerouted on M2 to M4, project checks, whole sign-off of
+       release 2.1 with ``--record``, SIGNOFF PASS
+     - +42.9 (sign-off, func SS)
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0
+     - 4,858.5

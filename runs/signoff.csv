@@ -50,3 +50,20 @@ chipkill_slice_8800,setup_slack_ns,0.04285
 chipkill_slice_8800,synth_cells,26631
 chipkill_slice_8800,timed_endpoints,44881
 chipkill_slice_8800,wire_length_um,256429
+chipkill_slice_8800-eco,bench_cycles,4792
+chipkill_slice_8800-eco,bench_dfi_lines_per_cycle,1
+chipkill_slice_8800-eco,bench_link_flits_per_cycle,1
+chipkill_slice_8800-eco,bench_rmw_cycles,6
+chipkill_slice_8800-eco,cell_area_um2,4858.49
+chipkill_slice_8800-eco,core_area_um2,16402.5
+chipkill_slice_8800-eco,die_area_um2,17289
+chipkill_slice_8800-eco,excepted_endpoints,786
+chipkill_slice_8800-eco,exceptions,22
+chipkill_slice_8800-eco,hold_slack_ns,0.006334
+chipkill_slice_8800-eco,max_delays_ns,1.609
+chipkill_slice_8800-eco,period_ns,0.909
+chipkill_slice_8800-eco,power_mw,46.0721
+chipkill_slice_8800-eco,setup_slack_ns,0.042857
+chipkill_slice_8800-eco,synth_cells,26624
+chipkill_slice_8800-eco,timed_endpoints,44881
+chipkill_slice_8800-eco,wire_length_um,256724
