@@ -132,10 +132,11 @@ grade_eco_signoff_function: grade_eco_sources
 	$(SIGNOFF) run $(R21_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/grade_eco_function
 
 # PICTURE
-# The ECO's routed layout, drawn as release 2.0's is
+# The ECO's corner of the layout, with its rerouted nets and the spare cells that it used,
+# since the whole layout is drawn as release 2.0's
 grade_eco_picture: grade_eco
-	QT_QPA_PLATFORM=offscreen DEF=$(R21_LAYOUT).def IMAGE=doc/layout_8800_eco.png DENSITY_IMAGE=$(R21_PNR)/7_eco_density.png \
-	  RESOLUTION=0.3 $(OPENROAD) -gui -exit -no_init -no_splash flow/draw.tcl > $(R21_PNR)/doc_picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen DEF=$(R21_LAYOUT).def NETS=$(R21_PNR)/7_eco_nets.txt IMAGE=doc/layout_8800_eco.png \
+	  RESOLUTION=0.05 $(OPENROAD) -gui -exit -no_init -no_splash flow/draw_eco.tcl > $(R21_PNR)/doc_picture.log 2>&1
 
 # HAND-OFF
 grade_eco_handoff:

@@ -7,7 +7,8 @@ These notes are for the team that places it at the top level.
 They describe release 1.1, which is release 1.0's routed layout with one functional ECO.
 Every figure below comes from run r08, its sign-off and the ``make handoff`` that followed
 it on the ECO database, except in the section on the DDR5-8800 grade, whose figures come from
-run r14.
+run r14, and in the section on release 2.1, whose figures come from run r17 and
+``make grade_eco_handoff``.
 
 Changes in release 1.1
 ----------------------
@@ -76,6 +77,38 @@ The differences have the causes given below for release 1.1. Further for the gra
   Their outputs are open, so they are invisible at the ports.
 * After a core reset the scheduler port stays closed for the same 24 core cycles, 21.8 ns at
   the grade.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0's routed layout with a metal-only ECO, made with seven of its spare
+cells. It changes two rules of the AHB-Lite registers, as the interface document's section on
+CONTROL while BUSY gives them cycle by cycle:
+
+* A CONTROL write whose address phase finds STATUS.BUSY set, or that is taken at the edge at
+  which another CONTROL write starts a command, gets the two-cycle ERROR response on
+  ``ahb_hresp`` and starts no command, whatever its data. Releases 1.0 to 2.0 answer it OKAY
+  and ignore it. A driver that sees ERROR on a CONTROL write must poll STATUS until BUSY is
+  clear and write again.
+* ID reads 0x434B_0002. Releases 1.0, 1.1 and 2.0 read 0x434B_0001.
+
+No port, pin, layer, place or budget changes, and the top level takes release 2.1 in release
+2.0's place. ``ahb_hresp`` keeps its register and port buffer, and only the transfers that get
+ERROR grow by the refused CONTROL writes. The new logic reaches ``ahb_hresp`` from
+``ahb_hwdata[1:0]`` as well, for a CONTROL write right behind another, and that path keeps
++537.6 ps of setup slack at SS inside the block.
+
+Only the masks of M2, M3, M4, V1, V2 and V3 differ from release 2.0: 17 nets have new wiring
+on those layers. M1, every layer from V4 up and every base layer are as in release 2.0, as are
+the cells and their places, the fill, the supply straps and the clock trees. The scan chains
+keep their order and length, but the capture logic of the AHB-Lite registers has changed, so
+the stuck-at patterns must be generated again for release 2.1's netlist. Group 4 of the spare
+cells keeps eight free cells and the other nine groups all fifteen of theirs.
+
+``make grade_eco_handoff`` writes release 2.1's views, of the same names and kinds as release
+2.0's, into ``build/handoff_8800_eco``. Its standalone SDCs are release 2.0's, and its fresh
+session gives release 2.0's worst slacks (func setup +34.8 ps at SS, hold +8.4 ps at FF and
++11.6 ps at TT), beside the sign-off's +42.9, +6.3 and +12.1 ps, with the same causes.
 
 Hand-off views
 --------------

@@ -9,7 +9,9 @@ a read queue. It is one flat ASAP7 block with nine two-clock 128x64 memories, cl
 1 GHz (core and DFI), 1 GHz (link, asynchronous) and 500 MHz (AHB-Lite fabric), and signed
 off in functional, scan shift and stuck-at capture modes at SS, TT and FF. Release 2.0 is
 its speed grade for DDR5-8800 channels, with the core and link clocks at 1.1 GHz (0.909 ns),
-in the same outline and pins.
+in the same outline and pins. Release 2.1 is a metal-only ECO on release 2.0's routed layout,
+made with seven of its spare cells: a CONTROL write that BUSY keeps from starting a command now
+gets the AHB-Lite ERROR response, and ID reads 0x434B_0002.
 
 ![Routed layout: link pins north, DFI pins south, the memory row below the link band, the thermal keep-out in the middle](doc/layout.png)
 
@@ -25,33 +27,35 @@ r11 (`runs/r11_speed_grade_bench.rst`). The release 2.0 column gives the figures
 DDR5-8800 grade's sign-off run r14 on commit dc18871 (`runs/r14_grade_signoff.rst`), the
 project's own checks on the same routed database and its hand-off. Run r15 rebuilt release
 2.0's commit e843642 from a clean clone into the same routed layout, with the same sign-off
-figures (`runs/r15_release_2_0.rst`). The memory views are
+figures (`runs/r15_release_2_0.rst`). The release 2.1 column gives the figures of run r17
+on commit d257706 (`runs/r17_release_2_1_eco.rst`): the whole sign-off of the metal-only ECO
+and the project's own checks on its routed database. The memory views are
 estimates scaled from the kit's typical single-port abstract, so every figure that involves
 the memories is an estimate.
 
-| Target | Limit | Release 1.1 (1 GHz) | Release 2.0 (DDR5-8800, 1.1 GHz) | Measured by |
-| --- | --- | --- | --- | --- |
-| Setup, all modes, SS with 5% OCV | slack >= 0 | +54.2 ps (func) | +42.9 ps (func) | sign-off slack |
-| Hold, all modes, SS, TT and FF | slack >= 0 | +8.6 ps (FF) | +6.3 ps (FF) | sign-off slack |
-| Hold at TT, all modes | slack >= 0 | +19.4 ps | +11.6 ps | own script |
-| Hold buffers and delay cells | < 8% of cell area | 3.98% | 4.04% | own script, hand-off report |
-| SLVT cells | <= 28% | 1.40% | 3.37% | own script |
-| Die area, frozen at RTL freeze | <= 17,290 um2 | 17,289.0 um2 (166.320 x 103.950 um) | the same outline, frozen against release 1.0 | sign-off goals, frozen |
-| Utilization, aspect | 53% (52 to 54%), 1.6:1 | 52.75%, 1.6000:1 | 53.17%, 1.6000:1 | own script |
-| Clock skew per domain (core, link, fabric) | <= 80 ps | 25.0, 15.3, 16.4 ps | 28.9, 7.1, 20.8 ps | own script |
-| Insertion delay per domain | <= 350 ps | 298.0, 283.2, 295.7 ps | 303.4, 298.7, 316.4 ps | own script |
-| Port registers against the mean arrival | <= 30 ps | 12.7 ps | 23.0 ps | sign-off clocks |
-| Static IR drop per rail | <= 2% | 0.74% (5.2 mV) at 2.5 mW a memory | 0.82% (5.7 mV) at 2.75 mW a memory | sign-off ir |
-| Crossings, Gray pointer bits | <= one period; 700 ps at DDR5-8800 | within 1,000 ps | within 909 ps, pointer bits 191 ps of 700 | sign-off slack |
-| Thermal keep-out after routing | no cell or wire below M6 | 0 cells, 0 signal and 0 supply shapes | 0 cells, 0 signal and 0 supply shapes | own script |
-| DFI lines per core cycle, balanced load | >= 1.0 | 1.0 | 1.0 | testbench |
-| Link flits per cycle, lesser direction | >= 1.0 | 1.0 | 1.0 | testbench |
-| Read-modify-write turnaround | <= 7 cycles | 6 | 6 (5.454 ns) | testbench |
-| Scan chains | 16, <= 800 flops, one domain each | 16, at most 430, one domain each | 16, at most 430, one domain each | own script, scan shift simulation |
-| DRC, LVS | no error | 0 DRC markers beyond the stock ones, LVS clean | 0 DRC markers beyond the stock ones, LVS clean | sign-off drc, lvs |
-| Line and branch coverage | >= 90% each | 99.69% and 99.49% (release 1.0), 99.70% and 99.50% (release 1.1) | 99.70% and 99.50% | sign-off coverage |
-| Mutants caught, official draw | >= 85% of 30 and 70% of 20 | 30 of 30 and 20 of 20 in both configurations, 29 of 30 by the design's own bench | 30 of 30 and 20 of 20, 29 of 30 by the design's own bench | sign-off mutants |
-| Cells | about 48,000 | 26,509 synthesized from the patched RTL, 32,482 placed (see below) | 26,631 synthesized, 33,158 placed, 160 of them spare cells | synthesis, sign-off size |
+| Target | Limit | Release 1.1 (1 GHz) | Release 2.0 (DDR5-8800, 1.1 GHz) | Release 2.1 (metal-only ECO on 2.0) | Measured by |
+| --- | --- | --- | --- | --- | --- |
+| Setup, all modes, SS with 5% OCV | slack >= 0 | +54.2 ps (func) | +42.9 ps (func) | +42.9 ps (func) | sign-off slack |
+| Hold, all modes, SS, TT and FF | slack >= 0 | +8.6 ps (FF) | +6.3 ps (FF) | +6.3 ps (FF) | sign-off slack |
+| Hold at TT, all modes | slack >= 0 | +19.4 ps | +11.6 ps | +11.6 ps | own script |
+| Hold buffers and delay cells | < 8% of cell area | 3.98% | 4.04% | 4.04% | own script, hand-off report |
+| SLVT cells | <= 28% | 1.40% | 3.37% | 3.37% | own script |
+| Die area, frozen at RTL freeze | <= 17,290 um2 | 17,289.0 um2 (166.320 x 103.950 um) | the same outline, frozen against release 1.0 | release 2.0's outline, frozen with its base layers | sign-off goals, frozen |
+| Utilization, aspect | 53% (52 to 54%), 1.6:1 | 52.75%, 1.6000:1 | 53.17%, 1.6000:1 | 53.17%, 1.6000:1 | own script |
+| Clock skew per domain (core, link, fabric) | <= 80 ps | 25.0, 15.3, 16.4 ps | 28.9, 7.1, 20.8 ps | 28.9, 7.1, 20.8 ps | own script |
+| Insertion delay per domain | <= 350 ps | 298.0, 283.2, 295.7 ps | 303.4, 298.7, 316.4 ps | 303.4, 298.7, 316.4 ps | own script |
+| Port registers against the mean arrival | <= 30 ps | 12.7 ps | 23.0 ps | 23.0 ps | sign-off clocks |
+| Static IR drop per rail | <= 2% | 0.74% (5.2 mV) at 2.5 mW a memory | 0.82% (5.7 mV) at 2.75 mW a memory | 0.82% (5.7 mV) at 2.75 mW a memory | sign-off ir |
+| Crossings, Gray pointer bits | <= one period; 700 ps at DDR5-8800 | within 1,000 ps | within 909 ps, pointer bits 191 ps of 700 | within 909 ps, pointer bits within 700 | sign-off slack |
+| Thermal keep-out after routing | no cell or wire below M6 | 0 cells, 0 signal and 0 supply shapes | 0 cells, 0 signal and 0 supply shapes | 0 cells, 0 signal and 0 supply shapes | own script |
+| DFI lines per core cycle, balanced load | >= 1.0 | 1.0 | 1.0 | 1.0 | testbench |
+| Link flits per cycle, lesser direction | >= 1.0 | 1.0 | 1.0 | 1.0 | testbench |
+| Read-modify-write turnaround | <= 7 cycles | 6 | 6 (5.454 ns) | 6 (5.454 ns) | testbench |
+| Scan chains | 16, <= 800 flops, one domain each | 16, at most 430, one domain each | 16, at most 430, one domain each | 16, at most 430, one domain each | own script, scan shift simulation |
+| DRC, LVS | no error | 0 DRC markers beyond the stock ones, LVS clean | 0 DRC markers beyond the stock ones, LVS clean | 0 DRC markers beyond the stock ones, LVS clean | sign-off drc, lvs |
+| Line and branch coverage | >= 90% each | 99.69% and 99.49% (release 1.0), 99.70% and 99.50% (release 1.1) | 99.70% and 99.50% | 99.70% and 99.50% | sign-off coverage |
+| Mutants caught, official draw | >= 85% of 30 and 70% of 20 | 30 of 30 and 20 of 20 in both configurations, 29 of 30 by the design's own bench | 30 of 30 and 20 of 20, 29 of 30 by the design's own bench | 30 of 30 and 20 of 20, 29 of 30 by the design's own bench | sign-off mutants |
+| Cells | about 48,000 | 26,509 synthesized from the patched RTL, 32,482 placed (see below) | 26,631 synthesized, 33,158 placed, 160 of them spare cells | 26,624 synthesized from the patched RTL, 33,158 placed as in release 2.0, 143 spare cells left | synthesis, sign-off size |
 
 The fill puts 29,688 decap cells (6,815.7 um2, about 80.8 pF at TT) into the free sites
 before detailed routing, and fillers into what is left. The ECO of release 1.1 took 24 of
@@ -60,7 +64,12 @@ them out for its 20 cells and put 22 back. The grade's layout has 28,794 decap c
 
 ![Routed layout of the DDR5-8800 grade, drawn in the same way](doc/layout_8800.png)
 
-The two pictures are drawn by `make doc_picture` and `make grade_picture` from the routed DEFs.
+![The west corner of release 2.1's routed layout: the 17 nets that the ECO routed again (green) and the seven spare cells of group 4 that it used (yellow)](doc/layout_8800_eco.png)
+
+The pictures are drawn by `make doc_picture`, `make grade_picture` and `make grade_eco_picture`
+from the routed DEFs. The whole of release 2.1's layout looks as release 2.0's, so its picture
+shows only the corner that the ECO changed: the AHB-Lite registers at the west edge and spare
+group 4 about 20 um east of them.
 
 ## Releases
 
@@ -92,6 +101,18 @@ pins, pin order and outline. Releases 1.0 and 1.1 still rebuild to their routed 
 66150a99... and 8ee4374a...
 
 ## Status
+
+Release 2.1, the metal-only ECO on release 2.0's routed layout, passes its whole sign-off:
+SIGNOFF PASS for `chipkill_slice_8800-eco` in run r17 (31 checks passed; antenna and levels
+do not apply), and the project's own checks pass on its routed database. Its frozen table held
+release 2.0's base layers, cells and places, V4 to M9, pins, outline and clock trees, with no
+cell added, removed, moved or resized and 17 nets routed again on M2 to M4. The patch is seven
+spare cells of group 4, mapped by hand after a first mapping by synthesis took cells of three
+groups (run r16, design review row 30). The review of release 2.1 found twelve faults, none
+serious (design review rows 30 to 41), and one of their fixes was itself corrected when the
+testbench showed it wrong against the RTL (row 36). Releases 1.0, 1.1 and 2.0 keep the
+OKAY answer to CONTROL while BUSY and ID 0x434B_0001, and their sources and scripts rebuild
+to the same routed DEFs.
 
 Release 2.0, the DDR5-8800 grade, passes its whole sign-off: SIGNOFF PASS for
 `chipkill_slice_8800` in run r14 (31 checks passed; antenna and levels do not apply), and the
@@ -180,7 +201,17 @@ What stays open or was not checked:
 * The grade's sign-off RTL check rests 101 of 21,542 compare points, in the decoder's
   syndrome registers, on random cycles; the project's own equivalence check of the grade
   proves them.
-* The spare cells' use was not tried: no metal-only fix has been made with them.
+* Release 2.1's patch is mapped by hand; no tool here computes a functional patch, and
+  synthesis onto the spare types ignores how many cells of each type a group holds. The
+  equivalence checks, the sign-off's and the project's, prove the patched layout equal to the
+  patched RTL.
+* Release 2.1's testbench measures the handshake's edges at two phases of `clk_core` against
+  `clk_fab` (at 0.909 ns, counter load and BUSY fall at 4 and 7 fabric edges, and at 3 and 6).
+  Other phases, and the fall of BUSY at 5 edges that 0.85 ns gives, are not in the sign-off's
+  runs. A fabric reset that falls and rises between two `clk_fab` edges is shorter than the
+  specification allows, and the OKAY answer that it can leave (design review row 40) is not
+  tested. The reset in cycle a - 1 behind a clear reached only the case in which the core side
+  takes the request too late.
 
 The RTL was frozen at commit 4d00885 and changed once after it, at commit 6290ffe, to
 number the reservation table's rows from 0 (see the run record r06). The outline is
@@ -207,6 +238,12 @@ writes the DDR5-8800 grade's views of the same kinds to `build/handoff_8800`, fr
 grade's routed database, with standalone SDCs at the grade's clocks. `doc/integration.rst`
 says what differs for the grade.
 
+    make grade_eco_handoff
+
+writes release 2.1's views to `build/handoff_8800_eco`, from the ECO's routed database.
+`doc/integration.rst` says what changes at the ports, the new ID and which masks differ from
+release 2.0.
+
 ## Building and testing
 
 The test command, which `.ci/run` calls, is
@@ -214,8 +251,8 @@ The test command, which `.ci/run` calls, is
     make ci
 
 It runs the sign-off's lock, design, bench, coverage and mutant checks, the lock, design and
-bench checks of the ECO configuration on the patched copy and of the DDR5-8800 grade on its
-copy, the benches outside the sign-off (`make bench_extra`), the flow through placement with
+bench checks of the ECO configuration on the patched copy, of the DDR5-8800 grade on its
+copy and of release 2.1 on its copy, the benches outside the sign-off (`make bench_extra`), the flow through placement with
 its own checks and the floorplan check, the early sign-off of the placed layout, and
 equivalence checking of the placed netlist against the RTL, for release 1.0 and for the
 grade.
@@ -226,7 +263,10 @@ rebuilds every stage from a clean checkout to GDS, runs the project's own checks
 routed database (`make checks`) and release 1.0's whole sign-off, then applies the ECO
 (`make eco`), runs the same checks on the ECO database (`make eco_checks`) and the ECO's whole
 sign-off, then builds the DDR5-8800 grade (`make grade`), runs the same checks on it
-(`make grade_checks`) and its whole sign-off, and writes both hand-offs.
+(`make grade_checks`) and its whole sign-off, then applies release 2.1's metal-only ECO to the
+grade's routed database (`make grade_eco`), runs the same checks on it (`make
+grade_eco_checks`) and its whole sign-off, and writes the three hand-offs. `make
+grade_eco_compare` tables the slack of the ECO's endpoints in release 2.0 and 2.1.
 `make grade_baseline` times release 1.1's routed database at the grade's clocks.
 
 Besides the sign-off's own bench, two testbenches wrap the main one: the injection bench,
@@ -259,8 +299,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `build/` is best made a link to a folder 
 | `constraints/` | one SDC per mode, and the flow's own repair constraints |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and hand-off scripts |
 | `scripts/`, `tests/` | the project's own checks and their bad inputs |
-| `signoff/` | sign-off configurations of release 1.0, of the ECO and of the DDR5-8800 grade, and the locked limits |
-| `eco/` | the RTL, testbench and model patches of release 1.1, and its design description |
+| `signoff/` | sign-off configurations of release 1.0, of the ECO, of the DDR5-8800 grade and of release 2.1, and the locked limits |
+| `eco/` | the RTL, testbench and model patches of release 1.1, and its design description; in `eco/release_2_1`, release 2.1's patches, design description, gate-level patch and taps |
 | `grade_8800/` | the DDR5-8800 grade's design description, and its RTL patches (none so far) |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | the tool include, the synthesis script and the tool notes |
