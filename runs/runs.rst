@@ -179,3 +179,13 @@ come from the flow's own reports, sign-off figures from the sign-off report.
      - 0
      - 0
      - 4,858.5
+   * - r18 mutant draws on release 2.1
+     - d257706
+     - official draw (in r17) and seeds 2 to 7 of the mutants check on release 2.1's
+       configuration; every draw passes, nine survivors, none in the changed unit
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
