@@ -189,3 +189,13 @@ come from the flow's own reports, sign-off figures from the sign-off report.
      - not run
      - not run
      - not run
+   * - r19 release 2.1 (metal-only ECO on release 2.0)
+     - d22a787
+     - clean clone, the four sign-offs in ``make signoff``, SIGNOFF PASS each; release 2.1's
+       with the release bars, SIGNOFF PASS; the three hand-offs
+     - +42.9 (release 2.1, func SS)
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0
+     - 4,858.5

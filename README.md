@@ -29,7 +29,9 @@ project's own checks on the same routed database and its hand-off. Run r15 rebui
 2.0's commit e843642 from a clean clone into the same routed layout, with the same sign-off
 figures (`runs/r15_release_2_0.rst`). The release 2.1 column gives the figures of run r17
 on commit d257706 (`runs/r17_release_2_1_eco.rst`): the whole sign-off of the metal-only ECO
-and the project's own checks on its routed database. The memory views are
+and the project's own checks on its routed database. Run r19 rebuilt release 2.1's commit
+d22a787 from a clean clone into the same routed layout, with the same sign-off figures
+(`runs/r19_release_2_1.rst`). The memory views are
 estimates scaled from the kit's typical single-port abstract, so every figure that involves
 the memories is an estimate.
 
@@ -78,6 +80,7 @@ group 4 about 20 um east of them.
 | 1.0 | c840d38 | run r07: a clean clone, `make signoff` and `signoff run --release`, SIGNOFF PASS | first release |
 | 1.1 | 3061809 | run r09: a clean clone, `make signoff` and `signoff run --release` on the ECO configuration, SIGNOFF PASS | the AHB-Lite ERROR response, as an ECO on release 1.0's routed layout |
 | 2.0 | e843642 | run r15: a clean clone, `make signoff` (SIGNOFF PASS for all three configurations) and `signoff run --release` on the grade's configuration, SIGNOFF PASS | the DDR5-8800 speed grade, `clk_core` and `clk_lnk` at 0.909 ns, laid out afresh in the same outline and pins |
+| 2.1 | d22a787 | run r19: a clean clone, `make signoff` (SIGNOFF PASS for all four configurations) and `signoff run --release` on release 2.1's configuration, SIGNOFF PASS | ERROR for a CONTROL write while BUSY and ID 0x434B_0002, as a metal-only ECO on release 2.0's routed layout with seven of its spare cells |
 
 A release is named by its commit. Release 1.1 keeps release 1.0's RTL, tests and scripts as
 they are, so `make` still rebuilds release 1.0's routed database byte for byte. The change is
@@ -100,12 +103,27 @@ description with every bench run at the grade's clocks, and freezes release 1.0'
 pins, pin order and outline. Releases 1.0 and 1.1 still rebuild to their routed DEFs, md5
 66150a99... and 8ee4374a...
 
+Release 2.1 builds from the grade's copy with the patches of `eco/release_2_1` applied after
+it, and `make grade_eco` joins its gate-level patch (`eco/release_2_1/patch.v`, seven gates
+mapped by hand) to release 2.0's routed database through spare cells of group 4, in about 10 s:
+the stage finds every tap and spare cell by query, moves the spares' inputs from their tie net
+to the patch's nets, routes the 17 changed nets on M2 to M4 in a scratch session that holds
+every other net as fixed wiring, and splices those routes into release 2.0's DEF. No cell is
+added, removed, moved or resized, and M1 and every layer from V4 up stay as in release 2.0.
+Its sign-off configuration, `signoff/chipkill_slice_8800_eco.toml`, includes the grade's
+locked limits and freezes release 2.0's base layers, V4 to M9, pins, outline, placement and
+clock trees. Releases 1.0, 1.1 and 2.0 still rebuild to their routed DEFs, md5 66150a99...,
+8ee4374a... and ad5c29a9...
+
 ## Status
 
 Release 2.1, the metal-only ECO on release 2.0's routed layout, passes its whole sign-off:
 SIGNOFF PASS for `chipkill_slice_8800-eco` in run r17 (31 checks passed; antenna and levels
-do not apply), and the project's own checks pass on its routed database. Its frozen table held
-release 2.0's base layers, cells and places, V4 to M9, pins, outline and clock trees, with no
+do not apply), and the project's own checks pass on its routed database. Run r19 made the
+release from a clean clone of commit d22a787: `make signoff` gave SIGNOFF PASS for all four
+configurations and rebuilt the four routed DEFs byte for byte (releases 1.0, 1.1 and 2.0 as
+released, release 2.1 as in r17), and the release bars gave SIGNOFF PASS on release 2.1.
+Its frozen table held release 2.0's base layers, cells and places, V4 to M9, pins, outline and clock trees, with no
 cell added, removed, moved or resized and 17 nets routed again on M2 to M4. The patch is seven
 spare cells of group 4, mapped by hand after a first mapping by synthesis took cells of three
 groups (run r16, design review row 30). The review of release 2.1 found twelve faults, none
@@ -198,6 +216,10 @@ What stays open or was not checked:
   26 ps of skew in either domain.
 * Only the official mutant draw ran on the grade's configuration. Its sources are release
   1.1's, so the six extra draws of run r11 stand for its RTL, but they were not run there.
+  On release 2.1's configuration the six extra draws ran too (run r18): they leave nine
+  survivors, all of run r10's list, and none in `ahb_registers`, the unit that release 2.1
+  changes. With the release bars, release 2.1's official draw keeps one survivor (29 of 30),
+  the write-queue read gate held open, as releases 1.1 and 2.0 do.
 * The grade's sign-off RTL check rests 101 of 21,542 compare points, in the decoder's
   syndrome registers, on random cycles; the project's own equivalence check of the grade
   proves them.
