@@ -324,8 +324,9 @@ Release 2.1
 
 The specification's release 2.1 section and the interface document's rule for CONTROL while
 BUSY were reviewed in the same way, by one reviewer who had no part in them and was given only
-the requirements, the specification and the section. The review ran after the first ECO
-layout (run r16) had been built and before the hand-mapped ECO (run r17). The reviewer's wire
+the requirements, the specification and the section. The first ECO script and layout (run
+r16) were made while the review ran, not after it, and the review's fixes went into the
+hand-mapped ECO (run r17). The reviewer's wire
 delays and slews were estimates from generic ASAP7 wire values, and the rows give the
 extracted figures in their place.
 
