@@ -5,6 +5,8 @@ sim_threads = --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
 sim_rtl = $(SIM_TOOL) sim $(sim_threads) -f $(1) --top $(2) --seed $(3)
 sim_gates = $(SIM_TOOL) sim $(sim_threads) -f $(1) --top $(2) --seed $(3) -nospecify --timescale 1ns/1ps
 sim_bench = $(SIM_TOOL) sim $(sim_threads) -f $(1) --top $(2) --seed 1 --timescale 1ns/1ps
+# As sim_bench, with every signal and array of the design dumped to the VCD $(3)
+sim_bench_dump = $(SIM_TOOL) sim $(sim_threads) -f $(1) --top $(2) --seed 1 --timescale 1ns/1ps -vcd $(3) +vcd_arrays
 
 # LAYOUT SCRIPTS
 # As pnr_run, with the thread count given and the output left on the terminal.
