@@ -15,6 +15,11 @@ ifneq ($(SPEED_GRADE),)
 export SPEED_GRADE
 endif
 
+# The low-power revision's flow settings, off when unset
+ifneq ($(LOW_POWER),)
+export LOW_POWER
+endif
+
 include tools/tools.mk
 
 SYNTH_DIR := $(BUILD)/synth
@@ -26,7 +31,7 @@ CORNER_VIEWS := $(MACRO_DIR)/ram_1w1r_128x64.lef \
   $(foreach corner,ss tt ff,$(MACRO_DIR)/ram_1w1r_128x64_$(corner).lib)
 SDC_INCLUDES := $(wildcard constraints/*.tcl)
 SDC_MODES := constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
-COMMON := flow/settings.tcl $(wildcard flow/settings_*.tcl) flow/checks.tcl tools/tools.mk THREADS=$(THREADS) $(if $(SPEED_GRADE),SPEED_GRADE=$(SPEED_GRADE))
+COMMON := flow/settings.tcl $(wildcard flow/settings_*.tcl) flow/checks.tcl tools/tools.mk THREADS=$(THREADS) $(if $(SPEED_GRADE),SPEED_GRADE=$(SPEED_GRADE)) $(if $(LOW_POWER),flow/gates_at_banks.tcl LOW_POWER=$(LOW_POWER))
 AFTER_TREE := $(SDC_FLOW) $(SDC_INCLUDES) $(CORNER_VIEWS) flow/reports.tcl $(COMMON)
 MODES := func shift capture
 CORNERS := SS TT FF
@@ -221,6 +226,8 @@ check_floorplan: $(PNR_DIR)/3_place.def
 test: $(PNR_DIR)/1_floorplan.odb
 	sh tests/run_checks.sh
 	sh tests/splice_checks.sh
+	sh tests/slack_compare_checks.sh
+	sh tests/power_breakdown_checks.sh
 	$(call pnr_run,$(PNR_DIR)/test_flow_checks.log,tests/flow_checks.tcl) || \
 	  { grep -E '^(pass|FAIL)' $(PNR_DIR)/test_flow_checks.log; exit 1; }
 	@grep -E '^(pass|FAIL)|passed' $(PNR_DIR)/test_flow_checks.log
@@ -233,5 +240,6 @@ FORCE:
 include eco.mk
 include grade.mk
 include release_2_1.mk
+include release_2_2.mk
 include checks.mk
 include ci.mk

@@ -114,11 +114,7 @@ grade_eco_compare: grade_eco
 	    || { grep FAIL $(R21_PNR)/compare.log; exit 1; }; \
 	  grep -E '^(func|shift|capture) ' $(R21_PNR)/compare.log | sed "s|^|$$(basename $$layout) |"; \
 	done; done; done > $(R21_PNR)/7_eco_compare.txt
-	@python3 -c 'import sys, collections; rows = collections.OrderedDict(); \
-	  [rows.setdefault(tuple(w[1:4] + [w[5]]), {}).__setitem__(w[0], w[4]) for w in (l.split() for l in open(sys.argv[1]))]; \
-	  print("%-7s %-2s %-5s %9s %9s  %s" % ("mode", "co", "side", "2.0", "2.1", "endpoint")); \
-	  [print("%-7s %-2s %-5s %9s %9s  %s" % (k[0], k[1], k[2], v.get("6_final", "-"), v.get("7_eco", "-"), k[3])) for k, v in rows.items()]' \
-	  $(R21_PNR)/7_eco_compare.txt
+	@python3 scripts/slack_compare.py $(R21_PNR)/7_eco_compare.txt --columns 6_final=2.0 7_eco=2.1
 
 # CHECKS AND SIGN-OFF
 grade_eco_checks: grade_eco grade_eco_sources

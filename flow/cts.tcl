@@ -83,6 +83,10 @@ foreach pin [memory_clock_pins] {
 }
 puts "memory clock pins: [llength [memory_clock_pins]] on [dict size $memory_groups] clock gates"
 
+if {[from_env LOW_POWER 0]} {
+  source flow/gates_at_banks.tcl
+}
+
 # TREE
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr none
