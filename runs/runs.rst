@@ -199,3 +199,13 @@ come from the flow's own reports, sign-off figures from the sign-off report.
      - 0
      - 0
      - 4,858.5
+   * - r20 power breakdown of release 2.1
+     - 3ed89e8
+     - run r19's sign-off power of release 2.1 split by group, unit, gate and bank: 21.32 mW
+       besides the memories, flip-flops 10.30 mW, the decoder's gate open at 94% of edges
+     - as r19
+     - 0
+     - as r19
+     - 0
+     - 0
+     - 4,858.5
