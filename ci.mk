@@ -65,7 +65,7 @@ signoff_run: views_rebuilt
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/chipkill_slice
 
 # PICTURE
-# The small picture of release 1.1's routed layout in the README, without the wiring: cells,
+# The small picture of release 1.1's routed layout in the release notes, without the wiring: cells,
 # macros, pins and the keep-out. The GUI, offscreen, highlights the cells and outlines the
 # keep-out. The placement density goes with the run record, in the layout folder.
 doc_picture: $(ECO_PNR)/7_eco.def

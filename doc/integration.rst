@@ -326,3 +326,30 @@ When the real views arrive, the following must be redone:
 * the memory clock advance of 40 ps and the hold repair of the memory inputs;
 * the IR drop and power with the memories' own currents in place of 2.5 mW each;
 * DRC and LVS with the memories' layouts, and then the whole sign-off and the hand-off.
+
+Hand-off commands
+-----------------
+
+Each release has its own hand-off target, which writes views of the kinds listed under
+Hand-off views. ``make signoff`` runs all three last, since their timing checks compare with
+the sign-off's figures.
+
+=========================== ======= ============================ ==============================
+Command                     Release Folder                       Written from
+=========================== ======= ============================ ==============================
+``make handoff``            1.1     ``build/handoff``            the ECO database, after
+                                                                 ``make signoff``
+``make grade_handoff``      2.0     ``build/handoff_8800``       the grade's routed database,
+                                                                 with standalone SDCs at the
+                                                                 grade's clocks
+``make grade_eco_handoff``  2.1     ``build/handoff_8800_eco``   the ECO's routed database
+=========================== ======= ============================ ==============================
+
+Every hand-off holds the GDS, the abstract LEF, Liberty timing models at SS, TT and FF, the
+routed netlist and its SPEF, and one standalone SDC for each of func, shift and capture. It
+also holds the hold-buffer report, the clock latencies of each domain, and the timing of the
+standalone SDCs in a fresh session beside the sign-off's. These notes give what release 1.1
+changed, the views, pins and supply straps, IR drop share, clocks, port budgets, resets, scan
+chains, thermal keep-out and memory views. What differs for the grade is under The DDR5-8800
+grade. The changes of release 2.1 at the ports, its new ID and the masks that differ from
+release 2.0 are under Release 2.1.

@@ -1,0 +1,315 @@
+Chipkill slice releases
+=======================
+
+The chipkill slice is one flat ASAP7 block, and each release is one routed layout of it. We
+name a release by its commit and rely on no tag. Release 1.0 is the first layout at 1 GHz, and
+release 1.1 adds the AHB-Lite ERROR response as an ECO on its routed layout. Release 2.0 is the
+speed grade for DDR5-8800 channels, laid out afresh in the same outline and pins, and release
+2.1 is a metal-only ECO on release 2.0's routed layout. Release 2.2, a power-recovery layout of
+the DDR5-8800 grade, is being built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Signed off by
+     - Change
+   * - 1.0
+     - c840d38
+     - run r07: a clean clone, ``make signoff`` and ``signoff run --release``, SIGNOFF PASS
+     - first release
+   * - 1.1
+     - 3061809
+     - run r09: a clean clone, ``make signoff`` and ``signoff run --release`` on the ECO
+       configuration, SIGNOFF PASS
+     - the AHB-Lite ERROR response, as an ECO on release 1.0's routed layout
+   * - 2.0
+     - e843642
+     - run r15: a clean clone, ``make signoff`` (SIGNOFF PASS for all three configurations)
+       and ``signoff run --release`` on the grade's configuration, SIGNOFF PASS
+     - the DDR5-8800 speed grade, ``clk_core`` and ``clk_lnk`` at 0.909 ns, laid out afresh
+       in the same outline and pins
+   * - 2.1
+     - d22a787
+     - run r19: a clean clone, ``make signoff`` (SIGNOFF PASS for all four configurations)
+       and ``signoff run --release`` on release 2.1's configuration, SIGNOFF PASS
+     - ERROR for a CONTROL write while BUSY and ID 0x434B_0002, as a metal-only ECO on
+       release 2.0's routed layout with seven of its spare cells
+   * - 2.2
+     - none yet
+     - not signed off
+     - a power-recovery layout of the DDR5-8800 grade, with at most 43.5 mW on the workload
+
+The present tree must still rebuild every released layout to its routed DEF byte for byte.
+Run r19 rebuilt all four:
+
+======= ================================ ==============
+Release md5 of the routed DEF            Release run
+======= ================================ ==============
+1.0     66150a99aa97dec1fed53b9c5b2f7662 run r07
+1.1     8ee4374a710f7f925248909631ba4d4b run r09
+2.0     ad5c29a9d9dd770e96850309b95f936b run r15
+2.1     71c7dda10c686cd7905fb79324beb822 run r19
+======= ================================ ==============
+
+Sources of the figures
+----------------------
+
+The memory views are our own estimates, scaled from the kit's typical single-port abstract,
+so every figure that involves the memories is an estimate.
+
+* Release 1.0. Sign-off run r06 on commit 0138c68 and the project's own checks on the same
+  routed database. Run r07 rebuilt the release commit c840d38 from a clean clone into the same
+  routed layout, byte for byte.
+* Release 1.1. Sign-off run r08 of the ECO database on commit 9f157cf and the project's own
+  checks on the same database. Run r09 rebuilt the release commit 3061809 from a clean clone
+  into the same routed layouts, byte for byte. So did runs r10 and r11 (commits cbd1398 and
+  7f5f97d), which changed only the tests and documents, and release 2.0's clean-clone run r15
+  (commit e843642).
+* Testbench figures of releases 1.0 and 1.1 (runs, bench time, coverage and mutants) are those
+  of run r11.
+* Release 2.0. The DDR5-8800 grade's sign-off run r14 on commit dc18871, the project's own
+  checks on the same routed database and its hand-off. Run r15 rebuilt release 2.0's commit
+  e843642 from a clean clone into the same routed layout, with the same sign-off figures.
+* Release 2.1. Run r17 on commit d257706, which holds the whole sign-off of the metal-only ECO
+  and the project's own checks on its routed database. Run r19 rebuilt release 2.1's commit
+  d22a787 from a clean clone into the same routed layout, with the same sign-off figures.
+
+Release 1.0
+-----------
+
+The RTL was frozen at commit 4d00885 and changed once after it, at commit 6290ffe, to number
+the reservation table's rows from 0 (run r06). The outline is 166.320 by 103.950 um (core
+162.000 by 101.250 um), and both grades keep it. The block has one level, so timing flat
+across a hierarchy does not apply.
+
+The fill places 29,688 decap cells (6,815.7 um2, about 80.8 pF at TT) into the free sites
+before detailed routing, and fillers into what is left.
+
+Release 1.1
+-----------
+
+Release 1.1 keeps release 1.0's RTL, tests and scripts as they are, so ``make`` still rebuilds
+release 1.0's routed database byte for byte. The change is a set of patches in ``eco/``, which
+make applies to a copy, and ``flow/eco.tcl``, which copies the cone of the patched netlist into
+release 1.0's routed database. The ECO adds 20 cells, removes the tie cell of ``ahb_hresp``,
+moves no released cell and reroutes 42 nets. It took 24 decaps out for its 20 cells and put 22
+back.
+
+It has its own sign-off configuration, ``signoff/chipkill_slice_eco.toml``, with the same
+locked limits. Its ``[frozen]`` table starts from release 1.0's routed layout, and its goals
+bound the cells moved, added and removed and the nets rerouted. The ECO stage takes 6 s, and
+``make eco`` from the two netlists 57 s, against 97 s for a full rebuild to GDS.
+
+.. figure:: layout.png
+
+   Routed layout of release 1.1: link pins north, DFI pins south, the memory row below the
+   link band, the thermal keep-out in the middle
+
+Release 1.1 is signed off. The last whole sign-offs give SIGNOFF PASS for both configurations.
+Release 1.0's layout passed under ``signoff/chipkill_slice.toml`` in runs r06 and r07, and
+again in r09, r10 and r11. The ECO's passed under ``signoff/chipkill_slice_eco.toml`` in runs
+r08 to r11. Run r11 was ``make signoff`` on a clean clone of commit 7f5f97d, and it rebuilt
+both routed DEFs byte for byte.
+
+* Every check passed, including the frozen outline's goal on the die area, the ECO's frozen
+  table and goals, and the recorded figures.
+* Antenna (the kit has no antenna rules) and levels (no hardened block) do not apply, nor
+  does frozen for release 1.0.
+* The project's own checks pass on both routed databases: scan shift through all 16 chains,
+  the four-state simulation after reset, equivalence of the routed netlist with its RTL (the
+  patched RTL for the ECO), TT hold in all three modes, the hold-cell and SLVT shares,
+  utilization and aspect, the clock trees and the floorplan with the thermal keep-out.
+* The sign-off's RTL check pairs every register with no exception.
+
+Since then the testbench has been made to run at the DDR5-8800 grade's clocks (run r11), with
+the RTL, constraints, flow and both routed layouts unchanged. Every case of the three
+testbenches is now placed by the clock edges and events that it needs. Every run of both
+configurations passes at 169 pairs of core and link periods from 0.80 to 1.10 ns, the grade's
+pairs among them (``make bench_speed_grade``). Release 1.1's testbench failed the
+``reset_core`` run at 0.909 ns. The cause was the testbench, and the RTL does what the
+specification says. No new test found a fault in either release, and nothing is pending.
+
+Release 2.0, the DDR5-8800 grade
+--------------------------------
+
+Release 2.0 has the core and link clocks at 1.1 GHz (0.909 ns) in the same outline and pins.
+It builds from release 1.1's patched copy, with the grade's own patches from ``grade_8800/``
+applied after release 1.1's (none so far). It is laid out afresh into ``build/grade`` from its
+own netlist, synthesized at 0.909 ns, by release 1.0's stage scripts with the frozen outline
+and pins. ``make grade`` runs this in about 90 s.
+
+The mode constraints are shared between the grades, and ``constraints/speed_grade.tcl`` sets
+each grade's periods and bounds from ``SPEED_GRADE``. The sign-off configuration,
+``signoff/chipkill_slice_8800.toml``, includes the grade's locked limits and has its own design
+description with every bench run at the grade's clocks. It freezes release 1.0's ports, pins,
+pin order and outline. The grade's layout has 28,794 decap cells (6,761.7 um2, 80.4 pF).
+
+How the grade was closed:
+
+* Release 1.1's routed database, timed at the grade's clocks with no flow (run r12), failed 31
+  setup endpoints by up to 44.8 ps. They were on the link parity bits, ``sch_kind``, the
+  decoder's gate enable, one encoder stage and one DFI output. The grade's own synthesis at
+  0.909 ns closed every one of them.
+* The first layout missed hold on four scan inputs, because the flow timed the scan ports
+  against ``clk_core``. The grade's flow now times them against ``test_clk`` alone (run r13).
+* The grade's review (design review rows 21 to 29) added a 700 ps bound on each Gray pointer
+  bit and scan flip-flops among the spare cells (run r14).
+* No RTL patch, floorplan change or ECO was needed.
+
+Release 2.0 passes its whole sign-off, SIGNOFF PASS for ``chipkill_slice_8800`` in run r14 (31
+checks passed, antenna and levels do not apply), and the project's own checks pass on its
+routed database. Run r15 made the release from a clean clone of commit e843642. There
+``make signoff`` gave SIGNOFF PASS for all three configurations and rebuilt the three routed
+DEFs byte for byte (releases 1.0 and 1.1 as released, the grade as in r14). The release bars
+gave SIGNOFF PASS on the grade. Nothing is pending.
+
+Release 2.1, the metal-only ECO
+-------------------------------
+
+Release 2.1 changes two rules of the AHB-Lite registers. A CONTROL write that BUSY keeps from
+starting a command now gets the ERROR response, and ID reads 0x434B_0002. Releases 1.0, 1.1
+and 2.0 keep the OKAY answer to CONTROL while BUSY and ID 0x434B_0001, and their sources and
+scripts rebuild to the same routed DEFs.
+
+It builds from the grade's copy with the patches of ``eco/release_2_1`` applied after it.
+``make grade_eco`` joins its gate-level patch (``eco/release_2_1/patch.v``, seven gates mapped
+by hand) to release 2.0's routed database through spare cells of group 4, in about 10 s. The
+stage takes these steps:
+
+#. Every tap and spare cell is found by query.
+#. The spares' inputs move from their tie net to the patch's nets.
+#. The 17 changed nets are routed on M2 to M4 in a scratch session that holds every other net
+   as fixed wiring.
+#. Those routes are spliced into release 2.0's DEF.
+
+No cell is added, removed, moved or resized, and M1 and every layer from V4 up stay as in
+release 2.0. The sign-off configuration, ``signoff/chipkill_slice_8800_eco.toml``, includes
+the grade's locked limits and freezes release 2.0's base layers, V4 to M9, pins, outline,
+placement and clock trees. ``make grade_eco_compare`` tables the slack of the ECO's endpoints
+in releases 2.0 and 2.1.
+
+.. figure:: layout_8800_eco.png
+
+   The west corner of release 2.1's routed layout: the 17 nets that the ECO routed again
+   (green) and the seven spare cells of group 4 that it used (yellow)
+
+The whole of release 2.1's layout looks as release 2.0's, so its picture shows only the corner
+that the ECO changed. The AHB-Lite registers are at the west edge and spare group 4 is about
+20 um east of them.
+
+The patch is seven spare cells of group 4. It was mapped by hand after a first mapping by
+synthesis took cells of three groups (run r16, design review row 30). The review of release
+2.1 found twelve faults, none serious (design review rows 30 to 41). One of their fixes was
+itself corrected when the testbench showed it wrong against the RTL (row 36).
+
+Release 2.1 passes its whole sign-off, SIGNOFF PASS for ``chipkill_slice_8800-eco`` in run r17
+(31 checks passed, antenna and levels do not apply), and the project's own checks pass on its
+routed database. Its frozen table held release 2.0's base layers, cells and places, V4 to M9,
+pins, outline and clock trees. No cell was added, removed, moved or resized, and 17 nets were
+routed again on M2 to M4. Run r19 made the release from a clean clone of commit d22a787. There
+``make signoff`` gave SIGNOFF PASS for all four configurations and rebuilt the four routed
+DEFs byte for byte (releases 1.0, 1.1 and 2.0 as released, release 2.1 as in r17), and the
+release bars gave SIGNOFF PASS on release 2.1.
+
+Release 2.2
+-----------
+
+Release 2.2 is a power-recovery layout on the DDR5-8800 grade, and it is being built. Its
+target is at most 43.5 mW on the workload, against the 46.071 mW of release 2.0 and the
+46.072 mW of release 2.1 (run r17). None of its figures are measured yet.
+
+Pictures
+--------
+
+``make doc_picture``, ``make grade_picture`` and ``make grade_eco_picture`` draw the pictures
+of releases 1.1, 2.0 and 2.1 from their routed DEFs.
+
+Open items and what was not tested
+----------------------------------
+
+Size and views:
+
+* The design has 26,549 cells after synthesis, not the planned 48,000, at the planned eight
+  correction lanes. The merge and encoder serve both subchannels from one path, and the
+  flip-flop count is below the plan's estimate. Nothing was added to reach a size.
+* The memory views are the project's own estimates, so the timing, power and IR figures that
+  involve the memories are estimates too. The memories are black boxes in DRC and LVS.
+* The decaps' capacitance is estimated from their devices alone. The power figure leaves
+  their leakage out, since the kit's Liberty has no entry for them.
+
+Mutants:
+
+* Run r11 ran the official draw and six more (seeds 2 to 7) on the present testbench in both
+  configurations. The official draws catch every mutant. The other draws leave 11 survivors in
+  release 1.0's configuration and 10 in the ECO's, the same mutants as in run r10. Each
+  survivor is a lost or changed reset value that the 32-cycle reset clears, a register that is
+  always written before it is read, or a reservation bit that no ready decision reads. Run r10
+  gives the reason for each. These reasons come from reading the logic, not from a proof.
+* Seven survivors of those draws, the official draw's among them (the write-queue read port's
+  gate held open), change no port. Only the clock-gate testbench, which observes the gated
+  clocks and the memories' enables from inside the design, or the injection testbench catches
+  them. Both are extra benches, which the sign-off does not count at a release, so with the
+  release bars the official draw keeps its one survivor (29 of 30).
+* Only the official mutant draw ran on the grade's configuration. Its sources are release
+  1.1's, so the six extra draws of run r11 stand for its RTL, but they were not run there.
+* On release 2.1's configuration the six extra draws ran too (run r18). They leave nine
+  survivors, all of run r10's list, and none in ``ahb_registers``, the unit that release 2.1
+  changes. With the release bars, release 2.1's official draw keeps one survivor (29 of 30),
+  the write-queue read gate held open, as releases 1.1 and 2.0 do.
+
+Release 1.1's ECO and the fabric reset:
+
+* The ECO copies the patched netlist's cone down to registers and ports, so it repeats the
+  reset and address-phase gates that the released design already has (within its 20 cells).
+* A fabric reset can cut an ERROR response after its first cycle. The specification states it
+  cycle by cycle, and the top level must reset the AHB-Lite master with ``rst_fab_n``. Release
+  1.1's testbench checks the cut response (review row 18), also for a fall of ``rst_fab_n`` in
+  the second ERROR cycle with the next transfer's address phase on the bus.
+
+Simulation:
+
+* The STATUS.BUSY bounds of the specification count each synchronizer as taking a change at
+  the first edge after it, as the simulator does. In silicon each step can take one cycle
+  more, which the specification states and no test can show.
+* The period sweep of run r11 ran in the project's simulator. Verilator, which the sign-off
+  uses, ran the five pairs of ``make bench_speed_grade``. Since release 2.0 it has also run
+  every run of the grade's configuration at 0.909 ns (0.909/0.915 for ``reorder``).
+* The "clear cut by the fabric reset" case of ``registers`` ends "cleared" at every pair run,
+  so its other branch is never reached.
+
+Sign-off and equivalence:
+
+* The sign-off takes the reset bypass of the test modes on its written reason alone.
+* The sign-off's RTL check still rests 106 of 21,540 compare points, in the decoder's
+  syndrome registers, on random cycles. The project's own equivalence check proves them.
+* The grade's sign-off RTL check rests 101 of 21,542 compare points, in the decoder's syndrome
+  registers, on random cycles. The project's own equivalence check of the grade proves them.
+
+Hold and crossings:
+
+* The hold budget's planned split does not hold. Most hold cells sit on port input paths,
+  though the total (3.98%, and 4.04% at the grade) is well inside 8%.
+* The grade's port-input hold cells still stand ahead of the fan-out where an input also
+  feeds logic (design review row 22). Moving them behind it was not tried, since those paths
+  keep 50 to 60 ps of setup slack at SS.
+* The 700 ps bound on the Gray pointer bits is the grade's. Releases 1.0 and 1.1 keep their
+  constraints, in which the crossing bound of 1,000 ps alone holds the pointers. Their routed
+  pointer paths are 171 to 207 ps (release 1.1, the flow's extraction, run r12), with at most
+  26 ps of skew in either domain.
+
+Release 2.1:
+
+* The patch is mapped by hand. No tool here computes a functional patch, and synthesis onto
+  the spare types ignores how many cells of each type a group holds. The equivalence checks,
+  the sign-off's and the project's, prove the patched layout equal to the patched RTL.
+* The testbench measures the handshake's edges at two phases of ``clk_core`` against
+  ``clk_fab``. At 0.909 ns the counter load and the fall of BUSY come at 4 and 7 fabric edges,
+  and at 3 and 6. Other phases, and the fall of BUSY at 5 edges that 0.85 ns gives, are not in
+  the sign-off's runs.
+* A fabric reset that falls and rises between two ``clk_fab`` edges is shorter than the
+  specification allows. The OKAY answer that it can leave (design review row 40) is not
+  tested.
+* The reset in cycle a - 1 behind a clear reached only the case in which the core side takes
+  the request too late.

@@ -1,0 +1,108 @@
+Chipkill slice repository
+=========================
+
+The repository holds the RTL of the chipkill slice, its testbenches, the layout flow and the
+sign-off configurations of every release. Make drives the whole flow from the top-level
+``Makefile``, and each release after 1.0 adds its own include (``eco.mk``, ``grade.mk`` and
+``release_2_1.mk``). Stages are redone when the content of their inputs changes. Every
+result goes to ``build/``, which is best made a link to a folder under ``/var/cache``.
+
+Folders
+-------
+
+==================== ==========================================================================
+Folder               Contents
+==================== ==========================================================================
+``doc/``             specification (``plan.rst``), interface (``interface.rst``), design review,
+                     integration notes, release notes and this page
+``rtl/``             the RTL, one module per file
+``macros/``          generator and generated views of ``ram_1w1r_128x64``
+``model/``           reference model
+``tb/``              testbenches
+``constraints/``     one SDC per mode, and the flow's own repair constraints
+``flow/``            floorplan, power grid, scan, placement, clock tree, routing, ECO and hand-off
+                     scripts
+``scripts/``         the project's own checks and reports
+``tests/``           tests of those checks and scripts, and their bad inputs
+``signoff/``         sign-off configurations of release 1.0, of the ECO, of the DDR5-8800 grade
+                     and of release 2.1, and the locked limits
+``eco/``             the RTL, testbench and model patches of release 1.1, and its design
+                     description
+``eco/release_2_1``  release 2.1's patches, design description, gate-level patch and taps
+``grade_8800/``      the DDR5-8800 grade's design description, and its RTL patches (none so far)
+``runs/``            table of runs and a record of each run that decided something
+``tools/``           the tool include, the synthesis script and the tool notes
+==================== ==========================================================================
+
+Make targets
+------------
+
+``make signoff`` rebuilds every stage from a clean checkout to GDS and then works through the
+releases in order:
+
+#. The project's own checks on release 1.0's routed database (``make checks``) and its whole
+   sign-off.
+#. The ECO of release 1.1 (``make eco``), the same checks on the ECO database
+   (``make eco_checks``) and the ECO's whole sign-off.
+#. The DDR5-8800 grade (``make grade``), the same checks on it (``make grade_checks``) and its
+   whole sign-off.
+#. Release 2.1's metal-only ECO on the grade's routed database (``make grade_eco``), the same
+   checks on it (``make grade_eco_checks``) and its whole sign-off.
+#. The three hand-offs, which the integration notes describe in their section Hand-off
+   commands.
+
+=============================== ===========================================================
+Target                          What it does
+=============================== ===========================================================
+``make ci``                     the test command of continuous integration (see below)
+``make test``                   the tests of the project's own checks and scripts
+``make grade_eco_compare``      tables the slack of the ECO's endpoints in releases 2.0
+                                and 2.1
+``make grade_baseline``         times release 1.1's routed database at the grade's clocks
+``make bench_extra``            the benches outside the sign-off (see below)
+``make bench_periods``          every run of the three testbenches at given periods
+``make bench_speed_grade``      the DDR5-8800 grade's pairs of periods
+``make handoff``                the hand-off views of release 1.1
+``make grade_handoff``          the hand-off views of release 2.0
+``make grade_eco_handoff``      the hand-off views of release 2.1
+``make doc_picture``            the picture of release 1.1, from its routed DEF
+``make grade_picture``          the picture of release 2.0, from its routed DEF
+``make grade_eco_picture``      the picture of release 2.1's corner, from its routed DEF
+=============================== ===========================================================
+
+``make ci`` runs the sign-off's lock, design, bench, coverage and mutant checks. Then it runs
+the lock, design and bench checks of the ECO configuration on the patched copy, of the
+DDR5-8800 grade on its copy and of release 2.1 on its copy. It adds the benches outside the
+sign-off (``make bench_extra``), the flow through placement with its own checks and the
+floorplan check, and the early sign-off of the placed layout. Last comes equivalence checking
+of the placed netlist against the RTL, for release 1.0 and for the grade. Every step runs even
+after a failure, and the target fails if any step failed.
+
+Testbenches
+-----------
+
+Besides the sign-off's own bench, two testbenches wrap the main one:
+
+* the injection bench, which flips stored write-queue bits;
+* the clock-gate bench, an internal observation that counts the edges of every gated clock and
+  the memories' enables where the specification's clock-gate table says they must be quiet.
+
+The sign-off counts both for coverage and mutants, but not at a release. ``make bench_extra``
+runs them with the testbench at ``LANES`` = 4 and the model's test.
+
+::
+
+   make bench_periods CORE_NS=0.909 LINK_NS=0.915
+
+runs every run of the three testbenches, on release 1.0's RTL and on release 1.1's patched
+copy, with ``clk_core`` and ``clk_lnk`` at the periods given in ns. It checks that each run
+applied them to the picosecond. ``make bench_speed_grade`` runs the DDR5-8800 grade's pairs
+(0.909/0.909, 0.909/0.915, 0.909/1.0 and 1.0/0.909) and the released 1.0/1.0, and is part of
+``make bench_extra``.
+
+Tools
+-----
+
+The project needs the machine's ``signoff`` command, which is its sign-off, and the tools that
+the tool notes in ``tools/`` list, with OpenROAD, KLayout, Verilator and the ASAP7 platform of
+OpenROAD-flow-scripts in ``$FLOW_HOME``.
