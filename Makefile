@@ -241,5 +241,6 @@ include eco.mk
 include grade.mk
 include release_2_1.mk
 include release_2_2.mk
+include lockstep.mk
 include checks.mk
 include ci.mk
