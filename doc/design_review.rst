@@ -447,3 +447,138 @@ extracted figures in their place.
      - The rule allows a tick only after a write with SNAPSHOT set that is answered OKAY.
      - the clock-gate testbench's ``registers`` run, which opens a window only for such a
        write
+
+Release 2.2 review
+------------------
+
+The specification's section on release 2.2 was reviewed in the same way, by one reviewer who had
+no part in it, before any RTL of release 2.2 was written. Every case was worked cycle by cycle
+against that section, the interface document, release 2.1's RTL, the clock tree script and the
+scan stitch. The review found no serious case. As specified, no port of release 2.2 differs from
+release 2.1 and no bank misses a load. Each stage bank of the decoder and the merge loads at the
+edge after its valid bit is high, which is the edge at which release 2.1 loads the data that are
+used. The read-modify-write merge reads stage 3 only in a cycle in which ``s3_valid`` of its
+subchannel is set, since its issue comes from the burst's stage 1 valid bit, and the read-queue
+write port reads stage 3 only with ``s3_valid`` set. With no increment and no clear a counter's
+next value is its present one, saturated or not. The counter and poison gates pass the second
+edge after ``rst_core_n`` falls, at which the domain takes the reset, and each edge up to the
+third after it rises. Scan shift opens every gate, and the stitch already puts a lockup latch
+at each change of branch. Skew and insertion delay with the new branches cannot be worked by
+hand and are left to the clocks check of the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 42
+     - The clock tree paragraph gives ``dfi_rddata_valid`` 379 ps to reach its stage 0 gate.
+       That figure counts from the mean clock arrival at the registers, but the enable is
+       checked at the gate's clock pin, which leads the stage 0 flip-flops by the gate's own
+       delay and its subtree. In run r12 release 2.1's decoder gate led by 177 ps with 44 ps of
+       setup, which leaves about 158 ps for the port buffer, any hold cell and the wire. That
+       path (a 32 ps delay cell placed ahead of the fan-out to ``s0_valid_q``, a 46 ps input
+       buffer and the 87 ps OR) missed by 12.9 ps. Without the OR it has about +74 ps, as long
+       as the new gate leads by no more than 177 ps.
+     - minor
+     - The specification gives the enable's budget as 379 ps less the gate's lead and setup. It
+       states that the stage 0 flip-flops are port registers, so the lead is the gate's delay
+       and subtree and cannot be tuned away. Hold delay for ``s0_valid_q`` and ``s0_half_q``
+       goes behind the fan-out to the gate, as part of the trial of row 22.
+     - slack at SS of ``dfi_rddata_valid`` to both stage 0 gates at placement, global route and
+       sign-off, hold at FF on the same paths, and sign-off clocks (port registers)
+   * - 43
+     - The new gates have no rows in the clock-gate table of Clocks and resets, and the bench
+       rule for the counter and poison gates says only "the reset". With ``rst_core_n`` falling
+       in cycle 0, edge 1 still runs the domain and the synchronizer's output falls after it.
+       The enable is then high in cycle 1, and the gate must pass edge 2, at which the
+       registers take the reset, and each edge up to the third after the pin rises. The
+       section says instead that the synchronizer has not yet asserted the domain's reset at
+       the first two edges. A bench written from that sentence can fail a correct tick at edge
+       2 or excuse a missing one. Neither run of the clock-gate testbench (``registers`` and
+       ``backpressure``) resets the core in mid-traffic.
+     - minor
+     - The table gets a row for each new gate:
+
+       * stage k of subchannel s at edge n+k, for data of s sampled at edge n (k = 0 to 3)
+       * the merge stage at e+3 and e+4 of a write and e+20 and e+21 of a read-modify-write,
+         and the encoder one edge later
+       * poison group g at e+20 and e+21 of a read on a free line 16g to 16g+15
+       * the counter gate at each edge that applies an increment or a clear
+
+       The counter and poison gates also tick from the second edge after ``rst_core_n`` falls
+       to the third after it rises, and from the first ``test_clk`` edge after the fall in
+       test mode. The sentence on the first two edges is corrected.
+     - the new bench file in ``make bench_gates``, with ``reset_core`` and ``test_mode`` added
+       to its runs
+   * - 44
+     - At ``LANES`` = 4 the stage 1 syndrome registers and the lanes' stage 2 registers serve
+       both subchannels, so they cannot sit behind a gate of one stage and subchannel, and the
+       section names no gate for them. Behind subchannel 0's gates, data of subchannel 1
+       sampled at edge n leave the syndrome registers with subchannel 0's last syndromes at
+       n+1 and the lanes with its logarithms at n+2. At n+3 stage 3 of subchannel 1 takes
+       subchannel 0's error values, so a read under a failed device returns wrong data on
+       ``lnk_out_data`` and wrong counts. The lockstep testbench, and its make rule, run at
+       ``LANES`` = 8 only.
+     - minor
+     - The specification names two more gates at ``LANES`` = 4, enabled by the OR of both
+       subchannels' valid bits of their stage, and the lockstep and the new bench file are
+       built at ``LANES`` = 4 too, as every run of the main testbench is.
+     - ``make bench_lockstep`` at ``LANES`` = 4 (``devices`` and ``poison`` with a failed
+       device on subchannel 1), and ``make bench_gates`` at ``LANES`` = 4
+   * - 45
+     - Release 2.2's sign-off configuration keeps ``tests/faults/decoder_gate_open.patch`` for
+       ``make bench_gates``. Its hunk replaces release 2.1's line that ORs
+       ``dfi_rddata_valid`` and the three valid bits into ``pipeline_enable``, which release 2.2
+       removes, so the patch will not apply and the sign-off's fault check fails. No fault
+       shows that the lockstep testbench finds a lost load.
+     - minor
+     - The configuration's fault patches apply to the committed RTL, which is release 1.0's,
+       and run its testbench, so ``decoder_gate_open.patch`` still applies and stays. Release
+       2.2 gets faults of its own: a stage gate held open, which the new bench file must fail,
+       and stage 3 enabled by ``s3_valid_q`` in place of ``s2_valid_q``. For data
+       sampled at edge n that gate loads at n+4, one edge late, the read queue writes the
+       previous burst's data at n+4, and the lockstep must fail on ``lnk_out_data``.
+     - the sign-off's fault check of ``chipkill_slice_8800_lp`` and ``make test_bench_lockstep``
+       with the late-enable fault
+   * - 46
+     - The section says that no new gate is on a crossing. The counter gate's clear term is
+       ``take`` AND ``snapshot_cmd[1]``, and ``snapshot_cmd`` is a ``clk_fab`` register, so the
+       gate's enable is a new end of the qualified command crossing, as the snapshot gate's
+       enable already is. A fabric reset that clears the command at the core edge at which
+       ``take`` is high can be seen one way by the gate's latch and the other by the counters.
+       A counter then clears or keeps its value, as in release 2.1, since a closed gate means
+       that no increment is due.
+     - note
+     - The enable takes ``take`` alone for the command term. That gives one more tick for a
+       snapshot without clear and changes no value, and no fabric bit then reaches the gate.
+       Otherwise the specification names the crossing.
+     - sign-off crossings, and ``make bench_lockstep`` on ``registers`` (fabric resets around
+       a clear)
+   * - 47
+     - Two lines of the savings table are not run r20's. Run r20 gives 0.07 mW for the merge
+       and encoder, where the table has 0.1 mW, and does not estimate the move of the gates to
+       their banks, where the table has 0.1 mW. Its ten consumers add up to 3.97 mW. Nothing
+       is charged for the new costs: 13 more gates at ``LANES`` = 8, each with leaf buffers of
+       its own, and the lockup latches of the new branches (46 at present). The 2.57 mW still
+       fits, with about 1.4 mW to spare.
+     - note
+     - The table takes run r20's figures, marks the move of the gates as not estimated, and
+       lists the new buffers and latches with the figures of the placed layout.
+     - the flow's power report at placement and global route for each change, and the
+       sign-off's ``power_mw`` goal of 43.5 mW on the routed layout
+   * - 48
+     - ``m_sub_q`` and ``m_kind_q`` stay on the free clock and load at every edge. While nothing
+       issues, ``m_sub`` follows ``slot_sub``, which takes ``sch_sub`` whether or not a slot
+       transfers, and ``m_kind`` follows the line check. At edges where ``m_valid_q`` is low
+       the 256-bit select of ``s3_data`` and the byte merge still toggle, up to the closed
+       stage 4 register. No port changes, but the merge misses the saving of logic behind a
+       stage that is not valid, and the table does not count it.
+     - note
+     - ``m_sub_q`` and ``m_kind_q`` load only with ``m_valid``, since nothing reads them while
+       ``m_valid_q`` is low, or the specification states that the merge logic is left as it is.
+     - ``make bench_lockstep`` on every run, and the flow's power report for the change

@@ -6,6 +6,8 @@ expander, which has four such slices.
 Release 2.0, a speed grade for DDR5-8800 channels, keeps the function and outline of release
 1.1 (see DDR5-8800 speed grade). Release 2.1 changes two rules of the AHB-Lite registers by a
 metal-only ECO on release 2.0's routed layout, with its spare cells (see Release 2.1).
+Release 2.2 recovers power on the grade with more clock gating, with release 2.1's function,
+outline and pins (see Release 2.2).
 The channel has two subchannels of ten x4 devices each.
 The slice takes 64-byte write lines from the link, keeps them in a write queue, corrects every
 DRAM read with a Reed-Solomon code that survives the loss of a whole device, merges partial
@@ -189,6 +191,24 @@ interface document, and held and free lines are as its line outcomes define them
      - fabric
      - one edge within six fabric cycles after a CONTROL write with SNAPSHOT set takes effect,
        and every edge from the first after ``rst_fab_n`` falls to the third after it rises
+   * - from release 2.2, decoder stage k of subchannel s (``u_pipeline_gate``, ``u_input1_gate``,
+       ``g_sub[s].u_syndrome_gate``, ``u_delay_gate``, ``u_correct_gate``)
+     - core
+     - edge n+k, where read data of subchannel s are sampled at edge n (k = 0 to 3); at
+       ``LANES`` = 4 the ``g_shared`` gates at n+1 and n+2 for either subchannel
+   * - from release 2.2, merge stage (``u_merge_gate``) and encoder stage
+       (``u_encoder_gate``)
+     - core
+     - e+3 and e+4 of a write and e+20 and e+21 of a read-modify-write, and for the encoder
+       one edge later
+   * - from release 2.2, error counters (``u_error_counters.u_count_gate``)
+     - core
+     - an edge that applies an increment or a command taken by the handshake, and every edge
+       from the second after ``rst_core_n`` falls to the third after it rises
+   * - from release 2.2, poison group g (``u_read_queue.g_poison[g].u_poison_gate``)
+     - core
+     - e+20 and e+21 of a read on a free line 16g to 16g+15, and every edge from the second
+       after ``rst_core_n`` falls to the third after it rises
 
 Three gates depend on timing that the ports do not show exactly, so their rows are bounds.
 The read-queue read port reads ahead of the egress into the output register and the two skid
@@ -655,6 +675,162 @@ read at its edge, since a refused write changes nothing. It also resets the fabr
 refused write, and the ``test_mode`` run does the same at ``test_clk``. The clock-gate
 testbench allows the counter gates a tick only after a write with SNAPSHOT set that is
 answered OKAY.
+
+Release 2.2: power recovery
+---------------------------
+
+Release 2.2 lowers the power of the DDR5-8800 grade on the workload from 46.07 mW to at most
+43.5 mW, with release 2.1's function at every port, cycle for cycle, its ID (0x434B_0002), and
+release 1.0's outline, pins and pin order. It is laid out afresh from its own netlist, as
+release 2.0 is. The nine memories take a fixed 24.75 mW, so the 2.57 mW must come from the
+other 21.3 mW. Run r20 splits release 2.1's sign-off power by group, unit, clock gate and
+register bank.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+* Flip-flops take 10.3 mW of the 21.3 mW, and the decoder's 2,512 gated ones 5.09 mW. The
+  decoder has one gate for its whole pipeline, whose enable covers read data in any of four
+  stages of either subchannel. It is open at 94% of core edges, where each stage of one
+  subchannel holds a half-line at only 50% of them.
+* The decoder's input register loads ``dfi_rddata`` whenever the gate is open, so it changes
+  at 94% of edges, and the syndrome and lane logic behind it toggles at the same rate. Its
+  logic, repair and hold cells take 3.2 mW.
+* The 75 leaf buffers below the decoder's gate take 1.15 mW of the 2.9 mW of the clock trees.
+  Every gate stands far from its bank. The decoder's gate is placed at the core's south-west
+  corner, 90 um from the centre of its flip-flops.
+* The merge and encoder stages are valid at 85% of edges, against 90% for their shared gate.
+* The error counters (160 flip-flops, 0.21 mW) and the read queue's poison bits (128, 0.17 mW)
+  are clocked at every edge and kept their value on every edge of the workload.
+* A flip-flop behind a closed gate with steady data takes about 0.25 uW, against 2.1 uW for a
+  decoder flip-flop clocked at every edge.
+
+Changes
+~~~~~~~
+
+================================== ============================================ =============
+Change                             Gate and enable                              Expected
+================================== ============================================ =============
+decoder stages 0 to 3 per          one gate a stage and subchannel, enabled by  2.08 mW
+subchannel (2,512 flip-flops)      that stage's valid bit of the subchannel
+decoder leaf buffers               the same gates, each with its own subtree    0.54 mW
+decoder logic                      data held while a stage is not valid         1.0 mW
+merge and encoder                  stage 4 on ``m_valid_q``, stage 5 on         0.07 mW
+                                   ``s4_valid_q``, command held while idle
+error counters                     one gate, open on an increment, a            0.17 mW
+                                   snapshot or clear, or the core reset
+read-queue poison bits             four gates of 32 rows, open on a write to    0.11 mW
+                                   their rows or the core reset
+gates at their banks               each gate moved to the centre of its sinks   not estimated
+================================== ============================================ =============
+
+The savings are run r20's estimates and add up to 3.97 mW. The new gates' leaf buffers (13 more
+gates at ``LANES`` = 8) and the lockup latches of the new branches are not charged, and the
+placed layout gives their figures. The 2.57 mW then fits with about 1.4 mW to spare.
+
+* Decoder. Stage 0 of subchannel s loads on ``dfi_rddata_valid[s]``, stage 1 on
+  ``s0_valid_q[s]``, stage 2 (the data delay and the lanes' logarithm registers) on
+  ``s1_valid_q[s]`` and stage 3 on ``s2_valid_q[s]``. With ``LANES`` = 4 the pooled lanes
+  serve either subchannel, so their syndrome and logarithm registers load on either
+  subchannel's valid bit of their stage. ``u_pipeline_gate`` keeps its name and gates stage
+  0 of subchannel 0. Stage 1 of subchannel s is ``g_sub[s].u_syndrome_gate``, stage 2
+  ``g_sub[s].u_delay_gate`` and stage 3 ``g_sub[s].u_correct_gate``, and stage 0 of
+  subchannel 1 is ``u_input1_gate``. At ``LANES`` = 4 the pooled syndrome and logarithm
+  registers have gates of their own, ``g_shared.u_syndrome_gate`` and ``g_shared.u_lane_gate``,
+  enabled by the OR of both subchannels' valid bits of their stage. The status registers and
+  counts stay on the free clock, since they must clear when a stage is not valid.
+* Merge and encoder. ``u_merge_gate`` keeps stage 4 and a new ``u_encoder_gate`` takes stage
+  5. The DFI output registers keep their gates. ``m_sub_q`` and ``m_kind_q`` load only with
+  ``m_valid``, since nothing reads them while ``m_valid_q`` is low, so the select and byte
+  merge ahead of stage 4 stay still too.
+* Error counters. ``u_count_gate`` opens on an increment of any counter, on every command
+  that the handshake takes (``take``, snapshot or clear), and while the core reset is in
+  effect. With no increment and no clear a counter's next value equals its present one,
+  saturated or not, so the gate changes no value. The enable takes ``take`` alone, so that no
+  ``clk_fab`` register (``snapshot_cmd``) reaches a gate.
+* Poison bits. ``g_poison[g].u_poison_gate`` opens for a write to rows 32g to 32g+31, and
+  while the core reset is in effect, since the bits have a synchronous reset.
+* Every new gate is the clock-gate wrapper, with ``scan_en`` as its test enable.
+
+A register behind a new gate keeps its value when its stage is not valid. Release 2.1 loads
+the decoder's and the merge's banks at edges where their contents are not used (no later
+stage reads a stage whose valid bit is low, and the RMW merge reads stage 3 only with its
+valid bit set), so the ports cannot tell the two apart. A lockstep testbench checks that, as
+described under Verification of release 2.2.
+
+Every gate's enable covers every edge at which its bank must load:
+
+* The valid bits reset low with the core reset, so the decoder and merge gates stay closed
+  until the first read or write arrives, and open at the edge that takes it.
+* A bank loads in the cycle its enable rises, since the enable is the same valid bit that
+  qualifies the data at that edge, and the gate's latch passes the edge that follows.
+* The counter and poison gates open while the reset synchronizer holds the core in reset,
+  so the synchronous reset loads them. With ``rst_core_n`` falling in cycle 0, edge 1 still
+  runs the domain, the synchronizer's output falls after it, and the gates pass edge 2, at
+  which the registers take the reset, and every edge up to the third after the pin rises.
+* No new gate's enable comes from another domain. The poison bits are read on ``clk_lnk``
+  only after the fill pointer that covers their row has crossed, as before.
+
+Test and scan
+~~~~~~~~~~~~~
+
+* Scan shift. ``scan_en`` opens every gate, so every chain shifts as before.
+* Capture. With ``scan_en`` low each gate follows its enable, as the existing gates do. A
+  flip-flop behind a closed gate holds its value in the capture cycle.
+* Chains. The stitch adds a lockup latch where a chain moves between gated branches, so the
+  new branches add a few.
+
+Clock tree
+~~~~~~~~~~
+
+Each register gate is moved to the centre of its sinks before the tree is built, and the tree
+builder makes a subtree below each gate, so a closed gate also stops its leaf buffers. The
+queue-port gates keep their placement at their memories. Skew stays within 80 ps and insertion
+delay within 350 ps in each domain. The gate's clock pin is earlier than its flip-flops by the
+subtree's delay, so the enable's setup check at the gate is tighter than a stage path. The
+enables are one register or one port away from the gate, and the counter enable is an OR of
+the increments, which arrive from registers. ``dfi_rddata_valid`` has 379 ps from the mean
+arrival at 0.909 ns, less the stage 0 gate's lead over its flip-flops (its own delay and
+subtree, 177 ps for release 2.1's gate) and the gate's setup, about 158 ps for the port buffer,
+any hold cell and the wire. The stage 0 flip-flops are port registers, so the lead cannot be
+tuned away, and hold delay for ``s0_valid_q`` and ``s0_half_q`` must sit behind the fan-out to
+the gates (row 22). Hold on the enables at FF is checked in every mode.
+
+Buffers
+~~~~~~~
+
+Hold and repair buffers stay only where a path needs them. Design review row 22 is tried here:
+we compare hold cells placed at the port inputs with hold delay behind the fan-out, at
+placement and global route, and keep what gives the lower power with hold met.
+
+Layout and sign-off
+~~~~~~~~~~~~~~~~~~~
+
+The RTL changes are patches in ``eco/release_2_2/``, applied to a copy after release 2.1's.
+The layout runs in its own build folder, frozen against release 1.0's routed DEF for ports,
+pins, pin order and outline, with the thermal keep-out, 16 chains and every floorplan target.
+Each change is judged at placement and global route with the flow's own power report from the
+workload's activity. ``signoff/chipkill_slice_8800_lp.toml`` (name ``chipkill_slice_8800_lp``)
+includes the locked limits, which add ``power_mw`` at most 43.5 mW to the grade's, and runs
+every bench at the grade's clocks with the workload as the power workload.
+
+Verification of release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The testbench, the model and the test patches of releases 1.1 and 2.1 run unchanged.
+* The clock-gate testbench finds the 16 gates of release 2.1 by their paths. Each still gates
+  its bank or a part of it, and so ticks at a subset of its edges.
+* A lockstep testbench runs release 2.1's RTL beside release 2.2's on every run of the main
+  testbench, at ``LANES`` = 8 and 4, and compares every output port before every edge of each
+  clock.
+* A new bench file checks the edges at which each new gate ticks, with ``reset_core`` among
+  its runs. Stage k of subchannel s ticks at edge n+k for data of s sampled at edge n (k = 0
+  to 3), the encoder gate one edge after the merge gate, a poison group's gate at an edge that
+  writes one of its rows, and the counter gate at an edge that applies an increment or a
+  command. The counter and poison gates also tick from the second edge after ``rst_core_n``
+  falls to the third after it rises.
+* Faults of release 2.2's own show each new check failing once: a gate held open for the new
+  bench file, and stage 3 enabled one edge late for the lockstep testbench.
 
 Test
 ----
