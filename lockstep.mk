@@ -12,6 +12,7 @@ LOCKSTEP_DIR ?= $(BUILD)/checks/lockstep
 LOCKSTEP_RUNS ?= workload devices poison writes reorder backpressure refused bad_slots reset_core reset_link \
   registers test_mode
 LOCKSTEP_PERIODS := +period_ns=0.909 +link_period_ns=0.909
+LOCKSTEP_DEFINES ?=
 LOCKSTEP_SHARED_CELLS := ICGx1_ASAP7_75t_R ram_1w1r_128x64
 
 .PHONY: bench_lockstep test_bench_lockstep
@@ -28,7 +29,7 @@ bench_lockstep:
 	  $(LOCKSTEP_TB_DIR)/chipkill_slice_tb.sv tb/chipkill_lockstep_tb.sv > $(LOCKSTEP_DIR)/lockstep.f
 	@failed=0; for run in $(LOCKSTEP_RUNS); do \
 	  log=$(LOCKSTEP_DIR)/$$run.log; \
-	  $(call sim_rtl,$(LOCKSTEP_DIR)/lockstep.f,chipkill_lockstep_tb,1) --timescale 1ns/1ps +test=$$run \
+	  $(call sim_rtl,$(LOCKSTEP_DIR)/lockstep.f,chipkill_lockstep_tb,1) --timescale 1ns/1ps $(LOCKSTEP_DEFINES) +test=$$run \
 	    $(LOCKSTEP_PERIODS) > $$log 2> $(LOCKSTEP_DIR)/$$run.err; \
 	  result=$$?; \
 	  edges=$$(grep -m 1 '^lockstep: LANES' $$log | sed 's/^lockstep: //'); \

@@ -68,6 +68,13 @@ lp_handoff:
 	$(MAKE) handoff SPEED_GRADE=$(GRADE) LAYOUT=$(LP_LAYOUT) HANDOFF_DIR=$(BUILD)/handoff_8800_lp \
 	  HANDOFF_WORK=$(BUILD)/handoff_8800_lp_work SIGNOFF_REPORT=$(SIGNOFF_OUT)/chipkill_slice_8800_lp/report.json
 
+# LOCKSTEP AGAINST RELEASE 2.1
+# Every run of the main testbench at LANES = 8, and the runs with read errors at LANES = 4
+lp_lockstep: lp_sources grade_eco_sources
+	$(MAKE) bench_lockstep LOCKSTEP_RTL="$(LP_RTL_FILES)" LOCKSTEP_DIR=$(LP_BUILD)/lockstep
+	$(MAKE) bench_lockstep LOCKSTEP_RTL="$(LP_RTL_FILES)" LOCKSTEP_DIR=$(LP_BUILD)/lockstep_lanes4 \
+	  LOCKSTEP_DEFINES="-D CHIPKILL_LANES=4" LOCKSTEP_RUNS="workload devices poison writes reset_core"
+
 # POWER BREAKDOWN
 # The sign-off's instance power and pin activity of a routed layout, split by group, unit, gate
 # and register bank. The banks' share of edges at which they keep their value comes from a run
