@@ -6,13 +6,15 @@ SIGNOFF_OUT := $(BUILD)/signoff
 
 # CONTINUOUS INTEGRATION
 # The function checks (coverage since RTL freeze), the lock, design and bench checks of the
-# ECO configuration on the patched copy, of the DDR5-8800 grade on its copy and of release 2.1
-# on its copy, the benches outside the sign-off, the flow through placement with its own
-# checks, the early sign-off of the placed layout and equivalence of the placed netlist, for
-# release 1.0 and for the grade.
+# ECO configuration on the patched copy, of the DDR5-8800 grade on its copy and of releases 2.1
+# and 2.2 on theirs, the benches outside the sign-off with release 2.2's lockstep against
+# release 2.1 and its gate bench, the flow through placement with its own checks, the early
+# sign-off of the placed layout and equivalence of the placed netlist, for release 1.0, for the
+# grade and for release 2.2.
 # Every step runs even after a failure, and the count is taken from their exit codes.
 CI_STEPS := tools_present signoff_function eco_signoff_function grade_signoff_function grade_eco_signoff_function \
-  bench_extra place check_floorplan test signoff_early equiv_placed grade_place grade_signoff_early grade_equiv_placed
+  lp_signoff_function bench_extra lp_lockstep bench_power_gates place check_floorplan test signoff_early equiv_placed \
+  grade_place grade_signoff_early grade_equiv_placed lp_place lp_signoff_early lp_equiv_placed
 
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
@@ -41,9 +43,10 @@ signoff_early: $(PNR_DIR)/3_place.def
 # Release 1.0's layout, the project's own checks on its routed database and its sign-off;
 # then the ECO of release 1.1 on that database, the same checks on the ECO database and the
 # ECO's sign-off; then the DDR5-8800 grade's layout, its checks and its sign-off; then release
-# 2.1's metal-only ECO on the grade's routed database, its checks and its sign-off. The
-# hand-offs of releases 1.1, 2.0 and 2.1 come last, since their timing checks compare with the
-# sign-off's figures. A failed step stops the target.
+# 2.1's metal-only ECO on the grade's routed database, its checks and its sign-off; then release
+# 2.2's layout, its checks and its sign-off. The hand-offs of releases 1.1, 2.0, 2.1 and 2.2
+# come last, since their timing checks compare with the sign-off's figures. A failed step stops
+# the target.
 signoff: route gds
 	$(MAKE) checks DB=$(PNR_DIR)/6_final.odb
 	$(MAKE) signoff_run
@@ -56,9 +59,13 @@ signoff: route gds
 	$(MAKE) grade_eco
 	$(MAKE) grade_eco_checks
 	$(MAKE) grade_eco_signoff_run
+	$(MAKE) lp
+	$(MAKE) lp_checks
+	$(MAKE) lp_signoff_run
 	$(MAKE) handoff
 	$(MAKE) grade_handoff
 	$(MAKE) grade_eco_handoff
+	$(MAKE) lp_handoff
 
 SIGNOFF_FLAGS ?=
 signoff_run: views_rebuilt

@@ -14,7 +14,7 @@ LP_LAYOUT := $(LP_PNR)/6_final
 LP_VARS = BUILD=$(LP_BUILD) RTL_FILES="$(LP_RTL_FILES)" SPEED_GRADE=$(GRADE) LOW_POWER=1
 
 .PHONY: lp_sources lp_synth lp_place lp lp_checks lp_signoff_run lp_signoff_function lp_signoff_early \
-  lp_equiv_placed lp_handoff lp_picture lp_gates lp_lockstep power_breakdown lp_power_breakdown
+  lp_equiv_placed lp_handoff lp_picture lp_gates lp_lockstep power_breakdown lp_power_breakdown lp_flow_power
 
 # PATCHED COPY
 # The testbench and model are release 2.1's, unchanged.
@@ -89,6 +89,23 @@ breakdown = $(call breakdown_files,$(1),$(2)) && \
     > $(2)/workload.log 2>&1 && test "$$(tail -1 $(2)/workload.log)" = "BENCH PASS" && \
   python3 scripts/power_breakdown.py --instances $(3)/power/instances.tsv --activity $(3)/activity/activity.tcl \
     --netlist $(4) --vcd $(2)/workload.vcd > $(2)/breakdown.txt && rm $(2)/workload.vcd && cat $(2)/breakdown.txt
+
+# The flow's own power report at placement and global route, release 2.0's layout with release
+# 2.1's workload against release 2.2's, for judging changes before detailed routing
+FLOW_POWER_STAGES := 3_place 5_grt
+flow_workload = $(call breakdown_files,$(1),$(2)) && \
+  $(call sim_bench_dump,$(2)/workload.f,chipkill_slice_tb,$(2)/workload.vcd) $(BREAKDOWN_RUN) > $(2)/workload.log 2>&1 && \
+  test "$$(tail -1 $(2)/workload.log)" = "BENCH PASS"
+flow_power = for stage in $(FLOW_POWER_STAGES); do \
+  STAGE=$$stage VCD=$(2)/workload.vcd BUILD=$(1) SPEED_GRADE=$(GRADE) \
+    $(call pnr_script,$(THREADS),flow/power_report.tcl) > $(2)/$$stage.log 2>&1 || { tail -3 $(2)/$$stage.log; exit 1; }; \
+  printf '%-24s %-8s %s\n' $(1) $$stage "$$(grep '^Total' $(2)/$$stage.log)"; done
+
+lp_flow_power: lp_sources grade_eco_sources
+	@$(call flow_workload,$(R21_SRC),$(GRADE_BUILD)/flow_power)
+	@$(call flow_workload,$(LP_SRC),$(LP_BUILD)/flow_power)
+	@$(call flow_power,$(GRADE_BUILD),$(GRADE_BUILD)/flow_power)
+	@$(call flow_power,$(LP_BUILD),$(LP_BUILD)/flow_power)
 
 power_breakdown: grade_eco_sources
 	@$(call breakdown,$(R21_SRC),$(R21_BUILD)/breakdown,$(SIGNOFF_OUT)/chipkill_slice_8800-eco,$(R21_LAYOUT).v)

@@ -96,8 +96,8 @@ reason = "held stable while the acknowledge is high, and copied once the synchro
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_read_queue.poison"]
-reason = "a row's poison bit is read only after the synchronized fill pointer covers its line, which is at least two link cycles after it was written"
+from = ["u_read_queue.g_poison[*].bits_q"]
+reason = "a row's poison bit is read only after the synchronized fill pointer covers its line, which is at least two link cycles after it was written; from release 2.2 the bits sit in four gated groups of 32 rows"
 
 # STRUCTURE
 [[allow]]
