@@ -67,3 +67,20 @@ chipkill_slice_8800-eco,setup_slack_ns,0.042857
 chipkill_slice_8800-eco,synth_cells,26624
 chipkill_slice_8800-eco,timed_endpoints,44881
 chipkill_slice_8800-eco,wire_length_um,256724
+chipkill_slice_8800_lp,bench_cycles,4792
+chipkill_slice_8800_lp,bench_dfi_lines_per_cycle,1
+chipkill_slice_8800_lp,bench_link_flits_per_cycle,1
+chipkill_slice_8800_lp,bench_rmw_cycles,6
+chipkill_slice_8800_lp,cell_area_um2,4875.23
+chipkill_slice_8800_lp,core_area_um2,16402.5
+chipkill_slice_8800_lp,die_area_um2,17289
+chipkill_slice_8800_lp,excepted_endpoints,786
+chipkill_slice_8800_lp,exceptions,22
+chipkill_slice_8800_lp,hold_slack_ns,0.009659
+chipkill_slice_8800_lp,max_delays_ns,1.609
+chipkill_slice_8800_lp,period_ns,0.909
+chipkill_slice_8800_lp,power_mw,41.6861
+chipkill_slice_8800_lp,setup_slack_ns,0.027772
+chipkill_slice_8800_lp,synth_cells,26539
+chipkill_slice_8800_lp,timed_endpoints,45082
+chipkill_slice_8800_lp,wire_length_um,252694
