@@ -242,5 +242,6 @@ include grade.mk
 include release_2_1.mk
 include release_2_2.mk
 include lockstep.mk
+include power_gates.mk
 include checks.mk
 include ci.mk
