@@ -20,7 +20,7 @@ bench_power_gates: lp_sources
 	@$(call power_gate_files,$(POWER_GATE_SRC),$(POWER_GATE_DIR))
 	@failed=0; for case in $(POWER_GATE_CASES); do \
 	  lanes=$${case%/*}; run=$${case#*/}; log=$(POWER_GATE_DIR)/lanes$${lanes}_$$run; \
-	  defines=; test $$lanes = 4 && defines="-D CHIPKILL_LANES=4"; \
+	  defines="-D CHIPKILL_POWER_GATE_UNITS"; test $$lanes = 4 && defines="$$defines -D CHIPKILL_LANES=4"; \
 	  $(call sim_rtl,$(POWER_GATE_DIR)/power_gates.f,chipkill_power_gate_tb,1) --timescale 1ns/1ps $$defines \
 	    +test=$$run $(POWER_GATE_PERIODS) > $$log.log 2> $$log.err; \
 	  result=$$?; \

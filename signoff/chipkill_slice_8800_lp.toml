@@ -123,6 +123,15 @@ top = "chipkill_inject_tb"
 files = ["build/lp/src/model/chipkill_model_pkg.sv", "build/lp/src/tb/chipkill_tb_pkg.sv", "build/lp/src/tb/chipkill_slice_tb.sv", "build/lp/src/tb/chipkill_inject_tb.sv"]
 plusargs = ["+test=parity +period_ns=0.909 +link_period_ns=0.909"]
 
+# Release 2.2's own gates, each of which must tick exactly at the edges that load its bank. Built
+# without CHIPKILL_POWER_GATE_UNITS, the bench binds only to the kit's gate cell, so it also runs
+# on the flattened design of the mutant check, and leaves the counter and poison rules to
+# make bench_power_gates.
+[[extra_bench]]
+top = "chipkill_power_gate_tb"
+files = ["build/lp/src/model/chipkill_model_pkg.sv", "build/lp/src/tb/chipkill_tb_pkg.sv", "build/lp/src/tb/chipkill_slice_tb.sv", "build/lp/src/tb/chipkill_power_gate_tb.sv"]
+plusargs = ["+test=workload +period_ns=0.909 +link_period_ns=0.909", "+test=reset_core +period_ns=0.909 +link_period_ns=0.909"]
+
 # FAULTS
 [[fault]]
 patch = "tests/faults/parity_without_enable.patch"

@@ -164,8 +164,12 @@ module chipkill_power_gate_tb;
   chipkill_slice_tb u_bench ();
 
   // The gates are found through the kit's cell, and the counter and poison rules through their
-  // own units, since their enables come from signals that no port shows.
+  // own units, since their enables come from signals that no port shows. A flattened design has
+  // no units to bind to, so those two rules are built only with CHIPKILL_POWER_GATE_UNITS.
   bind ICGx1_ASAP7_75t_R chipkill_power_gate_watch u_power_gate_watch (.gated_clk(GCLK));
+
+`ifdef CHIPKILL_POWER_GATE_UNITS
+  localparam bit UNIT_RULES = 1'b1;
 
   bind error_counters chipkill_counter_watch u_counter_watch (
     .clk                  (clk),
@@ -191,6 +195,13 @@ module chipkill_power_gate_tb;
     .wr_en    (wr_en),
     .wr_addr  (wr_addr)
   );
+`else
+  localparam bit UNIT_RULES = 1'b0;
+`endif
+
+  function automatic bit judged(int gate);
+    return UNIT_RULES || gate < COUNT_GATE;
+  endfunction
 
   // INSTANCES
   bit shared_lanes;
@@ -207,10 +218,10 @@ module chipkill_power_gate_tb;
       if (gate_instances[gate] != expected_instances(gate))
         u_bench.fail($sformatf("internal observation: %0d instances of the %s gate (%s) found inside the design, %0d expected",
                                gate_instances[gate], gate_name(gate), gate_path(gate), expected_instances(gate)));
-    if (counter_units != 1)
+    if (UNIT_RULES && counter_units != 1)
       u_bench.fail($sformatf("internal observation: %0d instances of error_counters found inside the design, 1 expected",
                              counter_units));
-    if (queue_units != 1)
+    if (UNIT_RULES && queue_units != 1)
       u_bench.fail($sformatf("internal observation: %0d instances of read_queue found inside the design, 1 expected",
                              queue_units));
   end
@@ -301,9 +312,11 @@ module chipkill_power_gate_tb;
         judge(gate, n, ticks[gate], loaded, loaded && settled_edges >= stage + 4);
       end
       judge(ENCODER_GATE, n, ticks[ENCODER_GATE], merge_ticked, merge_ticked && settled_edges >= 5);
-      judge(COUNT_GATE, n, ticks[COUNT_GATE], counter_event, counter_event);
-      for (int group = 0; group < 4; group++)
-        judge(POISON_GATE + group, n, ticks[POISON_GATE + group], poison_event[group], poison_event[group]);
+      if (UNIT_RULES) begin
+        judge(COUNT_GATE, n, ticks[COUNT_GATE], counter_event, counter_event);
+        for (int group = 0; group < 4; group++)
+          judge(POISON_GATE + group, n, ticks[POISON_GATE + group], poison_event[group], poison_event[group]);
+      end
     end
 
     merge_ticked = ticks[MERGE_GATE] > 0;
@@ -321,7 +334,7 @@ module chipkill_power_gate_tb;
   // gate lines to stay the last line.
   final begin
     for (int gate = 0; gate < GATES; gate++) begin
-      if (expected_instances(gate) == 0) continue;
+      if (expected_instances(gate) == 0 || !judged(gate)) continue;
       if (gate == MERGE_GATE) begin
         $display("power gate %s: %0d edges, the reference of the encoder gate", gate_name(gate), gated_edges[gate]);
         continue;
