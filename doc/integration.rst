@@ -110,6 +110,41 @@ cells keeps eight free cells and the other nine groups all fifteen of theirs.
 session gives release 2.0's worst slacks (func setup +34.8 ps at SS, hold +8.4 ps at FF and
 +11.6 ps at TT), beside the sign-off's +42.9, +6.3 and +12.1 ps, with the same causes.
 
+Release 2.2
+-----------
+
+Release 2.2 is the DDR5-8800 grade with more clock gating, laid out afresh from its own
+netlist. Nothing changes at the ports: the function is release 2.1's at every port, cycle for
+cycle, ID reads 0x434B_0002, and the outline, pins, pin order, supply straps, keep-out, port
+budgets and output loads are release 2.0's, so the top level takes release 2.2 in release
+2.1's place. What differs:
+
+* Power on the workload is 41.686 mW at TT, against 46.072 mW for release 2.1 (run r21), with
+  the nine memories at 2.75 mW each. The block's own logic takes 16.9 mW in place of 21.3 mW.
+* Static IR drop stays at 0.82% (5.7 mV) on each rail.
+* Mean register latency at SS is 288.3 ps on ``clk_core``, 280.6 ps on ``clk_lnk`` and
+  291.6 ps on ``clk_fab`` (``clock_latency.txt``), against release 2.0's 292.2, 296.4 and
+  311.3 ps, so the top balances release 2.2's clocks to these figures.
+* The scan chains hold the same 6,601 flops with 100 lockup latches in a new order, so the
+  test patterns must be generated for release 2.2's netlist.
+* Hold cells are 4.17% of the standard-cell area, 1,272 of them on DFI inputs and 661 on link
+  inputs (``hold_buffers.txt``).
+* The ten spare-cell groups keep release 2.0's 160 cells in the same groups, but only 18 of
+  them stand exactly where release 2.0 has them, so an ECO script must find them by name.
+
+``make lp_handoff`` writes release 2.2's views into ``build/handoff_8800_lp``. Its standalone
+SDCs are release 2.0's. Timed in a fresh session with the hand-off files alone:
+
+======= ============ ============ ============
+Mode    Check        Hand-off     Sign-off
+======= ============ ============ ============
+func    setup, SS    +22.3 ps     +27.8 ps
+func    hold, TT     +18.4 ps     +17.8 ps
+func    hold, FF     +9.6 ps      +9.7 ps
+shift   setup, SS    +4481.6 ps   +4507.7 ps
+capture setup, SS    +4481.4 ps   +4507.4 ps
+======= ============ ============ ============
+
 Hand-off views
 --------------
 
@@ -331,7 +366,7 @@ Hand-off commands
 -----------------
 
 Each release has its own hand-off target, which writes views of the kinds listed under
-Hand-off views. ``make signoff`` runs all three last, since their timing checks compare with
+Hand-off views. ``make signoff`` runs all four last, since their timing checks compare with
 the sign-off's figures.
 
 =========================== ======= ============================ ==============================
@@ -343,6 +378,7 @@ Command                     Release Folder                       Written from
                                                                  with standalone SDCs at the
                                                                  grade's clocks
 ``make grade_eco_handoff``  2.1     ``build/handoff_8800_eco``   the ECO's routed database
+``make lp_handoff``         2.2     ``build/handoff_8800_lp``    release 2.2's routed database
 =========================== ======= ============================ ==============================
 
 Every hand-off holds the GDS, the abstract LEF, Liberty timing models at SS, TT and FF, the
@@ -352,4 +388,5 @@ standalone SDCs in a fresh session beside the sign-off's. These notes give what 
 changed, the views, pins and supply straps, IR drop share, clocks, port budgets, resets, scan
 chains, thermal keep-out and memory views. What differs for the grade is under The DDR5-8800
 grade. The changes of release 2.1 at the ports, its new ID and the masks that differ from
-release 2.0 are under Release 2.1.
+release 2.0 are under Release 2.1, and what release 2.2 changes (power, IR drop, clock
+latencies, none at the ports) under Release 2.2.

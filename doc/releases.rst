@@ -216,15 +216,39 @@ release bars gave SIGNOFF PASS on release 2.1.
 Release 2.2
 -----------
 
-Release 2.2 is a power-recovery layout on the DDR5-8800 grade, and it is being built. Its
-target is at most 43.5 mW on the workload, against the 46.071 mW of release 2.0 and the
-46.072 mW of release 2.1 (run r17). None of its figures are measured yet.
+Release 2.2 recovers power on the DDR5-8800 grade with more clock gating, with release 2.1's
+function at every port, its ID (0x434B_0002), and release 1.0's outline, pins and pin order.
+Its target is at most 43.5 mW on the workload, against the 46.072 mW of release 2.1, and it
+draws 41.686 mW (run r21).
+
+* It builds from release 2.1's copy with the RTL patch of ``eco/release_2_2`` applied after
+  it, and is laid out afresh in ``build/lp`` from its own netlist, as release 2.0 is. With
+  ``LOW_POWER`` set, the tree step moves every register gate to the centre of its sinks.
+* Run r20 split release 2.1's power and chose the banks to gate. Each decoder stage of each
+  subchannel has a gate of its own, enabled by its valid bit, where release 2.1 had one gate
+  open at 94% of edges. The encoder stage, the error counters and the read queue's poison
+  bits get gates too, and the merge command is held while no write is in the merge.
+* The review of the section found no serious fault (design review rows 42 to 48).
+* The testbench, the model and the test patches of releases 1.1 and 2.1 run unchanged. A
+  lockstep testbench (``make lp_lockstep``) runs release 2.1's RTL beside release 2.2's and
+  finds every output port equal before every clock edge, on all twelve runs at ``LANES`` = 8
+  and five at ``LANES`` = 4. A new bench file (``make bench_power_gates``) checks that each
+  new gate ticks exactly at the edges that load its bank, and the sign-off runs it too on the
+  gate cells alone.
+* The 16 gates of release 2.1 keep their instance paths. ``u_pipeline_gate`` now gates stage 0
+  of subchannel 0 and ``u_merge_gate`` stage 4 alone.
+* The spare-cell groups of release 2.0 stand in the layout with the same 160 cells.
+
+Release 2.2 passes its whole sign-off, SIGNOFF PASS for ``chipkill_slice_8800_lp`` in run r21
+(31 checks passed, antenna and levels do not apply), and the project's own checks pass on its
+routed database. Run r22 holds the six extra mutant draws.
 
 Pictures
 --------
 
-``make doc_picture``, ``make grade_picture`` and ``make grade_eco_picture`` draw the pictures
-of releases 1.1, 2.0 and 2.1 from their routed DEFs.
+``make doc_picture``, ``make grade_picture``, ``make grade_eco_picture`` and ``make
+lp_picture`` draw the pictures of releases 1.1, 2.0, 2.1 and 2.2 from their routed DEFs. The
+README shows release 2.2's.
 
 Open items and what was not tested
 ----------------------------------

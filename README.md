@@ -29,28 +29,28 @@ involves the memories is an estimate. Release 2.2 has no figures yet.
 
 | Target | Limit | 1.0 (1 GHz) | 1.1 (1 GHz) | 2.0 (DDR5-8800, 1.1 GHz) | 2.1 (metal-only ECO on 2.0) | 2.2 | Measured by |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| Setup, all modes, SS with 5% OCV | slack >= 0 | +54.4 ps (func) | +54.2 ps (func) | +42.9 ps (func) | +42.9 ps (func) | open | sign-off slack |
-| Hold, all modes, SS, TT and FF | slack >= 0 | +8.6 ps (FF) | +8.6 ps (FF) | +6.3 ps (FF) | +6.3 ps (FF) | open | sign-off slack |
-| Hold at TT, all modes | slack >= 0 | +19.4 ps | +19.4 ps | +11.6 ps | +11.6 ps | open | own script |
-| Hold buffers and delay cells | < 8% of cell area | 3.98% | 3.98% | 4.04% | 4.04% | open | own script, hand-off report |
-| SLVT cells | <= 28% | 1.40% | 1.40% | 3.37% | 3.37% | open | own script |
-| Die area, frozen at RTL freeze | <= 17,290 um2 | 17,289.0 um2 (166.320 x 103.950 um) | 17,289.0 um2 (166.320 x 103.950 um) | the same outline, frozen against release 1.0 | release 2.0's outline, frozen with its base layers | open | sign-off goals, frozen |
-| Utilization, aspect | 53% (52 to 54%), 1.6:1 | 52.73%, 1.6000:1 | 52.75%, 1.6000:1 | 53.17%, 1.6000:1 | 53.17%, 1.6000:1 | open | own script |
-| Clock skew per domain (core, link, fabric) | <= 80 ps | 25.0, 15.4, 18.2 ps | 25.0, 15.3, 16.4 ps | 28.9, 7.1, 20.8 ps | 28.9, 7.1, 20.8 ps | open | own script |
-| Insertion delay per domain | <= 350 ps | 297.9, 283.2, 295.5 ps | 298.0, 283.2, 295.7 ps | 303.4, 298.7, 316.4 ps | 303.4, 298.7, 316.4 ps | open | own script |
-| Port registers against the mean arrival | <= 30 ps | 12.7 ps | 12.7 ps | 23.0 ps | 23.0 ps | open | sign-off clocks |
-| Static IR drop per rail | <= 2% | 0.74% (5.2 mV) at 2.5 mW a memory | 0.74% (5.2 mV) at 2.5 mW a memory | 0.82% (5.7 mV) at 2.75 mW a memory | 0.82% (5.7 mV) at 2.75 mW a memory | open | sign-off ir |
-| Power on the workload | <= 43.5 mW, from release 2.2 | 41.853 mW | 41.856 mW | 46.071 mW | 46.072 mW | open | sign-off record, goals |
-| Crossings, Gray pointer bits | <= one period; 700 ps at DDR5-8800 | within 1,000 ps | within 1,000 ps | within 909 ps, pointer bits 191 ps of 700 | within 909 ps, pointer bits within 700 | open | sign-off slack |
-| Thermal keep-out after routing | no cell or wire below M6 | 0 cells, 0 signal and 0 supply shapes | 0 cells, 0 signal and 0 supply shapes | 0 cells, 0 signal and 0 supply shapes | 0 cells, 0 signal and 0 supply shapes | open | own script |
-| DFI lines per core cycle, balanced load | >= 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | open | testbench |
-| Link flits per cycle, lesser direction | >= 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | open | testbench |
-| Read-modify-write turnaround | <= 7 cycles | 6 | 6 | 6 (5.454 ns) | 6 (5.454 ns) | open | testbench |
-| Scan chains | 16, <= 800 flops, one domain each | 16, at most 430, one domain each | 16, at most 430, one domain each | 16, at most 430, one domain each | 16, at most 430, one domain each | open | own script, scan shift simulation |
-| DRC, LVS | no error | 0 DRC markers beyond the stock ones, LVS clean | 0 DRC markers beyond the stock ones, LVS clean | 0 DRC markers beyond the stock ones, LVS clean | 0 DRC markers beyond the stock ones, LVS clean | open | sign-off drc, lvs |
-| Line and branch coverage | >= 90% each | 99.69% and 99.49% | 99.70% and 99.50% | 99.70% and 99.50% | 99.70% and 99.50% | open | sign-off coverage |
-| Mutants caught, official draw | >= 85% of 30 and 70% of 20 | 30 of 30 and 20 of 20, 29 of 30 by the design's own bench | 30 of 30 and 20 of 20, 29 of 30 by the design's own bench | 30 of 30 and 20 of 20, 29 of 30 by the design's own bench | 30 of 30 and 20 of 20, 29 of 30 by the design's own bench | open | sign-off mutants |
-| Cells | about 48,000 | 26,549 synthesized, 32,463 placed | 26,509 synthesized from the patched RTL, 32,482 placed | 26,631 synthesized, 33,158 placed, 160 of them spare cells | 26,624 synthesized from the patched RTL, 33,158 placed as in release 2.0, 143 spare cells left | open | synthesis, sign-off size |
+| Setup, all modes, SS with 5% OCV | slack >= 0 | +54.4 ps (func) | +54.2 ps (func) | +42.9 ps (func) | +42.9 ps (func) | +27.8 ps (func) | sign-off slack |
+| Hold, all modes, SS, TT and FF | slack >= 0 | +8.6 ps (FF) | +8.6 ps (FF) | +6.3 ps (FF) | +6.3 ps (FF) | +9.7 ps (FF) | sign-off slack |
+| Hold at TT, all modes | slack >= 0 | +19.4 ps | +19.4 ps | +11.6 ps | +11.6 ps | +18.4 ps | own script |
+| Hold buffers and delay cells | < 8% of cell area | 3.98% | 3.98% | 4.04% | 4.04% | 4.17% | own script, hand-off report |
+| SLVT cells | <= 28% | 1.40% | 1.40% | 3.37% | 3.37% | 5.30% | own script |
+| Die area, frozen at RTL freeze | <= 17,290 um2 | 17,289.0 um2 (166.320 x 103.950 um) | 17,289.0 um2 (166.320 x 103.950 um) | the same outline, frozen against release 1.0 | release 2.0's outline, frozen with its base layers | the same outline, frozen against release 1.0 | sign-off goals, frozen |
+| Utilization, aspect | 53% (52 to 54%), 1.6:1 | 52.73%, 1.6000:1 | 52.75%, 1.6000:1 | 53.17%, 1.6000:1 | 53.17%, 1.6000:1 | 53.27%, 1.6000:1 | own script |
+| Clock skew per domain (core, link, fabric) | <= 80 ps | 25.0, 15.4, 18.2 ps | 25.0, 15.3, 16.4 ps | 28.9, 7.1, 20.8 ps | 28.9, 7.1, 20.8 ps | 24.3, 28.7, 11.6 ps | own script |
+| Insertion delay per domain | <= 350 ps | 297.9, 283.2, 295.5 ps | 298.0, 283.2, 295.7 ps | 303.4, 298.7, 316.4 ps | 303.4, 298.7, 316.4 ps | 299.6, 282.9, 293.9 ps | own script |
+| Port registers against the mean arrival | <= 30 ps | 12.7 ps | 12.7 ps | 23.0 ps | 23.0 ps | 27.3 ps | sign-off clocks |
+| Static IR drop per rail | <= 2% | 0.74% (5.2 mV) at 2.5 mW a memory | 0.74% (5.2 mV) at 2.5 mW a memory | 0.82% (5.7 mV) at 2.75 mW a memory | 0.82% (5.7 mV) at 2.75 mW a memory | 0.82% (5.7 mV) at 2.75 mW a memory | sign-off ir |
+| Power on the workload | <= 43.5 mW, from release 2.2 | 41.853 mW | 41.856 mW | 46.071 mW | 46.072 mW | 41.686 mW | sign-off record, goals |
+| Crossings, Gray pointer bits | <= one period; 700 ps at DDR5-8800 | within 1,000 ps | within 1,000 ps | within 909 ps, pointer bits 191 ps of 700 | within 909 ps, pointer bits within 700 | within 909 ps, pointer bits within 700 | sign-off slack |
+| Thermal keep-out after routing | no cell or wire below M6 | 0 cells, 0 signal and 0 supply shapes | 0 cells, 0 signal and 0 supply shapes | 0 cells, 0 signal and 0 supply shapes | 0 cells, 0 signal and 0 supply shapes | 0 cells, 0 signal and 0 supply shapes | own script |
+| DFI lines per core cycle, balanced load | >= 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | testbench |
+| Link flits per cycle, lesser direction | >= 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | testbench |
+| Read-modify-write turnaround | <= 7 cycles | 6 | 6 | 6 (5.454 ns) | 6 (5.454 ns) | 6 (5.454 ns) | testbench |
+| Scan chains | 16, <= 800 flops, one domain each | 16, at most 430, one domain each | 16, at most 430, one domain each | 16, at most 430, one domain each | 16, at most 430, one domain each | 16, at most 430, one domain each, 100 lockup latches | own script, scan shift simulation |
+| DRC, LVS | no error | 0 DRC markers beyond the stock ones, LVS clean | 0 DRC markers beyond the stock ones, LVS clean | 0 DRC markers beyond the stock ones, LVS clean | 0 DRC markers beyond the stock ones, LVS clean | 0 DRC markers beyond the stock ones, LVS clean | sign-off drc, lvs |
+| Line and branch coverage | >= 90% each | 99.69% and 99.49% | 99.70% and 99.50% | 99.70% and 99.50% | 99.70% and 99.50% | 99.70% and 99.02% | sign-off coverage |
+| Mutants caught, official draw | >= 85% of 30 and 70% of 20 | 30 of 30 and 20 of 20, 29 of 30 by the design's own bench | 30 of 30 and 20 of 20, 29 of 30 by the design's own bench | 30 of 30 and 20 of 20, 29 of 30 by the design's own bench | 30 of 30 and 20 of 20, 29 of 30 by the design's own bench | 30 of 30 and 20 of 20, 29 of 30 by the design's own bench | sign-off mutants |
+| Cells | about 48,000 | 26,549 synthesized, 32,463 placed | 26,509 synthesized from the patched RTL, 32,482 placed | 26,631 synthesized, 33,158 placed, 160 of them spare cells | 26,624 synthesized from the patched RTL, 33,158 placed as in release 2.0, 143 spare cells left | 26,539 synthesized, 32,827 placed, 160 of them spare cells | synthesis, sign-off size |
 
 ## Releases
 
