@@ -9,7 +9,8 @@ package chipkill_power_gate_pkg;
   localparam int ENCODER_GATE         = 11;
   localparam int COUNT_GATE           = 12;
   localparam int POISON_GATE          = 13;   // row group g at POISON_GATE + g
-  localparam int GATES                = 17;
+  localparam int RQ_WRITE_GATE        = 17;   // the read queue's write port, a reference only
+  localparam int GATES                = 18;
   localparam int EITHER               = 2;    // subchannel of a shared-lane gate
 
   function automatic string gate_path(int gate);
@@ -23,6 +24,7 @@ package chipkill_power_gate_pkg;
       endcase
       return $sformatf("u_chipkill_decoder.g_sub[%0d].%s.", gate % 2, stage_gate);
     end
+    if (gate == RQ_WRITE_GATE) return "u_read_queue.u_wr_gate.";
     if (gate >= POISON_GATE) return $sformatf("u_read_queue.g_poison[%0d].u_poison_gate.", gate - POISON_GATE);
     case (gate)
       SHARED_SYNDROME_GATE: return "u_chipkill_decoder.g_shared.u_syndrome_gate.";
@@ -50,6 +52,7 @@ package chipkill_power_gate_pkg;
 
   function automatic string gate_name(int gate);
     if (gate < DECODER_GATES) return $sformatf("decoder stage %0d of subchannel %0d", gate / 2, gate % 2);
+    if (gate == RQ_WRITE_GATE) return "read-queue write port";
     if (gate >= POISON_GATE) return $sformatf("poison group %0d", gate - POISON_GATE);
     case (gate)
       SHARED_SYNDROME_GATE: return "shared-lane stage 1";
@@ -200,7 +203,7 @@ module chipkill_power_gate_tb;
 `endif
 
   function automatic bit judged(int gate);
-    return UNIT_RULES || gate < COUNT_GATE;
+    return gate != RQ_WRITE_GATE && (UNIT_RULES || gate != COUNT_GATE);
   endfunction
 
   // INSTANCES
@@ -255,6 +258,8 @@ module chipkill_power_gate_tb;
       return load ? "an increment, a command taken or rst_n low before the edge"
                   : "no increment, no command taken and rst_n high before the edge";
     first_row = 32 * (gate - POISON_GATE);
+    if (!UNIT_RULES)
+      return "no tick of the read-queue write port at the edge and rst_core_n high for four edges";
     return load ? $sformatf("a write to rows %0d to %0d or wr_rst_n low before the edge", first_row, first_row + 31)
                 : $sformatf("no write to rows %0d to %0d and wr_rst_n high before the edge", first_row, first_row + 31);
   endfunction
@@ -288,6 +293,8 @@ module chipkill_power_gate_tb;
     bit loaded;
     bit counter_event;
     bit [3:0] poison_event;
+    bit near_reset;
+    int written;
     int stage;
     int ticks [GATES];
 
@@ -316,6 +323,18 @@ module chipkill_power_gate_tb;
         judge(COUNT_GATE, n, ticks[COUNT_GATE], counter_event, counter_event);
         for (int group = 0; group < 4; group++)
           judge(POISON_GATE + group, n, ticks[POISON_GATE + group], poison_event[group], poison_event[group]);
+      end else begin
+        // Without the unit, a poison group may tick only with the read queue's write port, whose
+        // enable is the write itself, or near a core reset, and a write ticks exactly one group.
+        near_reset = settled_edges < 4;
+        written = 0;
+        for (int group = 0; group < 4; group++) begin
+          judge(POISON_GATE + group, n, ticks[POISON_GATE + group], ticks[RQ_WRITE_GATE] > 0 || near_reset, 1'b0);
+          if (ticks[POISON_GATE + group] > 0) written++;
+        end
+        if (ticks[RQ_WRITE_GATE] > 0 && !near_reset && written != 1)
+          u_bench.fail($sformatf("internal observation: the read-queue write port ticked at core edge %0d with %0d poison groups, one expected",
+                                 n, written));
       end
     end
 
