@@ -13,7 +13,8 @@ SIGNOFF_OUT := $(BUILD)/signoff
 # grade and for release 2.2.
 # Every step runs even after a failure, and the count is taken from their exit codes.
 CI_STEPS := tools_present signoff_function eco_signoff_function grade_signoff_function grade_eco_signoff_function \
-  lp_signoff_function bench_extra lp_lockstep bench_power_gates place check_floorplan test signoff_early equiv_placed \
+  lp_signoff_function bench_extra lp_lockstep test_lp_lockstep test_bench_lockstep bench_power_gates \
+  bench_power_gates_cells test_bench_power_gates place check_floorplan test signoff_early equiv_placed \
   grade_place grade_signoff_early grade_equiv_placed lp_place lp_signoff_early lp_equiv_placed
 
 ci:

@@ -14,7 +14,7 @@ LP_LAYOUT := $(LP_PNR)/6_final
 LP_VARS = BUILD=$(LP_BUILD) RTL_FILES="$(LP_RTL_FILES)" SPEED_GRADE=$(GRADE) LOW_POWER=1
 
 .PHONY: lp_sources lp_synth lp_place lp lp_checks lp_signoff_run lp_signoff_function lp_signoff_early \
-  lp_equiv_placed lp_handoff lp_picture lp_gates lp_lockstep power_breakdown lp_power_breakdown lp_flow_power
+  lp_equiv_placed lp_handoff lp_picture lp_gates lp_lockstep test_lp_lockstep power_breakdown lp_power_breakdown lp_flow_power
 
 # PATCHED COPY
 # The testbench and model are release 2.1's, unchanged.
@@ -74,6 +74,18 @@ lp_lockstep: lp_sources grade_eco_sources
 	$(MAKE) bench_lockstep LOCKSTEP_RTL="$(LP_RTL_FILES)" LOCKSTEP_DIR=$(LP_BUILD)/lockstep
 	$(MAKE) bench_lockstep LOCKSTEP_RTL="$(LP_RTL_FILES)" LOCKSTEP_DIR=$(LP_BUILD)/lockstep_lanes4 \
 	  LOCKSTEP_DEFINES="-D CHIPKILL_LANES=4" LOCKSTEP_RUNS="workload devices poison writes reset_core"
+
+# Stage 3 enabled one edge late on a copy of release 2.2 must fail the lockstep with its own
+# message, whatever the main testbench finds.
+LP_LOCKSTEP_TEST := $(LP_BUILD)/lockstep_test
+
+test_lp_lockstep: lp_sources grade_eco_sources
+	@rm -rf $(LP_LOCKSTEP_TEST) && mkdir -p $(LP_LOCKSTEP_TEST)
+	cp -r $(LP_SRC)/rtl $(LP_LOCKSTEP_TEST)/
+	patch -s -p1 -d $(LP_LOCKSTEP_TEST) < tests/faults/lockstep_late_stage.patch
+	$(EXPECT_FAILURE) "stage 3 enabled one edge late" "lockstep: lnk_out_data differs" \
+	  $(MAKE) -s -f $(firstword $(MAKEFILE_LIST)) bench_lockstep LOCKSTEP_RUNS=workload \
+	  LOCKSTEP_DIR=$(LP_LOCKSTEP_TEST)/runs LOCKSTEP_RTL="$(addprefix $(LP_LOCKSTEP_TEST)/,$(RTL_FILES))"
 
 # POWER BREAKDOWN
 # The sign-off's instance power and pin activity of a routed layout, split by group, unit, gate
