@@ -5,8 +5,8 @@ The chipkill slice is one flat ASAP7 block, and each release is one routed layou
 name a release by its commit and rely on no tag. Release 1.0 is the first layout at 1 GHz, and
 release 1.1 adds the AHB-Lite ERROR response as an ECO on its routed layout. Release 2.0 is the
 speed grade for DDR5-8800 channels, laid out afresh in the same outline and pins, and release
-2.1 is a metal-only ECO on release 2.0's routed layout. Release 2.2, a power-recovery layout of
-the DDR5-8800 grade, is being built.
+2.1 is a metal-only ECO on release 2.0's routed layout. Release 2.2 recovers power on the DDR5-8800
+grade with more clock gating, laid out afresh with release 2.1's function, outline and pins.
 
 .. list-table::
    :header-rows: 1

@@ -25,10 +25,11 @@ Folder               Contents
 ``scripts/``         the project's own checks and reports
 ``tests/``           tests of those checks and scripts, and their bad inputs
 ``signoff/``         sign-off configurations of release 1.0, of the ECO, of the DDR5-8800 grade
-                     and of release 2.1, and the locked limits
+                     and of releases 2.1 and 2.2, and the locked limits
 ``eco/``             the RTL, testbench and model patches of release 1.1, and its design
                      description
 ``eco/release_2_1``  release 2.1's patches, design description, gate-level patch and taps
+``eco/release_2_2``  release 2.2's RTL patch and design description
 ``grade_8800/``      the DDR5-8800 grade's design description, and its RTL patches (none so far)
 ``runs/``            table of runs and a record of each run that decided something
 ``tools/``           the tool include, the synthesis script and the tool notes
@@ -48,7 +49,9 @@ releases in order:
    whole sign-off.
 #. Release 2.1's metal-only ECO on the grade's routed database (``make grade_eco``), the same
    checks on it (``make grade_eco_checks``) and its whole sign-off.
-#. The three hand-offs, which the integration notes describe in their section Hand-off
+#. Release 2.2's layout (``make lp``), the same checks on it (``make lp_checks``) and its
+   whole sign-off.
+#. The four hand-offs, which the integration notes describe in their section Hand-off
    commands.
 
 =============================== ===========================================================
@@ -68,26 +71,39 @@ Target                          What it does
 ``make doc_picture``            the picture of release 1.1, from its routed DEF
 ``make grade_picture``          the picture of release 2.0, from its routed DEF
 ``make grade_eco_picture``      the picture of release 2.1's corner, from its routed DEF
+``make lp_handoff``             the hand-off views of release 2.2
+``make lp_picture``             the picture of release 2.2, from its routed DEF
+``make power_breakdown``        release 2.1's sign-off power by group, unit, gate and bank
+``make lp_power_breakdown``     the same for release 2.2
+``make lp_flow_power``          the flow's power report at placement and global route,
+                                releases 2.0 and 2.2
+``make lp_lockstep``            release 2.2 beside release 2.1, every output port compared
+``make bench_power_gates``      release 2.2's gate bench, with the counter and poison rules
 =============================== ===========================================================
 
 ``make ci`` runs the sign-off's lock, design, bench, coverage and mutant checks. Then it runs
 the lock, design and bench checks of the ECO configuration on the patched copy, of the
-DDR5-8800 grade on its copy and of release 2.1 on its copy. It adds the benches outside the
-sign-off (``make bench_extra``), the flow through placement with its own checks and the
-floorplan check, and the early sign-off of the placed layout. Last comes equivalence checking
-of the placed netlist against the RTL, for release 1.0 and for the grade. Every step runs even
+DDR5-8800 grade on its copy and of releases 2.1 and 2.2 on theirs. It adds the benches outside
+the sign-off (``make bench_extra``), release 2.2's lockstep and gate bench with their fault
+tests, the flow through placement with its own checks and the floorplan check, and the early
+sign-off of the placed layout. Last comes equivalence checking of the placed netlist against
+the RTL, for release 1.0, for the grade and for release 2.2. Every step runs even
 after a failure, and the target fails if any step failed.
 
 Testbenches
 -----------
 
-Besides the sign-off's own bench, two testbenches wrap the main one:
+Besides the sign-off's own bench, these testbenches wrap the main one:
 
 * the injection bench, which flips stored write-queue bits;
 * the clock-gate bench, an internal observation that counts the edges of every gated clock and
-  the memories' enables where the specification's clock-gate table says they must be quiet.
+  the memories' enables where the specification's clock-gate table says they must be quiet;
+* from release 2.2, its gate bench, which checks that each new gate ticks exactly at the edges
+  that load its bank, and the lockstep bench, which runs release 2.1's RTL beside the design
+  and compares every output port before every clock edge.
 
-The sign-off counts both for coverage and mutants, but not at a release. ``make bench_extra``
+The sign-off counts the injection, clock-gate and gate benches for coverage and mutants, but
+not at a release, and the lockstep bench runs only under make. ``make bench_extra``
 runs them with the testbench at ``LANES`` = 4 and the model's test.
 
 ::

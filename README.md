@@ -13,19 +13,21 @@ Release 2.0 is its speed grade for DDR5-8800 channels, with the core and link cl
 1.1 GHz (0.909 ns), in the same outline and pins. Release 2.1 is a metal-only ECO on release
 2.0's routed layout, made with seven of its spare cells. A CONTROL write that BUSY keeps from
 starting a command now gets the AHB-Lite ERROR response, and ID reads 0x434B_0002. Release
-2.2, a power-recovery layout of the DDR5-8800 grade, is being built.
+2.2 recovers power on the DDR5-8800 grade with more clock gating, laid out afresh with release
+2.1's function, outline and pins: 41.686 mW on the workload, against 46.072 mW for release 2.1.
 
-![Routed layout of the DDR5-8800 grade: link pins north, DFI pins south, the memory row below the link band, the thermal keep-out in the middle](doc/layout_8800.png)
+![Routed layout of release 2.2: link pins north, DFI pins south, the memory row below the link band, the thermal keep-out in the middle](doc/layout_8800_lp.png)
 
 ## Targets and results
 
 Each column holds the figures of one release's sign-off run and of the project's own checks
 on the same routed database: run r06 on commit 0138c68 for release 1.0, r08 on 9f157cf for
-1.1, r14 on dc18871 for 2.0 and r17 on d257706 for 2.1. Coverage and mutants of releases 1.0
+1.1, r14 on dc18871 for 2.0, r17 on d257706 for 2.1 and r21 on c39bbad for 2.2 (coverage and
+mutants of 2.2 on commit 22b65a5, with its gate bench in the sign-off). Coverage and mutants of releases 1.0
 and 1.1 come from run r11 on commit 7f5f97d. The release commits rebuilt from clean clones
 into the same routed layouts, with the same figures (runs r07, r09, r15 and r19). The memory
 views are estimates scaled from the kit's typical single-port abstract, so every figure that
-involves the memories is an estimate. Release 2.2 has no figures yet.
+involves the memories is an estimate.
 
 | Target | Limit | 1.0 (1 GHz) | 1.1 (1 GHz) | 2.0 (DDR5-8800, 1.1 GHz) | 2.1 (metal-only ECO on 2.0) | 2.2 | Measured by |
 | --- | --- | --- | --- | --- | --- | --- | --- |
@@ -70,6 +72,10 @@ give how each release is built, what was checked and the pictures of releases 1.
 
 Closed:
 
+* Release 2.2 passes its whole sign-off in [run r21](runs/r21_release_2_2_layout.rst) on commit
+  c39bbad, with 41.686 mW on the workload against a target of 43.5 mW, and every output port
+  equals release 2.1's before every clock edge in every run of the lockstep testbench.
+  [Run r20](runs/r20_power_breakdown.rst) is the power breakdown that chose the changes.
 * Release 2.1 passes its whole sign-off in [run r17](runs/r17_release_2_1_eco.rst) on commit
   d257706, and run r19 rebuilt commit d22a787 from a clean clone with SIGNOFF PASS for all four
   configurations and the four routed DEFs byte for byte. The frozen table held release 2.0's
@@ -84,8 +90,11 @@ Closed:
 
 Open or not tested:
 
-* Release 2.2's power target of 43.5 mW on the workload. Releases 2.0 and 2.1 draw 46.071 and
-  46.072 mW.
+* The flow's own power report, at placement and global route, takes the workload's activity on
+  1,994 pins from an RTL run and propagates the rest. It agrees with the sign-off in direction
+  at global route but not in size, and at placement it does not compare (run r21).
+* Design review row 22 was worked on paper for release 2.2 and not tried in a layout, since at
+  most 0.09 mW rests on it (run r21).
 * The memory views are estimates, and the memories are black boxes in DRC and LVS. The decaps'
   capacitance is estimated from their devices alone, and their leakage is left out of power.
 * With the release bars, the official mutant draw keeps one survivor (29 of 30), the
@@ -93,8 +102,9 @@ Open or not tested:
   configuration.
 * Release 2.1's handshake was measured at two clock phases only, and the short fabric reset of
   design review row 40 is not tested.
-* The sign-off's RTL check rests 106 of 21,540 compare points (101 of 21,542 at the grade) on
-  random cycles. The project's own equivalence check proves them.
+* The sign-off's RTL check rests 106 of 21,540 compare points (101 of 21,542 at the grade and
+  104 of 21,577 in release 2.2) on random cycles. The project's own equivalence check proves
+  them.
 
 The [release notes](doc/releases.rst), section Open items and what was not tested, give the
 whole list with its reasons. The [table of runs](runs/runs.rst) lists every run that decided
@@ -107,17 +117,18 @@ The test command, which `.ci/run` calls, is
     make ci
 
 It runs the sign-off's lock, design, bench, coverage and mutant checks, the lock, design and
-bench checks of the ECO configuration on the patched copy, of the DDR5-8800 grade on its
-copy and of release 2.1 on its copy, the benches outside the sign-off (`make bench_extra`), the flow through placement with
-its own checks and the floorplan check, the early sign-off of the placed layout, and
-equivalence checking of the placed netlist against the RTL, for release 1.0 and for the
-grade.
+bench checks of the ECO configuration on the patched copy, of the DDR5-8800 grade on its copy
+and of releases 2.1 and 2.2 on theirs, the benches outside the sign-off (`make bench_extra`),
+release 2.2's lockstep against release 2.1 and its gate bench with their fault tests, the
+flow through placement with its own checks and the floorplan check, the early sign-off of the
+placed layout, and equivalence checking of the placed netlist against the RTL, for release
+1.0, for the grade and for release 2.2.
 
     make signoff
 
 rebuilds every stage from a clean checkout to GDS, and runs the project's own checks and the
-whole sign-off of releases 1.0, 1.1, 2.0 and 2.1 in turn. It ends with the three hand-offs
-(`make handoff`, `make grade_handoff` and `make grade_eco_handoff`). `make test` runs the tests
+whole sign-off of releases 1.0, 1.1, 2.0, 2.1 and 2.2 in turn. It ends with the four hand-offs
+(`make handoff`, `make grade_handoff`, `make grade_eco_handoff` and `make lp_handoff`). `make test` runs the tests
 of the project's own checks and scripts. The [repository notes](doc/repository.rst) list the
 other targets, the testbenches and the folders, and the
 [integration notes](doc/integration.rst) describe the hand-off views for the top level.
