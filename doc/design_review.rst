@@ -513,8 +513,9 @@ hand and are left to the clocks check of the layout.
        The counter and poison gates also tick from the second edge after ``rst_core_n`` falls
        to the third after it rises, and from the first ``test_clk`` edge after the fall in
        test mode. The sentence on the first two edges is corrected.
-     - the new bench file in ``make bench_gates``, with ``reset_core`` and ``test_mode`` added
-       to its runs
+          - the new bench file, ``make bench_power_gates``, whose runs are ``workload``,
+       ``registers``, ``poison``, ``backpressure`` and ``reset_core`` (``test_mode`` is not
+       among them, so the gates are not judged on ``test_clk``)
    * - 44
      - At ``LANES`` = 4 the stage 1 syndrome registers and the lanes' stage 2 registers serve
        both subchannels, so they cannot sit behind a gate of one stage and subchannel, and the
@@ -528,8 +529,9 @@ hand and are left to the clocks check of the layout.
      - The specification names two more gates at ``LANES`` = 4, enabled by the OR of both
        subchannels' valid bits of their stage, and the lockstep and the new bench file are
        built at ``LANES`` = 4 too, as every run of the main testbench is.
-     - ``make bench_lockstep`` at ``LANES`` = 4 (``devices`` and ``poison`` with a failed
-       device on subchannel 1), and ``make bench_gates`` at ``LANES`` = 4
+          - ``make lp_lockstep``, which runs ``workload``, ``devices``, ``poison``, ``writes`` and
+       ``reset_core`` at ``LANES`` = 4, and ``make bench_power_gates``, whose ``workload`` run
+       is built at ``LANES`` = 4 too
    * - 45
      - Release 2.2's sign-off configuration keeps ``tests/faults/decoder_gate_open.patch`` for
        ``make bench_gates``. Its hunk replaces release 2.1's line that ORs
@@ -543,8 +545,8 @@ hand and are left to the clocks check of the layout.
        and stage 3 enabled by ``s3_valid_q`` in place of ``s2_valid_q``. For data
        sampled at edge n that gate loads at n+4, one edge late, the read queue writes the
        previous burst's data at n+4, and the lockstep must fail on ``lnk_out_data``.
-     - the sign-off's fault check of ``chipkill_slice_8800_lp`` and ``make test_bench_lockstep``
-       with the late-enable fault
+          - ``make test_bench_power_gates`` (the encoder gate held open) and ``make
+       test_lp_lockstep`` (stage 3 one edge late), both in CI
    * - 46
      - The section says that no new gate is on a crossing. The counter gate's clear term is
        ``take`` AND ``snapshot_cmd[1]``, and ``snapshot_cmd`` is a ``clk_fab`` register, so the
