@@ -209,3 +209,13 @@ come from the flow's own reports, sign-off figures from the sign-off report.
      - 0
      - 0
      - 4,858.5
+   * - r21 release 2.2's layout
+     - c39bbad
+     - whole sign-off, SIGNOFF PASS, 41.686 mW on the workload (target 43.5 mW), the
+       project's own checks and the hand-off
+     - +27.8 (func SS)
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0
+     - 4,875.2
