@@ -219,3 +219,13 @@ come from the flow's own reports, sign-off figures from the sign-off report.
      - 0
      - 0
      - 4,875.2
+   * - r22 mutant draws on release 2.2
+     - 22b65a5
+     - the official draw and six extra draws (seeds 2 to 7), each passing both bars; no
+       survivor in release 2.2's logic after the gate bench's poison rule
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - as r21
