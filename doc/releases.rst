@@ -37,12 +37,14 @@ grade with more clock gating, laid out afresh with release 2.1's function, outli
      - ERROR for a CONTROL write while BUSY and ID 0x434B_0002, as a metal-only ECO on
        release 2.0's routed layout with seven of its spare cells
    * - 2.2
-     - none yet
-     - not signed off
-     - a power-recovery layout of the DDR5-8800 grade, with at most 43.5 mW on the workload
+     - b04d8d9
+     - run r23: a clean clone, ``make signoff`` (SIGNOFF PASS for all five configurations)
+       and ``signoff run --release`` on release 2.2's configuration, SIGNOFF PASS
+     - power recovery on the DDR5-8800 grade by more clock gating, 41.686 mW on the workload,
+       laid out afresh with release 2.1's function, outline and pins
 
 The present tree must still rebuild every released layout to its routed DEF byte for byte.
-Run r19 rebuilt all four:
+Run r23 rebuilt all five:
 
 ======= ================================ ==============
 Release md5 of the routed DEF            Release run
@@ -51,6 +53,7 @@ Release md5 of the routed DEF            Release run
 1.1     8ee4374a710f7f925248909631ba4d4b run r09
 2.0     ad5c29a9d9dd770e96850309b95f936b run r15
 2.1     71c7dda10c686cd7905fb79324beb822 run r19
+2.2     876d06f7e33ae5cfc8a048d2d039ff03 run r23
 ======= ================================ ==============
 
 Sources of the figures
@@ -241,7 +244,10 @@ draws 41.686 mW (run r21).
 
 Release 2.2 passes its whole sign-off, SIGNOFF PASS for ``chipkill_slice_8800_lp`` in run r21
 (31 checks passed, antenna and levels do not apply), and the project's own checks pass on its
-routed database. Run r22 holds the six extra mutant draws.
+routed database. Run r22 holds the six extra mutant draws. Run r23 made the release from a
+clean clone of commit b04d8d9. There ``make signoff`` gave SIGNOFF PASS for all five
+configurations and rebuilt the five routed DEFs byte for byte (releases 1.0 to 2.1 as
+released, release 2.2 as in r21), and the release bars gave SIGNOFF PASS on release 2.2.
 
 Pictures
 --------

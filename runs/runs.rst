@@ -229,3 +229,13 @@ come from the flow's own reports, sign-off figures from the sign-off report.
      - not run
      - not run
      - as r21
+   * - r23 release 2.2 (power recovery on the DDR5-8800 grade)
+     - b04d8d9
+     - clean clone, the five sign-offs in ``make signoff``, SIGNOFF PASS each; release 2.2's
+       with the release bars, SIGNOFF PASS; the four hand-offs
+     - +27.8 (release 2.2, func SS)
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0
+     - 4,875.2

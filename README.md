@@ -25,7 +25,7 @@ on the same routed database: run r06 on commit 0138c68 for release 1.0, r08 on 9
 1.1, r14 on dc18871 for 2.0, r17 on d257706 for 2.1 and r21 on c39bbad for 2.2 (coverage and
 mutants of 2.2 on commit 22b65a5, with its gate bench in the sign-off). Coverage and mutants of releases 1.0
 and 1.1 come from run r11 on commit 7f5f97d. The release commits rebuilt from clean clones
-into the same routed layouts, with the same figures (runs r07, r09, r15 and r19). The memory
+into the same routed layouts, with the same figures (runs r07, r09, r15, r19 and r23). The memory
 views are estimates scaled from the kit's typical single-port abstract, so every figure that
 involves the memories is an estimate.
 
@@ -62,11 +62,12 @@ involves the memories is an estimate.
 | 1.1 | 3061809 | [r09](runs/r09_release_1_1.rst) | the AHB-Lite ERROR response, as an ECO on release 1.0's routed layout |
 | 2.0 | e843642 | [r15](runs/r15_release_2_0.rst) | the DDR5-8800 speed grade, `clk_core` and `clk_lnk` at 0.909 ns, laid out afresh in the same outline and pins |
 | 2.1 | d22a787 | [r19](runs/r19_release_2_1.rst) | ERROR for a CONTROL write while BUSY and ID 0x434B_0002, as a metal-only ECO on release 2.0's routed layout with seven of its spare cells |
-| 2.2 | none yet | none yet | a power-recovery layout of the DDR5-8800 grade, with at most 43.5 mW on the workload, being built |
+| 2.2 | b04d8d9 | [r23](runs/r23_release_2_2.rst) | power recovery on the DDR5-8800 grade by more clock gating, 41.686 mW on the workload, laid out afresh with release 2.1's function, outline and pins |
 
 A release is named by its commit. Each release run took a clean clone through `make signoff`
 and `signoff run --release`, and both gave SIGNOFF PASS. The [release notes](doc/releases.rst)
-give how each release is built, what was checked and the pictures of releases 1.1 and 2.1.
+give how each release is built, what was checked and the pictures of releases 1.1, 2.0 and
+2.1.
 
 ## What is closed and what is open
 
@@ -74,7 +75,10 @@ Closed:
 
 * Release 2.2 passes its whole sign-off in [run r21](runs/r21_release_2_2_layout.rst) on commit
   c39bbad, with 41.686 mW on the workload against a target of 43.5 mW, and every output port
-  equals release 2.1's before every clock edge in every run of the lockstep testbench.
+  equals release 2.1's before every clock edge in every run of the lockstep testbench. Run r23
+  rebuilt commit b04d8d9 from a clean clone with SIGNOFF PASS for all five configurations and
+  the five routed DEFs byte for byte, and the release bars passed on release 2.2. The mutant
+  draws are in [run r22](runs/r22_release_2_2_mutants.rst).
   [Run r20](runs/r20_power_breakdown.rst) is the power breakdown that chose the changes.
 * Release 2.1 passes its whole sign-off in [run r17](runs/r17_release_2_1_eco.rst) on commit
   d257706, and run r19 rebuilt commit d22a787 from a clean clone with SIGNOFF PASS for all four
@@ -97,9 +101,10 @@ Open or not tested:
   most 0.09 mW rests on it (run r21).
 * The memory views are estimates, and the memories are black boxes in DRC and LVS. The decaps'
   capacitance is estimated from their devices alone, and their leakage is left out of power.
-* With the release bars, the official mutant draw keeps one survivor (29 of 30), the
-  write-queue read gate held open. The six extra draws were not run on release 2.0's
-  configuration.
+* With the release bars, the official mutant draw keeps one survivor (29 of 30) in every
+  release: the write-queue read gate held open in releases 1.1 to 2.1, and a stage 3 gate of
+  the decoder held open in release 2.2, which release 2.2's gate bench catches outside the
+  release bars. The six extra draws were not run on release 2.0's configuration.
 * Release 2.1's handshake was measured at two clock phases only, and the short fabric reset of
   design review row 40 is not tested.
 * The sign-off's RTL check rests 106 of 21,540 compare points (101 of 21,542 at the grade and
