@@ -513,7 +513,7 @@ hand and are left to the clocks check of the layout.
        The counter and poison gates also tick from the second edge after ``rst_core_n`` falls
        to the third after it rises, and from the first ``test_clk`` edge after the fall in
        test mode. The sentence on the first two edges is corrected.
-          - the new bench file, ``make bench_power_gates``, whose runs are ``workload``,
+     - the new bench file, ``make bench_power_gates``, whose runs are ``workload``,
        ``registers``, ``poison``, ``backpressure`` and ``reset_core`` (``test_mode`` is not
        among them, so the gates are not judged on ``test_clk``)
    * - 44
@@ -529,7 +529,7 @@ hand and are left to the clocks check of the layout.
      - The specification names two more gates at ``LANES`` = 4, enabled by the OR of both
        subchannels' valid bits of their stage, and the lockstep and the new bench file are
        built at ``LANES`` = 4 too, as every run of the main testbench is.
-          - ``make lp_lockstep``, which runs ``workload``, ``devices``, ``poison``, ``writes`` and
+     - ``make lp_lockstep``, which runs ``workload``, ``devices``, ``poison``, ``writes`` and
        ``reset_core`` at ``LANES`` = 4, and ``make bench_power_gates``, whose ``workload`` run
        is built at ``LANES`` = 4 too
    * - 45
@@ -545,7 +545,7 @@ hand and are left to the clocks check of the layout.
        and stage 3 enabled by ``s3_valid_q`` in place of ``s2_valid_q``. For data
        sampled at edge n that gate loads at n+4, one edge late, the read queue writes the
        previous burst's data at n+4, and the lockstep must fail on ``lnk_out_data``.
-          - ``make test_bench_power_gates`` (the encoder gate held open) and ``make
+     - ``make test_bench_power_gates`` (the encoder gate held open) and ``make
        test_lp_lockstep`` (stage 3 one edge late), both in CI
    * - 46
      - The section says that no new gate is on a crossing. The counter gate's clear term is
