@@ -14,7 +14,7 @@ LP_LAYOUT := $(LP_PNR)/6_final
 LP_VARS = BUILD=$(LP_BUILD) RTL_FILES="$(LP_RTL_FILES)" SPEED_GRADE=$(GRADE) LOW_POWER=1
 
 .PHONY: lp_sources lp_synth lp_place lp lp_checks lp_signoff_run lp_signoff_function lp_signoff_early \
-  lp_equiv_placed lp_handoff lp_picture lp_gates lp_lockstep test_lp_lockstep power_breakdown lp_power_breakdown lp_flow_power
+  lp_equiv_placed lp_handoff lp_picture lp_gates lp_lockstep test_lp_lockstep power_breakdown lp_power_breakdown lp_flow_power lp_hold_fanout
 
 # PATCHED COPY
 # The testbench and model are release 2.1's, unchanged.
@@ -86,6 +86,13 @@ test_lp_lockstep: lp_sources grade_eco_sources
 	$(EXPECT_FAILURE) "stage 3 enabled one edge late" "lockstep: lnk_out_data differs" \
 	  $(MAKE) -s -f $(firstword $(MAKEFILE_LIST)) bench_lockstep LOCKSTEP_RUNS=workload \
 	  LOCKSTEP_DIR=$(LP_LOCKSTEP_TEST)/runs LOCKSTEP_RTL="$(addprefix $(LP_LOCKSTEP_TEST)/,$(RTL_FILES))"
+
+# Where the hold cells on each port input stand against its fan-out (design review row 22), in
+# releases 2.0 and 2.2
+lp_hold_fanout: lp grade
+	@for netlist in $(GRADE_LAYOUT).v $(LP_LAYOUT).v; do echo "$$netlist"; \
+	  python3 scripts/hold_fanout.py $$netlist > $$netlist.hold_fanout.txt || exit 1; \
+	  grep -v 'no hold cell' $$netlist.hold_fanout.txt; done
 
 # POWER BREAKDOWN
 # The sign-off's instance power and pin activity of a routed layout, split by group, unit, gate

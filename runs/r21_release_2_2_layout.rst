@@ -110,12 +110,26 @@ Design review row 22
 --------------------
 
 Row 22 asked whether hold delay behind a port input's fan-out would do better than hold cells
-ahead of it. On this layout the hold cells on inputs are 1,255 on ``dfi_rddata`` (0.22 mW),
-466 on ``lnk_in_data`` (0.09 mW) and 60 on ``lnk_in_be``. Every ``dfi_rddata`` bit has one
-load, its stage 0 register, so behind or ahead of the fan-out is the same cell. The link data
-bits also feed the parity trees, where moving the delay behind the fan-out would add cells,
-not remove them. With at most 0.09 mW at stake and the stage 0 enables meeting setup, no layout
-was run with the hold delay moved.
+ahead of it. ``make lp_hold_fanout`` (``scripts/hold_fanout.py``) walks every port input of the
+routed netlists and finds where its hold cells stand:
+
+================= =============================== =============== ===============
+Input             Hold cells                      Release 2.0     Release 2.2
+================= =============================== =============== ===============
+``dfi_rddata``    ahead of its one load           640 bits        625 bits
+``lnk_in_data``   behind the fan-out              256 bits        169 bits
+``lnk_in_data``   ahead of the fan-out            none            87 bits
+``lnk_in_be``     behind, ahead of the fan-out    32, none        27, 5 bits
+``sch_kind``,     ahead of the fan-out            none            3 bits
+``sch_sub``
+================= =============================== =============== ===============
+
+In release 2.2, hold repair put 119 cells between 87 link data bits and their port buffers,
+ahead of the flit register and the parity trees alike, which release 2.0 did on no link input. Those
+cells take 0.022 mW, and every path through them meets setup. The ``dfi_rddata`` cells (1,255
+cells, 0.22 mW) each feed the bit's one stage 0 register, so ahead of or behind the fan-out is
+the same cell there. With at most 0.02 mW at stake, no layout was run with the hold delay moved
+behind the fan-out, and the row stays a lever for timing rather than power.
 
 Not checked here
 ----------------

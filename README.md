@@ -97,8 +97,9 @@ Open or not tested:
 * The flow's own power report, at placement and global route, takes the workload's activity on
   1,994 pins from an RTL run and propagates the rest. It agrees with the sign-off in direction
   at global route but not in size, and at placement it does not compare (run r21).
-* Design review row 22 was worked on paper for release 2.2 and not tried in a layout, since at
-  most 0.09 mW rests on it (run r21).
+* Design review row 22 was measured on release 2.2's routed layout (`make lp_hold_fanout`)
+  but not tried in a layout: 119 hold cells stand ahead of the fan-out of 87 link data bits,
+  and at most 0.02 mW rests on them (run r21).
 * The memory views are estimates, and the memories are black boxes in DRC and LVS. The decaps'
   capacitance is estimated from their devices alone, and their leakage is left out of power.
 * With the release bars, the official mutant draw keeps one survivor (29 of 30) in every
