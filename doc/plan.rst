@@ -7,7 +7,8 @@ Release 2.0, a speed grade for DDR5-8800 channels, keeps the function and outlin
 1.1 (see DDR5-8800 speed grade). Release 2.1 changes two rules of the AHB-Lite registers by a
 metal-only ECO on release 2.0's routed layout, with its spare cells (see Release 2.1).
 Release 2.2 recovers power on the grade with more clock gating, with release 2.1's function,
-outline and pins (see Release 2.2).
+outline and pins (see Release 2.2). Release 3.0 is release 2.2 in the top level's smaller
+outline of 149.04 by 93.15 um, with a new memory arrangement (see Release 3.0).
 The channel has two subchannels of ten x4 devices each.
 The slice takes 64-byte write lines from the link, keeps them in a write queue, corrects every
 DRAM read with a Reed-Solomon code that survives the loss of a whole device, merges partial
@@ -831,6 +832,168 @@ Verification of release 2.2
   falls to the third after it rises.
 * Faults of release 2.2's own show each new check failing once: a gate held open for the new
   bench file, and stage 3 enabled one edge late for the lockstep testbench.
+
+Release 3.0: compact derivative
+-------------------------------
+
+Release 3.0 is release 2.2 (the DDR5-8800 grade at 0.909 ns, with release 2.1's function, its
+ID 0x434B_0002 and release 2.2's clock gating) in the top level's smaller outline. It is built
+from release 2.2's patched copy of the RTL, with no RTL or testbench patch of its own, and is
+synthesized with release 2.2's settings. Only the floorplan and the layout change. The limits
+are release 2.2's, with the derivative's outline added.
+
+Outline and utilization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The die is 149.040 by 93.150 um (13,883 um2), 80.3% of the 17,289 um2 of releases 1.0 to 2.2,
+at the same aspect of 1.6:1. The core keeps release 1.0's margins of 2.16 um east and west and
+1.35 um north and south: 144.720 by 90.450 um (2,680 sites by 335 rows, 13,090 um2).
+
+Release 2.2's routed layout (run r21) holds 4,875.2 um2 of standard cells (spares, hold cells
+and repair included), 47.6 um2 of taps and 3,814.8 um2 of memories. In the new core that gives
+66.75% by the project's own measure (cells, taps and memories over the core, without fill and
+decap), against 53.27% in release 2.2. The outline is fixed by the top level, so this figure
+follows from it, and the derivative's utilization target is 66.8%, with a routed window of 65.8
+to 67.8%. Releases 1.0 to 2.2 keep 53% (52 to 54%). The free area outside the memories, their
+halos and the keep-out is 8,274 um2, of which the cells and taps take 59%, against 42% of
+11,588 um2 in release 2.2.
+
+Each level's settings hold its outline, its memory arrangement and its utilization window, and
+the floorplan and utilization checks take them from there. At placement the floorplan check
+allows the share that the window's centre implies before repair, half a point below and one and
+a half above it, as for the other releases.
+
+Memory arrangements
+~~~~~~~~~~~~~~~~~~~
+
+The memories keep their pins: the write port (64 data, 7 address, enable and clock) on the top
+edge, the read port on the bottom edge, both on M5. A write-queue memory stands R0, with its
+write pins north toward the link ingress and its read pins south toward the merge and encoder.
+A read-queue memory stands MX, with its write pins south toward the decoder and its read pins
+north toward the link egress. At their pitch of 17.28 um (a multiple of the site and of the M5
+pitch) the nine need 155.3 um in one row, and the core is 144.72 um wide. Eight fit in one row
+with a channel of 6.70 um between the queues, so the ninth, or more, stands in a second tier.
+
+The data flow sets the rest. Link ingress comes from the north edge's west half into the
+write-queue write pins; the write-queue read pins feed the merge and encoder and the DFI write
+registers at the south edge; the DFI read registers at the south edge feed the decoder and the
+read-queue write pins; the read-queue read pins feed the link egress at the north edge's east
+half. The worst path of release 2.2 at SS is a link ingress path into the write queue's row
+register (+27.8 ps), so the write queue stays whole under the link band wherever it can.
+
+The first tier stands under a link band of 10.8 um, as before: memories from y = 56.16 to 81.00
+um (die coordinates), the band from 81.00 to 91.80 um. A memory in the second tier stands under
+a memory of the first, and each faces the other's pins across the gap between them. That gap
+carries the upper memory's bottom pins and the lower memory's top pins out to the side on M4
+and M6, up to 146 wires from one pair, and is 8.10 um (30 rows) high, with the 1.08 um halo on
+each side: the second tier stands from y = 23.22 to 48.06 um. Three arrangements fit:
+
+======== ==================================================== ======================================
+Name     Memories (x of the lower left corner, um)            Channels
+======== ==================================================== ======================================
+A        first tier: write queue 0 to 4 at 2.16, 19.44,      6.70 um between the queues; the pair
+         36.72, 54.00, 71.28; read queue 0 to 2 at 95.04,     gap under read queue 2
+         112.32, 129.60; second tier: read queue 3 at 129.60
+B        first tier: write queue 0 to 3 at 2.16 to 54.00;     6.70 um between the queues; the pair
+         read queue 0 to 3 at 77.76, 95.04, 112.32, 129.60;   gap under write queue 0
+         second tier: write queue 4 at 2.16
+C        first tier: write queue 0 to 4 as in A; read queue   23.98 um between the queues; the pair
+         0 and 1 at 112.32 and 129.60; second tier: read      gaps under both
+         queue 2 and 3 at 112.32 and 129.60
+======== ==================================================== ======================================
+
+* A keeps the write queue whole and moves one read-queue memory, the one whose data leaves at
+  the east end of the egress pins, to the east core edge, in the second tier. Its read data
+  climbs 33 um to the egress, past the memory above it, on M6 and M7.
+* B keeps the read queue whole and moves one write-queue memory to the west edge. Link ingress
+  data for it crosses the pair gap, on the worst path of release 2.2.
+* C keeps the write queue whole and stands the read queue two by two at the east edge, which
+  leaves a wide channel for the pointers and the control logic.
+* The second tier of each stands beside the keep-out (x 68.52 to 80.52 um, y 25.05 to 37.05
+  um), 49 um from it in A and B and 32 um in C.
+
+Run r24 takes each through placement and global route at 0.909 ns and chooses one by the slack
+of the turnaround path and the port paths at SS, the wire length of the 640-bit paths, overflow
+and congestion around the keep-out and the channels, the port registers' offset from their mean
+arrival, and the layout picture. Only the chosen arrangement stays in the settings.
+
+Keep-out, pins and grid
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* Keep-out. The rule is unchanged: 12 by 12 um, centered across the die, its center a third of
+  the die height from the south edge, no cells and no wiring below M6. In the new die it spans
+  x 68.52 to 80.52 um and y 25.05 to 37.05 um.
+* Pins. Every port stays on its edge, on its layer and in its order, spread over the same
+  stretches of the new edges: the link ingress on the north edge from x = 2.16 to 73.52 um, the
+  link egress from 75.52 to 146.88 um, DFI subchannel 0 on the south edge from 2.16 to 73.52 um
+  and subchannel 1 from 75.52 to 146.88 um, and the west pins from y = 1.35 to 91.80 um. Each
+  DFI half carries 642 pins in 71.36 um, one every 0.111 um (2.3 M5 tracks), against 0.123 um
+  in release 2.2. The top level places the derivative's pins afresh in the same order, so the
+  sign-off's frozen comparison keeps the ports and the pin order against release 2.2, and not
+  the pins' positions or the outline.
+* Power grid. The same rails and straps at the same pitches over the new core: M1 and M2 rails,
+  M5 straps at 5.4 um, M6 at 5.4 um and M7 (the block's pins) at 10.8 um, and the macro grid's
+  M5 straps over each memory, which join its M4 stripes to the M6 straps. The nine memories'
+  24.75 mW now sit in 80% of the area, and the cells' current too, so the static drop rises
+  from release 2.2's 0.82% (5.7 mV) by about a quarter, to about 1.0%, against the 2% limit.
+  The sign-off measures it.
+* Spare cells. Ten groups with the same cells, all RVT, each input on a tie cell of its own:
+  eight in a grid of four columns by two rows between the core's south edge and the first
+  tier, and two in the link band, west over the ingress and east over the egress. A grid point
+  that falls on a memory, its halo or the keep-out is left to the legalizer, which puts the
+  group on free sites nearby.
+* Scan. Sixteen chains of at most 800 flip-flops, none crossing a domain, shared out by each
+  domain's flip-flop count and stitched by location after global placement, with a lockup
+  latch where a chain moves between gated branches. The hops follow the new placement.
+
+Clock tree
+~~~~~~~~~~
+
+The trees are built as in release 2.2: the register gates move to the centres of their sinks,
+the memories' clock pins hang on a buffer at their queue gate, ahead of their domain's
+registers by 40 ps, and the trees are balanced to each domain's insertion delay. In release
+2.2 the tree grew from 308 to 457 buffers, because every gate got its own subtree and short
+gated branches were padded with delay buffers up to the domain's insertion delay (run r21).
+The smaller die shortens the longest branch, which sets that delay, so the padding should
+shrink with it. The tree step reports the buffers, skew and insertion per domain, and the
+study compares them with release 2.2's 457 buffers and 299.6, 282.9 and 293.9 ps. Skew stays
+within 80 ps and insertion within 350 ps, and the port registers within 30 ps of the mean
+arrival, which is the figure to watch (27.3 ps in release 2.2).
+
+Hold on the link inputs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The link inputs have a minimum external delay of 0 ps, so every path from them needs hold delay
+at FF for the clock's insertion, about 300 ps less the path's own delay. Release 2.2's worst
+path at SS, ``lnk_in_data[94]`` to ``u_link_ingress.wq_wr_row[299]`` at +27.8 ps, runs through
+the byte's parity adders and carries three hold cells: ``hold5747`` (77 ps) ahead of the port
+buffer, and ``hold5715`` (90 ps) and ``hold6274`` (34 ps) behind the adders. The cells behind
+the adders serve the parity register's shortest input, a bit whose own hold cells stand behind
+its fan-out, at its row register; on the path from ``lnk_in_data[94]``, which has its cell
+ahead of the fan-out, they come on top of that cell (design review row 22).
+
+The hold delay of a link input belongs ahead of its fan-out, once for each input, sized by its
+shortest path, the one to its own row register. The parity register's paths then have that
+delay and the adders' own delay, and need no cells behind the adders. The flow's hold repair
+decides where its cells stand, so the layout record counts, for the link inputs, the hold cells
+ahead of and behind the fan-out and the slack of the parity paths, and a step that puts each
+link input's delay ahead of its fan-out before hold repair is taken only where the parity paths
+miss setup.
+
+Layout, sign-off and checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative is laid out in its own build folder by the same scripts, with its outline,
+arrangement, power grid, spare grid and check windows in a settings file of its own.
+``signoff/chipkill_slice_8800_compact.toml`` (name ``chipkill_slice_8800_compact``) includes the
+locked limits, which are release 2.2's with the outline added (die width and height exactly
+149.04 and 93.15 um, area at most 13,884 um2), and uses release 2.2's design JSON, extra
+benches, faults and workload. Its frozen comparison against release 2.2's routed DEF keeps the
+ports and the pin order. The official mutant draw runs in the sign-off; the six extra draws of
+run r22 are not run again, since the RTL and the benches are release 2.2's. Every other target
+stands as in release 2.2: hold at TT, hold cells under 8% of the cell area, SLVT at most 28%,
+skew and insertion, the port registers, the keep-out, 16 chains and the 700 ps bound on the Gray
+pointer bits.
 
 Test
 ----
