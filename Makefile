@@ -20,6 +20,11 @@ ifneq ($(LOW_POWER),)
 export LOW_POWER
 endif
 
+# The outline of a derivative, release 1.0's when unset
+ifneq ($(OUTLINE),)
+export OUTLINE
+endif
+
 include tools/tools.mk
 
 SYNTH_DIR := $(BUILD)/synth
@@ -31,7 +36,7 @@ CORNER_VIEWS := $(MACRO_DIR)/ram_1w1r_128x64.lef \
   $(foreach corner,ss tt ff,$(MACRO_DIR)/ram_1w1r_128x64_$(corner).lib)
 SDC_INCLUDES := $(wildcard constraints/*.tcl)
 SDC_MODES := constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
-COMMON := flow/settings.tcl $(wildcard flow/settings_*.tcl) flow/checks.tcl tools/tools.mk THREADS=$(THREADS) $(if $(SPEED_GRADE),SPEED_GRADE=$(SPEED_GRADE)) $(if $(LOW_POWER),flow/gates_at_banks.tcl LOW_POWER=$(LOW_POWER))
+COMMON := flow/settings.tcl flow/settings_8800.tcl flow/checks.tcl tools/tools.mk THREADS=$(THREADS) $(if $(SPEED_GRADE),SPEED_GRADE=$(SPEED_GRADE)) $(if $(LOW_POWER),flow/gates_at_banks.tcl LOW_POWER=$(LOW_POWER)) $(if $(OUTLINE),flow/settings_$(OUTLINE).tcl OUTLINE=$(OUTLINE))
 AFTER_TREE := $(SDC_FLOW) $(SDC_INCLUDES) $(CORNER_VIEWS) flow/reports.tcl $(COMMON)
 MODES := func shift capture
 CORNERS := SS TT FF

@@ -87,34 +87,59 @@ set master [[lindex $write_macros 0] getMaster]
 set macro_width [microns [$master getWidth]]
 set macro_height [microns [$master getHeight]]
 
-# The write queue starts at the west core edge and the read queue ends at the east one,
-# so the channel between the groups takes the width that is left. Each macro x is a
-# multiple of the site and of the M5 pitch, so that its pins meet M5 tracks.
-set x_step 0.432
-set pitch [expr {$x_step * ceil(($macro_width + $macro_spacing) / $x_step)}]
-set core_box [$block getCoreArea]
-set core_x [microns [$core_box xMin]]
-set core_y [microns [$core_box yMin]]
-set west_x [expr {$x_step * ceil($core_x / $x_step)}]
-set east_x [expr {$x_step * floor(([microns [$core_box xMax]] - $macro_width) / $x_step)}]
-set read_x [expr {$east_x - ([llength $read_macros] - 1) * $pitch}]
-set gap [expr {$read_x - ($west_x + ([llength $write_macros] - 1) * $pitch + $macro_width)}]
-if {$gap < $macro_group_gap} {
-  flow_fail [format "the macro row leaves a channel of %.2f um, under %.2f um" $gap $macro_group_gap]
-}
-set y [expr {$core_y + $row_height * floor(($core_height - $link_band - $macro_height) / $row_height)}]
+if {[llength $macro_places] == 0} {
+  # The write queue starts at the west core edge and the read queue ends at the east one,
+  # so the channel between the groups takes the width that is left. Each macro x is a
+  # multiple of the site and of the M5 pitch, so that its pins meet M5 tracks.
+  set x_step 0.432
+  set pitch [expr {$x_step * ceil(($macro_width + $macro_spacing) / $x_step)}]
+  set core_box [$block getCoreArea]
+  set core_x [microns [$core_box xMin]]
+  set core_y [microns [$core_box yMin]]
+  set west_x [expr {$x_step * ceil($core_x / $x_step)}]
+  set east_x [expr {$x_step * floor(([microns [$core_box xMax]] - $macro_width) / $x_step)}]
+  set read_x [expr {$east_x - ([llength $read_macros] - 1) * $pitch}]
+  set gap [expr {$read_x - ($west_x + ([llength $write_macros] - 1) * $pitch + $macro_width)}]
+  if {$gap < $macro_group_gap} {
+    flow_fail [format "the macro row leaves a channel of %.2f um, under %.2f um" $gap $macro_group_gap]
+  }
+  set y [expr {$core_y + $row_height * floor(($core_height - $link_band - $macro_height) / $row_height)}]
 
-set x $west_x
-foreach inst $write_macros {
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
-  set x [expr {$x + $pitch}]
+  set x $west_x
+  foreach inst $write_macros {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+    set x [expr {$x + $pitch}]
+  }
+  set x $read_x
+  foreach inst $read_macros {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MX -exact
+    set x [expr {$x + $pitch}]
+  }
+  puts [format "macro row at y %.3f um, channel %.2f um between the queues" $y $gap]
+} else {
+  # Each memory at its place from the settings, on the M5 pitch as in the row above
+  set x_step 0.432
+  set placed {}
+  foreach {queue index x y orient} $macro_places {
+    if {[dbu $x] % [dbu $x_step]} {
+      flow_fail "memory place x $x um is off the $x_step um step"
+    }
+    switch $queue {
+      write { set inst [lindex $write_macros $index] }
+      read { set inst [lindex $read_macros $index] }
+      default { flow_fail "memory place for an unknown queue $queue" }
+    }
+    if {$inst eq "" || $inst in $placed} {
+      flow_fail "no $queue-queue memory $index to place, or placed twice"
+    }
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    lappend placed $inst
+    puts [format "%s at (%.3f, %.3f) %s" [$inst getName] $x $y $orient]
+  }
+  if {[llength $placed] != [llength $write_macros] + [llength $read_macros]} {
+    flow_fail "[llength $placed] memories placed of [expr {[llength $write_macros] + [llength $read_macros]}]"
+  }
 }
-set x $read_x
-foreach inst $read_macros {
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MX -exact
-  set x [expr {$x + $pitch}]
-}
-puts [format "macro row at y %.3f um, channel %.2f um between the queues" $y $gap]
 foreach inst [concat $write_macros $read_macros] {
   $inst setPlacementStatus FIRM
 }
@@ -130,6 +155,14 @@ set keepout [list [dbu $keepout_x] [dbu $keepout_y] \
 set blockage [odb::dbBlockage_create $block {*}$keepout]
 foreach layer $keepout_route_layers {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$keepout
+}
+set halo [dbu $macro_halo]
+foreach inst [concat $write_macros $read_macros] {
+  set box [$inst getBBox]
+  if {[$box xMin] - $halo < [lindex $keepout 2] && [$box xMax] + $halo > [lindex $keepout 0]
+      && [$box yMin] - $halo < [lindex $keepout 3] && [$box yMax] + $halo > [lindex $keepout 1]} {
+    flow_fail "memory [$inst getName] or its halo overlaps the thermal keep-out"
+  }
 }
 
 # Rows are cut at the keep-out, so that no rail and no tap lands inside it.

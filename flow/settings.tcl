@@ -66,6 +66,7 @@ set sdc_dir /opt/signoff
 # FLOORPLAN
 set site_name asap7sc7p5t
 set core_utilization 0.53
+set routed_utilization {52.0 54.0}          ;# percent, cells, taps and macros after routing
 set core_aspect 1.6                         ;# width over height, long edges north and south
 set scan_swap_area 0.073                    ;# um2 per flop, SDFHx1 over DFFHQNx1
 set hold_allowance 0.08
@@ -81,6 +82,9 @@ set macro_halo 1.08                         ;# rows cut around each macro
 set macro_spacing 0.216                     ;# between neighbours of one group
 set macro_group_gap 4.32                    ;# least channel for pointer and control wires
 set link_band 10.8                          ;# core north edge to macro top
+# An outline of its own lists each memory's place instead: queue, index, lower left corner on
+# the die in um, and orientation.
+set macro_places {}
 
 set keepout_size 12.0
 set keepout_center_y_share [expr {1.0 / 3.0}]   ;# of the die height, from the south edge
@@ -182,6 +186,14 @@ set fill_cells {
 set speed_grade [from_env SPEED_GRADE 8000]
 set spare_cells {}
 set spare_prefix spare_
+set spare_points {}
 if {$speed_grade != 8000} {
   source flow/settings_$speed_grade.tcl
+}
+
+# OUTLINE
+# A derivative in another outline sets its own outline, memories, spares and windows last.
+set outline [from_env OUTLINE ""]
+if {$outline ne ""} {
+  source flow/settings_$outline.tcl
 }

@@ -10,7 +10,7 @@ set memory_boxes [lmap inst [$block getInsts] {
 set memory_bottom [tcl::mathfunc::min {*}[lmap box $memory_boxes {$box yMin}]]
 set memory_top [tcl::mathfunc::max {*}[lmap box $memory_boxes {$box yMax}]]
 
-# Grid points south of the memory row, then the link band
+# Grid points south of the memory row, then the link band, unless the settings list them
 set points {}
 set south_height [expr {$memory_bottom - [$core yMin]}]
 for {set row 0} {$row < $spare_rows} {incr row} {
@@ -22,6 +22,9 @@ for {set row 0} {$row < $spare_rows} {incr row} {
 set band_y [expr {round(($memory_top + [$core yMax]) / 2.0)}]
 foreach share {0.25 0.75} {
   lappend points [list [expr {[$core xMin] + round([$core dx] * $share)}] $band_y]
+}
+if {[llength $spare_points] > 0} {
+  set points [lmap {x y} $spare_points {list [dbu $x] [dbu $y]}]
 }
 
 proc spare_master {name} {

@@ -72,10 +72,10 @@ puts "stage: $stage, $wired_nets nets with wiring"
 
 # UTILIZATION
 # Cells, taps and macros over the core, without fill and decap. After routing the target
-# is 52 to 54%. At placement it is the share before repair that the sizing implies: with
-# core C, macros M and scan cells A, 0.53 C = 1.13 A + M, so the share is (A + M) / C,
-# and we allow half a point below it and one and a half above it for taps, lockup
-# latches and the buffers of placement repair.
+# is the settings' window (52 to 54%, or the derivative's own). At placement it is the share
+# before repair that the sizing implies: with target U, core C, macros M and scan cells A,
+# U C = 1.13 A + M, so the share is (A + M) / C, and we allow half a point below it and one
+# and a half above it for taps, lockup latches and the buffers of placement repair.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -99,8 +99,7 @@ if {$stage eq "place"} {
   set low [expr {$implied - 0.5}]
   set high [expr {$implied + 1.5}]
 } else {
-  set low 52.0
-  set high 54.0
+  lassign $routed_utilization low high
 }
 set figure [format "utilization %.2f%% (cells %.1f, macros %.1f, core %.1f um2), range %.2f to %.2f%%" \
   $utilization $cell_area $macro_area $core_area $low $high]
@@ -577,49 +576,90 @@ if {[llength $wrong] > 0} {
 }
 
 # MACROS
+# Nine memories, the write queue R0 and the read queue MX. By default they stand in one row,
+# the write queue west and the read queue east, under the link band. A derivative's settings
+# list each memory's place, and the first tier then stands under the link band.
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend macros $inst
   }
 }
-set rows {}
-set west_edge 1e9
-set east_edge -1e9
+set write_macros {}
+set read_macros {}
 set bad {}
-foreach inst $macros {
-  set name [$inst getName]
-  set box [$inst getBBox]
-  lappend rows [$box yMin]
-  set centre [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+foreach name [lsort -dictionary [lmap inst $macros {$inst getName}]] {
+  set inst [$block findInst $name]
   if {[string match u_write_queue* $name]} {
-    if {[$inst getOrient] ne "R0" || $centre > $middle} {
-      lappend bad "$name [$inst getOrient] at x $centre"
-    }
-    set east_edge [expr {max($east_edge, [$box xMax])}]
+    lappend write_macros $inst
+    set want R0
   } elseif {[string match u_read_queue* $name]} {
-    if {[$inst getOrient] ne "MX" || $centre < $middle} {
-      lappend bad "$name [$inst getOrient] at x $centre"
-    }
-    set west_edge [expr {min($west_edge, [$box xMin])}]
+    lappend read_macros $inst
+    set want MX
   } else {
     lappend bad "$name in no queue"
+    continue
+  }
+  if {[$inst getOrient] ne $want} {
+    lappend bad "$name [$inst getOrient]"
   }
 }
-set rows [lsort -unique $rows]
-set band [expr {[um [$core yMax]] - [um [lindex $rows 0]] - [um [[[lindex $macros 0] getMaster] getHeight]]}]
+set top [tcl::mathfunc::max {*}[lmap inst $macros {[$inst getBBox] yMax}]]
+set band [expr {[um [$core yMax]] - [um $top]}]
+
+if {[llength $macro_places] == 0} {
+  set rows [lsort -unique [lmap inst $macros {[$inst getBBox] yMin}]]
+  set west_edge [tcl::mathfunc::min {*}[lmap inst $read_macros {[$inst getBBox] xMin}]]
+  set east_edge [tcl::mathfunc::max {*}[lmap inst $write_macros {[$inst getBBox] xMax}]]
+  set middle_dbu [expr {([$die xMin] + [$die xMax]) / 2}]
+  foreach inst $write_macros {
+    if {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2 > $middle_dbu} {
+      lappend bad "[$inst getName] east of the middle"
+    }
+  }
+  foreach inst $read_macros {
+    if {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2 < $middle_dbu} {
+      lappend bad "[$inst getName] west of the middle"
+    }
+  }
+  set arrangement "in one row, write queue R0 west, read queue MX east"
+} else {
+  set rows {}
+  set west_edge 1
+  set east_edge 0
+  set listed 0
+  foreach {queue index x y orient} $macro_places {
+    set inst [lindex [expr {$queue eq "write" ? $write_macros : $read_macros}] $index]
+    incr listed
+    if {$inst eq ""} {
+      lappend bad "no $queue-queue memory $index"
+      continue
+    }
+    set box [$inst getBBox]
+    if {abs([um [$box xMin]] - $x) > 0.001 || abs([um [$box yMin]] - $y) > 0.001 || [$inst getOrient] ne $orient} {
+      lappend bad [format "%s at (%.3f, %.3f) %s, set (%.3f, %.3f) %s" [$inst getName] \
+        [um [$box xMin]] [um [$box yMin]] [$inst getOrient] $x $y $orient]
+    }
+  }
+  if {$listed != [llength $macros]} {
+    lappend bad "$listed memory places set for [llength $macros] memories"
+  }
+  set tiers [llength [lsort -unique [lmap inst $macros {[$inst getBBox] yMin}]]]
+  set arrangement "at their places from the settings, in $tiers tiers"
+}
+
 if {[llength $macros] != 9} {
   fail "[llength $macros] macros, not 9"
 } elseif {[llength $bad] > 0} {
-  fail "macros out of place or orientation: $bad"
-} elseif {[llength $rows] != 1} {
+  fail "macros out of place or orientation: [lrange $bad 0 9]"
+} elseif {[llength $macro_places] == 0 && [llength $rows] != 1} {
   fail "macros in [llength $rows] rows"
 } elseif {$west_edge <= $east_edge} {
   fail "no gap between the write and read queue macros"
 } elseif {abs($band - $link_band) > 0.27} {
   fail [format "link band %.2f um above the macros, set %.2f" $band $link_band]
 } else {
-  pass [format "9 macros in one row, write queue R0 west, read queue MX east, link band %.2f um" $band]
+  pass [format "9 macros %s, link band %.2f um" $arrangement $band]
 }
 
 # SCAN CHAINS

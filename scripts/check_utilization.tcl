@@ -1,6 +1,5 @@
 source scripts/check_common.tcl
 
-set routed_range {52.0 54.0}
 set aspect_target 1.6
 set aspect_tolerance 0.01
 
@@ -24,7 +23,7 @@ if {$core_area <= 0} {
   check_fail "the database has no core area"
 }
 set utilization [expr {100.0 * $used / $core_area}]
-lassign $routed_range low high
+lassign $routed_utilization low high
 if {[is_routed]} {
   set stage routed
 } else {
