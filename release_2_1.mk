@@ -46,10 +46,13 @@ grade_eco_synth: $(R21_SRC)/applied
 # and checked whole. The scan chains stay as release 2.0 has them.
 grade_eco: $(R21_LAYOUT)_modes.txt $(R21_LAYOUT).gds $(R21_LAYOUT)_paths_eco.txt
 
+# The hand-off calls this rule with SPEED_GRADE given and make grade_eco without it, so the
+# stamp takes the grade from GRADE alone, or the hand-off would run the stages again.
 $(R21_STAMPS)/eco.sha: $(GRADE_LAYOUT).odb FORCE
 	@scripts/stamp.sh $@ $(R21_MAPPED) $(R21)/taps.tcl $(GRADE_LAYOUT).odb $(GRADE_PNR)/scan_chains.txt \
-	  flow/spare_eco.tcl flow/spare_eco_route.tcl flow/spare_eco_final.tcl scripts/splice_routes.py $(AFTER_TREE) \
-	  SPEED_GRADE=$(GRADE) R21_TOP_LAYER=$(R21_TOP_LAYER) R21_HELD_FROM=$(R21_HELD_FROM)
+	  flow/spare_eco.tcl flow/spare_eco_route.tcl flow/spare_eco_final.tcl scripts/splice_routes.py \
+	  $(filter-out SPEED_GRADE=%,$(AFTER_TREE)) SPEED_GRADE=$(GRADE) R21_TOP_LAYER=$(R21_TOP_LAYER) \
+	  R21_HELD_FROM=$(R21_HELD_FROM)
 
 r21_session = BUILD=$(R21_BUILD) SPEED_GRADE=$(GRADE) $(1) $(call pnr_run,$(R21_PNR)/$(2).log,flow/$(2).tcl) \
 	  || { grep -h '^FLOW CHECK\|ERROR\|^Error' $(R21_PNR)/$(2).log; exit 1; }
