@@ -126,7 +126,7 @@ switch $step {
     proc interface {port} {
       foreach {pattern name} {
         {^lnk_} link {^dfi_} DFI {^sch_} scheduler {^ahb_} AHB {^rst_} resets
-        {^(scan_in|scan_en|test_mode|test_clk)} {test ports}
+        {^(scan_in|scan_out|scan_en|test_mode|test_clk)} {test ports}
       } {
         if {[regexp $pattern $port]} {
           return $name
