@@ -239,3 +239,23 @@ come from the flow's own reports, sign-off figures from the sign-off report.
      - 0
      - 0
      - 4,875.2
+   * - r24 floorplan study of release 3.0
+     - 3aade2b
+     - three memory arrangements in the compact outline through global route; A chosen for
+       the shortest wires and the best turnaround slack, no overflow in any
+     - +24.1 (A, link inputs, global route)
+     - 0
+     - +7.2 (A, FF, global route)
+     - 0
+     - not run
+     - 4,862.3 (A)
+   * - r25 release 3.0's layout
+     - 1d816a9
+     - whole sign-off, SIGNOFF PASS, 41.284 mW, die 149.04 x 93.15 um at 66.58%, the
+       project's own checks and the hand-off
+     - +31.0 (func SS)
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - 4,862.3

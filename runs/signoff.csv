@@ -67,6 +67,23 @@ chipkill_slice_8800-eco,setup_slack_ns,0.042857
 chipkill_slice_8800-eco,synth_cells,26624
 chipkill_slice_8800-eco,timed_endpoints,44881
 chipkill_slice_8800-eco,wire_length_um,256724
+chipkill_slice_8800_compact,bench_cycles,4792
+chipkill_slice_8800_compact,bench_dfi_lines_per_cycle,1
+chipkill_slice_8800_compact,bench_link_flits_per_cycle,1
+chipkill_slice_8800_compact,bench_rmw_cycles,6
+chipkill_slice_8800_compact,cell_area_um2,4862.34
+chipkill_slice_8800_compact,core_area_um2,13089.9
+chipkill_slice_8800_compact,die_area_um2,13883.1
+chipkill_slice_8800_compact,excepted_endpoints,786
+chipkill_slice_8800_compact,exceptions,22
+chipkill_slice_8800_compact,hold_slack_ns,0.007523
+chipkill_slice_8800_compact,max_delays_ns,1.609
+chipkill_slice_8800_compact,period_ns,0.909
+chipkill_slice_8800_compact,power_mw,41.2841
+chipkill_slice_8800_compact,setup_slack_ns,0.031028
+chipkill_slice_8800_compact,synth_cells,26539
+chipkill_slice_8800_compact,timed_endpoints,45085
+chipkill_slice_8800_compact,wire_length_um,243468
 chipkill_slice_8800_lp,bench_cycles,4792
 chipkill_slice_8800_lp,bench_dfi_lines_per_cycle,1
 chipkill_slice_8800_lp,bench_link_flits_per_cycle,1
