@@ -10,12 +10,14 @@ SIGNOFF_OUT := $(BUILD)/signoff
 # and 2.2 on theirs, the benches outside the sign-off with release 2.2's lockstep against
 # release 2.1 and its gate bench, the flow through placement with its own checks, the early
 # sign-off of the placed layout and equivalence of the placed netlist, for release 1.0, for the
-# grade and for release 2.2.
+# grade and for releases 2.2 and 3.0. Release 3.0's bench is release 2.2's and runs once, and
+# its floorplan check is seen to reject release 2.2's placement.
 # Every step runs even after a failure, and the count is taken from their exit codes.
 CI_STEPS := tools_present signoff_function eco_signoff_function grade_signoff_function grade_eco_signoff_function \
   lp_signoff_function bench_extra lp_lockstep test_lp_lockstep test_bench_lockstep bench_power_gates \
   bench_power_gates_cells test_bench_power_gates place check_floorplan test signoff_early equiv_placed \
-  grade_place grade_signoff_early grade_equiv_placed lp_place lp_signoff_early lp_equiv_placed
+  grade_place grade_signoff_early grade_equiv_placed lp_place lp_signoff_early lp_equiv_placed \
+  compact_signoff_function compact_place test_compact_floorplan compact_signoff_early compact_equiv_placed
 
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
@@ -45,7 +47,8 @@ signoff_early: $(PNR_DIR)/3_place.def
 # then the ECO of release 1.1 on that database, the same checks on the ECO database and the
 # ECO's sign-off; then the DDR5-8800 grade's layout, its checks and its sign-off; then release
 # 2.1's metal-only ECO on the grade's routed database, its checks and its sign-off; then release
-# 2.2's layout, its checks and its sign-off. The hand-offs of releases 1.1, 2.0, 2.1 and 2.2
+# 2.2's layout, its checks and its sign-off; then release 3.0's layout, its checks, the test of
+# its utilization window and its sign-off. The hand-offs of releases 1.1, 2.0, 2.1, 2.2 and 3.0
 # come last, since their timing checks compare with the sign-off's figures. A failed step stops
 # the target.
 signoff: route gds
@@ -63,10 +66,15 @@ signoff: route gds
 	$(MAKE) lp
 	$(MAKE) lp_checks
 	$(MAKE) lp_signoff_run
+	$(MAKE) compact
+	$(MAKE) compact_checks
+	$(MAKE) test_compact_utilization
+	$(MAKE) compact_signoff_run
 	$(MAKE) handoff
 	$(MAKE) grade_handoff
 	$(MAKE) grade_eco_handoff
 	$(MAKE) lp_handoff
+	$(MAKE) compact_handoff
 
 SIGNOFF_FLAGS ?=
 signoff_run: views_rebuilt
