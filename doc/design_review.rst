@@ -584,3 +584,145 @@ hand and are left to the clocks check of the layout.
      - ``m_sub_q`` and ``m_kind_q`` load only with ``m_valid``, since nothing reads them while
        ``m_valid_q`` is low, or the specification states that the merge logic is left as it is.
      - ``make bench_lockstep`` on every run, and the flow's power report for the change
+
+Release 3.0 review
+------------------
+
+The specification's section on release 3.0 was reviewed in the same way, by one reviewer who had
+no part in it. Each case was worked against that section, the rest of the specification and
+release 2.2's routed layout (run r21), whose netlist was timed again with the flow's extraction
+where a figure was needed. The review came in after the floorplan study (run r24) had been run,
+and before the chosen arrangement was laid out for sign-off (run r25).
+
+All three arrangements fit the core with their halos, and their second tiers stand 49.1 um (A),
+49.3 um (B) and 31.8 um (C) from the keep-out. The outline, the 66.75% utilization, the
+placement window (release 2.2's placed cells give 63.50% against 61.97 to 63.97%) and the pin
+stretches check. Each edge holds its ports in their order, with the least spacing of two tracks
+that release 2.2 already has. One pair gap takes its 146 wires on about 283 horizontal tracks
+(52%). On the read-modify-write loop release 2.2 keeps 34.6 to 198.9 ps at each stage at SS,
+and no arrangement lengthens its nets past release 2.2's. Hold at FF needs nothing new, and no
+memory pin carries a hold cell. The review found one moderate fault and five notes. Row 49 was
+found earlier, when the derivative's limits were checked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 49
+     - The derivative's utilization has no stated target. Release 2.2's cells in the new core
+       give 66.75%, while the floorplan and utilization checks hold every layout to 53% (52 to
+       54% routed), so the first placement fails.
+     - serious
+     - The derivative's own window of 65.8 to 67.8%, stated with its reason and taken by the
+       checks from each level's settings.
+     - the floorplan and utilization checks on the derivative, each seen to fail on a layout
+       outside its window (``make test_compact_floorplan`` in CI, ``make
+       test_compact_utilization`` in ``make signoff``)
+   * - 50
+     - The section (Hold on the link inputs) says that every link input needs hold delay at FF
+       for the clock's insertion, about 300 ps less the path's own delay. The input delay counts
+       from a reference register at the mean arrival, so the insertion cancels, and the need is
+       the port register's clock offset from that reference plus 10 ps of hold uncertainty and
+       the hold time. In release 2.2 at FF ``u_link_ingress.wq_wr_row[299]`` is clocked 27.8 ps
+       after the reference (179.2 against 151.4 ps) and has a hold time of 6.2 ps, so its paths
+       need 44.0 ps less their own delay. The shortest, from ``lnk_in_data[93]`` through its
+       buffer and two adders, has 28.6 ps and needs 15.4 ps more (it has 44.5 ps behind the
+       adders and meets hold by 29.2 ps). The row register ``wq_wr_row[93]`` needs 39.9 ps less
+       10.7 ps and has 53.0 ps. A delay sized from 300 ps is about 260 ps too long at FF, and
+       these cells are about three times slower at SS (``hold5715`` takes 31.1 ps at FF and
+       90.9 ps at SS), so some 780 ps would land on paths that have 479 ps inside the block.
+     - moderate
+     - The section now gives the need as the port register's clock offset at FF from the
+       reference register, plus the hold uncertainty and the hold time, less the path (40 to
+       44 ps less the path in release 2.2), and sizes any delay put ahead of a link input's
+       fan-out from the FF report of the path to its own row register. No such step was
+       needed.
+     - sign-off hold at FF and TT and setup at SS on the link inputs in run r25 (+31.0 ps at
+       SS from ``lnk_in_data[125]``), and run r25's count of link hold cells ahead of and
+       behind the fan-out
+   * - 51
+     - The section says that a pair gap takes the facing pins out to the side on M4 and M6. In
+       arrangement C the east pair (read-queue memories 1 and 3 at x 129.60 um) ends 0.216 um
+       from the core edge, with a 2.38 um strip to the die edge (49 M5 and 37 M7 tracks), so its
+       146 wires turn out to the side through the west pair's gap. At x 112.32 um that 8.10 um
+       opening then carries up to 292 wires on 168 M4 and 127 M6 tracks, less about 12 for the
+       M6 strap pair at y 50.70 to 51.38 um, which is 283 tracks or 103% before any cell in the
+       22 rows of the gaps is wired. One pair (A and B) takes 146 of them. M6 is horizontal as
+       well, so in A the read data of read-queue memory 3 cannot climb the 33 um to the egress on
+       M6.
+     - note
+     - The section now has a pair's wires jog off the shared pin tracks in the gap and leave
+       over the neighbouring memories on M5 and M7, and the read data of A's lower memory
+       climb on M5 and M7.
+     - run r24's global route of each arrangement (no overflow, C's fullest tile 77.0%), and
+       run r25's detailed route of A with no violation
+   * - 52
+     - The section says that in B the link ingress data for write-queue memory 4 crosses the
+       pair gap on release 2.2's worst path. That path ends at ``wq_wr_row[299]`` in the link
+       band (+27.8 ps at SS), and the memory's write pins are one register later, on paths with
+       488.5 ps of slack at SS in release 2.2 (longest net 58 um). B stretches those nets to
+       about 110 um, which costs some tens of ps of that margin and nothing on the worst path.
+       What B does change is left out. Memory 4 and its halo cover x 2.16 to 20.30 um and
+       y 22.14 to 49.14 um, where release 2.2 placed the error counters, snapshot words and
+       counter registers (480 flip-flops at x 7 to 27 um, y 30 to 59 um). The memory faces 43 of
+       the 86 AHB-Lite pins, and every byte enable and parity bit that the merge reads leaves
+       its read pins at y 23.22 um on the west edge.
+     - note
+     - The section describes B by these costs. B was not chosen in run r24, where its link
+       port registers stood 26.2 ps from their mean.
+     - run r24's timing and layout picture of B
+   * - 53
+     - The free area subtracts nine whole halo boxes (9 x 19.224 x 27.00 = 4,671 um2). Neighbours
+       in a tier stand 0.216 um apart and the end memories sit flush with the core edges, so the
+       halos overlap or fall outside the core. In A the blocked area is 4,281 um2 (groups
+       87.264, 52.920 and 18.360 um wide, each 27.00 um high), which with the keep-out leaves
+       8,665 um2 (8,671 um2 in B), filled 56.8% by cells and taps. Release 2.2 by the same count
+       has 12,007 um2 filled 41.0%, not 42% of 11,588 um2. Two release 2.2 figures are off too.
+       Its DFI pins are 0.125 um apart (642 pins from 2.220 to 82.092 um), not 0.123 um, and its
+       link band is 11.07 um (memories at y 66.69 to 91.53 um), so the derivative's 10.8 um band
+       is one row narrower rather than as before.
+     - note
+     - The section's figures are corrected: 8,665 um2 of free area filled 56.8%, against
+       12,007 um2 filled 41.0% in release 2.2, DFI pins 0.125 um apart in release 2.2, and a
+       link band one row narrower than release 2.2's 11.07 um. The conclusions stand.
+     - the floorplan check on the derivative (link band 10.80 um) and run r24's record
+   * - 54
+     - The section scales release 2.2's 0.82% with the smaller die, by about a quarter. In
+       release 2.2 the worst points at placement are memory pins on VSS (read-queue memory 3 at
+       the east core edge with 6.33 mV or 1.01%, read-queue memory 2 and write-queue memory 4
+       with 5.06 and 5.04 mV) and cells at the keep-out's north-east corner on VDD (5.7 mV or
+       0.91%, at 90.0, 40.5 um). A memory keeps its 2.75 mW and the straps over it, so its drop
+       does not follow the die area. The cells keep their area and power but stand 1.39 times as
+       densely along the rails (56.8% of the free area against 41.0%), not 1.25 times, which
+       takes the keep-out corner to about 1.26% at placement. Both stay under the 2% limit.
+     - note
+     - The section estimates the two kinds apart: the memories near their release 2.2 drop,
+       the cells 1.39 times theirs, about 1.3% near the keep-out. Run r25 gives the worst
+       memory pin and the worst cell near the keep-out.
+     - the flow's IR analysis at placement and the sign-off's IR check on the derivative in
+       run r25 (0.79%, 5.5 mV at write-queue memory 3)
+   * - 55
+     - The tree step moves each queue gate to the centre of its memory clock pins. With a second
+       tier that centre lies on a memory for the read-queue read gate in A (125.15, 72.77 um, on
+       read-queue memory 1), for both read-queue gates in C (129.47, 64.53 um and 129.47,
+       39.69 um, in the slots between memories) and for the write-queue write gate in B (31.40,
+       74.41 um, on write-queue memory 1). The legalizer then moves the gate and its buffers 7.7
+       to 9.5 um (in A up to the link band at y 82.08 um) after the step has timed them at the
+       centre. The read-queue read gate also clocks ``u_read_queue.rd_poison`` through its branch
+       buffer. In release 2.2 that register is 25.1 ps early against its mean at SS in the
+       functional mode and 30.5 ps early in capture with the flow's extraction, while no other
+       port register in either mode is beyond 10.1 ps, so it is the register behind the
+       sign-off's 27.3 ps. The section ties that figure to the padding of the main tree, which
+       this branch does not follow.
+     - note
+     - Not taken. The derivative's port registers stand 12.7 ps from their mean in the
+       sign-off, the worst being ``u_merge_encoder.s4_valid_q`` in the test modes, so the tree
+       step is left as release 2.2 has it. The section no longer ties the figure to the padding
+       of the main tree.
+     - the sign-off's clocks check on the derivative in run r25. The offset of ``rd_poison``
+       alone was not reported.

@@ -855,8 +855,8 @@ and repair included), 47.6 um2 of taps and 3,814.8 um2 of memories. In the new c
 decap), against 53.27% in release 2.2. The outline is fixed by the top level, so this figure
 follows from it, and the derivative's utilization target is 66.8%, with a routed window of 65.8
 to 67.8%. Releases 1.0 to 2.2 keep 53% (52 to 54%). The free area outside the memories, their
-halos and the keep-out is 8,274 um2, of which the cells and taps take 59%, against 42% of
-11,588 um2 in release 2.2.
+halos and the keep-out is 8,665 um2 in arrangement A, of which the cells and taps take 56.8%,
+against 41.0% of 12,007 um2 in release 2.2.
 
 Each level's settings hold its outline, its memory arrangement and its utilization window, and
 the floorplan and utilization checks take them from there. At placement the floorplan check
@@ -881,41 +881,50 @@ read-queue write pins; the read-queue read pins feed the link egress at the nort
 half. The worst path of release 2.2 at SS is a link ingress path into the write queue's row
 register (+27.8 ps), so the write queue stays whole under the link band wherever it can.
 
-The first tier stands under a link band of 10.8 um, as before: memories from y = 56.16 to 81.00
-um (die coordinates), the band from 81.00 to 91.80 um. A memory in the second tier stands under
-a memory of the first, and each faces the other's pins across the gap between them. That gap
-carries the upper memory's bottom pins and the lower memory's top pins out to the side on M4
-and M6, up to 146 wires from one pair, and is 8.10 um (30 rows) high, with the 1.08 um halo on
-each side: the second tier stands from y = 23.22 to 48.06 um. Three arrangements fit:
+The first tier stands under a link band of 10.8 um, one row narrower than release 2.2's
+11.07 um: memories from y = 56.16 to 81.00 um (die coordinates), the band from 81.00 to 91.80
+um. A memory in the second tier stands under a memory of the first, at the same x, so the two
+face each other's pins on the same M5 tracks across the gap between them. In the gap the
+upper memory's bottom pins and the lower memory's top pins, up to 146 wires from one pair, jog
+off those tracks on M4 and M6 and leave to the side or over the neighbouring memories on M5 and
+M7, which the memories do not obstruct. The gap is 8.10 um (30 rows) high, with the 1.08 um
+halo on each side, and the second tier stands from y = 23.22 to 48.06 um. Three arrangements
+fit:
 
-======== ==================================================== ======================================
-Name     Memories (x of the lower left corner, um)            Channels
-======== ==================================================== ======================================
-A        first tier: write queue 0 to 4 at 2.16, 19.44,      6.70 um between the queues; the pair
-         36.72, 54.00, 71.28; read queue 0 to 2 at 95.04,     gap under read queue 2
-         112.32, 129.60; second tier: read queue 3 at 129.60
-B        first tier: write queue 0 to 3 at 2.16 to 54.00;     6.70 um between the queues; the pair
-         read queue 0 to 3 at 77.76, 95.04, 112.32, 129.60;   gap under write queue 0
+======== ======================================================== =================================
+Name     Memories (x of the lower left corner, um)                Channels
+======== ======================================================== =================================
+A        first tier: write queue 0 to 4 at 2.16, 19.44, 36.72,    6.70 um between the queues,
+         54.00 and 71.28, read queue 0 to 2 at 95.04, 112.32      the pair gap under read queue 2
+         and 129.60; second tier: read queue 3 at 129.60
+B        first tier: write queue 0 to 3 at 2.16 to 54.00, read    6.70 um between the queues,
+         queue 0 to 3 at 77.76, 95.04, 112.32 and 129.60;         the pair gap under write queue 0
          second tier: write queue 4 at 2.16
-C        first tier: write queue 0 to 4 as in A; read queue   23.98 um between the queues; the pair
-         0 and 1 at 112.32 and 129.60; second tier: read      gaps under both
-         queue 2 and 3 at 112.32 and 129.60
-======== ==================================================== ======================================
+C        first tier: write queue 0 to 4 as in A, read queue 0     23.98 um between the queues,
+         and 1 at 112.32 and 129.60; second tier: read queue 2    the pair gaps under both
+         and 3 at 112.32 and 129.60
+======== ======================================================== =================================
 
 * A keeps the write queue whole and moves one read-queue memory, the one whose data leaves at
   the east end of the egress pins, to the east core edge, in the second tier. Its read data
-  climbs 33 um to the egress, past the memory above it, on M6 and M7.
-* B keeps the read queue whole and moves one write-queue memory to the west edge. Link ingress
-  data for it crosses the pair gap, on the worst path of release 2.2.
+  climbs 33 um to the egress, past the memory above it, on M5 and M7.
+* B keeps the read queue whole and moves one write-queue memory to the west edge. Its write
+  nets, one register after the link ingress row register, grow to about 110 um. The memory
+  takes the place where release 2.2 has the error counters and their snapshot registers (480
+  flip-flops), faces half of the AHB-Lite pins, and sends the byte enables and parity bits
+  that the merge reads from the west edge.
 * C keeps the write queue whole and stands the read queue two by two at the east edge, which
-  leaves a wide channel for the pointers and the control logic.
+  leaves a wide channel for the pointers and the control logic. The east pair has no side
+  exit of its own, so both pairs' 292 wires must leave over the memories on M5 and M7.
 * The second tier of each stands beside the keep-out (x 68.52 to 80.52 um, y 25.05 to 37.05
   um), 49 um from it in A and B and 32 um in C.
 
 Run r24 takes each through placement and global route at 0.909 ns and chooses one by the slack
 of the turnaround path and the port paths at SS, the wire length of the 640-bit paths, overflow
 and congestion around the keep-out and the channels, the port registers' offset from their mean
-arrival, and the layout picture. Only the chosen arrangement stays in the settings.
+arrival, and the layout picture. Only the chosen arrangement stays in the settings. Run r24
+chose A, for the shortest wires (4.6% under release 2.2 at global route), the best slack on
+the read-modify-write path and the port registers nearest their mean arrival.
 
 Keep-out, pins and grid
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -927,16 +936,17 @@ Keep-out, pins and grid
   stretches of the new edges: the link ingress on the north edge from x = 2.16 to 73.52 um, the
   link egress from 75.52 to 146.88 um, DFI subchannel 0 on the south edge from 2.16 to 73.52 um
   and subchannel 1 from 75.52 to 146.88 um, and the west pins from y = 1.35 to 91.80 um. Each
-  DFI half carries 642 pins in 71.36 um, one every 0.111 um (2.3 M5 tracks), against 0.123 um
+  DFI half carries 642 pins in 71.36 um, one every 0.111 um (2.3 M5 tracks), against 0.125 um
   in release 2.2. The top level places the derivative's pins afresh in the same order, so the
   sign-off's frozen comparison keeps the ports and the pin order against release 2.2, and not
   the pins' positions or the outline.
 * Power grid. The same rails and straps at the same pitches over the new core: M1 and M2 rails,
   M5 straps at 5.4 um, M6 at 5.4 um and M7 (the block's pins) at 10.8 um, and the macro grid's
-  M5 straps over each memory, which join its M4 stripes to the M6 straps. The nine memories'
-  24.75 mW now sit in 80% of the area, and the cells' current too, so the static drop rises
-  from release 2.2's 0.82% (5.7 mV) by about a quarter, to about 1.0%, against the 2% limit.
-  The sign-off measures it.
+  M5 straps over each memory, which join its M4 stripes to the M6 straps. A memory keeps its
+  2.75 mW and the straps over it, so its drop stays near release 2.2's. The cells keep their
+  power but stand 1.39 times as densely along the rails, so the drop at the cells beside the
+  keep-out, 0.91% at placement in release 2.2, rises to about 1.3%, against the 2% limit. The
+  sign-off measures it.
 * Spare cells. Ten groups with the same cells, all RVT, each input on a tie cell of its own:
   eight in a grid of four columns by two rows between the core's south edge and the first
   tier, and two in the link band, west over the ingress and east over the egress. A grid point
@@ -958,22 +968,28 @@ The smaller die shortens the longest branch, which sets that delay, so the paddi
 shrink with it. The tree step reports the buffers, skew and insertion per domain, and the
 study compares them with release 2.2's 457 buffers and 299.6, 282.9 and 293.9 ps. Skew stays
 within 80 ps and insertion within 350 ps, and the port registers within 30 ps of the mean
-arrival, which is the figure to watch (27.3 ps in release 2.2).
+arrival, which is the figure to watch. In release 2.2 its 27.3 ps comes from
+``u_read_queue.rd_poison`` in the test modes, on the read-queue read gate's branch, while every
+other port register is within about 10 ps. With a second tier the centre of a queue gate's
+memory clock pins can fall on a memory, and the legalizer then moves the gate by 7.7 to 9.5 um
+after the step has timed it, so the layout record reports the port registers in every mode.
 
 Hold on the link inputs
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The link inputs have a minimum external delay of 0 ps, so every path from them needs hold delay
-at FF for the clock's insertion, about 300 ps less the path's own delay. Release 2.2's worst
-path at SS, ``lnk_in_data[94]`` to ``u_link_ingress.wq_wr_row[299]`` at +27.8 ps, runs through
+The link inputs have a minimum external delay of 0 ps, counted from a register at the mean
+clock arrival, so the insertion delay cancels. A path from a link input needs hold delay at FF
+of its port register's clock offset from that reference, plus the hold uncertainty and the
+hold time, less the path's own delay: 40 to 44 ps less the path in release 2.2, for registers
+clocked up to 28 ps after the reference. Release 2.2's worst path at SS, ``lnk_in_data[94]`` to ``u_link_ingress.wq_wr_row[299]`` at +27.8 ps, runs through
 the byte's parity adders and carries three hold cells: ``hold5747`` (77 ps) ahead of the port
 buffer, and ``hold5715`` (90 ps) and ``hold6274`` (34 ps) behind the adders. The cells behind
 the adders serve the parity register's shortest input, a bit whose own hold cells stand behind
 its fan-out, at its row register; on the path from ``lnk_in_data[94]``, which has its cell
 ahead of the fan-out, they come on top of that cell (design review row 22).
 
-The hold delay of a link input belongs ahead of its fan-out, once for each input, sized by its
-shortest path, the one to its own row register. The parity register's paths then have that
+The hold delay of a link input belongs ahead of its fan-out, once for each input, sized from
+the FF report of its shortest path, the one to its own row register. The parity register's paths then have that
 delay and the adders' own delay, and need no cells behind the adders. The flow's hold repair
 decides where its cells stand, so the layout record counts, for the link inputs, the hold cells
 ahead of and behind the fan-out and the slack of the parity paths, and a step that puts each
