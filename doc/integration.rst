@@ -7,8 +7,9 @@ These notes are for the team that places it at the top level.
 They describe release 1.1, which is release 1.0's routed layout with one functional ECO.
 Every figure below comes from run r08, its sign-off and the ``make handoff`` that followed
 it on the ECO database, except in the section on the DDR5-8800 grade, whose figures come from
-run r14, and in the section on release 2.1, whose figures come from run r17 and
-``make grade_eco_handoff``.
+run r14, in the section on release 2.1, whose figures come from run r17 and
+``make grade_eco_handoff``, and in the section on release 3.0, whose figures come from run r25
+and ``make compact_handoff``.
 
 Changes in release 1.1
 ----------------------
@@ -143,6 +144,53 @@ func    hold, TT     +18.4 ps     +17.8 ps
 func    hold, FF     +9.6 ps      +9.7 ps
 shift   setup, SS    +4481.6 ps   +4507.7 ps
 capture setup, SS    +4481.4 ps   +4507.4 ps
+======= ============ ============ ============
+
+Release 3.0
+-----------
+
+Release 3.0 is release 2.2 in the top level's smaller outline, laid out afresh from release
+2.2's netlist with a new memory arrangement. The function is release 2.2's at every port,
+cycle for cycle, and ID reads 0x434B_0002. The ports, their edges, their layers and their order
+are release 2.2's, and so are the port budgets, the output loads and the keep-out's rule. What
+differs:
+
+* The die is 149.040 by 93.150 um (13,883 um2), with the core at (2.160, 1.350) to (146.880,
+  91.800) um. Release 2.2's die is 166.320 by 103.950 um.
+* Every pin has a new position on its edge. The link ingress pins are spread over the north
+  edge from x = 2.16 to 73.52 um and the link egress pins from 75.52 to 146.88 um, DFI
+  subchannel 0 over the south edge from 2.16 to 73.52 um and subchannel 1 from 75.52 to
+  146.88 um, and the west pins from y = 1.35 to 91.80 um, each on its track in release 2.2's
+  order. The abstract LEF of the hand-off gives every position.
+* The supply pins are 14 M7 straps for ``VDD`` and 14 for ``VSS``, 0.544 um wide, from
+  y = 1.341 to 91.809 um at a pitch of 10.8 um.
+* The keep-out is the square from (68.520, 25.050) to (80.520, 37.050) um.
+* Power on the workload is 41.284 mW at TT, against 41.686 mW for release 2.2 (run r25), with
+  the nine memories at 2.75 mW each.
+* Static IR drop is 0.79% (5.5 mV) on ``VSS`` and 0.70% (4.9 mV) on ``VDD``, against 0.82%
+  (5.7 mV), so 1.21% of the 2% per rail is left to the top's grid.
+* Mean register latency at SS is 267.9 ps on ``clk_core``, 272.9 ps on ``clk_lnk`` and
+  270.4 ps on ``clk_fab`` (``clock_latency.txt``), against release 2.2's 288.3, 280.6 and
+  291.6 ps, so the top balances release 3.0's clocks to these figures.
+* The scan chains hold the same 6,601 flops with 101 lockup latches in a new order, so the
+  test patterns must be generated for release 3.0's netlist.
+* Hold cells are 4.49% of the standard-cell area, 1,263 of them on DFI inputs and 659 on link
+  inputs (``hold_buffers.txt``).
+* The ten spare-cell groups hold release 2.2's 160 cells at new places: eight between the
+  core's south edge and the first memory tier, and two in the link band.
+
+``make compact_handoff`` writes release 3.0's views into ``build/handoff_8800_compact``. Its
+standalone SDCs are release 2.0's. Timed in a fresh session with the hand-off files alone:
+
+======= ============ ============ ============
+Mode    Check        Hand-off     Sign-off
+======= ============ ============ ============
+func    setup, SS    +26.1 ps     +31.0 ps
+func    hold, TT     +12.6 ps     +12.0 ps
+func    hold, FF     +10.0 ps     +8.9 ps
+shift   setup, SS    +4471.9 ps   +4500.0 ps
+shift   hold, FF     +4.7 ps      +8.9 ps
+capture setup, SS    +4471.8 ps   +4499.8 ps
 ======= ============ ============ ============
 
 Hand-off views
@@ -366,20 +414,21 @@ Hand-off commands
 -----------------
 
 Each release has its own hand-off target, which writes views of the kinds listed under
-Hand-off views. ``make signoff`` runs all four last, since their timing checks compare with
+Hand-off views. ``make signoff`` runs all five last, since their timing checks compare with
 the sign-off's figures.
 
-=========================== ======= ============================ ==============================
-Command                     Release Folder                       Written from
-=========================== ======= ============================ ==============================
-``make handoff``            1.1     ``build/handoff``            the ECO database, after
-                                                                 ``make signoff``
-``make grade_handoff``      2.0     ``build/handoff_8800``       the grade's routed database,
-                                                                 with standalone SDCs at the
-                                                                 grade's clocks
-``make grade_eco_handoff``  2.1     ``build/handoff_8800_eco``   the ECO's routed database
-``make lp_handoff``         2.2     ``build/handoff_8800_lp``    release 2.2's routed database
-=========================== ======= ============================ ==============================
+=========================== ======= ================================ ==============================
+Command                     Release Folder                           Written from
+=========================== ======= ================================ ==============================
+``make handoff``            1.1     ``build/handoff``                the ECO database, after
+                                                                     ``make signoff``
+``make grade_handoff``      2.0     ``build/handoff_8800``           the grade's routed database,
+                                                                     with standalone SDCs at the
+                                                                     grade's clocks
+``make grade_eco_handoff``  2.1     ``build/handoff_8800_eco``       the ECO's routed database
+``make lp_handoff``         2.2     ``build/handoff_8800_lp``        release 2.2's routed database
+``make compact_handoff``    3.0     ``build/handoff_8800_compact``   release 3.0's routed database
+=========================== ======= ================================ ==============================
 
 Every hand-off holds the GDS, the abstract LEF, Liberty timing models at SS, TT and FF, the
 routed netlist and its SPEF, and one standalone SDC for each of func, shift and capture. It
@@ -388,5 +437,6 @@ standalone SDCs in a fresh session beside the sign-off's. These notes give what 
 changed, the views, pins and supply straps, IR drop share, clocks, port budgets, resets, scan
 chains, thermal keep-out and memory views. What differs for the grade is under The DDR5-8800
 grade. The changes of release 2.1 at the ports, its new ID and the masks that differ from
-release 2.0 are under Release 2.1, and what release 2.2 changes (power, IR drop, clock
-latencies, none at the ports) under Release 2.2.
+release 2.0 are under Release 2.1, what release 2.2 changes (power, IR drop, clock
+latencies, none at the ports) under Release 2.2, and release 3.0's outline, pin positions and
+the rest under Release 3.0.

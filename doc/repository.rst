@@ -3,8 +3,8 @@ Chipkill slice repository
 
 The repository holds the RTL of the chipkill slice, its testbenches, the layout flow and the
 sign-off configurations of every release. Make drives the whole flow from the top-level
-``Makefile``, and each release after 1.0 adds its own include (``eco.mk``, ``grade.mk`` and
-``release_2_1.mk``). Stages are redone when the content of their inputs changes. Every
+``Makefile``, and each release after 1.0 adds its own include (``eco.mk``, ``grade.mk``,
+``release_2_1.mk``, ``release_2_2.mk`` and ``release_3_0.mk``). Stages are redone when the content of their inputs changes. Every
 result goes to ``build/``, which is best made a link to a folder under ``/var/cache``.
 
 Folders
@@ -21,11 +21,12 @@ Folder               Contents
 ``tb/``              testbenches
 ``constraints/``     one SDC per mode, and the flow's own repair constraints
 ``flow/``            floorplan, power grid, scan, placement, clock tree, routing, ECO and hand-off
-                     scripts
+                     scripts, the settings, and the grade's and the compact outline's own
+                     settings (``settings_8800.tcl``, ``settings_compact.tcl``)
 ``scripts/``         the project's own checks and reports
 ``tests/``           tests of those checks and scripts, and their bad inputs
 ``signoff/``         sign-off configurations of release 1.0, of the ECO, of the DDR5-8800 grade
-                     and of releases 2.1 and 2.2, and the locked limits
+                     and of releases 2.1, 2.2 and 3.0, and the locked limits
 ``eco/``             the RTL, testbench and model patches of release 1.1, and its design
                      description
 ``eco/release_2_1``  release 2.1's patches, design description, gate-level patch and taps
@@ -51,35 +52,44 @@ releases in order:
    checks on it (``make grade_eco_checks``) and its whole sign-off.
 #. Release 2.2's layout (``make lp``), the same checks on it (``make lp_checks``) and its
    whole sign-off.
-#. The four hand-offs, which the integration notes describe in their section Hand-off
+#. Release 3.0's layout in the compact outline (``make compact``), the same checks on it
+   (``make compact_checks``), the test of its utilization window (``make
+   test_compact_utilization``) and its whole sign-off.
+#. The five hand-offs, which the integration notes describe in their section Hand-off
    commands.
 
-=============================== ===========================================================
-Target                          What it does
-=============================== ===========================================================
-``make ci``                     the test command of continuous integration (see below)
-``make test``                   the tests of the project's own checks and scripts
-``make grade_eco_compare``      tables the slack of the ECO's endpoints in releases 2.0
-                                and 2.1
-``make grade_baseline``         times release 1.1's routed database at the grade's clocks
-``make bench_extra``            the benches outside the sign-off (see below)
-``make bench_periods``          every run of the three testbenches at given periods
-``make bench_speed_grade``      the DDR5-8800 grade's pairs of periods
-``make handoff``                the hand-off views of release 1.1
-``make grade_handoff``          the hand-off views of release 2.0
-``make grade_eco_handoff``      the hand-off views of release 2.1
-``make doc_picture``            the picture of release 1.1, from its routed DEF
-``make grade_picture``          the picture of release 2.0, from its routed DEF
-``make grade_eco_picture``      the picture of release 2.1's corner, from its routed DEF
-``make lp_handoff``             the hand-off views of release 2.2
-``make lp_picture``             the picture of release 2.2, from its routed DEF
-``make power_breakdown``        release 2.1's sign-off power by group, unit, gate and bank
-``make lp_power_breakdown``     the same for release 2.2
-``make lp_flow_power``          the flow's power report at placement and global route,
-                                releases 2.0 and 2.2
-``make lp_lockstep``            release 2.2 beside release 2.1, every output port compared
-``make bench_power_gates``      release 2.2's gate bench, with the counter and poison rules
-=============================== ===========================================================
+================================== ===========================================================
+Target                             What it does
+================================== ===========================================================
+``make ci``                        the test command of continuous integration (see below)
+``make test``                      the tests of the project's own checks and scripts
+``make grade_eco_compare``         tables the slack of the ECO's endpoints in releases 2.0
+                                   and 2.1
+``make grade_baseline``            times release 1.1's routed database at the grade's clocks
+``make bench_extra``               the benches outside the sign-off (see below)
+``make bench_periods``             every run of the three testbenches at given periods
+``make bench_speed_grade``         the DDR5-8800 grade's pairs of periods
+``make handoff``                   the hand-off views of release 1.1
+``make grade_handoff``             the hand-off views of release 2.0
+``make grade_eco_handoff``         the hand-off views of release 2.1
+``make doc_picture``               the picture of release 1.1, from its routed DEF
+``make grade_picture``             the picture of release 2.0, from its routed DEF
+``make grade_eco_picture``         the picture of release 2.1's corner, from its routed DEF
+``make lp_handoff``                the hand-off views of release 2.2
+``make lp_picture``                the picture of release 2.2, from its routed DEF
+``make power_breakdown``           release 2.1's sign-off power by group, unit, gate and bank
+``make lp_power_breakdown``        the same for release 2.2
+``make lp_flow_power``             the flow's power report at placement and global route,
+                                   releases 2.0 and 2.2
+``make lp_lockstep``               release 2.2 beside release 2.1, every output port compared
+``make bench_power_gates``         release 2.2's gate bench, with the counter and poison rules
+``make compact_handoff``           the hand-off views of release 3.0
+``make compact_picture``           the picture of release 3.0, from its routed DEF
+``make compact_power_breakdown``   the power breakdown of release 3.0
+``make compact_floorplan_figures`` each class of functional path's worst setup slack and the
+                                   memory and data port nets' wire length at global route,
+                                   releases 2.2 and 3.0
+================================== ===========================================================
 
 ``make ci`` runs the sign-off's lock, design, bench, coverage and mutant checks. Then it runs
 the lock, design and bench checks of the ECO configuration on the patched copy, of the
@@ -87,8 +97,10 @@ DDR5-8800 grade on its copy and of releases 2.1 and 2.2 on theirs. It adds the b
 the sign-off (``make bench_extra``), release 2.2's lockstep and gate bench with their fault
 tests, the flow through placement with its own checks and the floorplan check, and the early
 sign-off of the placed layout. Last comes equivalence checking of the placed netlist against
-the RTL, for release 1.0, for the grade and for release 2.2. Every step runs even
-after a failure, and the target fails if any step failed.
+the RTL, for release 1.0, for the grade and for releases 2.2 and 3.0. Release 3.0 adds its lock
+and design checks and the test of its floorplan check against release 2.2's placement; its
+bench is release 2.2's, which runs once. Every step runs even after a failure, and the target
+fails if any step failed.
 
 Testbenches
 -----------
