@@ -6,7 +6,8 @@ name a release by its commit and rely on no tag. Release 1.0 is the first layout
 release 1.1 adds the AHB-Lite ERROR response as an ECO on its routed layout. Release 2.0 is the
 speed grade for DDR5-8800 channels, laid out afresh in the same outline and pins, and release
 2.1 is a metal-only ECO on release 2.0's routed layout. Release 2.2 recovers power on the DDR5-8800
-grade with more clock gating, laid out afresh with release 2.1's function, outline and pins.
+grade with more clock gating, laid out afresh with release 2.1's function, outline and pins, and
+release 3.0 is release 2.2 in the top level's smaller outline.
 
 .. list-table::
    :header-rows: 1
@@ -249,12 +250,44 @@ clean clone of commit b04d8d9. There ``make signoff`` gave SIGNOFF PASS for all 
 configurations and rebuilt the five routed DEFs byte for byte (releases 1.0 to 2.1 as
 released, release 2.2 as in r21), and the release bars gave SIGNOFF PASS on release 2.2.
 
+.. figure:: layout_8800_lp.png
+
+   Routed layout of release 2.2: link pins north, DFI pins south, the memory row below the
+   link band, the thermal keep-out in the middle
+
+Release 3.0, the compact derivative
+-----------------------------------
+
+Release 3.0 is release 2.2 in the top level's smaller outline: a die of 149.040 by 93.150 um
+(13,883 um2, 80.3% of release 2.2's), at the same aspect, with the same ports on the same edges
+in the same order. It has release 2.2's function, ID and clock gating, and draws 41.284 mW on
+the workload (run r25).
+
+* It builds from release 2.2's patched copy, with no patch of its own, and synthesis gives
+  release 2.2's netlist byte for byte. It is laid out afresh in ``build/compact`` by the same
+  scripts, with its outline, memory places, spare points and utilization window in
+  ``flow/settings_compact.tcl`` (``OUTLINE=compact``).
+* The nine memories no longer fit in one row. Run r24 took three arrangements through global
+  route and chose A: the write queue and three read-queue memories under the link band, and
+  read-queue memory 3 in a second tier at the east edge.
+* The cells fill the smaller core to 66.58%, and the derivative's utilization window is 65.8
+  to 67.8%, which the outline sets. The floorplan and utilization checks take each level's
+  window and memory places from its settings, and each is seen to reject a layout outside
+  them.
+* The review of the section (design review rows 49 to 55) found one moderate fault, in the
+  link inputs' hold figure, which the section now corrects.
+
+Release 3.0 passes its whole sign-off, SIGNOFF PASS for ``chipkill_slice_8800_compact`` in run
+r25 (31 checks passed, antenna and levels do not apply), and the project's own checks pass on
+its routed database. Its frozen comparison keeps release 2.2's ports and pin order, since the
+top level places the derivative's pins afresh.
+
 Pictures
 --------
 
-``make doc_picture``, ``make grade_picture``, ``make grade_eco_picture`` and ``make
-lp_picture`` draw the pictures of releases 1.1, 2.0, 2.1 and 2.2 from their routed DEFs. The
-README shows release 2.2's.
+``make doc_picture``, ``make grade_picture``, ``make grade_eco_picture``, ``make
+lp_picture`` and ``make compact_picture`` draw the pictures of releases 1.1, 2.0, 2.1, 2.2 and
+3.0 from their routed DEFs. The README shows release 3.0's.
 
 Open items and what was not tested
 ----------------------------------
