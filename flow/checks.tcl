@@ -147,6 +147,27 @@ proc check_macros {} {
 
 # Every supply pin of every instance must be on a supply net, and each supply net must
 # form one connected grid that reaches its pins.
+# Each memory on the M5 pitch, as the one-row arrangement places it, so that its pins meet M5
+# tracks, and clear of the thermal keep-out with its halo
+proc check_macro_places {keepout} {
+  set step [dbu 0.432]
+  set halo [dbu $::macro_halo]
+  lassign $keepout x1 y1 x2 y2
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] % $step} {
+      flow_fail "macro [$inst getName] is off the M5 pitch"
+    }
+    if {[$box xMin] - $halo < $x2 && [$box xMax] + $halo > $x1
+        && [$box yMin] - $halo < $y2 && [$box yMax] + $halo > $y1} {
+      flow_fail "macro [$inst getName] or its halo overlaps the thermal keep-out"
+    }
+  }
+}
+
 proc check_supplies {} {
   set block [ord::get_db_block]
   set open 0

@@ -117,13 +117,9 @@ if {[llength $macro_places] == 0} {
   }
   puts [format "macro row at y %.3f um, channel %.2f um between the queues" $y $gap]
 } else {
-  # Each memory at its place from the settings, on the M5 pitch as in the row above
-  set x_step 0.432
+  # Each memory at its place from the settings
   set placed {}
   foreach {queue index x y orient} $macro_places {
-    if {[dbu $x] % [dbu $x_step]} {
-      flow_fail "memory place x $x um is off the $x_step um step"
-    }
     switch $queue {
       write { set inst [lindex $write_macros $index] }
       read { set inst [lindex $read_macros $index] }
@@ -156,14 +152,7 @@ set blockage [odb::dbBlockage_create $block {*}$keepout]
 foreach layer $keepout_route_layers {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$keepout
 }
-set halo [dbu $macro_halo]
-foreach inst [concat $write_macros $read_macros] {
-  set box [$inst getBBox]
-  if {[$box xMin] - $halo < [lindex $keepout 2] && [$box xMax] + $halo > [lindex $keepout 0]
-      && [$box yMin] - $halo < [lindex $keepout 3] && [$box yMax] + $halo > [lindex $keepout 1]} {
-    flow_fail "memory [$inst getName] or its halo overlaps the thermal keep-out"
-  }
-}
+check_macro_places $keepout
 
 # Rows are cut at the keep-out, so that no rail and no tap lands inside it.
 lassign $keepout keep_x1 keep_y1 keep_x2 keep_y2

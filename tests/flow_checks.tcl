@@ -87,6 +87,20 @@ lassign $keepout_box keep_x1 keep_y1 keep_x2 keep_y2
 set centre_x [expr {($keep_x1 + $keep_x2) / 2}]
 set centre_y [expr {($keep_y1 + $keep_y2) / 2}]
 
+# A memory one site off the M5 pitch, and one whose halo reaches the keep-out
+check_macro_places $keepout_box
+move_macro $first [expr {$x + [dbu 0.054]}] $y
+expect_failure "macro off the M5 pitch" "*off the M5 pitch*" {
+  check_macro_places $keepout_box
+}
+set step [dbu 0.432]
+set width [[$first getBBox] getDX]
+move_macro $first [expr {$step * int(ceil(double($keep_x1 - $width) / $step))}] [expr {$keep_y2 + [dbu 0.54]}]
+expect_failure "macro halo over the keep-out" "*overlaps the thermal keep-out*" {
+  check_macro_places $keepout_box
+}
+move_macro $first $x $y
+
 set tap [lindex [lmap inst [$block getInsts] {
   expr {[string match TAPCELL* [[$inst getMaster] getName]] ? $inst : [continue]}
 }] 0]
