@@ -43,9 +43,15 @@ release 3.0 is release 2.2 in the top level's smaller outline.
        and ``signoff run --release`` on release 2.2's configuration, SIGNOFF PASS
      - power recovery on the DDR5-8800 grade by more clock gating, 41.686 mW on the workload,
        laid out afresh with release 2.1's function, outline and pins
+   * - 3.0
+     - 2355924
+     - run r26: a clean clone, ``make signoff`` (SIGNOFF PASS for all six configurations)
+       and ``signoff run --release`` on release 3.0's configuration, SIGNOFF PASS
+     - release 2.2 in the top level's outline of 149.04 by 93.15 um, with its ports in the
+       same order and a new memory arrangement, 41.284 mW on the workload
 
 The present tree must still rebuild every released layout to its routed DEF byte for byte.
-Run r23 rebuilt all five:
+Run r26 rebuilt all six:
 
 ======= ================================ ==============
 Release md5 of the routed DEF            Release run
@@ -55,6 +61,7 @@ Release md5 of the routed DEF            Release run
 2.0     ad5c29a9d9dd770e96850309b95f936b run r15
 2.1     71c7dda10c686cd7905fb79324beb822 run r19
 2.2     876d06f7e33ae5cfc8a048d2d039ff03 run r23
+3.0     200be1a6cccd5761829f514dc56f5207 run r26
 ======= ================================ ==============
 
 Sources of the figures
@@ -280,7 +287,10 @@ the workload (run r25).
 Release 3.0 passes its whole sign-off, SIGNOFF PASS for ``chipkill_slice_8800_compact`` in run
 r25 (31 checks passed, antenna and levels do not apply), and the project's own checks pass on
 its routed database. Its frozen comparison keeps release 2.2's ports and pin order, since the
-top level places the derivative's pins afresh.
+top level places the derivative's pins afresh. Run r26 made the release from a clean clone of
+commit 2355924. There ``make signoff`` gave SIGNOFF PASS for all six configurations and rebuilt
+the six routed DEFs byte for byte (releases 1.0 to 2.2 as released, release 3.0 as in r25), and
+the release bars gave SIGNOFF PASS on release 3.0.
 
 Pictures
 --------
@@ -376,3 +386,33 @@ Release 2.1:
   tested.
 * The reset in cycle a - 1 behind a clear reached only the case in which the core side takes
   the request too late.
+
+Release 2.2:
+
+* The flow's own power report, at placement and global route, takes the workload's activity on
+  1,994 pins from an RTL run and propagates the rest. It agrees with the sign-off in direction
+  at global route but not in size, and at placement it does not compare (run r21).
+* Design review row 22 was measured (``make lp_hold_fanout``) but not tried in a layout: 119
+  hold cells stand ahead of the fan-out of 87 link data bits, and at most 0.02 mW rests on them.
+* With the release bars the official draw keeps one survivor, ``scan_en`` inverted at a stage 3
+  gate's test enable, which holds that gate open. The gate bench catches it outside the
+  release bars.
+* The gate bench's counter rule runs only under make, and ``test_mode`` is not among its runs.
+
+Release 3.0:
+
+* The floorplan study (run r24) ran before the review of the section came in. The review's
+  fixes went into the specification afterwards, and row 55's fix, queue gates moved off the
+  memories before the tree step, was not taken, since the port registers stand 12.7 ps from
+  their mean in the sign-off. The offset of ``u_read_queue.rd_poison`` alone was not reported.
+* The worst path at SS, ``lnk_in_data[125]`` to the parity bit ``wq_wr_row[303]`` at +31.0 ps,
+  carries 109 ps of hold cells ahead of the port buffer and 89 ps behind the parity adders, as
+  in release 2.2. No step moves the link inputs' hold delay ahead of the fan-out, since the
+  path meets setup.
+* The six extra mutant draws were not run on release 3.0, whose RTL and benches are release
+  2.2's (run r22).
+* The study's arrangements B and C were taken to global route only, and their settings are not
+  kept. A's share of SLVT cells after repair (6.2% against 1.6% and 1.1% for B and C) was not
+  traced.
+* The sign-off's RTL check rests 107 of 21,557 compare points on random cycles, which the
+  project's own equivalence check proves.

@@ -259,3 +259,13 @@ come from the flow's own reports, sign-off figures from the sign-off report.
      - 0
      - 0
      - 4,862.3
+   * - r26 release 3.0 (the compact derivative)
+     - 2355924
+     - clean clone beside the locked files, the six sign-offs in ``make signoff``, SIGNOFF PASS
+       each; release 3.0's with the release bars, SIGNOFF PASS; the five hand-offs
+     - +31.0 (release 3.0, func SS)
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - 4,862.3

@@ -19,7 +19,7 @@ Release 3.0 is release 2.2 in the top level's smaller outline of 149.04 x 93.15 
 the area), with the same ports in the same order and a new memory arrangement: eight memories
 under the link band and the ninth in a second tier at the east edge.
 
-![Routed layout of release 3.0: link pins north, DFI pins south, eight memories below the link band, the ninth at the east edge beside the thermal keep-out](doc/layout_8800_compact.png)
+![Routed layout of release 3.0: link pins north, DFI pins south, eight memories below the link band, the ninth in a second tier at the east edge, the thermal keep-out in the middle](doc/layout_8800_compact.png)
 
 ## Targets and results
 
@@ -27,11 +27,10 @@ Each column holds the figures of one release's sign-off run and of the project's
 on the same routed database: run r06 on commit 0138c68 for release 1.0, r08 on 9f157cf for
 1.1, r14 on dc18871 for 2.0, r17 on d257706 for 2.1, r21 on c39bbad for 2.2 (coverage and
 mutants of 2.2 on commit 22b65a5, with its gate bench in the sign-off) and r25 on 1d816a9 for
-3.0. Coverage and mutants of releases 1.0
-and 1.1 come from run r11 on commit 7f5f97d. The release commits rebuilt from clean clones
-into the same routed layouts, with the same figures (runs r07, r09, r15, r19 and r23). The memory
-views are estimates scaled from the kit's typical single-port abstract, so every figure that
-involves the memories is an estimate.
+3.0. Coverage and mutants of releases 1.0 and 1.1 come from run r11 on commit 7f5f97d. The
+release commits rebuilt from clean clones into the same routed layouts, with the same figures
+(runs r07, r09, r15, r19, r23 and r26). The memory views are estimates scaled from the kit's
+typical single-port abstract, so every figure that involves the memories is an estimate.
 
 | Target | Limit | 1.0 (1 GHz) | 1.1 (1 GHz) | 2.0 (DDR5-8800, 1.1 GHz) | 2.1 (metal-only ECO on 2.0) | 2.2 | 3.0 (2.2 in the compact outline) | Measured by |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- |
@@ -67,11 +66,12 @@ involves the memories is an estimate.
 | 2.0 | e843642 | [r15](runs/r15_release_2_0.rst) | the DDR5-8800 speed grade, `clk_core` and `clk_lnk` at 0.909 ns, laid out afresh in the same outline and pins |
 | 2.1 | d22a787 | [r19](runs/r19_release_2_1.rst) | ERROR for a CONTROL write while BUSY and ID 0x434B_0002, as a metal-only ECO on release 2.0's routed layout with seven of its spare cells |
 | 2.2 | b04d8d9 | [r23](runs/r23_release_2_2.rst) | power recovery on the DDR5-8800 grade by more clock gating, 41.686 mW on the workload, laid out afresh with release 2.1's function, outline and pins |
+| 3.0 | 2355924 | [r26](runs/r26_release_3_0.rst) | release 2.2 in the top level's outline of 149.04 x 93.15 um, its ports in the same order, a new memory arrangement, 66.58% utilization, 41.284 mW |
 
 A release is named by its commit. Each release run took a clean clone through `make signoff`
 and `signoff run --release`, and both gave SIGNOFF PASS. The [release notes](doc/releases.rst)
-give how each release is built, what was checked and the pictures of releases 1.1, 2.0 and
-2.1.
+give how each release is built, what was checked and the pictures of releases 1.1, 2.1 and
+2.2.
 
 ## What is closed and what is open
 
@@ -81,24 +81,14 @@ Closed:
   1d816a9, in the outline of 149.04 x 93.15 um at 66.58% utilization, with 41.284 mW on the
   workload, setup +31.0 ps and the port registers 12.7 ps from their mean arrival. No ECO
   stage was needed. [Run r24](runs/r24_compact_floorplan_study.rst) chose its memory
-  arrangement from three, and design review rows 49 to 55 are its review.
-* Release 2.2 passes its whole sign-off in [run r21](runs/r21_release_2_2_layout.rst) on commit
-  c39bbad, with 41.686 mW on the workload against a target of 43.5 mW, and every output port
-  equals release 2.1's before every clock edge in every run of the lockstep testbench. Run r23
-  rebuilt commit b04d8d9 from a clean clone with SIGNOFF PASS for all five configurations and
-  the five routed DEFs byte for byte, and the release bars passed on release 2.2. The mutant
-  draws are in [run r22](runs/r22_release_2_2_mutants.rst).
-  [Run r20](runs/r20_power_breakdown.rst) is the power breakdown that chose the changes.
-* Release 2.1 passes its whole sign-off in [run r17](runs/r17_release_2_1_eco.rst) on commit
-  d257706, and run r19 rebuilt commit d22a787 from a clean clone with SIGNOFF PASS for all four
-  configurations and the four routed DEFs byte for byte. The frozen table held release 2.0's
-  cells, places, base layers and V4 to M9, with 17 nets routed again on M2 to M4.
-* Release 2.0 passes its whole sign-off in [run r14](runs/r14_grade_signoff.rst) on commit
-  dc18871, and run r15 rebuilt commit e843642 the same way.
-* Release 1.1 passes in [run r08](runs/r08_eco_error_response.rst) on commit 9f157cf, and
-  release 1.0 in [run r06](runs/r06_closure_signoff.rst) on commit 0138c68.
-  [Run r11](runs/r11_speed_grade_bench.rst) (commit 7f5f97d) made the testbench run at the
-  grade's clocks and passed both again.
+  arrangement from three, and design review rows 49 to 55 are its review. [Run
+  r26](runs/r26_release_3_0.rst) rebuilt commit 2355924 from a clean clone with SIGNOFF PASS
+  for all six configurations and the six routed DEFs byte for byte, and the release bars
+  passed on release 3.0.
+* Releases 1.0 to 2.2 pass their whole sign-offs in runs r06, r08, r14, r17 and
+  [r21](runs/r21_release_2_2_layout.rst), and each release commit was rebuilt from a clean
+  clone into the same routed layout with SIGNOFF PASS and the release bars passed (runs r07,
+  r09, r15, r19 and r23). The present tree rebuilds all five routed DEFs byte for byte.
 * The project's own checks pass on every released routed database and on release 3.0's, and
   nothing is pending.
 
@@ -106,30 +96,17 @@ Open or not tested:
 
 * Release 3.0's floorplan study ran before its review came in. The review's fixes went into
   the specification, and row 55's (queue gates moved off the memories before the tree step)
-  was not taken, since the port registers stand 12.7 ps from their mean. The offset of
-  `u_read_queue.rd_poison` alone was not reported.
-* In release 3.0, as in 2.2, the worst link input path carries hold cells both ahead of the
-  port buffer and behind the parity adders. It meets setup by 31.0 ps, so no step moves the
-  delay ahead of the fan-out (run r25). The six extra mutant draws were not run again on
-  release 3.0, whose RTL and benches are release 2.2's.
-
-* The flow's own power report, at placement and global route, takes the workload's activity on
-  1,994 pins from an RTL run and propagates the rest. It agrees with the sign-off in direction
-  at global route but not in size, and at placement it does not compare (run r21).
-* Design review row 22 was measured on release 2.2's routed layout (`make lp_hold_fanout`)
-  but not tried in a layout: 119 hold cells stand ahead of the fan-out of 87 link data bits,
-  and at most 0.02 mW rests on them (run r21).
+  was not taken, since the port registers stand 12.7 ps from their mean.
+* In releases 2.2 and 3.0 the worst link input path carries hold cells both ahead of the port
+  buffer and behind the parity adders (design review row 22). It meets setup by 31.0 ps in
+  release 3.0, so no step moves the delay ahead of the fan-out.
+* With the release bars, the official mutant draw keeps one survivor (29 of 30) in every
+  release, which an extra bench catches outside the release bars. The six extra draws were not
+  run on releases 2.0 and 3.0, whose RTL and benches are those of releases 1.1 and 2.2.
 * The memory views are estimates, and the memories are black boxes in DRC and LVS. The decaps'
   capacitance is estimated from their devices alone, and their leakage is left out of power.
-* With the release bars, the official mutant draw keeps one survivor (29 of 30) in every
-  release: the write-queue read gate held open in releases 1.1 to 2.1, and a stage 3 gate of
-  the decoder held open in release 2.2, which release 2.2's gate bench catches outside the
-  release bars. The six extra draws were not run on release 2.0's configuration.
-* Release 2.1's handshake was measured at two clock phases only, and the short fabric reset of
-  design review row 40 is not tested.
-* The sign-off's RTL check rests 106 of 21,540 compare points (101 of 21,542 at the grade and
-  104 of 21,577 in release 2.2) on random cycles. The project's own equivalence check proves
-  them.
+* The sign-off's RTL check rests about 0.5% of its compare points (107 of 21,557 in release
+  3.0) on random cycles. The project's own equivalence check proves them.
 
 The [release notes](doc/releases.rst), section Open items and what was not tested, give the
 whole list with its reasons. The [table of runs](runs/runs.rst) lists every run that decided
