@@ -247,6 +247,7 @@ include grade.mk
 include release_2_1.mk
 include release_2_2.mk
 include release_3_0.mk
+include census.mk
 include lockstep.mk
 include power_gates.mk
 include checks.mk
