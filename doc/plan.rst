@@ -1011,6 +1011,81 @@ stands as in release 2.2: hold at TT, hold cells under 8% of the cell area, SLVT
 skew and insertion, the port registers, the keep-out, 16 chains and the 700 ps bound on the Gray
 pointer bits.
 
+Release 3.1: area recovery
+--------------------------
+
+Release 3.1 is release 3.0 with less standard-cell area, in the same outline, with the same
+ports, pin shapes, function, ID 0x434B_0002 and clock trees. Its limits are release 3.0's, with
+the cell area at most 4,716 um2 (3% under release 3.0's 4,862.3 um2) and the power on the
+workload at most release 3.0's 41.284 mW. The top level balanced its clocks against release
+3.0's insertion delay (277.9, 274.8 and 272.6 ps at SS), so each domain stays within 10 ps of
+it.
+
+Where the area goes
+~~~~~~~~~~~~~~~~~~~
+
+Run r27 regroups release 3.0's routed netlist by instance name and cell. Of the 4,862.3 um2,
+the scan flip-flops, logic, clock gates, lockup latches, clock tree and spares are the
+netlist's and the tree's, and stay. The cells that the layout added are the place to look:
+
+========================== ======= ======== ====================================================
+Group                      Cells   um2      Cause
+========================== ======= ======== ====================================================
+Hold cells (``hold*``)     2,469   194.2    test-mode port budgets of 0 ps, and repair's margin
+                                            on estimated wires
+Port buffers               1,941   157.8    one buffer a port; 1,358 are BUFx3 SLVT, the tool's
+                                            choice, and 387 were resized by repair as delay cells
+Repair buffers             1,620   99.9     setup and slew repair
+========================== ======= ======== ====================================================
+
+Of the hold cells, 1,095 are needed somewhere (their slack is under their own delay), nearly all
+in the test modes at FF (893) or TT (187), and 1,369 (94.6 um2) are needed in no mode and
+corner, each taken alone. In the test modes every input has a minimum delay of 0,
+counted from a register at the mean arrival of test_clk, and the DFI read registers are clocked
+up to 28 ps after that reference. A DFI read input then needs about 34 ps between its pin and
+its register, and carries 62 ps (two HB3 cells) behind a BUFx3. In functional mode the same
+path keeps +74.7 ps, since the DFI inputs' minimum delay is 40 ps. A link input needs about
+31 ps and carries three cells, one ahead of its port buffer and two behind it.
+
+Measures
+~~~~~~~~
+
+* Port buffer cells by group. The DFI read inputs get a delay cell as their port buffer, which
+  gives most of their hold need in one cell where a BUFx3 and two HB3 stood. The link data and
+  byte-enable inputs get a delay cell or a plain buffer, whichever the runs show to leave the
+  ingress paths' setup and the repair buffers as they were. The data outputs with a hold need
+  (``lnk_out_data``, ``ahb_hrdata``) get HB1 in place of a BUFx3 and the HB1 that stood behind
+  it, and ``dfi_wrdata`` (10 fF, 500 ps budget) a smaller buffer. Every other port keeps the
+  tool's choice. Each port keeps one buffer of its own.
+* Repair margin. Hold repair before routing keeps 6 ps in hand on estimated wires, against
+  10 ps in release 3.0, because the recovery stage measures what the routed wires give.
+* Recovery stage. After routing and extraction, each hold cell that repair inserted, by name
+  and never one on a port net, is tried in turn, largest first, at SS, TT and FF with the
+  flow's repair constraints, which carry all three modes' budgets. A cell is removed if every
+  path through its driver keeps the margin without it, else it is replaced by the smallest delay
+  cell that keeps it, else it stays. The edited nets are routed again and the layout extracted
+  again, and the three modes are then timed at each corner as the sign-off times them.
+* The flow's repair constraints are more pessimistic than capture mode by about 5 to 7 ps on
+  the DFI read paths (at FF the clock muxes carry both clocks' slews), so the recovery's margin
+  is 1 ps on them, against the sign-off's 0, and the mode tables after it are the measure.
+
+What stays: every port buffer, the ten spare groups, the clock gates, scan flip-flops and
+lockup latches, the tree (the recovery acts after it), and the netlist, which is release 3.0's
+(release 2.2's patched RTL, synthesized with release 2.2's settings).
+
+Floorplan and checks
+~~~~~~~~~~~~~~~~~~~~
+
+The level has its own settings file on top of release 3.0's. The placed netlist is release
+3.0's, so the placement check's band, which follows the utilization target of 66.8%, stays
+release 3.0's. The routed window is 63.5 to 65.5%: its top is the cell-area goal with release
+3.0's 38.2 um2 of taps and 3,814.8 um2 of memories in the 13,090 um2 core (65.46%), and its
+bottom leaves room below the 64.3% that the cells that stay fill before any hold cell.
+``signoff/chipkill_slice_8800_compact_area.toml`` (name ``chipkill_slice_8800_compact_area``)
+includes the locked limits and release 3.0's design JSON, extra benches, faults and workload,
+and its frozen comparison keeps the ports, the pins and the outline against release 3.0's
+routed DEF.
+
 Test
 ----
 
