@@ -25,6 +25,11 @@ ifneq ($(OUTLINE),)
 export OUTLINE
 endif
 
+# A level built on a derivative, none when unset
+ifneq ($(LEVEL),)
+export LEVEL
+endif
+
 include tools/tools.mk
 
 SYNTH_DIR := $(BUILD)/synth
@@ -36,7 +41,7 @@ CORNER_VIEWS := $(MACRO_DIR)/ram_1w1r_128x64.lef \
   $(foreach corner,ss tt ff,$(MACRO_DIR)/ram_1w1r_128x64_$(corner).lib)
 SDC_INCLUDES := $(wildcard constraints/*.tcl)
 SDC_MODES := constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
-COMMON := flow/settings.tcl flow/settings_8800.tcl flow/checks.tcl tools/tools.mk THREADS=$(THREADS) $(if $(SPEED_GRADE),SPEED_GRADE=$(SPEED_GRADE)) $(if $(LOW_POWER),flow/gates_at_banks.tcl LOW_POWER=$(LOW_POWER)) $(if $(OUTLINE),flow/settings_$(OUTLINE).tcl OUTLINE=$(OUTLINE))
+COMMON := flow/settings.tcl flow/settings_8800.tcl flow/checks.tcl tools/tools.mk THREADS=$(THREADS) $(if $(SPEED_GRADE),SPEED_GRADE=$(SPEED_GRADE)) $(if $(LOW_POWER),flow/gates_at_banks.tcl LOW_POWER=$(LOW_POWER)) $(if $(OUTLINE),flow/settings_$(OUTLINE).tcl OUTLINE=$(OUTLINE)) $(if $(LEVEL),flow/settings_$(LEVEL).tcl LEVEL=$(LEVEL))
 AFTER_TREE := $(SDC_FLOW) $(SDC_INCLUDES) $(CORNER_VIEWS) flow/reports.tcl $(COMMON)
 MODES := func shift capture
 CORNERS := SS TT FF
@@ -247,6 +252,7 @@ include grade.mk
 include release_2_1.mk
 include release_2_2.mk
 include release_3_0.mk
+include release_3_1.mk
 include census.mk
 include lockstep.mk
 include power_gates.mk

@@ -10,14 +10,15 @@ SIGNOFF_OUT := $(BUILD)/signoff
 # and 2.2 on theirs, the benches outside the sign-off with release 2.2's lockstep against
 # release 2.1 and its gate bench, the flow through placement with its own checks, the early
 # sign-off of the placed layout and equivalence of the placed netlist, for release 1.0, for the
-# grade and for releases 2.2 and 3.0. Release 3.0's bench is release 2.2's and runs once, and
-# its floorplan check is seen to reject release 2.2's placement.
+# grade and for releases 2.2, 3.0 and 3.1. The bench of releases 3.0 and 3.1 is release 2.2's
+# and runs once, and their floorplan checks are seen to reject release 2.2's placement.
 # Every step runs even after a failure, and the count is taken from their exit codes.
 CI_STEPS := tools_present signoff_function eco_signoff_function grade_signoff_function grade_eco_signoff_function \
   lp_signoff_function bench_extra lp_lockstep test_lp_lockstep test_bench_lockstep bench_power_gates \
   bench_power_gates_cells test_bench_power_gates place check_floorplan test signoff_early equiv_placed \
   grade_place grade_signoff_early grade_equiv_placed lp_place lp_signoff_early lp_equiv_placed \
-  compact_signoff_function compact_place test_compact_floorplan compact_signoff_early compact_equiv_placed
+  compact_signoff_function compact_place test_compact_floorplan compact_signoff_early compact_equiv_placed \
+  area_signoff_function area_place test_area_floorplan area_signoff_early area_equiv_placed
 
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
@@ -48,9 +49,11 @@ signoff_early: $(PNR_DIR)/3_place.def
 # ECO's sign-off; then the DDR5-8800 grade's layout, its checks and its sign-off; then release
 # 2.1's metal-only ECO on the grade's routed database, its checks and its sign-off; then release
 # 2.2's layout, its checks and its sign-off; then release 3.0's layout, its checks, the test of
-# its utilization window and its sign-off. The hand-offs of releases 1.1, 2.0, 2.1, 2.2 and 3.0
-# come last, since their timing checks compare with the sign-off's figures. A failed step stops
-# the target.
+# its utilization window and its sign-off; then the hand-offs of releases 1.1, 2.0, 2.1, 2.2
+# and 3.0, since their timing checks compare with the sign-off's figures. Release 3.1 comes
+# last, with its layout, sign-off and hand-off ahead of its checks: its cell area misses the
+# goal, so its utilization check fails, and -k lets its other checks run before the target
+# fails on it. Any other failed step stops the target.
 signoff: route gds
 	$(MAKE) checks DB=$(PNR_DIR)/6_final.odb
 	$(MAKE) signoff_run
@@ -75,6 +78,11 @@ signoff: route gds
 	$(MAKE) grade_eco_handoff
 	$(MAKE) lp_handoff
 	$(MAKE) compact_handoff
+	$(MAKE) area
+	$(MAKE) area_signoff_run
+	$(MAKE) area_handoff
+	$(MAKE) test_area_utilization
+	$(MAKE) -k area_checks
 
 SIGNOFF_FLAGS ?=
 signoff_run: views_rebuilt

@@ -154,6 +154,13 @@ set hold_prefix hold                        ;# hold repair's names for its cells
 # Hold repair may use the kit's delay cells, which give about twice a buffer's delay for
 # their area. They are barred elsewhere with the other small cells.
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# Port buffer cell by port name pattern, the first match taken; the tool's choice for the rest
+set port_buffer_cells {}
+
+# RECOVERY
+# A level that recovers area after routing names the corners of its recovery stage.
+set recovery_corners {}
+set recovery_buffer_prefixes {}            ;# repair's buffers that the stage may take out too
 
 # ROUTE AND FILL
 set extraction_rules $platform_dir/rcx_patterns.rules
@@ -196,4 +203,11 @@ if {$speed_grade != 8000} {
 set outline [from_env OUTLINE ""]
 if {$outline ne ""} {
   source flow/settings_$outline.tcl
+}
+
+# LEVEL
+# A level built on a derivative adds its settings after the derivative's.
+set level [from_env LEVEL ""]
+if {$level ne ""} {
+  source flow/settings_$level.tcl
 }
