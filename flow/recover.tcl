@@ -26,6 +26,8 @@ foreach corner $recovery_corners {
   write_timing_table $report "hold before recovery, $corner" min $corner
 }
 write_cell_table $report $hold_prefix
+set slew_violations [sta::max_slew_violation_count]
+set cap_violations [sta::max_capacitance_violation_count]
 
 # CANDIDATES
 # Hold repair's own cells and the repair buffers, by name, largest first. A cell on a port net
@@ -44,9 +46,12 @@ proc on_port_net {inst} {
 set candidates {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  set master [$inst getMaster]
+  if {![regexp {^(BUF|HB)} [$master getName]] || [$inst findITerm A] eq "NULL" || [on_port_net $inst]} {
+    continue
+  }
   foreach prefix [concat $hold_prefix $recovery_buffer_prefixes] {
-    if {[string match $prefix* $name] && [$inst findITerm A] ne "NULL" && ![on_port_net $inst]} {
-      set master [$inst getMaster]
+    if {[string match $prefix* $name]} {
       lappend candidates [list $name [expr {[$master getWidth] * [$master getHeight]}]]
       break
     }
@@ -54,6 +59,14 @@ foreach inst [$block getInsts] {
 }
 set candidates [lsort -integer -decreasing -index 1 [lsort -dictionary -index 0 $candidates]]
 puts "recovery: [llength $candidates] candidates"
+
+# Smaller delay cells that may stand in for a hold cell, smallest first
+set smaller_cells {}
+foreach name $hold_delay_cells {
+  set master [[ord::get_db] findMaster $name]
+  lappend smaller_cells [list $name [expr {[$master getWidth] * [$master getHeight]}]]
+}
+set smaller_cells [lsort -integer -index 1 $smaller_cells]
 
 # Half the perimeter of the box around the pins of two nets, in um
 proc span {nets skip} {
@@ -71,14 +84,6 @@ proc span {nets skip} {
   return [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
                          + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
 }
-
-# Smaller delay cells that may stand in for a hold cell, smallest first
-set smaller_cells {}
-foreach name $hold_delay_cells {
-  set master [[ord::get_db] findMaster $name]
-  lappend smaller_cells [list $name [expr {[$master getWidth] * [$master getHeight]}]]
-}
-set smaller_cells [lsort -integer -index 1 $smaller_cells]
 
 # TIMING OF AN EDIT
 # The worst hold and setup slack over all corners at the endpoints that a cell's driver
@@ -108,18 +113,139 @@ proc input_iterms {net} {
   return [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
 }
 
+# Endpoints are kept by name across edits, and may be register pins or output ports.
+proc endpoint_objects {names} {
+  return [lmap name $names {
+    set pin [get_pins -quiet $name]
+    expr {[llength $pin] == 1 ? $pin : [get_ports $name]}
+  }]
+}
+
+proc touch {net} {
+  dict set ::touched [$net getName] 1
+}
+
+# A removed cell goes back where it stood, on the loads that it drove. Decaps and fillers
+# under it give way.
+proc put_back {edit} {
+  set block [ord::get_db_block]
+  set survivor [$block findNet [dict get $edit survivor]]
+  set loads [lmap name [dict get $edit loads] {get_pins $name}]
+  set restored_name ${::hold_prefix}_restored_${::restored}_
+  incr ::restored
+  insert_buffer -buffer_cell [dict get $edit master] -net [sta::db_to_sta_net $survivor] -load_pins $loads \
+    -buffer_name $restored_name
+  set restored_inst ""
+  foreach inst [$block getInsts] {
+    if {[string match $restored_name* [$inst getName]]} {
+      set restored_inst $inst
+    }
+  }
+  if {$restored_inst eq ""} {
+    flow_fail "[dict get $edit name] was not put back"
+  }
+  $restored_inst setOrient [dict get $edit orient]
+  $restored_inst setLocation {*}[dict get $edit location]
+  $restored_inst setPlacementStatus PLACED
+  set box [$restored_inst getBBox]
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {$other ne $restored_inst && [$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin]
+        && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+      if {![regexp {^(DECAP|FILLER)} [[$other getMaster] getName]]} {
+        flow_fail "[dict get $edit name] cannot be put back beside [$other getName]"
+      }
+      odb::dbInst_destroy $other
+    }
+  }
+  touch $survivor
+  touch [[$restored_inst findITerm Y] getNet]
+}
+
+proc take_back {edit} {
+  if {[dict get $edit kind] eq "removed"} {
+    put_back $edit
+  } else {
+    set inst [[ord::get_db_block] findInst [dict get $edit name]]
+    replace_cell [dict get $edit name] [dict get $edit master]
+    touch [[$inst findITerm A] getNet]
+    touch [[$inst findITerm Y] getNet]
+  }
+}
+
+# A delay cell one size up on a path that misses hold, the last such cell or port buffer before
+# its endpoint, in place, where only decaps and fillers stand in its way
+proc upsize_on {path} {
+  set block [ord::get_db_block]
+  set points [lreverse [$path points]]
+  foreach point $points {
+    set pin [$point pin]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} {
+      continue
+    }
+    set name [get_full_name $cell]
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    set index [lsearch -exact $::hold_delay_cells $master]
+    if {![regexp "^($::hold_prefix|input|output|port_buffer)" $name]
+        || ($index < 0 && ![string match BUF* $master]) || $index == [llength $::hold_delay_cells] - 1} {
+      continue
+    }
+    # A plain buffer becomes the smallest delay cell, which is slower. A cell that would then
+    # break a slew or capacitance limit stays.
+    set slew_violations [sta::max_slew_violation_count]
+    set cap_violations [sta::max_capacitance_violation_count]
+    replace_cell $name [lindex $::hold_delay_cells [expr {$index + 1}]]
+    if {[sta::max_slew_violation_count] > $slew_violations
+        || [sta::max_capacitance_violation_count] > $cap_violations} {
+      replace_cell $name $master
+      continue
+    }
+    set box [$inst getBBox]
+    set blocked 0
+    set cleared {}
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if {$other ne $inst && [$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin]
+          && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+        if {[regexp {^(DECAP|FILLER)} [[$other getMaster] getName]]} {
+          lappend cleared $other
+        } else {
+          set blocked 1
+        }
+      }
+    }
+    if {$blocked || [$box xMax] > [[$block getCoreArea] xMax]} {
+      replace_cell $name $master
+      continue
+    }
+    foreach other $cleared {
+      odb::dbInst_destroy $other
+    }
+    if {![dict exists $::upsized $name]} {
+      dict set ::upsized $name $master
+    }
+    touch [[$inst findITerm A] getNet]
+    touch [[$inst findITerm Y] getNet]
+    return 1
+  }
+  return 0
+}
+
 # From here the global router keeps the routes of the untouched nets.
 global_route -start_incremental
 
 # RECOVERY
 # One cell at a time, largest first. A cell is taken out if every path through its driver
-# keeps the margins at every corner without it, else it takes the smallest delay cell that
-# keeps them, else it stays. An edited net has no parasitics until it is routed and extracted
-# again, so its wire counts for nothing here: that is early for hold, and the setup margin
-# covers the late side.
+# keeps the margins at every corner without it, else a hold cell takes the smallest delay cell
+# that keeps them, else it stays. An edited net has no parasitics until it is routed again, so
+# the routed layout is checked after the edits.
 set touched {}
-set removed {}
-set resized {}
+set edits {}
 set restored 0
 foreach candidate $candidates {
   lassign $candidate name area
@@ -135,22 +261,23 @@ foreach candidate $candidates {
   set before [worst_slacks $endpoints]
   set out_pin [get_pins $name/Y]
   set delay [expr {[get_property $out_pin arrival_min] - [get_property [get_pins $name/A] arrival_min]}]
+  set edit [dict create name $name master $master area $area before [lindex $before 0] \
+    endpoints [lmap pin $endpoints {get_full_name $pin}]]
 
-  # Taken out, where the slack through the cell less its delay keeps the margin. A repair
-  # buffer goes only where the joined net stays short and light, since its wire and slew are
-  # not timed here.
+  # Taken out. A repair buffer goes only where the joined net stays short and light, since its
+  # wire and slew are not timed here.
   set is_hold [string match $hold_prefix* $name]
   if {!$is_hold && ([span [list $input_net $output_net] $inst] > $recovery_span_limit
                     || [llength [$input_net getITerms]] + [llength [$output_net getITerms]] - 3
                        > $recovery_load_limit)} {
     continue
   }
-  if {[get_property $out_pin slack_min] - $delay >= $recovery_hold_margin} {
-    set loads [lmap iterm [input_iterms $output_net] {
-      sta::db_to_sta_pin $iterm
-    }]
-    lassign [$inst getLocation] x y
-    set orient [$inst getOrient]
+  # One removal a net, so that a cell put back finds the loads that it drove.
+  if {[get_property $out_pin slack_min] - $delay >= $recovery_hold_margin
+      && ![dict exists $touched [$input_net getName]] && ![dict exists $touched [$output_net getName]]} {
+    dict set edit loads [lmap iterm [input_iterms $output_net] {get_full_name [sta::db_to_sta_pin $iterm]}]
+    dict set edit location [$inst getLocation]
+    dict set edit orient [$inst getOrient]
     set input_name [$input_net getName]
     set output_name [$output_net getName]
     remove_buffers [list [get_cells $name]]
@@ -158,42 +285,15 @@ foreach candidate $candidates {
     if {$survivor eq "NULL"} {
       set survivor [$block findNet $output_name]
     }
+    dict set edit kind removed
+    dict set edit survivor [$survivor getName]
+    dict set edit saved $area
+    touch $survivor
     if {[keeps_margins $endpoints $before]} {
-      dict set touched [$survivor getName] 1
-      lappend removed [list $name $master $area]
-      continue
+      lappend edits $edit
+    } else {
+      put_back $edit
     }
-    # Put back where it stood
-    set restored_name ${hold_prefix}_restored_${restored}_
-    insert_buffer -buffer_cell $master -net [sta::db_to_sta_net $survivor] -load_pins $loads \
-      -buffer_name $restored_name
-    set restored_inst ""
-    foreach item [$block getInsts] {
-      if {[string match $restored_name* [$item getName]]} {
-        set restored_inst $item
-      }
-    }
-    if {$restored_inst eq ""} {
-      flow_fail "$name was not put back"
-    }
-    $restored_inst setOrient $orient
-    $restored_inst setLocation $x $y
-    $restored_inst setPlacementStatus PLACED
-    # Decaps and fillers under the cell give way to it.
-    set box [$restored_inst getBBox]
-    foreach other [$block getInsts] {
-      set other_box [$other getBBox]
-      if {$other ne $restored_inst && [$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin]
-          && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
-        if {![regexp {^(DECAP|FILLER)} [[$other getMaster] getName]]} {
-          flow_fail "$name cannot be put back beside [$other getName]"
-        }
-        odb::dbInst_destroy $other
-      }
-    }
-    dict set touched [$survivor getName] 1
-    dict set touched [[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getName] 1
-    incr restored
     continue
   }
 
@@ -208,29 +308,94 @@ foreach candidate $candidates {
     }
     replace_cell $name $cell
     if {[keeps_margins $endpoints $before]} {
-      dict set touched [$input_net getName] 1
-      dict set touched [$output_net getName] 1
-      lappend resized [list $name $master $cell [expr {$area - $cell_area}]]
+      touch $input_net
+      touch $output_net
+      lappend edits [dict merge $edit [dict create kind resized cell $cell saved [expr {$area - $cell_area}]]]
       break
     }
     replace_cell $name $master
   }
 }
-set recovered [expr {[tcl::mathop::+ 0 {*}[lmap item $removed {lindex $item 2}]]
-                     + [tcl::mathop::+ 0 {*}[lmap item $resized {lindex $item 3}]]}]
-puts [format "recovery: %d removed, %d resized, %d put back, %.1f um2" [llength $removed] \
-  [llength $resized] $restored [expr {$recovered / double([$block getDbUnitsPerMicron]) ** 2}]]
+puts "recovery: [llength $edits] edits, [expr {$restored}] put back at once"
 
-# ROUTING
-# The edited nets lose their wires and are routed again, the global router first.
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# ROUTING AND CHECK
+# The edited nets lose their wires and are routed again, the global router first; then the
+# layout is extracted and every edit's endpoints are timed at each corner. An edit whose
+# endpoints end under the final margin, and under their slack before it, is taken back, and
+# the round repeats. Where the slew or capacitance violations grew, every repair buffer comes
+# back. An endpoint under the margin that no edit took there gets the next larger delay cell on
+# its path, as the last hold repair of the routed layout.
+set taken_back 0
+set upsized {}
+for {set round 1} {1} {incr round} {
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set touched {}
+  global_route -end_incremental -congestion_report_file $pnr_dir/7_recover_congestion.rpt
+  detailed_route -output_drc $pnr_dir/7_recover_route_drc.rpt -verbose 1
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $pnr_dir/7_recover_round.spef
+  read_spef $pnr_dir/7_recover_round.spef
+
+  set kept {}
+  set failing {}
+  set electrical [expr {[sta::max_slew_violation_count] > $slew_violations
+                        || [sta::max_capacitance_violation_count] > $cap_violations}]
+  foreach edit $edits {
+    set hold [lindex [worst_slacks [endpoint_objects [dict get $edit endpoints]]] 0]
+    if {$hold < min($recovery_final_margin, [dict get $edit before])
+        || ($electrical && ![string match $hold_prefix* [dict get $edit name]])} {
+      lappend failing $edit
+    } else {
+      lappend kept $edit
+    }
+  }
+  # Endpoints under the final margin that no edit took there
+  set failing_endpoints {}
+  foreach edit $failing {
+    foreach name [dict get $edit endpoints] {
+      dict set failing_endpoints $name 1
+    }
+  }
+  set short [lmap path [find_timing_paths -path_delay min -slack_max $recovery_final_margin \
+                          -group_path_count 100000 -endpoint_path_count 1] {
+    expr {[dict exists $failing_endpoints [get_full_name [$path pin]]] ? [continue] : $path}
+  }]
+  puts "recovery round $round: [llength $failing] of [llength $edits] edits taken back,\
+    [llength $short] other endpoints under the margin"
+  if {[llength $failing] == 0 && [llength $short] == 0} {
+    break
+  }
+  if {$round == $recovery_rounds} {
+    if {[llength $failing] > 0} {
+      flow_fail "[llength $failing] edits still miss the margins after $round rounds"
+    }
+    puts "recovery: [llength $short] endpoints left under the margin"
+    break
+  }
+  global_route -start_incremental
+  foreach edit $failing {
+    take_back $edit
+  }
+  incr taken_back [llength $failing]
+  set edits $kept
+  foreach path $short {
+    if {![upsize_on $path]} {
+      puts "recovery: no delay cell to enlarge toward [get_full_name [$path pin]]"
+    }
   }
 }
-global_route -end_incremental -congestion_report_file $pnr_dir/7_recover_congestion.rpt
-detailed_route -output_drc $pnr_dir/7_recover_route_drc.rpt -verbose 1
+file delete $pnr_dir/7_recover_round.spef
+
+set removed [lmap edit $edits {expr {[dict get $edit kind] eq "removed" ? $edit : [continue]}}]
+set resized [lmap edit $edits {expr {[dict get $edit kind] eq "resized" ? $edit : [continue]}}]
+set saved [tcl::mathop::+ 0 {*}[lmap edit $edits {dict get $edit saved}]]
+puts [format "recovery: %d removed, %d resized, %d put back, %.1f um2" [llength $removed] \
+  [llength $resized] [expr {$restored}] [expr {$saved / double([$block getDbUnitsPerMicron]) ** 2}]]
 
 # FILL
 # Fillers take the sites that the removed and smaller cells left.
@@ -242,13 +407,14 @@ check_keepout
 
 # CHANGES
 set channel [open $pnr_dir/7_recover_changes.txt w]
-foreach item $removed {
-  lassign $item name master
-  puts $channel "removed $name $master"
+foreach edit $removed {
+  puts $channel "removed [dict get $edit name] [dict get $edit master]"
 }
-foreach item $resized {
-  lassign $item name master cell
-  puts $channel "resized $name $master $cell"
+foreach edit $resized {
+  puts $channel "resized [dict get $edit name] [dict get $edit master] [dict get $edit cell]"
+}
+dict for {name master} $upsized {
+  puts $channel "enlarged $name $master [[[$block findInst $name] getMaster] getName]"
 }
 close $channel
 
@@ -273,6 +439,8 @@ write_cell_table $report $hold_prefix
 puts $report [format "%-22s %12d" removed [llength $removed]]
 puts $report [format "%-22s %12d" resized [llength $resized]]
 puts $report [format "%-22s %12d" put_back $restored]
+puts $report [format "%-22s %12d" taken_back $taken_back]
+puts $report [format "%-22s %12d" enlarged [dict size $upsized]]
 puts $report [format "%-22s %12d" router_violations $markers]
 puts $report [format "%-22s %12d" wiring_faults $opens]
 close $report
