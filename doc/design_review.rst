@@ -726,3 +726,163 @@ found earlier, when the derivative's limits were checked.
        of the main tree.
      - the sign-off's clocks check on the derivative in run r25. The offset of ``rd_poison``
        alone was not reported.
+
+Release 3.1 review
+------------------
+
+The specification's section on release 3.1 was reviewed in the same way, by one reviewer who had
+no part in it, against the rest of the specification, release 3.0's routed layout (run r25) and
+the four trial layouts of release 3.1 that had been routed and recovered when the review was
+made. The trials (a to d) differ in the input port cells (HB4 or HB3, with BUFx2 on the link
+inputs in c), the cell on ``dfi_wrdata`` (BUFx2, or HB1 in c), the hold repair margin (10 ps in
+a, 6 ps in the others) and the recovery margin (4 ps in a and b, 1 ps in c and d). Every figure
+below was timed again for this review with the flow's extraction, one mode or the flow's merged
+constraints at one corner a session, or counted from the routed netlists. Not checked: the power
+on the workload, shift mode at SS, DRC, LVS, antennas, IR drop, the scan shift, the sign-off
+itself and the trials started after these four.
+
+Setup at SS on the link ingress and DFI read paths holds in every trial. The link clock's worst
+path is +46.7 to +91.4 ps (release 3.0 has +24.4 ps, on a link input), and the DFI reads keep +91.2
+ps in trial b, where an HB4 port cell takes 128 to 144 ps with up to 142 ps of slew. Capture-mode
+hold at FF after recovery holds on every DFI and link bit. In trial b ``dfi_rddata[5]`` carries
+HB1, HB4 and HB1 (72.9 ps) against a need of 48.2 ps and keeps +24.6 ps, the worst DFI bit
+(``dfi_rddata[280]``, its HB4 alone) keeps +10.1 ps, ``lnk_in_data[93]`` (HB4 and HB1) +26.3 ps and
+the worst link bit +12.1 ps. In trial d, with the 1 ps margin, the worst DFI bit keeps +6.2 ps and
+the worst link bit +10.7 ps. Hold at TT after recovery is +9.6 to +10.6 ps in the modes, at most
+1.9 ps below the figure before it (trial a), and in trial b its worst point is a write-queue memory
+data pin that carries no hold cell. The ports keep their pins and their slew (``lnk_out_data`` 120
+ps at SS in trial b against 123 ps in release 3.0). An estimate of power at TT with one input
+activity for every port, not the workload, falls from 22.41 to 21.66 mW in trial b. The review
+found two serious faults, two moderate faults and three notes. Row 56 was found earlier, when this
+level's limits were checked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 56
+     - A routed utilization window centred on a recovery twice the goal's (63.5 to 65.5%, centre
+       64.5%, a cut of 5.6%, while the cells that stay fill about 64.3%) puts the placement
+       check's band, taken from the window's centre, at about 60 to 62% (59.93 to 61.93%). The
+       first placement of the unchanged netlist (63.4%, with 4,479.2 um2 of cells and taps and
+       3,814.8 um2 of memories) then fails.
+     - serious
+     - The floorplan check does not take the band from the routed window. It derives the share
+       before repair from the settings' utilization target and the hold and repair allowances
+       (8% and 5%) as (U C - M) / 1.13 + M over the core, and allows half a point below it and
+       one and a half above. The level's settings keep release 3.0's target of 66.8%, so the
+       band stays 61.97 to 63.97% while the netlist is release 3.0's, and only the routed
+       window is the level's own. Its top follows from the cell-area goal. With the layouts'
+       38.6 um2 of taps, 4,716 um2 gives 65.47%, and the top of 65.5% passes up to 4,720.5 um2,
+       which the sign-off's area goal then catches.
+     - the floorplan and utilization checks on this level, each seen to fail on a layout
+       outside its window (trials a to d route at 65.6 to 65.7%, above the routed window)
+   * - 57
+     - The section keeps release 3.0's clock trees, and the top level needs each domain within
+       10 ps of 277.9, 274.8 and 272.6 ps at SS. The level is laid out afresh, and the port
+       buffer cells are swapped and the placement legalized again before the tree is built, so
+       every trial has a tree of its own (282 buffers in trial b against 283). By the hand-off's
+       clock report at SS the latest ``clk_core`` register is at 292.7 ps in trial b, 293.0 ps
+       in c and 289.8 ps in d, 11.9 to 15.1 ps over release 3.0, and the domain's mean moves
+       from 267.9 to 274.3 to 277.0 ps. ``clk_lnk`` and ``clk_fab`` stay within 1 ps. No limit
+       or check of the level holds the 10 ps.
+     - serious
+     - The port cells are swapped in the repair step, after the tree, so that the tree step
+       sees release 3.0's placement and builds release 3.0's trees. The section says so.
+     - the sign-off's clocks check and the clock-tree check on the recovered layout, with each
+       domain's insertion compared with release 3.0's in run r28
+   * - 58
+     - The section does not show that 4,716 um2 can be reached, and none of the four trials
+       reaches it. After recovery the trials hold 4,739.3 (a), 4,731.2 (b), 4,744.3 (c) and
+       4,730.3 um2 (d), 14.3 to 28.3 um2 over. Where HB4 and one HB1 replace a BUFx3 and two HB3, a DFI read bit
+       saves 0.102 um2 (65.3 um2 over 640 bits), and as routed in trial b the DFI read inputs
+       go from 0.250 to 0.157 um2 a bit and the link data inputs from 0.257 to 0.113. Against
+       release 3.0, trial b's hold cells fall by 148.9 um2 and its logic by 12.3 um2, while the
+       repair buffers grow by 22.1 um2 (15.3 to 28.2 um2 over the trials), the port buffers by
+       7.0 um2 (HB4 is 0.102 um2, BUFx3 0.087 um2) and the tree by 1.0 um2. The recovery takes
+       12.9 to 26.6 um2. With every group but the hold cells as in release 3.0 (4,668.1 um2),
+       the goal leaves 47.9 um2 for all hold cells, and the section counts none of these costs.
+     - serious
+     - HB4 on the link inputs too, setup repair 10 ps short of release 3.0's slack, hold repair
+       at 6 ps, and a stage that checks its edits after routing (row 60) and so can judge them
+       at 0 ps. The section gives the measures as built. The layout holds 4,705.4 um2. The
+       repair buffers still end 8 um2 above release 3.0's, which was not traced further.
+     - the sign-off's cell-area goal of 4,716 um2 and the level's utilization check on the
+       recovered layout (run r28)
+   * - 59
+     - The section says that a DFI read input needs about 34 ps and a link input about 31 ps
+       between pin and register, and that a link input carries one cell ahead of its port buffer
+       and two behind it. In release 3.0's capture mode at FF, ``g_input[0].data_q[5]`` is
+       clocked 27.9 ps after the reference and has a hold time of 6.2 ps, so
+       ``dfi_rddata[5]`` needs 43.1 ps from its pin (34 ps is that less the BUFx3).
+       ``wq_wr_row[93]`` is clocked 31.3 ps after it, so ``lnk_in_data[93]`` needs 47.3 ps,
+       and carries HB3 (29.2 ps) and HB1 (13.6 ps) ahead of its BUFx2 and one HB1 (13.8 ps)
+       behind it. A port cell sized from 31 to 34 ps is 10 to 15 ps short. Trial d's HB3 port
+       cells give 32.6 and 37.7 ps at FF on those two bits, and all 256 link data bits and 606 of
+       the 640 DFI bits keep a hold cell (58.0 um2), where trial b's HB4 cells give 43.3 to
+       53.5 ps and 49 link data bits keep one.
+     - moderate
+     - Taken. The section gives each input's need from the capture report at FF (43.1 and
+       47.3 ps), and the DFI read and link inputs take HB4.
+     - capture-mode hold at FF of the DFI and link bits on the recovered layout
+   * - 60
+     - The stage judges each edit before its nets are routed and extracted again, and the 1 ps
+       margin has no allowance for the difference. In every trial the merged constraints' hold
+       at FF after routing came out below what the stage kept. It went from -0.8 to -1.0 ps in
+       trial a, from 3.2 to 2.8 ps in b, to 0.4 ps in c against its 1 ps margin, and from 0.8
+       to -1.2 ps in d, where ``g_input[0].data_q[81]`` ends at -1.4 ps after ``hold4882`` went
+       from HB2 to HB1. The modes stayed positive (+6.2 ps in capture there) only through the
+       merged set's pessimism. The level's settings note a miss of 11 ps on one scan input
+       path, which was not timed here. The section names no step for a mode that fails after
+       recovery.
+     - moderate
+     - The stage routes and extracts after its edits, takes back every edit whose endpoints end
+       under 1 ps in the merged set, enlarges the last delay cell on any other path under 1 ps,
+       and repeats for up to four rounds. It then writes the layout, whose modes are timed at
+       each corner.
+     - the mode tables after recovery at SS, TT and FF, and the sign-off's hold in every mode
+   * - 61
+     - The section gives the merged constraints as 5 to 7 ps more pessimistic than capture mode
+       on the DFI read paths. Endpoint by endpoint at FF (trials b and d) and at TT (trial b)
+       they are pessimistic on every input. Against capture mode the DFI reads and the link data
+       and byte enables lose 5.9 ps in trial b and 7.6 to 7.7 ps in trial d, and against
+       functional mode 7.1 to 7.5 ps. On ``lnk_out_data`` and ``ahb_hrdata`` they are 7.4 ps pessimistic in the test modes and
+       exact in functional mode, and on ``dfi_wrdata`` and the scheduler outputs within
+       0.5 ps. They are optimistic by more than 0.1 ps only where the slack exceeds 50 ps
+       (``u_slice_control.drained`` by 5.2 to 6.8 ps in functional mode, the scan outputs by up
+       to 13.8 ps in shift at TT). The 1 ps margin is therefore safe against the modes, but the
+       pessimism keeps delay that no mode needs. In trial d after recovery, 197 hold cells
+       (11.5 um2), each taken alone, could go at FF by the three modes' own constraints and not
+       by the merged set.
+     - note
+     - Not taken. Each mode's constraints take their reference register from the session's
+       corners, so one session of three corners cannot time the modes as the sign-off does. The
+       stage keeps the merged set and its cost, and the section says so.
+     - the mode tables after recovery
+   * - 62
+     - The stage never takes a cell on a port net, so that each port keeps its own buffer. The
+       port buffers are named ``input*`` and ``output*`` and are never candidates, so the rule
+       only keeps hold repair's cells between a port and its buffer. Trial b has 150 HB1
+       (8.7 um2) ahead of DFI port cells, and trial d has 77 hold cells on port nets.
+       ``hold5801`` (13.0 ps) ahead of the HB4 of ``dfi_rddata[5]`` could go with +11.6 ps left
+       in capture and +5.8 ps in the merged set.
+     - note
+     - Not taken. The level's task bars every cell on a port net from the stage, so these cells
+       stay as the cost of that rule.
+     - the recovery's list of changes and the sign-off's port checks on the recovered layout
+   * - 63
+     - The section gives ``lnk_out_data`` and ``ahb_hrdata`` HB1 in place of a BUFx3 and the
+       HB1 behind it. In release 3.0 repair had already sized every port buffer of these 288
+       outputs as HB1 (288 of the 387 port buffers sized as delay cells), and a hold cell stood
+       next to 254 of the link outputs and all 32 AHB outputs. No BUFx3 drives these ports, so
+       the measure removes one hold cell a port (16.7 um2), not 0.146 um2 a port (42 um2). The
+       ports' slew stays as it was (120.0 ps on ``lnk_out_data`` at SS in trial b, 123.2 ps in
+       release 3.0).
+     - note
+     - Taken. The section describes the outputs as they stand.
+     - the cell census of the recovered layout

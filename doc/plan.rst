@@ -1040,38 +1040,45 @@ Repair buffers             1,620   99.9     setup and slew repair
 
 Of the hold cells, 1,095 are needed somewhere (their slack is under their own delay), nearly all
 in the test modes at FF (893) or TT (187), and 1,369 (94.6 um2) are needed in no mode and
-corner, each taken alone. In the test modes every input has a minimum delay of 0,
-counted from a register at the mean arrival of test_clk, and the DFI read registers are clocked
-up to 28 ps after that reference. A DFI read input then needs about 34 ps between its pin and
-its register, and carries 62 ps (two HB3 cells) behind a BUFx3. In functional mode the same
-path keeps +74.7 ps, since the DFI inputs' minimum delay is 40 ps. A link input needs about
-31 ps and carries three cells, one ahead of its port buffer and two behind it.
+corner, each taken alone. In the test modes every input has a minimum delay of 0, counted from
+a register at the mean arrival of test_clk. A port register clocked after that reference needs
+its offset, the 10 ps of uncertainty and its hold time between its pin and its D input. In
+capture mode at FF, ``dfi_rddata[5]`` needs 43.1 ps (its register is 27.9 ps late) and carries
+two HB3 cells behind a BUFx3, and ``lnk_in_data[93]`` needs 47.3 ps and carries HB3 and HB1
+ahead of its port buffer and HB1 behind it. In functional mode the DFI inputs have a minimum
+delay of 40 ps, so their cells serve the test modes alone.
 
 Measures
 ~~~~~~~~
 
-* Port buffer cells by group. The DFI read inputs get a delay cell as their port buffer, which
-  gives most of their hold need in one cell where a BUFx3 and two HB3 stood. The link data and
-  byte-enable inputs get a delay cell or a plain buffer, whichever the runs show to leave the
-  ingress paths' setup and the repair buffers as they were. The data outputs with a hold need
-  (``lnk_out_data``, ``ahb_hrdata``) get HB1 in place of a BUFx3 and the HB1 that stood behind
-  it, and ``dfi_wrdata`` (10 fF, 500 ps budget) a smaller buffer. Every other port keeps the
-  tool's choice. Each port keeps one buffer of its own.
-* Repair margin. Hold repair before routing keeps 6 ps in hand on estimated wires, against
-  10 ps in release 3.0, because the recovery stage measures what the routed wires give.
+* Port buffer cells by group. The DFI read, link data and byte-enable inputs take HB4 as their
+  port buffer, which gives 43 to 53 ps at FF, most of each input's need in one cell ahead of
+  every load. The data outputs (``dfi_wrdata``, ``lnk_out_data``, ``ahb_hrdata``) take HB1.
+  Repair had already made most ``lnk_out_data`` and ``ahb_hrdata`` buffers HB1 in release 3.0,
+  so there the measure saves the hold cell that stood beside it. Every other port keeps the
+  tool's choice, and each port keeps one buffer of its own. The cells are swapped after the
+  tree is built, so that the tree is release 3.0's.
+* Repair margins. Setup repair before routing gives up 10 ps of the 31 ps that release 3.0 kept
+  at SS, which saves buffers, and hold repair keeps 6 ps in hand on estimated wires, not 10 ps,
+  because the recovery stage times the routed layout.
 * Recovery stage. After routing and extraction, each hold cell that repair inserted, by name
-  and never one on a port net, is tried in turn, largest first, at SS, TT and FF with the
+  and never one on a port net, and each repair buffer (``rebuffer*``) whose joined net would
+  stay within 20 um and four loads, is tried in turn, largest first, at SS, TT and FF with the
   flow's repair constraints, which carry all three modes' budgets. A cell is removed if every
-  path through its driver keeps the margin without it, else it is replaced by the smallest delay
-  cell that keeps it, else it stays. The edited nets are routed again and the layout extracted
-  again, and the three modes are then timed at each corner as the sign-off times them.
-* The flow's repair constraints are more pessimistic than capture mode by about 5 to 7 ps on
-  the DFI read paths (at FF the clock muxes carry both clocks' slews), so the recovery's margin
-  is 1 ps on them, against the sign-off's 0, and the mode tables after it are the measure.
+  path through its driver keeps its slack, else a hold cell takes the smallest delay cell that
+  keeps it, else it stays. The edited nets are then routed and the layout extracted again, and
+  every edit whose endpoints end under 1 ps is taken back. An endpoint under 1 ps that no edit
+  took there gets the next larger delay cell on its path, as the last hold repair of the routed
+  layout. This repeats for up to four rounds.
+* The flow's repair constraints are 5 to 8 ps more pessimistic than the modes on the port paths
+  (the clock muxes carry both clocks' slews), and optimistic only where the slack exceeds
+  50 ps, so the stage's 1 ps is more than 6 ps in the modes. The modes are timed at each corner
+  after the stage, as the sign-off times them.
 
 What stays: every port buffer, the ten spare groups, the clock gates, scan flip-flops and
-lockup latches, the tree (the recovery acts after it), and the netlist, which is release 3.0's
-(release 2.2's patched RTL, synthesized with release 2.2's settings).
+lockup latches, the trees, and the netlist, which is release 3.0's (release 2.2's patched RTL,
+synthesized with release 2.2's settings). A routed wire can come out shorter than the one it
+replaces, which on one scan input path lost 15 ps of hold, so no edit stands on its estimate.
 
 Floorplan and checks
 ~~~~~~~~~~~~~~~~~~~~
