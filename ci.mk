@@ -48,12 +48,10 @@ signoff_early: $(PNR_DIR)/3_place.def
 # then the ECO of release 1.1 on that database, the same checks on the ECO database and the
 # ECO's sign-off; then the DDR5-8800 grade's layout, its checks and its sign-off; then release
 # 2.1's metal-only ECO on the grade's routed database, its checks and its sign-off; then release
-# 2.2's layout, its checks and its sign-off; then release 3.0's layout, its checks, the test of
-# its utilization window and its sign-off; then the hand-offs of releases 1.1, 2.0, 2.1, 2.2
-# and 3.0, since their timing checks compare with the sign-off's figures. Release 3.1 comes
-# last, with its layout, sign-off and hand-off ahead of its checks: its cell area misses the
-# goal, so its utilization check fails, and -k lets its other checks run before the target
-# fails on it. Any other failed step stops the target.
+# 2.2's layout, its checks and its sign-off; then release 3.0's and release 3.1's layouts, each
+# with its checks, the test of its utilization window and its sign-off. The hand-offs of
+# releases 1.1, 2.0, 2.1, 2.2, 3.0 and 3.1 come last, since their timing checks compare with
+# the sign-off's figures. A failed step stops the target.
 signoff: route gds
 	$(MAKE) checks DB=$(PNR_DIR)/6_final.odb
 	$(MAKE) signoff_run
@@ -73,16 +71,16 @@ signoff: route gds
 	$(MAKE) compact_checks
 	$(MAKE) test_compact_utilization
 	$(MAKE) compact_signoff_run
+	$(MAKE) area
+	$(MAKE) area_checks
+	$(MAKE) test_area_utilization
+	$(MAKE) area_signoff_run
 	$(MAKE) handoff
 	$(MAKE) grade_handoff
 	$(MAKE) grade_eco_handoff
 	$(MAKE) lp_handoff
 	$(MAKE) compact_handoff
-	$(MAKE) area
-	$(MAKE) area_signoff_run
 	$(MAKE) area_handoff
-	$(MAKE) test_area_utilization
-	$(MAKE) -k area_checks
 
 SIGNOFF_FLAGS ?=
 signoff_run: views_rebuilt

@@ -9,7 +9,7 @@ AREA_LAYOUT := $(AREA_PNR)/7_recover
 AREA_VARS = BUILD=$(AREA_BUILD) RTL_FILES="$(LP_RTL_FILES)" SPEED_GRADE=$(GRADE) LOW_POWER=1 OUTLINE=compact LEVEL=area
 
 .PHONY: recover area_place area_grt area area_checks area_signoff_run area_signoff_function area_signoff_early \
-  area_equiv_placed area_picture area_handoff test_area_floorplan test_area_utilization
+  area_equiv_placed area_picture area_handoff test_area_floorplan test_area_utilization area_power_breakdown
 
 # RECOVERY STAGE
 recover: $(PNR_DIR)/7_recover_modes.txt $(PNR_DIR)/7_recover.gds
@@ -89,3 +89,7 @@ test_area_utilization: area compact
 	  "FAIL: utilization .* outside 65.8 to 67.8%" \
 	  env DB=$(AREA_LAYOUT).odb SPEED_GRADE=$(GRADE) LOW_POWER=1 OUTLINE=compact \
 	  $(call pnr_script,$(CHECK_THREADS),scripts/check_utilization.tcl)
+
+# POWER BREAKDOWN
+area_power_breakdown: lp_sources
+	@$(call breakdown,$(LP_SRC),$(AREA_BUILD)/breakdown,$(SIGNOFF_OUT)/chipkill_slice_8800_compact_area,$(AREA_LAYOUT).v)
