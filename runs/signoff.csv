@@ -84,6 +84,23 @@ chipkill_slice_8800_compact,setup_slack_ns,0.031028
 chipkill_slice_8800_compact,synth_cells,26539
 chipkill_slice_8800_compact,timed_endpoints,45085
 chipkill_slice_8800_compact,wire_length_um,243468
+chipkill_slice_8800_compact_area,bench_cycles,4792
+chipkill_slice_8800_compact_area,bench_dfi_lines_per_cycle,1
+chipkill_slice_8800_compact_area,bench_link_flits_per_cycle,1
+chipkill_slice_8800_compact_area,bench_rmw_cycles,6
+chipkill_slice_8800_compact_area,cell_area_um2,4705.43
+chipkill_slice_8800_compact_area,core_area_um2,13089.9
+chipkill_slice_8800_compact_area,die_area_um2,13883.1
+chipkill_slice_8800_compact_area,excepted_endpoints,786
+chipkill_slice_8800_compact_area,exceptions,22
+chipkill_slice_8800_compact_area,hold_slack_ns,0.003358
+chipkill_slice_8800_compact_area,max_delays_ns,1.609
+chipkill_slice_8800_compact_area,period_ns,0.909
+chipkill_slice_8800_compact_area,power_mw,40.6628
+chipkill_slice_8800_compact_area,setup_slack_ns,0.023737
+chipkill_slice_8800_compact_area,synth_cells,26539
+chipkill_slice_8800_compact_area,timed_endpoints,45085
+chipkill_slice_8800_compact_area,wire_length_um,243420
 chipkill_slice_8800_lp,bench_cycles,4792
 chipkill_slice_8800_lp,bench_dfi_lines_per_cycle,1
 chipkill_slice_8800_lp,bench_link_flits_per_cycle,1
