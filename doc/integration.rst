@@ -193,6 +193,44 @@ shift   hold, FF     +4.7 ps      +8.9 ps
 capture setup, SS    +4471.8 ps   +4499.8 ps
 ======= ============ ============ ============
 
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with 3.2% less standard-cell area, and it replaces release 3.0 in
+the top level as it stands. The ports, pin shapes, supply pins, outline, keep-out, function,
+ID 0x434B_0002 and port budgets are release 3.0's, and the sign-off's frozen check keeps the
+ports, the pins and the outline against release 3.0's routed DEF. The scan chains hold the
+same flops in the same order, so release 3.0's scan order and test patterns stand. What the
+top level reads afresh:
+
+* Power on the workload is 40.663 mW at TT, against 41.284 mW for release 3.0 (run r28), with
+  the nine memories at 2.75 mW each.
+* Static IR drop is 0.79% (5.5 mV), as in release 3.0.
+* Mean register latency at SS is 268.1 ps on ``clk_core``, 272.2 ps on ``clk_lnk`` and
+  269.1 ps on ``clk_fab`` (``clock_latency.txt``), against release 3.0's 267.9, 272.9 and
+  270.4 ps. The trees are release 3.0's, so the top's balance stands.
+* Hold buffers and delay cells take 3.08% of the standard-cell area, against 4.49%. Of the
+  1,769, 930 are HB4 cells, nearly all port buffers of the DFI read and link inputs, and 546
+  are hold repair's cells (``hold_buffers.txt``).
+* The DFI read, link data and byte-enable inputs have an HB4 delay cell as their port buffer,
+  so their input capacitance in the TT timing model rises from 0.89 to 1.04 fF on
+  ``dfi_rddata[0]`` and from 0.70 to 0.89 fF on ``lnk_in_data[0]``. The pin shapes are release
+  3.0's.
+
+``make area_handoff`` writes release 3.1's views into ``build/handoff_8800_compact_area``.
+Timed in a fresh session with the hand-off files alone:
+
+======= ============ ============ ============
+Mode    Check        Hand-off     Sign-off
+======= ============ ============ ============
+func    setup, SS    +13.2 ps     +23.7 ps
+func    hold, TT     +8.6 ps      +9.3 ps
+func    hold, FF     +2.9 ps      +3.4 ps
+shift   setup, SS    +4467.7 ps   +4494.2 ps
+shift   hold, FF     +2.9 ps      +3.4 ps
+capture setup, SS    +4467.6 ps   +4494.1 ps
+======= ============ ============ ============
+
 Hand-off views
 --------------
 
@@ -414,21 +452,23 @@ Hand-off commands
 -----------------
 
 Each release has its own hand-off target, which writes views of the kinds listed under
-Hand-off views. ``make signoff`` runs all five last, since their timing checks compare with
+Hand-off views. ``make signoff`` runs all six last, since their timing checks compare with
 the sign-off's figures.
 
-=========================== ======= ================================ ==============================
-Command                     Release Folder                           Written from
-=========================== ======= ================================ ==============================
-``make handoff``            1.1     ``build/handoff``                the ECO database, after
-                                                                     ``make signoff``
-``make grade_handoff``      2.0     ``build/handoff_8800``           the grade's routed database,
-                                                                     with standalone SDCs at the
-                                                                     grade's clocks
-``make grade_eco_handoff``  2.1     ``build/handoff_8800_eco``       the ECO's routed database
-``make lp_handoff``         2.2     ``build/handoff_8800_lp``        release 2.2's routed database
-``make compact_handoff``    3.0     ``build/handoff_8800_compact``   release 3.0's routed database
-=========================== ======= ================================ ==============================
+=========================== ======= ======================================= ==============================
+Command                     Release Folder                                  Written from
+=========================== ======= ======================================= ==============================
+``make handoff``            1.1     ``build/handoff``                       the ECO database, after
+                                                                            ``make signoff``
+``make grade_handoff``      2.0     ``build/handoff_8800``                  the grade's routed database,
+                                                                            with standalone SDCs at the
+                                                                            grade's clocks
+``make grade_eco_handoff``  2.1     ``build/handoff_8800_eco``              the ECO's routed database
+``make lp_handoff``         2.2     ``build/handoff_8800_lp``               release 2.2's routed database
+``make compact_handoff``    3.0     ``build/handoff_8800_compact``          release 3.0's routed database
+``make area_handoff``       3.1     ``build/handoff_8800_compact_area``     release 3.1's recovered
+                                                                            database
+=========================== ======= ======================================= ==============================
 
 Every hand-off holds the GDS, the abstract LEF, Liberty timing models at SS, TT and FF, the
 routed netlist and its SPEF, and one standalone SDC for each of func, shift and capture. It

@@ -1055,7 +1055,8 @@ Measures
   port buffer, which gives 43 to 53 ps at FF, most of each input's need in one cell ahead of
   every load. The data outputs (``dfi_wrdata``, ``lnk_out_data``, ``ahb_hrdata``) take HB1.
   Repair had already made most ``lnk_out_data`` and ``ahb_hrdata`` buffers HB1 in release 3.0,
-  so there the measure saves the hold cell that stood beside it. Every other port keeps the
+  so there the measure saves the hold cell that stood beside it, and repair sizes the
+  ``dfi_wrdata`` cells up to BUFx2 for their 10 fF load, still smaller than the tool's BUFx3. Every other port keeps the
   tool's choice, and each port keeps one buffer of its own. The cells are swapped after the
   tree is built, so that the tree is release 3.0's.
 * Repair margins. Setup repair before routing gives up 10 ps of the 31 ps that release 3.0 kept
@@ -1074,6 +1075,18 @@ Measures
   (the clock muxes carry both clocks' slews), and optimistic only where the slack exceeds
   50 ps, so the stage's 1 ps is more than 6 ps in the modes. The modes are timed at each corner
   after the stage, as the sign-off times them.
+
+Run r28 measured what the measures recovered, in run r27's groups:
+
+====================================== ========== =====================================================
+Measure                                um2        Where
+====================================== ========== =====================================================
+Port cells and repair margins          132.7      hold cells -137.4, logic -22.3, repair buffers +19.6,
+                                                  port buffers +7.5
+Recovery stage                         24.2       hold cells -23.9 (372 removed, 74 smaller, one
+                                                  enlarged), repair buffers -0.4
+Total                                  156.9      4,862.3 to 4,705.4 um2 (3.2%)
+====================================== ========== =====================================================
 
 What stays: every port buffer, the ten spare groups, the clock gates, scan flip-flops and
 lockup latches, the trees, and the netlist, which is release 3.0's (release 2.2's patched RTL,

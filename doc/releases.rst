@@ -6,8 +6,9 @@ name a release by its commit and rely on no tag. Release 1.0 is the first layout
 release 1.1 adds the AHB-Lite ERROR response as an ECO on its routed layout. Release 2.0 is the
 speed grade for DDR5-8800 channels, laid out afresh in the same outline and pins, and release
 2.1 is a metal-only ECO on release 2.0's routed layout. Release 2.2 recovers power on the DDR5-8800
-grade with more clock gating, laid out afresh with release 2.1's function, outline and pins, and
-release 3.0 is release 2.2 in the top level's smaller outline.
+grade with more clock gating, laid out afresh with release 2.1's function, outline and pins,
+release 3.0 is release 2.2 in the top level's smaller outline, and release 3.1 is release 3.0
+with its standard-cell area recovered, as a drop-in replacement.
 
 .. list-table::
    :header-rows: 1
@@ -292,12 +293,268 @@ commit 2355924. There ``make signoff`` gave SIGNOFF PASS for all six configurati
 the six routed DEFs byte for byte (releases 1.0 to 2.2 as released, release 3.0 as in r25), and
 the release bars gave SIGNOFF PASS on release 3.0.
 
+.. figure:: layout_8800_compact.png
+
+   Routed layout of release 3.0: link pins north, DFI pins south, eight memories below the link
+   band, the ninth in a second tier at the east edge, the thermal keep-out in the middle
+
+Release 3.1, area recovery
+--------------------------
+
+Release 3.1 is release 3.0 with 4,705.4 um2 of standard cells, 3.2% under release 3.0's
+4,862.3 um2, and 40.663 mW on the workload against 41.284 mW (run r28). The ports, pins,
+outline, function, netlist, placement and clock trees are release 3.0's, so the top level
+takes it in release 3.0's place.
+
+* It is laid out afresh in ``build/compact_area`` by the same scripts, with the settings of
+  ``flow/settings_area.tcl`` on top of release 3.0's (``LEVEL=area``).
+* The DFI read, link data and byte-enable inputs take HB4 delay cells as their port buffers,
+  swapped in after the tree, which give most of their hold need in the test modes once for
+  every load. Setup repair gives up 10 ps of release 3.0's slack and hold repair keeps 6 ps.
+* A recovery stage after routing (``flow/recover.tcl``) tries each of hold repair's cells and
+  the short repair buffers in turn, removes or shrinks it where every corner keeps its slack,
+  routes and extracts again, takes back any edit that ends under 1 ps, and enlarges the last
+  delay cell on any other path under 1 ps. It took 24.2 um2 of the 156.9 um2.
+* Run r27 counted release 3.0's cells and the hold need of each hold cell in every mode and
+  corner (``make area_census``), and traced release 3.0's rise in hold cells and SLVT share.
+* The review of the plan (design review rows 56 to 63) found that the trees moved with the
+  port cells, that the trials missed the goal, that the inputs' hold need was understated and
+  that the stage trusted its estimates. Each was fixed before run r28 but rows 61 and 62.
+* The routed utilization window is 63.5 to 65.5%, whose top is the cell-area goal, and the
+  placement check keeps release 3.0's band. Each is seen to reject a layout outside it
+  (``make test_area_floorplan test_area_utilization``).
+
+Release 3.1 passes its whole sign-off, SIGNOFF PASS for ``chipkill_slice_8800_compact_area`` in
+run r28, and the project's own checks pass on its routed database. Its frozen comparison keeps
+release 3.0's ports, pins and outline.
+
+Targets and results of releases 1.0 to 3.0
+------------------------------------------
+
+Each column holds the figures of one release's sign-off run and of the project's own checks on
+the same routed database: run r06 on commit 0138c68 for release 1.0, r08 on 9f157cf for 1.1,
+r14 on dc18871 for 2.0, r17 on d257706 for 2.1, r21 on c39bbad for 2.2 (coverage and mutants
+of 2.2 on commit 22b65a5, with its gate bench in the sign-off) and r25 on 1d816a9 for 3.0.
+Coverage and mutants of releases 1.0 and 1.1 come from run r11 on commit 7f5f97d. The README
+gives releases 1.0, 3.0 and 3.1 side by side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - 1.0 (1 GHz)
+     - 1.1 (1 GHz)
+     - 2.0 (DDR5-8800, 1.1 GHz)
+     - 2.1 (metal-only ECO on 2.0)
+     - 2.2
+     - 3.0 (2.2 in the compact outline)
+     - Measured by
+   * - Setup, all modes, SS with 5% OCV
+     - slack >= 0
+     - +54.4 ps (func)
+     - +54.2 ps (func)
+     - +42.9 ps (func)
+     - +42.9 ps (func)
+     - +27.8 ps (func)
+     - +31.0 ps (func)
+     - sign-off slack
+   * - Hold, all modes, SS, TT and FF
+     - slack >= 0
+     - +8.6 ps (FF)
+     - +8.6 ps (FF)
+     - +6.3 ps (FF)
+     - +6.3 ps (FF)
+     - +9.7 ps (FF)
+     - +7.5 ps (FF)
+     - sign-off slack
+   * - Hold at TT, all modes
+     - slack >= 0
+     - +19.4 ps
+     - +19.4 ps
+     - +11.6 ps
+     - +11.6 ps
+     - +18.4 ps
+     - +12.6 ps
+     - own script
+   * - Hold buffers and delay cells
+     - < 8% of cell area
+     - 3.98%
+     - 3.98%
+     - 4.04%
+     - 4.04%
+     - 4.17%
+     - 4.49%
+     - own script, hand-off report
+   * - SLVT cells
+     - <= 28%
+     - 1.40%
+     - 1.40%
+     - 3.37%
+     - 3.37%
+     - 5.30%
+     - 6.24%
+     - own script
+   * - Die area, frozen at RTL freeze
+     - <= 17,290 um2
+     - 17,289.0 um2 (166.320 x 103.950 um)
+     - 17,289.0 um2 (166.320 x 103.950 um)
+     - the same outline, frozen against release 1.0
+     - release 2.0's outline, frozen with its base layers
+     - the same outline, frozen against release 1.0
+     - 13,883.1 um2 (149.040 x 93.150 um), the top level's outline, limit 13,884 um2
+     - sign-off goals, frozen
+   * - Utilization, aspect
+     - 53% (52 to 54%), 1.6:1
+     - 52.73%, 1.6000:1
+     - 52.75%, 1.6000:1
+     - 53.17%, 1.6000:1
+     - 53.17%, 1.6000:1
+     - 53.27%, 1.6000:1
+     - 66.58%, 1.6000:1, against its own target of 66.8% (65.8 to 67.8%), which the outline sets
+     - own script
+   * - Clock skew per domain (core, link, fabric)
+     - <= 80 ps
+     - 25.0, 15.4, 18.2 ps
+     - 25.0, 15.3, 16.4 ps
+     - 28.9, 7.1, 20.8 ps
+     - 28.9, 7.1, 20.8 ps
+     - 24.3, 28.7, 11.6 ps
+     - 23.0, 5.9, 10.8 ps
+     - own script
+   * - Insertion delay per domain
+     - <= 350 ps
+     - 297.9, 283.2, 295.5 ps
+     - 298.0, 283.2, 295.7 ps
+     - 303.4, 298.7, 316.4 ps
+     - 303.4, 298.7, 316.4 ps
+     - 299.6, 282.9, 293.9 ps
+     - 277.9, 274.8, 272.6 ps
+     - own script
+   * - Port registers against the mean arrival
+     - <= 30 ps
+     - 12.7 ps
+     - 12.7 ps
+     - 23.0 ps
+     - 23.0 ps
+     - 27.3 ps
+     - 12.7 ps
+     - sign-off clocks
+   * - Static IR drop per rail
+     - <= 2%
+     - 0.74% (5.2 mV) at 2.5 mW a memory
+     - 0.74% (5.2 mV) at 2.5 mW a memory
+     - 0.82% (5.7 mV) at 2.75 mW a memory
+     - 0.82% (5.7 mV) at 2.75 mW a memory
+     - 0.82% (5.7 mV) at 2.75 mW a memory
+     - 0.79% (5.5 mV) at 2.75 mW a memory
+     - sign-off ir
+   * - Power on the workload
+     - <= 43.5 mW, from release 2.2
+     - 41.853 mW
+     - 41.856 mW
+     - 46.071 mW
+     - 46.072 mW
+     - 41.686 mW
+     - 41.284 mW
+     - sign-off record, goals
+   * - Crossings, Gray pointer bits
+     - <= one period; 700 ps at DDR5-8800
+     - within 1,000 ps
+     - within 1,000 ps
+     - within 909 ps, pointer bits 191 ps of 700
+     - within 909 ps, pointer bits within 700
+     - within 909 ps, pointer bits within 700
+     - within 909 ps, pointer bits within 700
+     - sign-off slack
+   * - Thermal keep-out after routing
+     - no cell or wire below M6
+     - 0 cells, 0 signal and 0 supply shapes
+     - 0 cells, 0 signal and 0 supply shapes
+     - 0 cells, 0 signal and 0 supply shapes
+     - 0 cells, 0 signal and 0 supply shapes
+     - 0 cells, 0 signal and 0 supply shapes
+     - 0 cells, 0 signal and 0 supply shapes
+     - own script
+   * - DFI lines per core cycle, balanced load
+     - >= 1.0
+     - 1.0
+     - 1.0
+     - 1.0
+     - 1.0
+     - 1.0
+     - 1.0
+     - testbench
+   * - Link flits per cycle, lesser direction
+     - >= 1.0
+     - 1.0
+     - 1.0
+     - 1.0
+     - 1.0
+     - 1.0
+     - 1.0
+     - testbench
+   * - Read-modify-write turnaround
+     - <= 7 cycles
+     - 6
+     - 6
+     - 6 (5.454 ns)
+     - 6 (5.454 ns)
+     - 6 (5.454 ns)
+     - 6 (5.454 ns)
+     - testbench
+   * - Scan chains
+     - 16, <= 800 flops, one domain each
+     - 16, at most 430, one domain each
+     - 16, at most 430, one domain each
+     - 16, at most 430, one domain each
+     - 16, at most 430, one domain each
+     - 16, at most 430, one domain each, 100 lockup latches
+     - 16, at most 430, one domain each, 101 lockup latches
+     - own script, scan shift simulation
+   * - DRC, LVS
+     - no error
+     - 0 DRC markers beyond the stock ones, LVS clean
+     - 0 DRC markers beyond the stock ones, LVS clean
+     - 0 DRC markers beyond the stock ones, LVS clean
+     - 0 DRC markers beyond the stock ones, LVS clean
+     - 0 DRC markers beyond the stock ones, LVS clean
+     - 0 DRC markers beyond the stock ones, LVS clean
+     - sign-off drc, lvs
+   * - Line and branch coverage
+     - >= 90% each
+     - 99.69% and 99.49%
+     - 99.70% and 99.50%
+     - 99.70% and 99.50%
+     - 99.70% and 99.50%
+     - 99.70% and 99.02%
+     - 99.70% and 99.02% (release 2.2's bench)
+     - sign-off coverage
+   * - Mutants caught, official draw
+     - >= 85% of 30 and 70% of 20
+     - 30 of 30 and 20 of 20, 29 of 30 by the design's own bench
+     - 30 of 30 and 20 of 20, 29 of 30 by the design's own bench
+     - 30 of 30 and 20 of 20, 29 of 30 by the design's own bench
+     - 30 of 30 and 20 of 20, 29 of 30 by the design's own bench
+     - 30 of 30 and 20 of 20, 29 of 30 by the design's own bench
+     - 30 of 30 and 20 of 20, 29 of 30 by the design's own bench
+     - sign-off mutants
+   * - Cells
+     - about 48,000
+     - 26,549 synthesized, 32,463 placed
+     - 26,509 synthesized from the patched RTL, 32,482 placed
+     - 26,631 synthesized, 33,158 placed, 160 of them spare cells
+     - 26,624 synthesized from the patched RTL, 33,158 placed as in release 2.0, 143 spare cells left
+     - 26,539 synthesized, 32,827 placed, 160 of them spare cells
+     - 26,539 synthesized (release 2.2's netlist), 33,020 placed, 160 of them spare cells
+     - synthesis, sign-off size
+
 Pictures
 --------
 
 ``make doc_picture``, ``make grade_picture``, ``make grade_eco_picture``, ``make
-lp_picture`` and ``make compact_picture`` draw the pictures of releases 1.1, 2.0, 2.1, 2.2 and
-3.0 from their routed DEFs. The README shows release 3.0's.
+lp_picture``, ``make compact_picture`` and ``make area_picture`` draw the pictures of releases
+1.1, 2.0, 2.1, 2.2, 3.0 and 3.1 from their routed DEFs. The README shows release 3.1's.
 
 Open items and what was not tested
 ----------------------------------
@@ -415,4 +672,21 @@ Release 3.0:
   kept. A's share of SLVT cells after repair (6.2% against 1.6% and 1.1% for B and C) was not
   traced.
 * The sign-off's RTL check rests 107 of 21,557 compare points on random cycles, which the
+  project's own equivalence check proves.
+
+Release 3.1:
+
+* The recovery stage times the flow's merged constraints, which are 5 to 8 ps more pessimistic
+  than the modes on the port paths, since one session cannot take each mode's reference
+  register for each corner as the sign-off does. About 11 um2 of hold cells that no mode needs
+  stay (design review row 61).
+* Hold cells on a port net, between a port and its buffer, are never candidates (row 62), and
+  85 of them stay.
+* The repair buffers grew by 19.2 um2 against release 3.0, from setup repair on the slower
+  input cells. This was not traced further.
+* The port registers stand 15.7 ps from their mean arrival, against 12.7 ps, and the worst hold
+  is +3.4 ps at FF, against +7.5 ps.
+* The six extra mutant draws were not run on release 3.1, whose RTL and benches are release
+  2.2's (run r22).
+* The sign-off's RTL check rests 105 of 21,557 compare points on random cycles, which the
   project's own equivalence check proves.

@@ -4,7 +4,8 @@ Chipkill slice repository
 The repository holds the RTL of the chipkill slice, its testbenches, the layout flow and the
 sign-off configurations of every release. Make drives the whole flow from the top-level
 ``Makefile``, and each release after 1.0 adds its own include (``eco.mk``, ``grade.mk``,
-``release_2_1.mk``, ``release_2_2.mk`` and ``release_3_0.mk``). Stages are redone when the content of their inputs changes. Every
+``release_2_1.mk``, ``release_2_2.mk``, ``release_3_0.mk`` and ``release_3_1.mk``, with the
+census in ``census.mk``). Stages are redone when the content of their inputs changes. Every
 result goes to ``build/``, which is best made a link to a folder under ``/var/cache``.
 
 Folders
@@ -20,13 +21,14 @@ Folder               Contents
 ``model/``           reference model
 ``tb/``              testbenches
 ``constraints/``     one SDC per mode, and the flow's own repair constraints
-``flow/``            floorplan, power grid, scan, placement, clock tree, routing, ECO and hand-off
-                     scripts, the settings, and the grade's and the compact outline's own
-                     settings (``settings_8800.tcl``, ``settings_compact.tcl``)
+``flow/``            floorplan, power grid, scan, placement, clock tree, routing, recovery, ECO
+                     and hand-off scripts, the settings, and the grade's, the compact outline's
+                     and release 3.1's own settings (``settings_8800.tcl``,
+                     ``settings_compact.tcl``, ``settings_area.tcl``)
 ``scripts/``         the project's own checks and reports
 ``tests/``           tests of those checks and scripts, and their bad inputs
 ``signoff/``         sign-off configurations of release 1.0, of the ECO, of the DDR5-8800 grade
-                     and of releases 2.1, 2.2 and 3.0, and the locked limits
+                     and of releases 2.1, 2.2, 3.0 and 3.1, and the locked limits
 ``eco/``             the RTL, testbench and model patches of release 1.1, and its design
                      description
 ``eco/release_2_1``  release 2.1's patches, design description, gate-level patch and taps
@@ -55,7 +57,10 @@ releases in order:
 #. Release 3.0's layout in the compact outline (``make compact``), the same checks on it
    (``make compact_checks``), the test of its utilization window (``make
    test_compact_utilization``) and its whole sign-off.
-#. The five hand-offs, which the integration notes describe in their section Hand-off
+#. Release 3.1's layout with its recovery stage (``make area``), the same checks on it
+   (``make area_checks``), the test of its utilization window (``make
+   test_area_utilization``) and its whole sign-off.
+#. The six hand-offs, which the integration notes describe in their section Hand-off
    commands.
 
 ================================== ===========================================================
@@ -89,6 +94,12 @@ Target                             What it does
 ``make compact_floorplan_figures`` each class of functional path's worst setup slack and the
                                    memory and data port nets' wire length at global route,
                                    releases 2.2 and 3.0
+``make area_census``               release 3.0's and 2.2's cells by group, port buffer,
+                                   threshold voltage and hold need (run r27)
+``make area_census_3_1``           the same for release 3.1 beside release 3.0
+``make area_handoff``              the hand-off views of release 3.1
+``make area_picture``              the picture of release 3.1, from its routed DEF
+``make area_power_breakdown``      the power breakdown of release 3.1
 ================================== ===========================================================
 
 ``make ci`` runs the sign-off's lock, design, bench, coverage and mutant checks. Then it runs
@@ -97,9 +108,9 @@ DDR5-8800 grade on its copy and of releases 2.1 and 2.2 on theirs. It adds the b
 the sign-off (``make bench_extra``), release 2.2's lockstep and gate bench with their fault
 tests, the flow through placement with its own checks and the floorplan check, and the early
 sign-off of the placed layout. Last comes equivalence checking of the placed netlist against
-the RTL, for release 1.0, for the grade and for releases 2.2 and 3.0. Release 3.0 adds its lock
-and design checks and the test of its floorplan check against release 2.2's placement; its
-bench is release 2.2's, which runs once. Every step runs even after a failure, and the target
+the RTL, for release 1.0, for the grade and for releases 2.2, 3.0 and 3.1. Releases 3.0 and 3.1
+add their lock and design checks and the test of each floorplan check against release 2.2's
+placement. Their bench is release 2.2's, which runs once. Every step runs even after a failure, and the target
 fails if any step failed.
 
 Testbenches

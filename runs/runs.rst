@@ -269,3 +269,23 @@ come from the flow's own reports, sign-off figures from the sign-off report.
      - 0
      - 0
      - 4,862.3
+   * - r27 cell census of releases 3.0 and 2.2
+     - 13217c7
+     - every standard cell by group, port buffer, threshold voltage and hold need; 1,369 of
+       release 3.0's 2,469 hold cells needed in no mode and corner, each taken alone
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 4,862.3 (release 3.0)
+   * - r28 release 3.1's layout
+     - cc0e0ad
+     - whole sign-off, SIGNOFF PASS, 4,705.4 um2 and 40.663 mW, the project's own checks;
+       port cells after the tree, HB4 on the DFI read and link inputs, and the recovery stage
+     - +23.7 (func SS)
+     - 0
+     - +3.4 (FF)
+     - 0
+     - 0
+     - 4,705.4

@@ -17,45 +17,49 @@ starting a command now gets the AHB-Lite ERROR response, and ID reads 0x434B_000
 2.1's function, outline and pins: 41.686 mW on the workload, against 46.072 mW for release 2.1.
 Release 3.0 is release 2.2 in the top level's smaller outline of 149.04 x 93.15 um (80.3% of
 the area), with the same ports in the same order and a new memory arrangement: eight memories
-under the link band and the ninth in a second tier at the east edge.
+under the link band and the ninth in a second tier at the east edge. Release 3.1 is release
+3.0 with 3.2% less standard-cell area (4,705.4 um2), a drop-in replacement with the same ports,
+pins, outline and clock trees: its input ports take delay cells as their port buffers, and a
+recovery stage after routing removes or shrinks the hold cells that the routed layout does not
+need.
 
-![Routed layout of release 3.0: link pins north, DFI pins south, eight memories below the link band, the ninth in a second tier at the east edge, the thermal keep-out in the middle](doc/layout_8800_compact.png)
+![Routed layout of release 3.1: link pins north, DFI pins south, eight memories below the link band, the ninth in a second tier at the east edge, the thermal keep-out in the middle](doc/layout_8800_compact_area.png)
 
 ## Targets and results
 
 Each column holds the figures of one release's sign-off run and of the project's own checks
-on the same routed database: run r06 on commit 0138c68 for release 1.0, r08 on 9f157cf for
-1.1, r14 on dc18871 for 2.0, r17 on d257706 for 2.1, r21 on c39bbad for 2.2 (coverage and
-mutants of 2.2 on commit 22b65a5, with its gate bench in the sign-off) and r25 on 1d816a9 for
-3.0. Coverage and mutants of releases 1.0 and 1.1 come from run r11 on commit 7f5f97d. The
-release commits rebuilt from clean clones into the same routed layouts, with the same figures
-(runs r07, r09, r15, r19, r23 and r26). The memory views are estimates scaled from the kit's
-typical single-port abstract, so every figure that involves the memories is an estimate.
+on the same routed database: run r06 on commit 0138c68 for release 1.0, r25 on 1d816a9 for
+3.0 and r28 on cc0e0ad for 3.1. Coverage and mutants of release 1.0 come from run r11 on
+commit 7f5f97d, and those of releases 3.0 and 3.1 from release 2.2's bench and RTL. The
+[release notes](doc/releases.rst) hold the whole table with releases 1.1 to 2.2. The memory
+views are estimates scaled from the kit's typical single-port abstract, so every figure that
+involves the memories is an estimate.
 
-| Target | Limit | 1.0 (1 GHz) | 1.1 (1 GHz) | 2.0 (DDR5-8800, 1.1 GHz) | 2.1 (metal-only ECO on 2.0) | 2.2 | 3.0 (2.2 in the compact outline) | Measured by |
-| --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| Setup, all modes, SS with 5% OCV | slack >= 0 | +54.4 ps (func) | +54.2 ps (func) | +42.9 ps (func) | +42.9 ps (func) | +27.8 ps (func) | +31.0 ps (func) | sign-off slack |
-| Hold, all modes, SS, TT and FF | slack >= 0 | +8.6 ps (FF) | +8.6 ps (FF) | +6.3 ps (FF) | +6.3 ps (FF) | +9.7 ps (FF) | +7.5 ps (FF) | sign-off slack |
-| Hold at TT, all modes | slack >= 0 | +19.4 ps | +19.4 ps | +11.6 ps | +11.6 ps | +18.4 ps | +12.6 ps | own script |
-| Hold buffers and delay cells | < 8% of cell area | 3.98% | 3.98% | 4.04% | 4.04% | 4.17% | 4.49% | own script, hand-off report |
-| SLVT cells | <= 28% | 1.40% | 1.40% | 3.37% | 3.37% | 5.30% | 6.24% | own script |
-| Die area, frozen at RTL freeze | <= 17,290 um2 | 17,289.0 um2 (166.320 x 103.950 um) | 17,289.0 um2 (166.320 x 103.950 um) | the same outline, frozen against release 1.0 | release 2.0's outline, frozen with its base layers | the same outline, frozen against release 1.0 | 13,883.1 um2 (149.040 x 93.150 um), the top level's outline, limit 13,884 um2 | sign-off goals, frozen |
-| Utilization, aspect | 53% (52 to 54%), 1.6:1 | 52.73%, 1.6000:1 | 52.75%, 1.6000:1 | 53.17%, 1.6000:1 | 53.17%, 1.6000:1 | 53.27%, 1.6000:1 | 66.58%, 1.6000:1, against its own target of 66.8% (65.8 to 67.8%), which the outline sets | own script |
-| Clock skew per domain (core, link, fabric) | <= 80 ps | 25.0, 15.4, 18.2 ps | 25.0, 15.3, 16.4 ps | 28.9, 7.1, 20.8 ps | 28.9, 7.1, 20.8 ps | 24.3, 28.7, 11.6 ps | 23.0, 5.9, 10.8 ps | own script |
-| Insertion delay per domain | <= 350 ps | 297.9, 283.2, 295.5 ps | 298.0, 283.2, 295.7 ps | 303.4, 298.7, 316.4 ps | 303.4, 298.7, 316.4 ps | 299.6, 282.9, 293.9 ps | 277.9, 274.8, 272.6 ps | own script |
-| Port registers against the mean arrival | <= 30 ps | 12.7 ps | 12.7 ps | 23.0 ps | 23.0 ps | 27.3 ps | 12.7 ps | sign-off clocks |
-| Static IR drop per rail | <= 2% | 0.74% (5.2 mV) at 2.5 mW a memory | 0.74% (5.2 mV) at 2.5 mW a memory | 0.82% (5.7 mV) at 2.75 mW a memory | 0.82% (5.7 mV) at 2.75 mW a memory | 0.82% (5.7 mV) at 2.75 mW a memory | 0.79% (5.5 mV) at 2.75 mW a memory | sign-off ir |
-| Power on the workload | <= 43.5 mW, from release 2.2 | 41.853 mW | 41.856 mW | 46.071 mW | 46.072 mW | 41.686 mW | 41.284 mW | sign-off record, goals |
-| Crossings, Gray pointer bits | <= one period; 700 ps at DDR5-8800 | within 1,000 ps | within 1,000 ps | within 909 ps, pointer bits 191 ps of 700 | within 909 ps, pointer bits within 700 | within 909 ps, pointer bits within 700 | within 909 ps, pointer bits within 700 | sign-off slack |
-| Thermal keep-out after routing | no cell or wire below M6 | 0 cells, 0 signal and 0 supply shapes | 0 cells, 0 signal and 0 supply shapes | 0 cells, 0 signal and 0 supply shapes | 0 cells, 0 signal and 0 supply shapes | 0 cells, 0 signal and 0 supply shapes | 0 cells, 0 signal and 0 supply shapes | own script |
-| DFI lines per core cycle, balanced load | >= 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | testbench |
-| Link flits per cycle, lesser direction | >= 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | testbench |
-| Read-modify-write turnaround | <= 7 cycles | 6 | 6 | 6 (5.454 ns) | 6 (5.454 ns) | 6 (5.454 ns) | 6 (5.454 ns) | testbench |
-| Scan chains | 16, <= 800 flops, one domain each | 16, at most 430, one domain each | 16, at most 430, one domain each | 16, at most 430, one domain each | 16, at most 430, one domain each | 16, at most 430, one domain each, 100 lockup latches | 16, at most 430, one domain each, 101 lockup latches | own script, scan shift simulation |
-| DRC, LVS | no error | 0 DRC markers beyond the stock ones, LVS clean | 0 DRC markers beyond the stock ones, LVS clean | 0 DRC markers beyond the stock ones, LVS clean | 0 DRC markers beyond the stock ones, LVS clean | 0 DRC markers beyond the stock ones, LVS clean | 0 DRC markers beyond the stock ones, LVS clean | sign-off drc, lvs |
-| Line and branch coverage | >= 90% each | 99.69% and 99.49% | 99.70% and 99.50% | 99.70% and 99.50% | 99.70% and 99.50% | 99.70% and 99.02% | 99.70% and 99.02% (release 2.2's bench) | sign-off coverage |
-| Mutants caught, official draw | >= 85% of 30 and 70% of 20 | 30 of 30 and 20 of 20, 29 of 30 by the design's own bench | 30 of 30 and 20 of 20, 29 of 30 by the design's own bench | 30 of 30 and 20 of 20, 29 of 30 by the design's own bench | 30 of 30 and 20 of 20, 29 of 30 by the design's own bench | 30 of 30 and 20 of 20, 29 of 30 by the design's own bench | 30 of 30 and 20 of 20, 29 of 30 by the design's own bench | sign-off mutants |
-| Cells | about 48,000 | 26,549 synthesized, 32,463 placed | 26,509 synthesized from the patched RTL, 32,482 placed | 26,631 synthesized, 33,158 placed, 160 of them spare cells | 26,624 synthesized from the patched RTL, 33,158 placed as in release 2.0, 143 spare cells left | 26,539 synthesized, 32,827 placed, 160 of them spare cells | 26,539 synthesized (release 2.2's netlist), 33,020 placed, 160 of them spare cells | synthesis, sign-off size |
+| Target | Limit | 1.0 (1 GHz) | 3.0 (2.2 in the compact outline) | 3.1 (3.0 with its area recovered) | Measured by |
+| --- | --- | --- | --- | --- | --- |
+| Setup, all modes, SS with 5% OCV | slack >= 0 | +54.4 ps (func) | +31.0 ps (func) | +23.7 ps (func) | sign-off slack |
+| Hold, all modes, SS, TT and FF | slack >= 0 | +8.6 ps (FF) | +7.5 ps (FF) | +3.4 ps (FF) | sign-off slack |
+| Hold at TT, all modes | slack >= 0 | +19.4 ps | +12.6 ps | +4.3 ps | own script |
+| Hold buffers and delay cells | < 8% of cell area | 3.98% | 4.49% | 3.08% | own script, hand-off report |
+| SLVT cells | <= 28% | 1.40% | 6.24% | 1.45% | own script |
+| Die area, frozen at RTL freeze | <= 17,290 um2 | 17,289.0 um2 (166.320 x 103.950 um) | 13,883.1 um2 (149.040 x 93.150 um), the top level's outline, limit 13,884 um2 | release 3.0's outline, pins and ports, frozen against release 3.0 | sign-off goals, frozen |
+| Utilization, aspect | 53% (52 to 54%), 1.6:1 | 52.73%, 1.6000:1 | 66.58%, 1.6000:1, against its own target of 66.8% (65.8 to 67.8%), which the outline sets | 65.38%, 1.6000:1, against its own window of 63.5 to 65.5%, whose top is the cell-area goal | own script |
+| Clock skew per domain (core, link, fabric) | <= 80 ps | 25.0, 15.4, 18.2 ps | 23.0, 5.9, 10.8 ps | 23.5, 5.6, 10.4 ps | own script |
+| Insertion delay per domain | <= 350 ps | 297.9, 283.2, 295.5 ps | 277.9, 274.8, 272.6 ps | 275.4, 274.3, 271.3 ps, within 10 ps of release 3.0's | own script |
+| Port registers against the mean arrival | <= 30 ps | 12.7 ps | 12.7 ps | 15.7 ps | sign-off clocks |
+| Static IR drop per rail | <= 2% | 0.74% (5.2 mV) at 2.5 mW a memory | 0.79% (5.5 mV) at 2.75 mW a memory | 0.79% (5.5 mV) at 2.75 mW a memory | sign-off ir |
+| Power on the workload | <= 43.5 mW, from release 2.2 | 41.853 mW | 41.284 mW | 40.663 mW, at most release 3.0's 41.284 mW | sign-off record, goals |
+| Standard-cell area | <= 4,716 um2 for 3.1 | 4,787.2 um2 | 4,862.3 um2 | 4,705.4 um2 | sign-off goals |
+| Crossings, Gray pointer bits | <= one period; 700 ps at DDR5-8800 | within 1,000 ps | within 909 ps, pointer bits within 700 | within 909 ps, pointer bits within 700 | sign-off slack |
+| Thermal keep-out after routing | no cell or wire below M6 | 0 cells, 0 signal and 0 supply shapes | 0 cells, 0 signal and 0 supply shapes | 0 cells, 0 signal and 0 supply shapes | own script |
+| DFI lines per core cycle, balanced load | >= 1.0 | 1.0 | 1.0 | 1.0 | testbench |
+| Link flits per cycle, lesser direction | >= 1.0 | 1.0 | 1.0 | 1.0 | testbench |
+| Read-modify-write turnaround | <= 7 cycles | 6 | 6 (5.454 ns) | 6 (5.454 ns) | testbench |
+| Scan chains | 16, <= 800 flops, one domain each | 16, at most 430, one domain each | 16, at most 430, one domain each, 101 lockup latches | 16, at most 430, one domain each, 101 lockup latches, release 3.0's order | own script, scan shift simulation |
+| DRC, LVS | no error | 0 DRC markers beyond the stock ones, LVS clean | 0 DRC markers beyond the stock ones, LVS clean | 0 DRC markers beyond the stock ones, LVS clean | sign-off drc, lvs |
+| Line and branch coverage | >= 90% each | 99.69% and 99.49% | 99.70% and 99.02% (release 2.2's bench) | 99.70% and 99.02% (release 2.2's bench) | sign-off coverage |
+| Mutants caught, official draw | >= 85% of 30 and 70% of 20 | 30 of 30 and 20 of 20, 29 of 30 by the design's own bench | 30 of 30 and 20 of 20, 29 of 30 by the design's own bench | 30 of 30 and 20 of 20, 29 of 30 by the design's own bench | sign-off mutants |
+| Cells | about 48,000 | 26,549 synthesized, 32,463 placed | 26,539 synthesized (release 2.2's netlist), 33,020 placed, 160 of them spare cells | 26,539 synthesized (release 2.2's netlist), 31,069 placed, 160 of them spare cells | synthesis, sign-off size |
 
 ## Releases
 
@@ -70,43 +74,41 @@ typical single-port abstract, so every figure that involves the memories is an e
 
 A release is named by its commit. Each release run took a clean clone through `make signoff`
 and `signoff run --release`, and both gave SIGNOFF PASS. The [release notes](doc/releases.rst)
-give how each release is built, what was checked and the pictures of releases 1.1, 2.1 and
-2.2.
+give how each release is built, what was checked, the whole table of targets and results and
+the pictures of releases 1.1 to 3.0.
 
 ## What is closed and what is open
 
 Closed:
 
-* Release 3.0 passes its whole sign-off in [run r25](runs/r25_release_3_0_layout.rst) on commit
-  1d816a9, in the outline of 149.04 x 93.15 um at 66.58% utilization, with 41.284 mW on the
-  workload, setup +31.0 ps and the port registers 12.7 ps from their mean arrival. No ECO
-  stage was needed. [Run r24](runs/r24_compact_floorplan_study.rst) chose its memory
-  arrangement from three, and design review rows 49 to 55 are its review. [Run
-  r26](runs/r26_release_3_0.rst) rebuilt commit 2355924 from a clean clone with SIGNOFF PASS
-  for all six configurations and the six routed DEFs byte for byte, and the release bars
-  passed on release 3.0.
-* Releases 1.0 to 2.2 pass their whole sign-offs in runs r06, r08, r14, r17 and
-  [r21](runs/r21_release_2_2_layout.rst), and each release commit was rebuilt from a clean
-  clone into the same routed layout with SIGNOFF PASS and the release bars passed (runs r07,
-  r09, r15, r19 and r23). The present tree rebuilds all five routed DEFs byte for byte.
-* The project's own checks pass on every released routed database and on release 3.0's, and
+* Release 3.1 passes its whole sign-off in [run r28](runs/r28_release_3_1_layout.rst) on commit
+  cc0e0ad, with 4,705.4 um2 of standard cells against the goal of 4,716 um2, 40.663 mW on the
+  workload, release 3.0's ports, pins, outline and trees, and insertion delays within 2.5 ps of
+  release 3.0's. [Run r27](runs/r27_area_census.rst) counted release 3.0's cells and hold
+  needs, and design review rows 56 to 63 are the review of its plan.
+* Releases 1.0 to 3.0 pass their whole sign-offs (runs r06, r08, r14, r17, r21 and r25), and
+  each release commit was rebuilt from a clean clone into the same routed layout with SIGNOFF
+  PASS and the release bars passed (runs r07, r09, r15, r19, r23 and r26).
+* The project's own checks pass on every released routed database and on release 3.1's, and
   nothing is pending.
 
 Open or not tested:
 
-* Release 3.0's floorplan study ran before its review came in. The review's fixes went into
-  the specification, and row 55's (queue gates moved off the memories before the tree step)
-  was not taken, since the port registers stand 12.7 ps from their mean.
+* Release 3.1 keeps 15.7 ps between its port registers and their mean arrival (release 3.0:
+  12.7 ps) and +3.4 ps of hold at FF (7.5 ps). The recovery stage times the flow's merged
+  constraints, 5 to 8 ps more pessimistic than the modes on the port paths, so about 11 um2 of
+  hold cells that no mode needs stay, and it never takes a cell between a port and its buffer
+  (design review rows 61 and 62). The growth of the repair buffers (+19.2 um2) was not traced.
 * In releases 2.2 and 3.0 the worst link input path carries hold cells both ahead of the port
-  buffer and behind the parity adders (design review row 22). It meets setup by 31.0 ps in
-  release 3.0, so no step moves the delay ahead of the fan-out.
+  buffer and behind the parity adders (design review row 22). Release 3.1's HB4 link port
+  buffers leave 7 hold cells on the link data.
 * With the release bars, the official mutant draw keeps one survivor (29 of 30) in every
   release, which an extra bench catches outside the release bars. The six extra draws were not
-  run on releases 2.0 and 3.0, whose RTL and benches are those of releases 1.1 and 2.2.
+  run on releases 2.0, 3.0 and 3.1, whose RTL and benches are those of releases 1.1 and 2.2.
 * The memory views are estimates, and the memories are black boxes in DRC and LVS. The decaps'
   capacitance is estimated from their devices alone, and their leakage is left out of power.
-* The sign-off's RTL check rests about 0.5% of its compare points (107 of 21,557 in release
-  3.0) on random cycles. The project's own equivalence check proves them.
+* The sign-off's RTL check rests about 0.5% of its compare points (105 of 21,557 in release
+  3.1) on random cycles. The project's own equivalence check proves them.
 
 The [release notes](doc/releases.rst), section Open items and what was not tested, give the
 whole list with its reasons. The [table of runs](runs/runs.rst) lists every run that decided
@@ -124,16 +126,16 @@ and of releases 2.1 and 2.2 on theirs, the benches outside the sign-off (`make b
 release 2.2's lockstep against release 2.1 and its gate bench with their fault tests, the
 flow through placement with its own checks and the floorplan check, the early sign-off of the
 placed layout, and equivalence checking of the placed netlist against the RTL, for release
-1.0, for the grade and for releases 2.2 and 3.0. For release 3.0 it also runs the lock and design
-checks and the test of its floorplan check against release 2.2's placement; its bench is release
-2.2's, which runs once.
+1.0, for the grade and for releases 2.2, 3.0 and 3.1. For releases 3.0 and 3.1 it also runs the
+lock and design checks and the test of each floorplan check against release 2.2's placement;
+their bench is release 2.2's, which runs once.
 
     make signoff
 
 rebuilds every stage from a clean checkout to GDS, and runs the project's own checks and the
-whole sign-off of releases 1.0, 1.1, 2.0, 2.1, 2.2 and 3.0 in turn. It ends with the five
-hand-offs (`make handoff`, `make grade_handoff`, `make grade_eco_handoff`, `make lp_handoff` and
-`make compact_handoff`). `make test` runs the tests
+whole sign-off of releases 1.0, 1.1, 2.0, 2.1, 2.2, 3.0 and 3.1 in turn. It ends with the six
+hand-offs (`make handoff`, `make grade_handoff`, `make grade_eco_handoff`, `make lp_handoff`,
+`make compact_handoff` and `make area_handoff`). `make test` runs the tests
 of the project's own checks and scripts. The [repository notes](doc/repository.rst) list the
 other targets, the testbenches and the folders, and the
 [integration notes](doc/integration.rst) describe the hand-off views for the top level.
