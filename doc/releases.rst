@@ -50,9 +50,15 @@ with its standard-cell area recovered, as a drop-in replacement.
        and ``signoff run --release`` on release 3.0's configuration, SIGNOFF PASS
      - release 2.2 in the top level's outline of 149.04 by 93.15 um, with its ports in the
        same order and a new memory arrangement, 41.284 mW on the workload
+   * - 3.1
+     - 0e73821
+     - run r29: a clean clone, ``make signoff`` (SIGNOFF PASS for all seven configurations)
+       and ``signoff run --release`` on release 3.1's configuration, SIGNOFF PASS
+     - release 3.0 with 4,705.4 um2 of standard cells and 40.663 mW, with release 3.0's ports,
+       pins, outline and clock trees
 
 The present tree must still rebuild every released layout to its routed DEF byte for byte.
-Run r26 rebuilt all six:
+Run r29 rebuilt all seven:
 
 ======= ================================ ==============
 Release md5 of the routed DEF            Release run
@@ -63,6 +69,7 @@ Release md5 of the routed DEF            Release run
 2.1     71c7dda10c686cd7905fb79324beb822 run r19
 2.2     876d06f7e33ae5cfc8a048d2d039ff03 run r23
 3.0     200be1a6cccd5761829f514dc56f5207 run r26
+3.1     462c52d09787a6f70ba5249e861641fa run r29
 ======= ================================ ==============
 
 Sources of the figures
@@ -326,7 +333,10 @@ takes it in release 3.0's place.
 
 Release 3.1 passes its whole sign-off, SIGNOFF PASS for ``chipkill_slice_8800_compact_area`` in
 run r28, and the project's own checks pass on its routed database. Its frozen comparison keeps
-release 3.0's ports, pins and outline.
+release 3.0's ports, pins and outline. Run r29 made the release from a clean clone of commit
+0e73821. There ``make signoff`` gave SIGNOFF PASS for all seven configurations and rebuilt the
+seven routed DEFs byte for byte (releases 1.0 to 3.0 as released, release 3.1 as in r28), and
+the release bars gave SIGNOFF PASS on release 3.1.
 
 Targets and results of releases 1.0 to 3.0
 ------------------------------------------

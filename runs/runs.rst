@@ -289,3 +289,13 @@ come from the flow's own reports, sign-off figures from the sign-off report.
      - 0
      - 0
      - 4,705.4
+   * - r29 release 3.1 (area recovery)
+     - 0e73821
+     - clean clone beside the locked files, the seven sign-offs in ``make signoff``, SIGNOFF
+       PASS each; release 3.1's with the release bars, SIGNOFF PASS; the six hand-offs
+     - +23.7 (release 3.1, func SS)
+     - 0
+     - +3.4 (FF)
+     - 0
+     - 0
+     - 4,705.4

@@ -31,6 +31,8 @@ Each column holds the figures of one release's sign-off run and of the project's
 on the same routed database: run r06 on commit 0138c68 for release 1.0, r25 on 1d816a9 for
 3.0 and r28 on cc0e0ad for 3.1. Coverage and mutants of release 1.0 come from run r11 on
 commit 7f5f97d, and those of releases 3.0 and 3.1 from release 2.2's bench and RTL. The
+release commits rebuilt from clean clones into the same routed layouts, with the same figures
+(runs r07, r26 and r29). The
 [release notes](doc/releases.rst) hold the whole table with releases 1.1 to 2.2. The memory
 views are estimates scaled from the kit's typical single-port abstract, so every figure that
 involves the memories is an estimate.
@@ -71,6 +73,7 @@ involves the memories is an estimate.
 | 2.1 | d22a787 | [r19](runs/r19_release_2_1.rst) | ERROR for a CONTROL write while BUSY and ID 0x434B_0002, as a metal-only ECO on release 2.0's routed layout with seven of its spare cells |
 | 2.2 | b04d8d9 | [r23](runs/r23_release_2_2.rst) | power recovery on the DDR5-8800 grade by more clock gating, 41.686 mW on the workload, laid out afresh with release 2.1's function, outline and pins |
 | 3.0 | 2355924 | [r26](runs/r26_release_3_0.rst) | release 2.2 in the top level's outline of 149.04 x 93.15 um, its ports in the same order, a new memory arrangement, 66.58% utilization, 41.284 mW |
+| 3.1 | 0e73821 | [r29](runs/r29_release_3_1.rst) | release 3.0 with 4,705.4 um2 of standard cells (3.2% less) and 40.663 mW, a drop-in replacement with the same ports, pins, outline and clock trees |
 
 A release is named by its commit. Each release run took a clean clone through `make signoff`
 and `signoff run --release`, and both gave SIGNOFF PASS. The [release notes](doc/releases.rst)
@@ -85,7 +88,10 @@ Closed:
   cc0e0ad, with 4,705.4 um2 of standard cells against the goal of 4,716 um2, 40.663 mW on the
   workload, release 3.0's ports, pins, outline and trees, and insertion delays within 2.5 ps of
   release 3.0's. [Run r27](runs/r27_area_census.rst) counted release 3.0's cells and hold
-  needs, and design review rows 56 to 63 are the review of its plan.
+  needs, and design review rows 56 to 63 are the review of its plan. [Run
+  r29](runs/r29_release_3_1.rst) rebuilt commit 0e73821 from a clean clone with SIGNOFF PASS for
+  all seven configurations and the six released DEFs byte for byte, and the release bars passed
+  on release 3.1.
 * Releases 1.0 to 3.0 pass their whole sign-offs (runs r06, r08, r14, r17, r21 and r25), and
   each release commit was rebuilt from a clean clone into the same routed layout with SIGNOFF
   PASS and the release bars passed (runs r07, r09, r15, r19, r23 and r26).
