@@ -606,7 +606,8 @@ Release 1.0 answered every transfer OKAY and read unmapped words as zero.
 ========== =============== ====== ==============================================================
 Offset     Name            Access Function
 ========== =============== ====== ==============================================================
-0x000      ID              RO     0x434B_0001 in releases 1.0 to 2.0, 0x434B_0002 from release 2.1
+0x000      ID              RO     0x434B_0001 in releases 1.0 to 2.0, 0x434B_0002 from release 2.1,
+                                  0x434B_0003 in release 4.0
 0x004      CONTROL         WO     bit 0 SNAPSHOT, bit 1 CLEAR. Ignored while STATUS.BUSY is set,
                                   and from release 2.1 refused with the ERROR response
 0x008      STATUS          RO     bit 0 BUSY (a command is in progress), bit 1 LANES8 (LANES = 8)
@@ -887,3 +888,35 @@ a port access in the first cycle after its reset ends     not accepted: every re
                                                           from the first cycle after ``rst_fab_n`` is released
                                                           through the synchronizer
 ========================================================= ==========================================================
+
+Deep-queue derivative (release 4.0)
+-----------------------------------
+
+Release 4.0 is release 2.2's interface with both queues doubled to 128 lines. Everything in
+this document holds for it with the changes below; the specification's section Release 4.0
+gives the reasons.
+
+================ ===== ====== ==================================================================
+Port             Dir   Width  Change
+================ ===== ====== ==================================================================
+sch_line         in    7      the queue line, 0 to 127
+sch_wq_fill      out   8      write-queue fill pointer as the core side sees it (line and wrap)
+sch_rq_drain     out   8      read-queue drain pointer as the core side sees it (line and wrap)
+================ ===== ====== ==================================================================
+
+* Queue memory ``ram_1w1r_256x64``: 256 words of 64 bits, with ``wr_addr`` and ``rd_addr``
+  8 bits wide. Every other pin and rule is that of ``ram_1w1r_128x64``.
+* Write queue and ingress: 128 lines of 2 rows, line L in rows 2L and 2L+1, filled in order 0
+  to 127 and round again. A first flit has room while the link side counts fewer than 128
+  lines in the queue.
+* Credits: after the ingress opens it returns 128 credits, one pulse of ``lnk_in_credit`` each
+  cycle, and then one for each line that the core side releases.
+* Read queue: 128 lines of two rows and a poison bit for each of the 256 rows. A read-queue
+  line is free when it lies at or after the fill pointer and before the drain pointer, as the
+  core side sees it, plus 128, and has not been claimed.
+* Lost lines: a reset of either domain loses up to 128 lines of each queue, so
+  ``LOST_LINES`` can rise by up to 256 in one step, and by exactly 256 when both queues are
+  full. It stays a 16-bit saturating counter.
+* ID reads 0x434B_0003.
+* The slot timing table, the resources, the line outcomes, the flush handshake and every
+  reset rule are release 2.2's.

@@ -9,6 +9,9 @@ metal-only ECO on release 2.0's routed layout, with its spare cells (see Release
 Release 2.2 recovers power on the grade with more clock gating, with release 2.1's function,
 outline and pins (see Release 2.2). Release 3.0 is release 2.2 in the top level's smaller
 outline of 149.04 by 93.15 um, with a new memory arrangement (see Release 3.0).
+Release 3.1 recovers release 3.0's standard-cell area in the same outline and pins (see
+Release 3.1). Release 4.0, in progress, is a derivative of release 2.2 with both queues doubled
+to 128 lines on 256x64 memories, in an outline of its own (see Release 4.0).
 The channel has two subchannels of ten x4 devices each.
 The slice takes 64-byte write lines from the link, keeps them in a write queue, corrects every
 DRAM read with a Reed-Solomon code that survives the loss of a whole device, merges partial
@@ -1105,6 +1108,169 @@ bottom leaves room below the 64.3% that the cells that stay fill before any hold
 includes the locked limits and release 3.0's design JSON, extra benches, faults and workload,
 and its frozen comparison keeps the ports, the pins and the outline against release 3.0's
 routed DEF.
+
+Release 4.0: deep-queue derivative
+----------------------------------
+
+Release 4.0 is a derivative for an expander that sits behind a switch, whose link layer's
+credit loop outside the block is 160 link cycles. It is release 2.2's function at the DDR5-8800
+grade (0.909 ns core and link clocks, ``LANES`` = 8, the six-cycle turnaround and release 2.2's
+clock gating) with both queues doubled from 64 to 128 lines on nine two-clock 256x64 memories,
+in an outline of its own. Its ID reads 0x434B_0003. Its sources are release 2.2's patched copy
+with RTL, model and testbench patches of their own, applied by make to a copy as release 2.2's
+are; the released sources and benches stay as they are. Its configuration is
+``chipkill_slice_8800_deep``, whose locked limits are release 2.2's with a goal on the credit
+loop (``bench_credit_loop_flits_per_cycle`` at least 1.0) and no outline goal until RTL freeze.
+
+This section is the starting point of part one, which runs to RTL freeze. Figures that rest on
+the generated memory views are estimates, as for the 128x64 memory.
+
+Why the queues grow
+~~~~~~~~~~~~~~~~~~~
+
+A credit is one write-queue line. With the link at one flit a cycle a line takes two cycles, so
+the write queue must cover the whole credit loop in lines, plus the lines that the scheduler
+leaves unnamed to reorder them. The loop of one credit at full rate is
+
+``T = 160 + 2 + L`` link cycles,
+
+where 160 is the loop outside the block, 2 the line's two flits, and L the block's own part:
+from the edge that takes a line's second flit to the credit pulse that its release returns,
+with the scheduler naming the line as soon as ``sch_wq_fill`` shows it. L is counted from the
+interface document's timing:
+
+=========================================================== ======== ==========================
+Step                                                        Cycles   Source
+=========================================================== ======== ==========================
+second flit into the write queue, fill pointer and its Gray  2        link ingress
+code registered
+fill pointer's Gray code through the core side's             2 to 3   asynchronous clocks
+synchronizer
+``sch_wq_fill`` registered, slot offered and taken           2 to 3   scheduler port
+rows read at e+2 and e+3, line done                          4        slot timing table
+head steps over the done line, its Gray code registered      2        write queue
+head's Gray code through the link side's synchronizer        2 to 3   asynchronous clocks
+credit pulse                                                 1        credits
+=========================================================== ======== ==========================
+
+That gives L of 15 to 18 cycles, and about 20 with a scheduler that registers its slot a cycle
+after it sees the pointer. With L = 20, T = 182 cycles, and at one flit a cycle T/2 = 91 lines
+are in flight at any time. The full-rate reorder window, the lines that the scheduler can leave
+unnamed while the ingress keeps one flit a cycle, is
+
+``W = 128 - ceil(T / 2) = 37 lines``
+
+(39 at L = 15). The credit-loop run of the testbench holds 32 lines unnamed, inside that window,
+and must keep one flit a cycle. With 64 credits the same loop can carry at most 128 flits in
+182 cycles (about 0.70 flits a cycle) before any line is held for reordering, and less with a
+reorder window. The run gives release 2.2's figure for the record. The testbench measures L
+in the same run and prints it, and the RTL freeze below restates W from that measurement.
+
+Queues and memories
+~~~~~~~~~~~~~~~~~~~
+
+* ``ram_1w1r_256x64``: 256 words of 64 bits, one write port and one read port, each with its
+  own clock, 8-bit addresses, and otherwise the pins, pin order and behaviour of
+  ``ram_1w1r_128x64``. The write queue has five, the read queue four.
+* Lines 0 to 127, line L in rows 2L and 2L+1. Every pointer is 8 bits (the line and a wrap
+  bit), and crosses as an 8-bit Gray code under the same rule: it steps at most one line per
+  source cycle, so its Gray code changes one bit a cycle, and each Gray bit meets the 0.909 ns
+  crossing bound.
+* The claim maps of both queues are 128 bits. The read queue keeps 256 poison bits, one a row.
+* A first flit has room while the link side counts fewer than 128 lines in the write queue.
+  After the ingress opens it returns 128 credits, one a cycle.
+* A write-queue line is held as before. A read-queue line is free when it lies at or after the
+  fill pointer and before the drain pointer, as the core side sees it, plus 128, and has not
+  been claimed.
+* ``sch_line`` is 7 bits, and ``sch_wq_fill`` and ``sch_rq_drain`` are 8 bits. Every other
+  port, its prefix, edge and budget is release 2.2's.
+
+Resets and lost lines
+~~~~~~~~~~~~~~~~~~~~~
+
+A reset of either domain empties both queues, as before, and so loses up to 256 lines (128 a
+queue). Every count of lost lines and every adder of them is 9 bits:
+
+* the link side's count (``link_lost_lines``), which adds the write lines held at the close
+  and the egress's lost read lines (8 bits, up to 128);
+* the core side's count (``lost_lines``), which adds its write-queue and read-queue terms
+  (each up to 128) and the link side's count.
+
+``LOST_LINES`` stays a 16-bit saturating counter, and takes up to 256 in one step. The flush
+handshake, the order of the close and the scheduler port's wait after a core reset are
+release 2.2's.
+
+Clock gating
+~~~~~~~~~~~~
+
+Release 2.2's gates stay. The new flip-flops are gated in groups with their banks, as release
+2.2 gates its poison bits:
+
+* Poison bits: eight gates ``g_poison[g].u_poison_gate`` of 32 rows, each open for a write to
+  rows 32g to 32g+31 and while the core reset is in effect.
+* Claim maps: each map in groups of 32 lines, each group's gate open at an edge that sets or
+  clears a claim in its lines, and while the core reset is in effect or the map is cleared.
+* Every new gate is the clock-gate wrapper, with ``scan_en`` as its test enable. No new gate's
+  enable comes from another domain.
+
+The read queue's poison registers are read on ``clk_lnk`` only after the fill pointer that
+covers their row has crossed, as before. In the layout their group gates hang on the link
+register tree, not on the memories' early branch, because they set the port registers' offset
+in release 2.2 (27.3 ps against 30 ps in the test modes).
+
+Floorplan
+~~~~~~~~~
+
+The data flow is release 1.0's, and so is the arrangement. The link band lies along the north
+edge. The nine memories stand in one row under it, the write queue west under ``lnk_in_`` and
+the read queue east under ``lnk_out_``, mirrored as in release 1.0. The decoder, lanes, merge and
+encoder lie between the row and the DFI pins on the south edge. The control logic and the
+``sch_``, ``ahb_``, test and clock pins lie on the west edge. Each memory is about 17.06 by
+46.44 um (792 um2, 7,130 um2 for nine), so the derivative is the first layout whose memories
+take more area than its standard cells. The row takes 153.6 um of a core about 193 um wide, so
+the channel between the groups and the place of the row are decided at global route (runs r31
+and r32). The thermal keep-out is 12 by 12 um, centred, its centre a third of the die height
+from the south edge, with no cell and no wire below M6. The memories' bottom edge sits about
+15 um above the keep-out.
+
+Outline
+~~~~~~~
+
+The first outline follows the project's formula (Outline, above) at 53% and 1.6:1 on the row
+and site grid, with release 1.0's core margins, from the first synthesis (run r30). The
+outline is set at RTL freeze from the routed area of the first full pass, so that the routed
+design lands at 52 to 54% by the project's own check. Its goal then joins the locked limits.
+
+Targets
+~~~~~~~
+
+The locked limits are release 2.2's clocks, uncertainty, port delays and modes, the 0.909 ns
+crossing bound, IR drop of at most 2% with 2.75 mW in each memory, M7 as the top routing layer,
+the throughput and turnaround goals and ``power_mw`` at most 43.5 mW on the workload, with the
+credit-loop goal above. Every other target stands and is measured by the project's own
+scripts: TT hold, hold cells under 8% of cell area, SLVT at most 28% of cells, skew at most 80
+ps and insertion delay at most 350 ps per domain, port registers within 30 ps of their clock's
+mean arrival, the keep-out, 16 chains of at most 800 flip-flops each inside one domain, the
+700 ps bound on the Gray pointer bits, and 53% utilization (52 to 54% routed) in a 1.6:1
+rectangle. The die is about 19% wider than release 2.2's, so the clock trunks on M6 and M7 are
+planned for its width from the first clock tree.
+
+Verification of release 4.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The testbench repeats every run of release 2.2 at 128 lines, built with the derivative's
+  queue depth.
+* ``backpressure`` fills both queues to 128 lines under back-pressure.
+* ``reset_core`` and ``reset_link`` reset each domain alone in mid-traffic while more than 64
+  lines are queued, with an access in the first cycle after the reset ends.
+* A full-queue reset fills both queues (128 + 128 lines) and resets each domain alone, and
+  expects ``LOST_LINES`` to rise by exactly 256.
+* Each opening of the ingress returns exactly 128 credits.
+* ``credit_loop`` holds each credit for 160 link cycles outside the block, keeps 32 write lines
+  unnamed and names a random one of them, and prints ``FIGURE credit_loop_flits_per_cycle``,
+  the ingress flits per link cycle in steady state, which must be at least 1.0. It also prints
+  the measured L. The same run on release 2.2 gives its figure for the record.
+* Coverage and the official mutant draw run in the derivative's sign-off.
 
 Test
 ----
