@@ -30,18 +30,24 @@ ifneq ($(LEVEL),)
 export LEVEL
 endif
 
+# The queue memory of a derivative, ram_1w1r_128x64 when unset
+ifneq ($(MACRO),)
+export MACRO
+endif
+MACRO_NAME := $(or $(MACRO),ram_1w1r_128x64)
+
 include tools/tools.mk
 
 SYNTH_DIR := $(BUILD)/synth
 PNR_DIR := $(BUILD)/pnr
 STAMPS := $(BUILD)/stamps
 NETLIST := $(SYNTH_DIR)/chipkill_slice.v
-MACRO_VIEWS := $(MACRO_DIR)/ram_1w1r_128x64.lef $(MACRO_DIR)/ram_1w1r_128x64_ss.lib
-CORNER_VIEWS := $(MACRO_DIR)/ram_1w1r_128x64.lef \
-  $(foreach corner,ss tt ff,$(MACRO_DIR)/ram_1w1r_128x64_$(corner).lib)
+MACRO_VIEWS := $(MACRO_DIR)/$(MACRO_NAME).lef $(MACRO_DIR)/$(MACRO_NAME)_ss.lib
+CORNER_VIEWS := $(MACRO_DIR)/$(MACRO_NAME).lef \
+  $(foreach corner,ss tt ff,$(MACRO_DIR)/$(MACRO_NAME)_$(corner).lib)
 SDC_INCLUDES := $(wildcard constraints/*.tcl)
 SDC_MODES := constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
-COMMON := flow/settings.tcl flow/settings_8800.tcl flow/checks.tcl tools/tools.mk THREADS=$(THREADS) $(if $(SPEED_GRADE),SPEED_GRADE=$(SPEED_GRADE)) $(if $(LOW_POWER),flow/gates_at_banks.tcl LOW_POWER=$(LOW_POWER)) $(if $(OUTLINE),flow/settings_$(OUTLINE).tcl OUTLINE=$(OUTLINE)) $(if $(LEVEL),flow/settings_$(LEVEL).tcl LEVEL=$(LEVEL))
+COMMON := flow/settings.tcl flow/settings_8800.tcl flow/checks.tcl tools/tools.mk THREADS=$(THREADS) $(if $(SPEED_GRADE),SPEED_GRADE=$(SPEED_GRADE)) $(if $(LOW_POWER),flow/gates_at_banks.tcl LOW_POWER=$(LOW_POWER)) $(if $(OUTLINE),flow/settings_$(OUTLINE).tcl OUTLINE=$(OUTLINE)) $(if $(LEVEL),flow/settings_$(LEVEL).tcl LEVEL=$(LEVEL)) $(if $(MACRO),MACRO=$(MACRO))
 AFTER_TREE := $(SDC_FLOW) $(SDC_INCLUDES) $(CORNER_VIEWS) flow/reports.tcl $(COMMON)
 MODES := func shift capture
 CORNERS := SS TT FF
@@ -63,7 +69,7 @@ views_rebuilt:
 synth: $(NETLIST)
 
 $(STAMPS)/synth.sha: FORCE
-	@scripts/stamp.sh $@ $(RTL_FILES) $(SDC_FUNC) $(SDC_INCLUDES) $(MACRO_DIR)/ram_1w1r_128x64_ss.lib \
+	@scripts/stamp.sh $@ $(RTL_FILES) $(SDC_FUNC) $(SDC_INCLUDES) $(MACRO_DIR)/$(MACRO_NAME)_ss.lib \
 	  tools/synth.tcl $(COMMON)
 
 $(NETLIST): $(STAMPS)/synth.sha
@@ -205,7 +211,7 @@ $(PNR_DIR)/%_modes.txt: $(STAMPS)/%_modes.sha
 gds: $(PNR_DIR)/6_final.gds
 
 $(STAMPS)/gds.sha: $(PNR_DIR)/6_final.def FORCE
-	@scripts/stamp.sh $@ $(PNR_DIR)/6_final.def $(MACRO_DIR)/ram_1w1r_128x64.lef flow/stream_gds.py \
+	@scripts/stamp.sh $@ $(PNR_DIR)/6_final.def $(MACRO_DIR)/$(MACRO_NAME).lef flow/stream_gds.py \
 	  PLATFORM_DIR=$(PLATFORM_DIR)
 
 CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -213,9 +219,9 @@ CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220
 # Streams the DEF $(1) into the GDS $(2), with the kit's cells and the memories left empty.
 stream_gds = $(KLAYOUT) -zz -rd def_file=$(1) -rd gds_file=$(2) \
 	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  -rd lef_files="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_DIR)/ram_1w1r_128x64.lef" \
+	  -rd lef_files="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_DIR)/$(MACRO_NAME).lef" \
 	  -rd cell_files="$(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
-	  -rd allow_empty=ram_1w1r_128x64 -r flow/stream_gds.py > $(2:.gds=_gds.log) 2>&1 \
+	  -rd allow_empty=$(MACRO_NAME) -r flow/stream_gds.py > $(2:.gds=_gds.log) 2>&1 \
 	  || { tail -5 $(2:.gds=_gds.log); exit 1; }; tail -1 $(2:.gds=_gds.log)
 
 $(PNR_DIR)/6_final.gds: $(STAMPS)/gds.sha
@@ -253,6 +259,7 @@ include release_2_1.mk
 include release_2_2.mk
 include release_3_0.mk
 include release_3_1.mk
+include release_4_0.mk
 include census.mk
 include lockstep.mk
 include power_gates.mk

@@ -36,7 +36,7 @@ $(CHECK_DIR)/scan_lengths.txt: $(dir $(DB))scan_chains.txt $(CHECK_NETLIST) scri
 	python3 scripts/scan_lengths.py $< $@ $(CHECK_NETLIST)
 
 scan_shift: $(CHECK_NETLIST) $(CHECK_DIR)/scan_lengths.txt $(CHECKS)/cells/cells.f
-	{ cat $(CHECKS)/cells/cells.f; echo $(MACRO_DIR)/ram_1w1r_128x64.sv; echo $(CHECK_NETLIST); \
+	{ cat $(CHECKS)/cells/cells.f; echo $(MACRO_DIR)/$(MACRO_NAME).sv; echo $(CHECK_NETLIST); \
 	  echo $(TB_DIR)/scan_shift_tb.sv; } > $(CHECK_DIR)/scan_shift.f
 	$(call sim_gates,$(CHECK_DIR)/scan_shift.f,scan_shift_tb,1) +lengths=$(CHECK_DIR)/scan_lengths.txt
 
@@ -45,7 +45,7 @@ scan_shift: $(CHECK_NETLIST) $(CHECK_DIR)/scan_lengths.txt $(CHECKS)/cells/cells
 XCHECK_SEEDS ?= 1 2 3
 ICG_MODEL = $(firstword $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_*.v))
 xcheck_files = test -n "$(ICG_MODEL)" || { echo "FAIL: no cell models in $(CELL_MODEL_DIR)"; exit 1; }; \
-  mkdir -p $(dir $(2)) && printf '%s\n' $(ICG_MODEL) $(1) $(MACRO_DIR)/ram_1w1r_128x64.sv $(TB_DIR)/xcheck_tb.sv > $(2)
+  mkdir -p $(dir $(2)) && printf '%s\n' $(ICG_MODEL) $(1) $(MACRO_DIR)/$(MACRO_NAME).sv $(TB_DIR)/xcheck_tb.sv > $(2)
 
 xcheck:
 	@$(call xcheck_files,$(RTL_FILES),$(CHECKS)/xcheck/xcheck.f)
@@ -119,7 +119,7 @@ test_checks: test_scan_shift test_xcheck test_equiv test_hold test_hold_cells te
 test_scan_shift: scan_shift
 	@mkdir -p $(TEST_DIR)
 	sed "0,/\.SE(net[0-9]*)/s//.SE(1'b0)/" $(CHECK_NETLIST) > $(TEST_DIR)/scan_enable_cut.v
-	{ cat $(CHECKS)/cells/cells.f; echo $(MACRO_DIR)/ram_1w1r_128x64.sv; \
+	{ cat $(CHECKS)/cells/cells.f; echo $(MACRO_DIR)/$(MACRO_NAME).sv; \
 	  echo $(TEST_DIR)/scan_enable_cut.v; echo $(TB_DIR)/scan_shift_tb.sv; } > $(TEST_DIR)/scan_shift.f
 	$(EXPECT_FAILURE) "a flop out of its chain" "scan shift failed on 1 of 16 chains" \
 	  $(call sim_gates,$(TEST_DIR)/scan_shift.f,scan_shift_tb,1) +lengths=$(CHECK_DIR)/scan_lengths.txt
@@ -194,7 +194,7 @@ BENCH_RUNS := workload devices poison writes reorder backpressure refused bad_sl
   reset_link registers test_mode
 BENCH_DIR := $(CHECKS)/bench
 bench_files = mkdir -p $(BENCH_DIR) && printf '%s\n' +incdir+tb $(ICG_MODEL) $(RTL_FILES) \
-  $(MACRO_DIR)/ram_1w1r_128x64.sv model/chipkill_model_pkg.sv tb/chipkill_tb_pkg.sv \
+  $(MACRO_DIR)/$(MACRO_NAME).sv model/chipkill_model_pkg.sv tb/chipkill_tb_pkg.sv \
   tb/chipkill_slice_tb.sv $(1) > $(2)
 
 .PHONY: bench_lanes4 bench_inject model_test bench_extra bench_gates test_bench_gates
@@ -250,7 +250,7 @@ PERIOD_PAIRS ?= 1.0/1.0 0.909/0.909 0.909/0.915 0.909/1.0 1.0/0.909
 PERIOD_DIR = $(CHECKS)/periods/$(CORE_NS)_$(LINK_NS)
 PERIOD_TB ?= tb
 period_files = printf '%s\n' +incdir+$(2) $(ICG_MODEL) $(addprefix $(1)/,$(RTL_FILES)) \
-  $(MACRO_DIR)/ram_1w1r_128x64.sv $(1)/model/chipkill_model_pkg.sv $(2)/chipkill_tb_pkg.sv \
+  $(MACRO_DIR)/$(MACRO_NAME).sv $(1)/model/chipkill_model_pkg.sv $(2)/chipkill_tb_pkg.sv \
   $(2)/chipkill_slice_tb.sv $(3) > $(4)
 bench_plusargs = python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(1)
 

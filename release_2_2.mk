@@ -100,7 +100,7 @@ lp_hold_fanout: lp grade
 # of the workload on the layout's RTL with every register dumped.
 BREAKDOWN_RUN = +test=workload +period_ns=0.909 +link_period_ns=0.909
 breakdown_files = mkdir -p $(2) && printf '%s\n' +incdir+$(1)/tb $(ICG_MODEL) $(addprefix $(1)/,$(RTL_FILES)) \
-  $(MACRO_DIR)/ram_1w1r_128x64.sv $(1)/model/chipkill_model_pkg.sv $(1)/tb/chipkill_tb_pkg.sv \
+  $(MACRO_DIR)/$(MACRO_NAME).sv $(1)/model/chipkill_model_pkg.sv $(1)/tb/chipkill_tb_pkg.sv \
   $(1)/tb/chipkill_slice_tb.sv > $(2)/workload.f
 # $(1) sources, $(2) output folder, $(3) sign-off folder, $(4) routed netlist
 breakdown = $(call breakdown_files,$(1),$(2)) && \

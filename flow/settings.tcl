@@ -27,7 +27,8 @@ foreach vt $vt_flavours {
     $lib_dir/asap7sc7p5t_AO_${vt}_${lib_corner}_nldm_211120.lib.gz \
     $lib_dir/asap7sc7p5t_OA_${vt}_${lib_corner}_nldm_211120.lib.gz
 }
-set macro_liberty_files [list $macro_dir/ram_1w1r_128x64_ss.lib]
+set macro_name [from_env MACRO ram_1w1r_128x64]     ;# the queue memory
+set macro_liberty_files [list $macro_dir/${macro_name}_ss.lib]
 
 # Cells and memories at each corner, for repair and the reports after the tree
 set corner_liberty {}
@@ -45,7 +46,7 @@ set cell_lefs {}
 foreach tag {R L SL} {
   lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
 }
-set macro_lefs [list $macro_dir/ram_1w1r_128x64.lef]
+set macro_lefs [list $macro_dir/$macro_name.lef]
 set rc_script $platform_dir/setRC.tcl
 
 # Flops without a scan twin, falling-edge flops, latches and the larger clock gates stay
@@ -58,7 +59,7 @@ set dont_use_cells {
 }
 
 # SYNTHESIS
-set macro_cells {ram_1w1r_128x64}
+set macro_cells [list $macro_name]
 set sdc_func [from_env SDC_FUNC constraints/func.sdc]
 set sdc_flow [from_env SDC_FLOW constraints/flow_repair.sdc]
 set sdc_dir /opt/signoff

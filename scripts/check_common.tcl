@@ -25,7 +25,7 @@ proc read_corner_liberty {corner} {
     }
     read_liberty $path
   }
-  set macro_lib $::macro_dir/ram_1w1r_128x64_[string tolower $corner].lib
+  set macro_lib $::macro_dir/${::macro_name}_[string tolower $corner].lib
   if {![file exists $macro_lib]} {
     check_fail "no $corner library $macro_lib"
   }
