@@ -1189,7 +1189,10 @@ Resets and lost lines
 ~~~~~~~~~~~~~~~~~~~~~
 
 A reset of either domain empties both queues, as before, and so loses up to 256 lines (128 a
-queue). Every count of lost lines and every adder of them is 9 bits:
+queue). A link reset with both queues full loses all 256 in the core side's count, which wraps
+release 2.2's 8-bit count to 0. A core reset with both queues full loses 255, since the egress
+completes the line whose first flit it has offered. Every count of lost lines and every adder of
+them is 9 bits:
 
 * the link side's count (``link_lost_lines``), which adds the write lines held at the close
   and the egress's lost read lines (8 bits, up to 128);
@@ -1263,8 +1266,10 @@ Verification of release 4.0
 * ``backpressure`` fills both queues to 128 lines under back-pressure.
 * ``reset_core`` and ``reset_link`` reset each domain alone in mid-traffic while more than 64
   lines are queued, with an access in the first cycle after the reset ends.
-* A full-queue reset fills both queues (128 + 128 lines) and resets each domain alone, and
-  expects ``LOST_LINES`` to rise by exactly 256.
+* ``reset_full`` fills both queues (128 + 128 lines) and resets each domain alone. After a link
+  reset ``LOST_LINES`` must rise by exactly 256. After a core reset it rises by 255, because
+  the egress has offered the first flit of its next line and completes that line, which then
+  counts as drained (Link reset alone and Core reset alone in the interface document).
 * Each opening of the ingress returns exactly 128 credits.
 * ``credit_loop`` holds each credit for 160 link cycles outside the block, keeps 32 write lines
   unnamed and names a random one of them, and prints ``FIGURE credit_loop_flits_per_cycle``,
