@@ -67,6 +67,50 @@ deep_equiv_placed: deep_place
 
 # PICTURE
 deep_picture: deep
-	QT_QPA_PLATFORM=offscreen DEF=$(DEEP_LAYOUT).def IMAGE=doc/layout_8800_deep.png \
+	QT_QPA_PLATFORM=offscreen MACRO=$(DEEP_MACRO) DEF=$(DEEP_LAYOUT).def IMAGE=doc/layout_8800_deep.png \
 	  DENSITY_IMAGE=$(DEEP_PNR)/6_final_density.png RESOLUTION=0.3 \
 	  $(OPENROAD) -gui -exit -no_init -no_splash flow/draw.tcl > $(DEEP_PNR)/doc_picture.log 2>&1
+
+# FLOORPLAN FIGURES
+# Worst setup slack at SS of each class of functional path, the wire length of the memory and
+# data port nets and the fullest tiles at global route, for release 2.2 and a trial of the
+# derivative in DEEP_TRIAL_BUILD with the settings of DEEP_TRIAL_OUTLINE
+DEEP_TRIAL_BUILD ?= $(DEEP_BUILD)
+DEEP_TRIAL_OUTLINE ?= deep
+
+.PHONY: deep_floorplan_figures
+deep_floorplan_figures: lp
+	@for build in $(LP_BUILD):OUTLINE=: $(DEEP_TRIAL_BUILD):OUTLINE=$(DEEP_TRIAL_OUTLINE):MACRO=$(DEEP_MACRO); do \
+	  folder=$${build%%:*}; settings=$$(echo $${build#*:} | tr ':' ' '); echo "$$folder"; \
+	  env STAGE=5_grt BUILD=$$folder SPEED_GRADE=$(GRADE) LOW_POWER=1 $$settings \
+	    $(call pnr_script,$(THREADS),scripts/path_classes.tcl) > $$folder/pnr/5_grt_classes.log 2>&1 \
+	    || { tail -3 $$folder/pnr/5_grt_classes.log; exit 1; }; \
+	  sed -n '/^class/,$$p' $$folder/pnr/5_grt_classes.log; \
+	  env DB=$$folder/pnr/5_grt.odb SPEED_GRADE=$(GRADE) $$settings \
+	    $(call pnr_script,$(THREADS),scripts/bus_lengths.tcl) > $$folder/pnr/5_grt_buses.log 2>&1 \
+	    || { tail -3 $$folder/pnr/5_grt_buses.log; exit 1; }; \
+	  sed -n '/^group/,$$p' $$folder/pnr/5_grt_buses.log; \
+	  env DB=$$folder/pnr/5_grt.odb SPEED_GRADE=$(GRADE) LOW_POWER=1 $$settings \
+	    $(call pnr_script,$(THREADS),scripts/grt_tiles.tcl) > $$folder/pnr/5_grt_tiles.log 2>&1 \
+	    || { tail -3 $$folder/pnr/5_grt_tiles.log; exit 1; }; \
+	  sed -n '/^tiles of/,$$p' $$folder/pnr/5_grt_tiles.log | head -12; done
+
+# CENSUS AGAINST RELEASE 2.2
+# The standard cells of release 2.2 and of the derivative by group at one stage, from netlists
+# written out of each stage's database (the routed netlists at 6_final)
+CENSUS_STAGE ?= 6_final
+DEEP_CENSUS := $(DEEP_BUILD)/census
+
+.PHONY: deep_census
+deep_census:
+	@mkdir -p $(DEEP_CENSUS)
+	@for build in 2.2:$(LP_BUILD):MACRO= 4.0:$(DEEP_BUILD):MACRO=$(DEEP_MACRO); do \
+	  label=$${build%%:*}; rest=$${build#*:}; folder=$${rest%%:*}; macro=$${rest#*:}; \
+	  netlist=$(DEEP_CENSUS)/$${label}_$(CENSUS_STAGE).v; \
+	  env DB=$$folder/pnr/$(CENSUS_STAGE).odb NETLIST=$$netlist $$macro \
+	    $(call pnr_script,$(THREADS),scripts/write_netlist.tcl) > $$netlist.log 2>&1 \
+	    || { tail -3 $$netlist.log; exit 1; }; done
+	python3 scripts/cell_census.py --netlist $(DEEP_CENSUS)/2.2_$(CENSUS_STAGE).v --label 2.2 \
+	  $(addprefix --lef ,$(CELL_LEFS)) --compare $(DEEP_CENSUS)/4.0_$(CENSUS_STAGE).v --compare-label 4.0 \
+	  > $(DEEP_CENSUS)/against_2_2_$(CENSUS_STAGE).txt
+	@sed -n '/^Cells by group/,/^Memories/p' $(DEEP_CENSUS)/against_2_2_$(CENSUS_STAGE).txt
