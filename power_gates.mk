@@ -7,11 +7,12 @@ POWER_GATE_RUNS ?= workload registers poison backpressure reset_core
 POWER_GATE_LANES4_RUNS ?= workload
 POWER_GATE_PERIODS := +period_ns=0.909 +link_period_ns=0.909
 POWER_GATE_DEFINES ?= -D CHIPKILL_POWER_GATE_UNITS
+POWER_GATE_TB ?= tb/chipkill_power_gate_tb.sv
 POWER_GATE_CASES = $(addprefix 8/,$(POWER_GATE_RUNS)) $(addprefix 4/,$(POWER_GATE_LANES4_RUNS))
 
 power_gate_files = mkdir -p $(2) && printf '%s\n' +incdir+$(1)/tb $(ICG_MODEL) $(addprefix $(1)/,$(RTL_FILES)) \
   $(MACRO_DIR)/$(MACRO_NAME).sv $(1)/model/chipkill_model_pkg.sv $(1)/tb/chipkill_tb_pkg.sv \
-  $(1)/tb/chipkill_slice_tb.sv tb/chipkill_power_gate_tb.sv > $(2)/power_gates.f
+  $(1)/tb/chipkill_slice_tb.sv $(POWER_GATE_TB) > $(2)/power_gates.f
 
 .PHONY: bench_power_gates bench_power_gates_cells test_bench_power_gates
 

@@ -114,3 +114,23 @@ deep_census:
 	  $(addprefix --lef ,$(CELL_LEFS)) --compare $(DEEP_CENSUS)/4.0_$(CENSUS_STAGE).v --compare-label 4.0 \
 	  > $(DEEP_CENSUS)/against_2_2_$(CENSUS_STAGE).txt
 	@sed -n '/^Cells by group/,/^Memories/p' $(DEEP_CENSUS)/against_2_2_$(CENSUS_STAGE).txt
+
+# CHECK WINDOWS
+# The floorplan check takes the derivative's memory places from its settings, and must reject
+# release 2.2's placement with them. The other way round is no test, since release 2.2's
+# settings only ask each group to keep to its half of the die, which the derivative's places do.
+deep_floorplan_with = env DEF=$(1)/3_place.def CHAINS=$(1)/scan_chains.txt STAGE=place SPEED_GRADE=$(GRADE) \
+  LOW_POWER=1 $(2) $(call pnr_script,$(CHECK_THREADS),scripts/check_floorplan.tcl)
+
+.PHONY: test_deep_floorplan
+test_deep_floorplan: deep_place lp_place
+	$(EXPECT_FAILURE) "release 2.2's placement against the derivative's floorplan" \
+	  "FAIL: macros out of place" $(call deep_floorplan_with,$(LP_PNR),OUTLINE=deep)
+
+# CLOCK GATES OF THE DERIVATIVE
+# The power-gate bench of the derivative's copy with its unit rules, on its RTL and memory
+.PHONY: deep_bench_power_gates
+deep_bench_power_gates: deep_sources
+	@$(MAKE) -s -f $(firstword $(MAKEFILE_LIST)) bench_power_gates POWER_GATE_SRC=$(DEEP_SRC) \
+	  POWER_GATE_TB=$(DEEP_SRC)/tb/chipkill_power_gate_tb.sv POWER_GATE_DIR=$(DEEP_BUILD)/checks/power_gates \
+	  MACRO=$(DEEP_MACRO) POWER_GATE_LANES4_RUNS=

@@ -915,8 +915,10 @@ sch_rq_drain     out   8      read-queue drain pointer as the core side sees it 
   line is free when it lies at or after the fill pointer and before the drain pointer, as the
   core side sees it, plus 128, and has not been claimed.
 * Lost lines: a reset of either domain loses up to 128 lines of each queue, so
-  ``LOST_LINES`` can rise by up to 256 in one step, and by exactly 256 when both queues are
-  full. It stays a 16-bit saturating counter.
+  ``LOST_LINES`` can rise by up to 256 in one step. With both queues full it rises by exactly
+  256 after a link reset, and by 255 after a core reset, since the egress completes the line
+  whose first flit it has offered and that line counts as drained. It stays a 16-bit
+  saturating counter.
 * ID reads 0x434B_0003.
 * The slot timing table, the resources, the line outcomes, the flush handshake and every
   reset rule are release 2.2's.

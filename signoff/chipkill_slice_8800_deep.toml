@@ -103,8 +103,8 @@ names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]", "ahb_hwda
 reason = "every access acts on a whole word, SEQ and NONSEQ are treated alike, and CONTROL holds only two bits"
 
 # EXTRA BENCHES
-# The same internal observation of the gated clocks and the memories' enables, and the same
-# injection of stored write-queue bits, around release 2.1's testbench at the grade's clocks
+# The internal observation of the gated clocks and the memories' enables, and the injection of
+# stored write-queue bits, around the derivative's testbench at the grade's clocks
 [[extra_bench]]
 top = "chipkill_gate_tb"
 files = ["build/deep/src/model/chipkill_model_pkg.sv", "build/deep/src/tb/chipkill_tb_pkg.sv", "build/deep/src/tb/chipkill_slice_tb.sv", "build/deep/src/tb/chipkill_gate_tb.sv"]
@@ -115,10 +115,10 @@ top = "chipkill_inject_tb"
 files = ["build/deep/src/model/chipkill_model_pkg.sv", "build/deep/src/tb/chipkill_tb_pkg.sv", "build/deep/src/tb/chipkill_slice_tb.sv", "build/deep/src/tb/chipkill_inject_tb.sv"]
 plusargs = ["+test=parity +period_ns=0.909 +link_period_ns=0.909"]
 
-# Release 2.2's own gates, each of which must tick exactly at the edges that load its bank. Built
-# without CHIPKILL_POWER_GATE_UNITS, the bench binds only to the kit's gate cell, so it also runs
-# on the flattened design of the mutant check, and leaves the counter and poison rules to
-# make bench_power_gates.
+# Release 2.2's gates and the derivative's map, poison and poison-read gates, each of which must
+# tick exactly at the edges that load its bank. Built without CHIPKILL_POWER_GATE_UNITS, the bench
+# binds only to the kit's gate cell, so it also runs on the flattened design of the mutant check,
+# and leaves the unit rules to make deep_bench_power_gates.
 [[extra_bench]]
 top = "chipkill_power_gate_tb"
 files = ["build/deep/src/model/chipkill_model_pkg.sv", "build/deep/src/tb/chipkill_tb_pkg.sv", "build/deep/src/tb/chipkill_slice_tb.sv", "build/deep/src/tb/chipkill_power_gate_tb.sv"]

@@ -75,18 +75,16 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +period_ns=0.909 +link_period_ns=0.909",
-      "+test=devices +period_ns=0.909 +link_period_ns=0.909",
-      "+test=poison +period_ns=0.909 +link_period_ns=0.909",
+      "+test=devices +then=poison +period_ns=0.909 +link_period_ns=0.909",
       "+test=writes +period_ns=0.909 +link_period_ns=0.909",
       "+test=reorder +period_ns=0.909 +link_period_ns=0.915",
-      "+test=backpressure +period_ns=0.909 +link_period_ns=0.909",
+      "+test=backpressure +then=reset_full +period_ns=0.909 +link_period_ns=0.909",
       "+test=refused +period_ns=0.909 +link_period_ns=0.909",
       "+test=bad_slots +period_ns=0.909 +link_period_ns=0.909",
       "+test=reset_core +period_ns=0.909 +link_period_ns=0.909",
       "+test=reset_link +period_ns=0.909 +link_period_ns=0.909",
       "+test=registers +errors +period_ns=0.909 +link_period_ns=0.909",
       "+test=test_mode +period_ns=0.909 +link_period_ns=0.909",
-      "+test=reset_full +period_ns=0.909 +link_period_ns=0.909",
       "+test=credit_loop +period_ns=0.909 +link_period_ns=0.909"
     ]
   },
