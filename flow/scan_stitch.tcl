@@ -143,27 +143,27 @@ foreach domain $domains {
       }]
       set sorted [lsort -integer -index 2 $keyed]
       set sorted [lsort -integer -index 1 $sorted]
-      foreach entry $sorted {
-        lappend order [list [lindex $entry 0] $branch]
-      }
-    }
+      set branch_order [lmap entry $sorted {lindex $entry 0}]
 
-    # A chain must not end on a synchronizer's first stage: the last flop of the last
-    # branch that is no first stage moves to the end.
-    set tail [lindex $order end]
-    if {[string match *${sync_first_stage}* [[lindex $tail 0] getName]]} {
-      set moved 0
-      for {set i [expr {[llength $order] - 2}]} {$i >= 0} {incr i -1} {
-        set entry [lindex $order $i]
-        if {[lindex $entry 1] eq [lindex $tail 1]
-            && ![string match *${sync_first_stage}* [[lindex $entry 0] getName]]} {
-          set order [linsert [lreplace $order $i $i] end $entry]
-          set moved 1
-          break
+      # A synchronizer's first stage must feed a flop of its own branch, never a lockup latch
+      # or a scan output, so a branch must not end on one: the last flop of the branch that
+      # is no first stage moves to the end.
+      if {[string match *${sync_first_stage}* [[lindex $branch_order end] getName]]} {
+        set moved 0
+        for {set i [expr {[llength $branch_order] - 2}]} {$i >= 0} {incr i -1} {
+          set inst [lindex $branch_order $i]
+          if {![string match *${sync_first_stage}* [$inst getName]]} {
+            set branch_order [linsert [lreplace $branch_order $i $i] end $inst]
+            set moved 1
+            break
+          }
+        }
+        if {!$moved} {
+          flow_fail "a branch of chain $domain/$chain can only end on a synchronizer"
         }
       }
-      if {!$moved} {
-        flow_fail "chain $domain/$chain can only end on a synchronizer"
+      foreach inst $branch_order {
+        lappend order [list $inst $branch]
       }
     }
     lappend chain_list [list $domain $order]
