@@ -10,15 +10,18 @@ SIGNOFF_OUT := $(BUILD)/signoff
 # and 2.2 on theirs, the benches outside the sign-off with release 2.2's lockstep against
 # release 2.1 and its gate bench, the flow through placement with its own checks, the early
 # sign-off of the placed layout and equivalence of the placed netlist, for release 1.0, for the
-# grade and for releases 2.2, 3.0 and 3.1. The bench of releases 3.0 and 3.1 is release 2.2's
-# and runs once, and their floorplan checks are seen to reject release 2.2's placement.
+# grade and for releases 2.2, 3.0, 3.1 and 4.0. The bench of releases 3.0 and 3.1 is release
+# 2.2's and runs once, and their floorplan checks are seen to reject release 2.2's placement.
+# Release 4.0's bench is its own, and runs with its mutants and its power-gate bench.
 # Every step runs even after a failure, and the count is taken from their exit codes.
 CI_STEPS := tools_present signoff_function eco_signoff_function grade_signoff_function grade_eco_signoff_function \
   lp_signoff_function bench_extra lp_lockstep test_lp_lockstep test_bench_lockstep bench_power_gates \
   bench_power_gates_cells test_bench_power_gates place check_floorplan test signoff_early equiv_placed \
   grade_place grade_signoff_early grade_equiv_placed lp_place lp_signoff_early lp_equiv_placed \
   compact_signoff_function compact_place test_compact_floorplan compact_signoff_early compact_equiv_placed \
-  area_signoff_function area_place test_area_floorplan area_signoff_early area_equiv_placed
+  area_signoff_function area_place test_area_floorplan area_signoff_early area_equiv_placed \
+  deep_signoff_function deep_bench_power_gates test_deep_bench_power_gates deep_place test_deep_floorplan \
+  deep_signoff_early deep_equiv_placed
 
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
@@ -49,7 +52,8 @@ signoff_early: $(PNR_DIR)/3_place.def
 # ECO's sign-off; then the DDR5-8800 grade's layout, its checks and its sign-off; then release
 # 2.1's metal-only ECO on the grade's routed database, its checks and its sign-off; then release
 # 2.2's layout, its checks and its sign-off; then release 3.0's and release 3.1's layouts, each
-# with its checks, the test of its utilization window and its sign-off. The hand-offs of
+# with its checks, the test of its utilization window and its sign-off; then release 4.0's first
+# full pass, its checks and its sign-off, which is not a release. The hand-offs of
 # releases 1.1, 2.0, 2.1, 2.2, 3.0 and 3.1 come last, since their timing checks compare with
 # the sign-off's figures. A failed step stops the target.
 signoff: route gds
@@ -75,6 +79,9 @@ signoff: route gds
 	$(MAKE) area_checks
 	$(MAKE) test_area_utilization
 	$(MAKE) area_signoff_run
+	$(MAKE) deep
+	$(MAKE) deep_checks
+	$(MAKE) deep_signoff_run
 	$(MAKE) handoff
 	$(MAKE) grade_handoff
 	$(MAKE) grade_eco_handoff

@@ -134,3 +134,26 @@ deep_bench_power_gates: deep_sources
 	@$(MAKE) -s -f $(firstword $(MAKEFILE_LIST)) bench_power_gates POWER_GATE_SRC=$(DEEP_SRC) \
 	  POWER_GATE_TB=$(DEEP_SRC)/tb/chipkill_power_gate_tb.sv POWER_GATE_DIR=$(DEEP_BUILD)/checks/power_gates \
 	  MACRO=$(DEEP_MACRO) POWER_GATE_LANES4_RUNS=
+
+# POWER BREAKDOWN
+# The sign-off's instance power of the derivative's routed layout by group, unit and gate, with
+# the workload of its own bench
+.PHONY: deep_power_breakdown deep_power_breakdown_run
+deep_power_breakdown: deep_sources
+	@$(MAKE) -s -f $(firstword $(MAKEFILE_LIST)) deep_power_breakdown_run MACRO=$(DEEP_MACRO)
+
+deep_power_breakdown_run:
+	@$(call breakdown,$(DEEP_SRC),$(DEEP_BUILD)/breakdown,$(SIGNOFF_OUT)/chipkill_slice_8800_deep,$(DEEP_LAYOUT).v)
+
+# A write-queue map gate held open, on a copy of the derivative's sources
+DEEP_POWER_GATE_TEST := $(DEEP_BUILD)/checks/power_gates_test
+
+.PHONY: test_deep_bench_power_gates
+test_deep_bench_power_gates: deep_sources
+	@rm -rf $(DEEP_POWER_GATE_TEST) && mkdir -p $(DEEP_POWER_GATE_TEST)
+	cp -r $(DEEP_SRC) $(DEEP_POWER_GATE_TEST)/src
+	patch -s -p1 -d $(DEEP_POWER_GATE_TEST)/src < tests/faults/map_gate_open.patch
+	$(EXPECT_FAILURE) "a write-queue map gate held open" "internal observation: .*map" \
+	  $(MAKE) -s -f $(firstword $(MAKEFILE_LIST)) bench_power_gates POWER_GATE_SRC=$(DEEP_POWER_GATE_TEST)/src \
+	  POWER_GATE_TB=$(DEEP_POWER_GATE_TEST)/src/tb/chipkill_power_gate_tb.sv MACRO=$(DEEP_MACRO) \
+	  POWER_GATE_DIR=$(DEEP_POWER_GATE_TEST)/runs POWER_GATE_RUNS=registers POWER_GATE_LANES4_RUNS=
