@@ -886,3 +886,188 @@ level's limits were checked.
      - note
      - Taken. The section describes the outputs as they stand.
      - the cell census of the recovered layout
+
+Release 4.0 review
+------------------
+
+The specification's section on release 4.0 was reviewed in the same way, by one reviewer who had
+no part in it and was given the requirements, the specification and the plan's section on the
+derivative. The cases were worked before any layout of the derivative, on release 2.2's routed
+layout timed again and on arithmetic, so figures about the derivative are estimates.
+
+Release 2.2's figures below were timed again on its routed layout in functional mode at SS and FF
+with the layout's own extraction, and its capture figures are the flow's mode reports. Figures that
+rest on the generated memory views are estimates. The memory fits both grids exactly (316 sites by
+172 rows), and at the flow's pitch of 17.28 um (320 sites, 360 M5 tracks) the row takes 155.09 um
+of a 192.672 by 120.42 um core (die 196.992 by 123.12 um) and leaves a channel of 37.37 um between
+the queues. Under the 10.8 um link band it stands from y 64.53 to 110.97 um on the die, 63.18 um
+above the core's south edge. Each memory edge carries its 74 pins 0.192 um apart (four M5 tracks)
+from 1.584 to 15.624 um. The north edge takes 292 ingress and 261 egress pins in 95.34 um each
+(0.33 and 0.37 um apart), the south edge 642 DFI pins a half (0.149 um apart, against 0.125 um in
+release 2.2) and the west edge 160 pins in 120.42 um (0.75 um). The keep-out spans x 92.50 to
+104.50 um and y 35.04 to 47.04 um, under the channel and 17.49 um below the row (16.41 um below its
+halo), against 26.04 um in release 2.2. On the turnaround release 2.2 keeps at SS +66.1 ps at the
+DFI inputs, +80.3 ps into the syndromes, +59.2 ps into the lanes (38.6 um), +107.4 ps into the
+correction, +147.9 ps from the write-queue memories to the merge, +34.6 ps through the encoder
+(17.8 um of logic-bound path, the stage that release 1.0's placement and release 2.0's baseline
+also found worst) and +198.9 ps to subchannel 1's output registers (78.7 um). The wider die
+lengthens the cross-die stages by about 8 um (syndromes to lanes) and 31 um (encoder to subchannel
+1), which at 1 to 2 ps per um on these nets costs at most 16 and 62 ps of their +59.2 and +198.9
+ps. The memory read path is 361.5 ps of clock to output at its 20.3 fF (the views give 305 ps at 2
+fF) and 339 ps of parity check in the merge stage, 700.4 ps from the memory clock pin. The stage
+budget's reading of that path leaves the parity check out, but it meets at +147.9 ps and would keep
+about +79 ps with the full 80 ps of adverse skew, and its nets do not lengthen, since the row's
+bottom edge stays where release 1.0 has it. At FF in functional mode the worst DFI input keeps
++57.2 ps with its register 28.1 ps after the reference, and the 40 ps minimum input delay alone
+covers any offset within the 30 ps limit (its HB3 serves the test modes, where capture keeps +9.6
+ps at worst). The memory pins keep +18.3 ps at worst (write-queue ``wr_data`` from ``wq_wr_row``,
+against the 36 ps hold that the 256x64 views keep), with their clock pins 18 to 33 ps ahead of
+their domain's mean and no hold cell. Release 2.2's chains hold 433 to 445 entries in 12 core
+chains, 411 to 415 in 3 link chains and 214 in the fabric chain, and about 420 new flip-flops, some
+400 of them in the core, give core chains of about 470, far under 800.
+
+Rows 64 to 68 gain these figures. The full-rate window is 37 lines at L = 20 and 39 at L = 15, 5 to
+7 above the bench's 32 (row 69 gives the naming that holds it). On a link reset with both queues
+full the core side counts 128 write and 128 read lines, 256, which 9 bits hold (a core reset
+loses 255, row 73). The core side's adder holds the lines actually lost, at most 256, but its terms' sized maxima (128, 128 and 256)
+add to 512, one more than 9 bits hold, so it relies on the terms being disjoint. Release 3.0's
+trend on die width (1.26, 0.47 and 1.23 ps per um over 30.67 um) puts the core, link and fabric
+trees at 338.1, 297.3 and 331.7 ps. ``rd_poison`` is 25.0 ps early at SS in functional mode (row
+70). Power starts 1.814 mW under the goal. The tree's trend (0.468 mW for 17.28 um) adds about 0.83
+mW, and the new flip-flops 0.10 mW gated or 0.50 mW at release 2.2's average, which leaves 0.5 to
+0.9 mW for the longer wires of the logic (3.10 mW) and the port buffers (1.33 mW).
+
+The review found one serious fault, two moderate faults and one minor fault (rows 69 to 72).
+Rows 64 to 68 were found earlier, when the derivative's plan and limits were checked, and row 73
+came from the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 64
+     - A credit is away for about 182 link cycles at full rate, so about 91 of the 128 lines are
+       in flight and about 37 remain for the scheduler to name out of order. A window of 64
+       lines leaves too few credits and gives about 0.83 flits a cycle.
+     - serious
+     - The specification derives the full-rate reorder window from the block's own latency, and
+       the credit-loop run names lines out of order across 32 lines.
+     - ``credit_loop`` (``credit_loop_flits_per_cycle`` at least 1.0)
+   * - 65
+     - Both queues full (128 + 128 lines) and ``rst_core_n`` asserted: release 2.2's 8-bit
+       ``link_lost_lines`` wraps to 0, and a link reset wraps the core side's 8-bit
+       ``lost_lines`` in the same way.
+     - moderate
+     - Every lost-line count and adder is 9 bits.
+     - ``reset_full`` (each domain reset alone with both queues full, ``LOST_LINES`` rises by
+       exactly 256)
+   * - 66
+     - Release 2.2's port registers sat 27.3 ps from the mean arrival against 30 ps, set by the
+       read queue's poison register on the memories' early branch in the test modes. The
+       derivative is about 19% wider and has twice the poison registers (an estimate).
+     - moderate
+     - The read-port poison register takes a gate of its own, so that it hangs on the link
+       register tree, and the first clock tree reports the figure in every mode.
+     - the clock checks of the first full pass (run r32)
+   * - 67
+     - Release 3.0's trend of insertion delay on die width gives about 338 ps for the core tree
+       against 350 ps.
+     - minor
+     - The tree's trunks on M6 and M7 are planned for the derivative's width from its first
+       clock tree.
+     - the clock-tree check of the first full pass (run r32)
+   * - 68
+     - Release 2.2's 41.686 mW with the wider tree, the ungated new map flip-flops, port buffers
+       and poison flip-flops gives about 43.3 mW against 43.5 mW (an estimate).
+     - minor
+     - The new map and poison flip-flops are gated in groups with their banks, as release 2.2
+       gates its poison groups.
+     - the power goal of the first full pass, with power by group in its record (run r32)
+   * - 69
+     - The credit-loop run keeps 32 write lines unnamed and names a random one of them, while the
+       head returns credits in order and steps only over done lines. Under random naming the oldest
+       line is taken with a chance of 1 in 32 at each naming, so the done lines behind it keep
+       their credits far past the 37-line window of row 64. A cycle model of the loop (160 link
+       cycles outside, L near 20, 128 credits, one line named a cycle) gives 0.63 flits a cycle
+       when the bench names whenever a line waits. When it names only while more than 32 lines
+       wait, the ingress stops with exactly 32 unnamed and the loop stalls for good with 128 lines
+       held. The same model gives 0.715 for 64 credits with lines named in order, as the section
+       expects. Read-modify-write lines read their rows at e+19 and e+20, not e+2 and e+3, so a
+       loop of them has L near 37 and W = 128 - ceil(199 / 2) = 28 lines for a window kept full.
+     - serious
+     - Taken. The run keeps up to 32 lines unnamed and names a random one of them, but names a
+       line first once it falls 37 lines behind the fill pointer, with plain writes, and the
+       section states the rule. With the measured L of 13 link cycles the window is 40 lines.
+     - ``credit_loop`` (1.0 flit a cycle at 128 lines, 0.33 on release 2.2's RTL at 64 lines),
+       at seed 1 only, since the bench's random streams are fixed
+   * - 70
+     - Row 66 gives the read-port poison register a gate of its own, but the section hangs the
+       poison registers' group gates on the link register tree to take them off the memories' early
+       branch. Those gates (``u_read_queue.g_poison[g].u_poison_gate``) are clocked by
+       ``clk_core``, since the core side writes the bits, and in release 2.2 they already stand on
+       the core register tree. The register behind the 27.3 ps is ``u_read_queue.rd_poison``, a
+       ``clk_lnk`` flip-flop that ``u_read_queue.u_rd_gate`` clocks through the same branch buffer
+       as the four memories' ``rd_clk`` pins. At SS in functional mode it is clocked at 244.0 ps
+       against the link registers' mean of 269.1 ps, with the memory pins at 239.6 to 240.6 ps. It
+       is also the first flip-flop of scan chain 13, so ``scan_in[13]`` makes it a port register in
+       the test modes. The stated move cannot be made, and a layout built from the section keeps
+       ``rd_poison`` on the early branch.
+     - moderate
+     - Taken. The section gives ``rd_poison`` the gate ``u_poison_read_gate`` on ``clk_lnk`` with
+       the read port's enable, and keeps the poison group gates on the core tree. Its clock-gate
+       table has the new gate's row.
+     - the sign-off's clocks check of run r32: port registers at most 15.7 ps from their mean in
+       every mode and corner
+   * - 71
+     - The section judges the new logic by the depth of the 128-to-1 map selects and the 256-to-1
+       poison select. In release 2.2 the poison select (``rq_rd_addr`` to ``rd_poison``) keeps
+       +132.9 ps at SS, but 11 of the 12 worst core endpoints start at the synchronized Gray
+       pointers: ``rq_drain_gray_seen[5]`` to ``rq_lost[6]`` at +25.1 ps, ``wq_fill_gray_seen[6]``
+       to ``wq_claim[16]`` at +25.8 ps and to ``bad_slot`` at +25.9 ps, and
+       ``rq_drain_gray_seen[5]`` to ``rq_claim[34]`` at +32.9 ps. The ``wq_claim[16]`` path takes
+       811.5 ps from its clock pin: 118.7 ps of clock to output, 187.7 ps of Gray decode in four
+       XOR cells, 380.3 ps of subtract and compare through five MAJ cells, and 124.8 ps of line
+       decode and map update. With 8-bit pointers and 128-line maps each of the three parts gains a
+       bit or a level, 30 to 50 ps each at SS by these cells, so these paths come to about -75 ps.
+       The claim-map gates open at an edge that sets a claim, which puts the same decision on each
+       gate's enable, and a gate of 32 flip-flops leads them by about 60 ps (59.5 and 60.1 ps for
+       two poison group gates at SS).
+     - moderate
+     - Not taken. The RTL builds each map group's update and the pointer step from one-hot masks
+       inside the group, and the routed first pass keeps +75.2 and +106.5 ps at the claim maps,
+       +91.7 ps at ``bad_slot``, +55.8 ps at ``rq_lost`` and +64.3 to +86.1 ps at the map gates'
+       enables at SS. The change stays available to part two.
+     - routed timing at SS in run r32 at these endpoints
+   * - 72
+     - Release 2.2 keeps four 64-bit maps (``wq_claim``, ``wq_done``, ``rq_claim`` and ``rq_done``)
+       on the free core clock. The derivative doubles all four, from 256 to 512 flip-flops. Row 68
+       gates every new map flip-flop, but the section sizes and gates only the claim maps. On the
+       free clock the done maps' 256 flip-flops take about 1.18 uW each (release 2.2's 7.845 mW
+       over 6,621 flip-flops), against about 0.25 uW behind a closed gate, so they cost about 0.24
+       mW of the 1.814 mW left under the goal. The clock-gate table in Clocks and resets has no row
+       for the claim-map gates, and the verification list runs no gate bench at 128 lines. A gate
+       held open changes no port, as release 2.2's surviving mutant on ``g_sub[1].u_correct_gate``
+       shows.
+     - minor
+     - Taken. The section gives all four maps as 128 bits, the claim and done bits of a group of
+       32 lines share one gate, and its clock-gate table has a row for each new gate. The
+       power-gate bench is built at 128 lines, with a write-queue map gate held open as its fault.
+     - ``make deep_bench_power_gates`` (``workload``, ``registers``, ``poison``, ``backpressure``
+       and ``reset_core``), ``make test_deep_bench_power_gates``, and the sign-off's power of run
+       r32 (41.268 mW, the map flip-flops 0.18 mW)
+   * - 73
+     - A core reset with both queues full loses 255 lines, not 256, since the egress completes
+       the line whose first flit it has offered and that line counts as drained. So no reset
+       hands the link side's count more than 255, and an 8-bit ``link_lost_lines`` cannot be
+       told from a 9-bit one at the ports. Only the core side's 9-bit count is seen to reach 256.
+     - note
+     - Taken into the specification and the interface document, which give 256 for a link reset
+       and 255 for a core reset. The link side's count stays 9 bits as specified, and its top bit
+       is left unobserved.
+     - ``reset_full`` (256 after the link reset, 255 after the core reset); a copy with the core
+       side's count cut to 8 bits fails it

@@ -1160,11 +1160,14 @@ unnamed while the ingress keeps one flit a cycle, is
 
 ``W = 128 - ceil(T / 2) = 37 lines``
 
-(39 at L = 15). The credit-loop run of the testbench holds 32 lines unnamed, inside that window,
-and must keep one flit a cycle. With 64 credits the same loop can carry at most 128 flits in
-182 cycles (about 0.70 flits a cycle) before any line is held for reordering, and less with a
-reorder window. The run gives release 2.2's figure for the record. The testbench measures L
-in the same run and prints it, and the RTL freeze below restates W from that measurement.
+(39 at L = 15). The credit-loop run of the testbench measures L with a scheduler that names a
+line in the cycle after it sees it: 13 link cycles, so T = 175 and W = 40 lines (RTL freeze,
+below). The head returns credits in order, so a line left unnamed holds back the credits of
+every line behind it. The run therefore keeps up to 32 lines unnamed and names a random one of
+them, but names a line first once it falls 37 lines behind the fill pointer, and it must keep
+one flit a cycle. With 64 credits the same loop carries at most 128 flits in 175 cycles (about
+0.73 flits a cycle) with every line named at once, and less with a reorder window. The run gives
+release 2.2's figure for the record.
 
 Queues and memories
 ~~~~~~~~~~~~~~~~~~~
@@ -1207,19 +1210,32 @@ Clock gating
 ~~~~~~~~~~~~
 
 Release 2.2's gates stay. The new flip-flops are gated in groups with their banks, as release
-2.2 gates its poison bits:
+2.2 gates its poison bits. Every new gate is the clock-gate wrapper, with ``scan_en`` as its
+test enable, and no new gate's enable comes from another domain.
 
-* Poison bits: eight gates ``g_poison[g].u_poison_gate`` of 32 rows, each open for a write to
-  rows 32g to 32g+31 and while the core reset is in effect.
-* Claim maps: each map in groups of 32 lines, each group's gate open at an edge that sets or
-  clears a claim in its lines, and while the core reset is in effect or the map is cleared.
-* Every new gate is the clock-gate wrapper, with ``scan_en`` as its test enable. No new gate's
-  enable comes from another domain.
+================================ ======== ==========================================================
+Gate                             Clock    Ticks at
+================================ ======== ==========================================================
+``u_read_queue.g_poison[g]``     core     a write to rows 32g to 32g+31, and every edge while the
+(eight groups of 32 rows)                 core reset is in effect
+``u_slice_control.g_wq_map[g]``  core     an edge that sets or clears a claim or done bit of
+(claim and done bits of write             write-queue lines 32g to 32g+31 (a slot's claim, the read
+lines 32g to 32g+31)                      of a line's second row, the head stepping over the line),
+                                          and every edge of a reset or clear of the maps
+``u_slice_control.g_rq_map[g]``  core     the same for read-queue lines 32g to 32g+31 (a slot's
+                                          claim, the write of a line's second row, the fill pointer
+                                          stepping over the line)
+``u_poison_read_gate``           link     the edges of the read-queue read port's gate, whose
+(in ``u_read_queue``)                     bound it keeps
+================================ ======== ==========================================================
 
-The read queue's poison registers are read on ``clk_lnk`` only after the fill pointer that
-covers their row has crossed, as before. In the layout their group gates hang on the link
-register tree, not on the memories' early branch, because they set the port registers' offset
-in release 2.2 (27.3 ps against 30 ps in the test modes).
+All four maps (claim and done of each queue) are 128 bits, and the claim and done bits of one
+group of lines share its gate. The read-port poison register ``u_read_queue.rd_poison`` is
+clocked by a gate of its own with the read port's enable, so that it hangs on the link register
+tree and not on the memories' early branch, where it set release 2.2's port-register offset
+(27.3 ps against 30 ps). The poison group gates stay on the core tree, since the core side
+writes the bits, which the link side reads only after the fill pointer that covers their row
+has crossed.
 
 Floorplan
 ~~~~~~~~~
@@ -1230,19 +1246,49 @@ the read queue east under ``lnk_out_``, mirrored as in release 1.0. The decoder,
 encoder lie between the row and the DFI pins on the south edge. The control logic and the
 ``sch_``, ``ahb_``, test and clock pins lie on the west edge. Each memory is about 17.06 by
 46.44 um (792 um2, 7,130 um2 for nine), so the derivative is the first layout whose memories
-take more area than its standard cells. The row takes 153.6 um of a core about 193 um wide, so
-the channel between the groups and the place of the row are decided at global route (runs r31
-and r32). The thermal keep-out is 12 by 12 um, centred, its centre a third of the die height
-from the south edge, with no cell and no wire below M6. The memories' bottom edge sits about
-15 um above the keep-out.
+take more area than its standard cells. The row takes 155.1 um of the 193.5 um core at a pitch
+of 17.28 um. Release 1.0's formula puts the groups at the core's west and east edges, which
+leaves a channel of 38.2 um between them. At global route (run r31) that channel drew the
+control logic and its maps north between the groups, the core tree's spread rose to 52 ps and
+the port registers sat 35 ps from the mean arrival of ``test_clk``. The groups therefore stand
+near the middle, 8.86 um apart (write queue from x = 17.28 um, read queue to x = 181.22 um,
+bottom edges at y = 65.07 um on the die), with columns of about 15 um at the west and east core
+edges, and the control logic sits in the west column beside its pins. The places are the
+derivative's settings. The thermal keep-out is 12 by 12 um, centred, its centre a third of the
+die height from the south edge, with no cell and no wire below M6. It lies 17.9 um below the
+memories' bottom edge, under the channel.
 
-Outline
-~~~~~~~
+Outline and RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~
 
 The first outline follows the project's formula (Outline, above) at 53% and 1.6:1 on the row
-and site grid, with release 1.0's core margins, from the first synthesis (run r30). The
-outline is set at RTL freeze from the routed area of the first full pass, so that the routed
-design lands at 52 to 54% by the project's own check. Its goal then joins the locked limits.
+and site grid, with release 1.0's core margins, from the first synthesis (run r30): 4,134.7 um2
+of cells, 7,058 flip-flops and 7,132.1 um2 of memories give a core of 193.536 by 120.960 um.
+
+RTL is frozen with the derivative's RTL patch as it stood for the first full pass (run r32). That
+pass met every target with the RTL unchanged: setup +37.5 ps at SS, hold +9.8 ps at FF, 41.268 mW
+on the workload, the credit loop at 1.0 flit a cycle, and coverage of 99.71% of lines and 99.07%
+of branches. The measured L of 13 link cycles gives a full-rate reorder window of W = 128 -
+ceil(175 / 2) = 40 lines, 8 above the bench's 32.
+
+The outline is set from the routed area of that pass, 5,287.8 um2 of cells and taps and 7,132.1
+um2 of memories. In the first outline the routed design uses 53.05% by the project's own check,
+inside the window of 52 to 54%, so the outline is frozen as it stands. The formula applied to
+the routed area at exactly 53% would give a core of 193.968 by 121.230 um, 0.45% larger, for
+52.9%. Keeping the first outline keeps the first pass's placement, tree and routes for part two.
+
+================================= ===================================================
+Item                              Frozen value
+================================= ===================================================
+die                               197.856 by 123.660 um (24,466.9 um2), aspect 1.6000
+core                              193.536 by 120.960 um (23,410.1 um2), aspect 1.6000
+core margins                      2.16 um east and west, 1.35 um north and south
+rows and sites                    448 rows of 3,584 sites (0.27 by 0.054 um)
+thermal keep-out                  (92.928, 35.220) to (104.928, 47.220) um on the die
+routed utilization (run r32)      53.05%
+================================= ===================================================
+
+The outline's goal joins the locked limits from here.
 
 Targets
 ~~~~~~~

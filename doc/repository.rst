@@ -4,8 +4,8 @@ Chipkill slice repository
 The repository holds the RTL of the chipkill slice, its testbenches, the layout flow and the
 sign-off configurations of every release. Make drives the whole flow from the top-level
 ``Makefile``, and each release after 1.0 adds its own include (``eco.mk``, ``grade.mk``,
-``release_2_1.mk``, ``release_2_2.mk``, ``release_3_0.mk`` and ``release_3_1.mk``, with the
-census in ``census.mk``). Stages are redone when the content of their inputs changes. Every
+``release_2_1.mk``, ``release_2_2.mk``, ``release_3_0.mk``, ``release_3_1.mk`` and
+``release_4_0.mk``, with the census in ``census.mk``). Stages are redone when the content of their inputs changes. Every
 result goes to ``build/``, which is best made a link to a folder under ``/var/cache``.
 
 Folders
@@ -17,22 +17,23 @@ Folder               Contents
 ``doc/``             specification (``plan.rst``), interface (``interface.rst``), design review,
                      integration notes, release notes and this page
 ``rtl/``             the RTL, one module per file
-``macros/``          generator and generated views of ``ram_1w1r_128x64``
+``macros/``          generator and generated views of ``ram_1w1r_128x64`` and ``ram_1w1r_256x64``
 ``model/``           reference model
 ``tb/``              testbenches
 ``constraints/``     one SDC per mode, and the flow's own repair constraints
 ``flow/``            floorplan, power grid, scan, placement, clock tree, routing, recovery, ECO
                      and hand-off scripts, the settings, and the grade's, the compact outline's
-                     and release 3.1's own settings (``settings_8800.tcl``,
-                     ``settings_compact.tcl``, ``settings_area.tcl``)
+                     release 3.1's and release 4.0's own settings (``settings_8800.tcl``,
+                     ``settings_compact.tcl``, ``settings_area.tcl``, ``settings_deep.tcl``)
 ``scripts/``         the project's own checks and reports
 ``tests/``           tests of those checks and scripts, and their bad inputs
 ``signoff/``         sign-off configurations of release 1.0, of the ECO, of the DDR5-8800 grade
-                     and of releases 2.1, 2.2, 3.0 and 3.1, and the locked limits
+                     and of releases 2.1, 2.2, 3.0, 3.1 and 4.0, and the locked limits
 ``eco/``             the RTL, testbench and model patches of release 1.1, and its design
                      description
 ``eco/release_2_1``  release 2.1's patches, design description, gate-level patch and taps
 ``eco/release_2_2``  release 2.2's RTL patch and design description
+``eco/release_4_0``  release 4.0's RTL, testbench and model patches and design description
 ``grade_8800/``      the DDR5-8800 grade's design description, and its RTL patches (none so far)
 ``runs/``            table of runs and a record of each run that decided something
 ``tools/``           the tool include, the synthesis script and the tool notes
@@ -60,6 +61,8 @@ releases in order:
 #. Release 3.1's layout with its recovery stage (``make area``), the same checks on it
    (``make area_checks``), the test of its utilization window (``make
    test_area_utilization``) and its whole sign-off.
+#. Release 4.0's first full pass (``make deep``), the same checks on it (``make deep_checks``)
+   and its whole sign-off, which is not a release.
 #. The six hand-offs, which the integration notes describe in their section Hand-off
    commands.
 
@@ -100,6 +103,14 @@ Target                             What it does
 ``make area_handoff``              the hand-off views of release 3.1
 ``make area_picture``              the picture of release 3.1, from its routed DEF
 ``make area_power_breakdown``      the power breakdown of release 3.1
+``make deep_place``                release 4.0's placement in ``build/deep``, with the
+                                   floorplan check
+``make deep_floorplan_figures``    the path classes, bus lengths and fullest tiles at global
+                                   route, release 2.2 and a trial of release 4.0
+``make deep_census``               the cells of releases 2.2 and 4.0 by group at a stage
+``make deep_power_breakdown``      the power breakdown of release 4.0
+``make deep_bench_power_gates``    release 4.0's gate bench with its unit rules
+``make deep_picture``              the picture of release 4.0, from its routed DEF
 ================================== ===========================================================
 
 ``make ci`` runs the sign-off's lock, design, bench, coverage and mutant checks. Then it runs
@@ -108,9 +119,11 @@ DDR5-8800 grade on its copy and of releases 2.1 and 2.2 on theirs. It adds the b
 the sign-off (``make bench_extra``), release 2.2's lockstep and gate bench with their fault
 tests, the flow through placement with its own checks and the floorplan check, and the early
 sign-off of the placed layout. Last comes equivalence checking of the placed netlist against
-the RTL, for release 1.0, for the grade and for releases 2.2, 3.0 and 3.1. Releases 3.0 and 3.1
-add their lock and design checks and the test of each floorplan check against release 2.2's
-placement. Their bench is release 2.2's, which runs once. Every step runs even after a failure, and the target
+the RTL, for release 1.0, for the grade and for releases 2.2, 3.0, 3.1 and 4.0. Releases 3.0
+and 3.1 add their lock and design checks and the test of each floorplan check against release
+2.2's placement. Their bench is release 2.2's, which runs once. Release 4.0 adds its lock,
+design, bench and mutant checks, its gate bench with its fault test, and the test of its
+floorplan check against release 2.2's placement. Every step runs even after a failure, and the target
 fails if any step failed.
 
 Testbenches

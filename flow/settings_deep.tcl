@@ -1,8 +1,8 @@
 # DEEP-QUEUE DERIVATIVE
-# Release 2.2's function with 128-line queues on nine 256x64 memories. Until RTL freeze the
-# core follows the netlist's area by the outline formula, at 53% and 1.6:1. Its memory,
+# Release 2.2's function with 128-line queues on nine 256x64 memories. Its memory,
 # ram_1w1r_256x64, is named by MACRO, since the memory's views are read before these settings.
-set frozen_core_size {}
+# Frozen at RTL freeze from the first routed pass (run r32), which used 53.05% of this core.
+set frozen_core_size {193.536 120.960}
 set core_utilization 0.53
 set routed_utilization {52.0 54.0}
 

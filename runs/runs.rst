@@ -299,3 +299,30 @@ come from the flow's own reports, sign-off figures from the sign-off report.
      - 0
      - 0
      - 4,705.4
+   * - r30 release 4.0's first synthesis and outline
+     - 97b6965
+     - detailed placement with scan, formula outline 193.536 x 120.960 um core
+     - +39.1 / +89.8 / +616.3
+     - 0
+     - not timed
+     - 0 (estimate)
+     - not run
+     - 4,827.5 placed
+   * - r31 release 4.0's floorplan at global route
+     - 97b6965, 4e618cc
+     - global route, memory groups at the core edges (A) and near the middle (B, kept)
+     - +26.8 (A), +24.1 (B), func SS
+     - 0
+     - -13.8 (A), +6.6 (B), FF
+     - 3 (A), 1 (B)
+     - not run
+     - 5,199.3 (A), 5,231.6 (B)
+   * - r32 release 4.0's first full pass
+     - ad6a0a6
+     - whole sign-off with ``--record``, SIGNOFF PASS; the project's own checks
+     - +37.5 (func SS)
+     - 0
+     - +9.8 (FF)
+     - 1 track at global route, 0 after detailed route
+     - 0
+     - 5,210.7

@@ -23,6 +23,12 @@ pins, outline and clock trees: its input ports take delay cells as their port bu
 recovery stage after routing removes or shrinks the hold cells that the routed layout does not
 need.
 
+Release 4.0, in progress, is a deep-queue derivative for an expander behind a switch: release
+2.2's function at the DDR5-8800 grade with both queues doubled to 128 lines on nine two-clock
+256x64 memories, so that the link keeps one flit a cycle with a credit loop of 160 link cycles
+outside the block. Its first full pass is signed off and its RTL and outline are frozen (see
+below); closure, hand-off and the release follow.
+
 ![Routed layout of release 3.1: link pins north, DFI pins south, eight memories below the link band, the ninth in a second tier at the east edge, the thermal keep-out in the middle](doc/layout_8800_compact_area.png)
 
 ## Targets and results
@@ -116,6 +122,37 @@ Open or not tested:
 * The sign-off's RTL check rests about 0.5% of its compare points (105 of 21,557 in release
   3.1) on random cycles. The project's own equivalence check proves them.
 
+### Release 4.0, in progress
+
+The figures come from run [r32](runs/r32_deep_first_pass.rst) on commit ad6a0a6, the first full
+pass of the derivative in `build/deep`, and are not a release. Released columns above stay as
+they were.
+
+| Target | Limit | 4.0 first full pass |
+| --- | --- | --- |
+| Setup, all modes, SS with 5% OCV | slack >= 0 | +37.5 ps (func) |
+| Hold, all modes, SS, TT and FF | slack >= 0 | +9.8 ps (FF); +13.8 ps at TT (own script) |
+| Hold buffers and delay cells, SLVT | < 8%, <= 28% | 3.96%, 5.12% |
+| Outline, utilization | 1.6:1, 53% (52 to 54%) | 197.856 x 123.660 um die, 53.05%, frozen at RTL freeze |
+| Skew, insertion delay (core, link, fabric) | <= 80 ps, <= 350 ps | 25.1, 20.1, 5.5 ps; 300.8, 292.6, 290.1 ps |
+| Port registers against the mean arrival | <= 30 ps | 15.7 ps |
+| Static IR drop, 2.75 mW a memory | <= 2% | 0.74% (5.2 mV) |
+| Power on the workload | <= 43.5 mW | 41.268 mW |
+| Credit loop, flits per link cycle | >= 1.0 | 1.0 (release 2.2's RTL: 0.33) |
+| DFI lines, link flits, turnaround | >= 1.0, >= 1.0, <= 7 | 1.0, 1.0, 6 |
+| Coverage, official mutant draw | >= 90%; 85% and 70% | 99.71% and 99.07%; 28 of 30 and 20 of 20 |
+| DRC, LVS | no error | 0 beyond the stock markers, LVS clean |
+
+Closed: the specification and interface sections and review rows 64 to 73, the 256x64 memory
+views, the derivative's RTL, model and testbench patches (every run passes on the RTL, and the
+credit loop reaches 1.0), the first synthesis and outline (run r30), the floorplan at global
+route (run r31), the first full pass with SIGNOFF PASS and the project's own checks (run r32),
+and RTL freeze with the outline in the specification's section Release 4.0.
+
+Open: closure on the frozen outline, the hand-off views and the release itself (part two); the
+two mutants of the official draw that the design's own bench lets survive (run r32); and the
+outline's goal, which joins the locked limits only after freeze.
+
 The [release notes](doc/releases.rst), section Open items and what was not tested, give the
 whole list with its reasons. The [table of runs](runs/runs.rst) lists every run that decided
 something.
@@ -132,14 +169,16 @@ and of releases 2.1 and 2.2 on theirs, the benches outside the sign-off (`make b
 release 2.2's lockstep against release 2.1 and its gate bench with their fault tests, the
 flow through placement with its own checks and the floorplan check, the early sign-off of the
 placed layout, and equivalence checking of the placed netlist against the RTL, for release
-1.0, for the grade and for releases 2.2, 3.0 and 3.1. For releases 3.0 and 3.1 it also runs the
-lock and design checks and the test of each floorplan check against release 2.2's placement;
-their bench is release 2.2's, which runs once.
+1.0, for the grade and for releases 2.2, 3.0, 3.1 and 4.0. For releases 3.0 and 3.1 it also runs
+the lock and design checks and the test of each floorplan check against release 2.2's placement;
+their bench is release 2.2's, which runs once. Release 4.0 has its own bench, which runs with
+its mutants, its power-gate bench and that bench's fault test.
 
     make signoff
 
 rebuilds every stage from a clean checkout to GDS, and runs the project's own checks and the
-whole sign-off of releases 1.0, 1.1, 2.0, 2.1, 2.2, 3.0 and 3.1 in turn. It ends with the six
+whole sign-off of releases 1.0, 1.1, 2.0, 2.1, 2.2, 3.0 and 3.1 and of release 4.0's first
+full pass in turn. It ends with the six
 hand-offs (`make handoff`, `make grade_handoff`, `make grade_eco_handoff`, `make lp_handoff`,
 `make compact_handoff` and `make area_handoff`). `make test` runs the tests
 of the project's own checks and scripts. The [repository notes](doc/repository.rst) list the
