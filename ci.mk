@@ -13,21 +13,37 @@ SIGNOFF_OUT := $(BUILD)/signoff
 # grade and for releases 2.2, 3.0, 3.1 and 4.0. The bench of releases 3.0 and 3.1 is release
 # 2.2's and runs once, and their floorplan checks are seen to reject release 2.2's placement.
 # Release 4.0's bench is its own, and runs with its mutants and its power-gate bench.
-# Every step runs even after a failure, and the count is taken from their exit codes.
-CI_STEPS := tools_present signoff_function eco_signoff_function grade_signoff_function grade_eco_signoff_function \
-  lp_signoff_function bench_extra lp_lockstep test_lp_lockstep test_bench_lockstep bench_power_gates \
-  bench_power_gates_cells test_bench_power_gates place check_floorplan test signoff_early equiv_placed \
-  grade_place grade_signoff_early grade_equiv_placed lp_place lp_signoff_early lp_equiv_placed \
-  compact_signoff_function compact_place test_compact_floorplan compact_signoff_early compact_equiv_placed \
-  area_signoff_function area_place test_area_floorplan area_signoff_early area_equiv_placed \
-  deep_signoff_function deep_bench_power_gates test_deep_bench_power_gates deep_place test_deep_floorplan \
+# The patched copies and release 2.2's placement, which several steps share, are made first.
+# The steps then run in four lanes side by side, each lane in order and with build folders of
+# its own, and each lane's output is shown when all have ended. Every step runs even after a
+# failure, and the count is taken from their exit codes.
+CI_FIRST := tools_present eco_sources grade_sources grade_eco_sources lp_sources deep_sources lp_place
+CI_LANE_1 := signoff_function place check_floorplan test signoff_early equiv_placed
+CI_LANE_2 := eco_signoff_function grade_signoff_function grade_eco_signoff_function lp_signoff_function bench_extra
+CI_LANE_3 := deep_signoff_function deep_bench_power_gates test_deep_bench_power_gates deep_place test_deep_floorplan \
   deep_signoff_early deep_equiv_placed
+CI_LANE_4 := lp_lockstep test_lp_lockstep test_bench_lockstep bench_power_gates bench_power_gates_cells \
+  test_bench_power_gates grade_place grade_signoff_early grade_equiv_placed lp_signoff_early lp_equiv_placed \
+  compact_signoff_function compact_place test_compact_floorplan compact_signoff_early compact_equiv_placed \
+  area_signoff_function area_place test_area_floorplan area_signoff_early area_equiv_placed
+CI_LANES := 1 2 3 4
+CI_DIR := $(BUILD)/ci
+
+# Runs the steps $(1) in order and writes a line "ci-result pass STEP" or "ci-result fail STEP"
+# for each to $(2), and the steps' output to $(2).log.
+ci_steps = for step in $(1); do \
+  if $(MAKE) $$step; then echo "ci-result pass $$step"; else echo "ci-result fail $$step"; fi; \
+  done > $(2).tmp 2>&1; grep '^ci-result ' $(2).tmp > $(2); grep -v '^ci-result ' $(2).tmp > $(2).log; rm $(2).tmp
 
 ci:
-	@passed=0; failed=0; for step in $(CI_STEPS); do \
-	  if $(MAKE) $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "ci: step $$step failed"; fi; \
-	done; echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@$(call ci_steps,$(CI_FIRST),$(CI_DIR)/first); cat $(CI_DIR)/first.log
+	@$(foreach lane,$(CI_LANES),($(call ci_steps,$(CI_LANE_$(lane)),$(CI_DIR)/lane$(lane))) &) wait
+	@for lane in $(CI_LANES); do echo "ci: lane $$lane"; cat $(CI_DIR)/lane$$lane.log; done
+	@cat $(CI_DIR)/first $(foreach lane,$(CI_LANES),$(CI_DIR)/lane$(lane)) > $(CI_DIR)/results
+	@grep '^ci-result fail ' $(CI_DIR)/results | sed 's/^ci-result fail /ci: step /; s/$$/ failed/' || true
+	@echo "ci: $$(grep -c '^ci-result pass ' $(CI_DIR)/results) passed, $$(grep -c '^ci-result fail ' $(CI_DIR)/results) failed"
+	@test $$(grep -c '^ci-result pass ' $(CI_DIR)/results) -eq $(words $(CI_FIRST) $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane))))
 
 equiv_placed: place
 	$(MAKE) equiv DB=$(PNR_DIR)/3_place.odb

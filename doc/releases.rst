@@ -700,3 +700,22 @@ Release 3.1:
   2.2's (run r22).
 * The sign-off's RTL check rests 105 of 21,557 compare points on random cycles, which the
   project's own equivalence check proves.
+
+Release 4.0, in progress (first full pass, run r32):
+
+* Release 4.0 is not released. Its first full pass signs off, and closure, the hand-off and the
+  release come in part two.
+* The official draw leaves two survivors that change no port as the sign-off's benches drive
+  it: the error counters' gate held open, which only the gate bench's unit rules catch, outside
+  the sign-off, as in release 2.2; and the done bit of read-queue line 88 held high, which the
+  synchronizer's latency hid in every run (run r32).
+* A core reset with both queues full loses 255 lines, so the top bit of the link side's 9-bit
+  lost-line count is never seen at the ports (design review row 73).
+* The credit-loop run names lines by a fixed random stream, so its figure of 1.0 flit a cycle
+  rests on one seed, with the window 8 lines above the bench's 32.
+* Design review row 71 (the line checks from the registered pointers) was not taken, since the
+  routed pass keeps 56 to 107 ps on those paths.
+* The DRC deck ran on 52 of the die's 260 windows. The six extra mutant draws of earlier
+  releases were not run on the derivative.
+* The sign-off's RTL check rests 106 of 22,981 compare points on random cycles, which the
+  project's own equivalence check proves.
