@@ -77,7 +77,7 @@
       "+test=workload +period_ns=0.909 +link_period_ns=0.909",
       "+test=devices +then=poison +period_ns=0.909 +link_period_ns=0.909",
       "+test=writes +period_ns=0.909 +link_period_ns=0.909",
-      "+test=reorder +period_ns=0.909 +link_period_ns=0.915",
+      "+test=reorder +then=read_order +period_ns=0.909 +link_period_ns=0.915",
       "+test=backpressure +then=reset_full +period_ns=0.909 +link_period_ns=0.909",
       "+test=refused +period_ns=0.909 +link_period_ns=0.909",
       "+test=bad_slots +period_ns=0.909 +link_period_ns=0.909",
