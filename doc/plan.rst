@@ -1321,6 +1321,11 @@ Verification of release 4.0
   unnamed and names a random one of them, and prints ``FIGURE credit_loop_flits_per_cycle``,
   the ingress flits per link cycle in steady state, which must be at least 1.0. It also prints
   the measured L. The same run on release 2.2 gives its figure for the record.
+* ``read_order`` names read lines highest first in blocks of 8, 16 and 3 with reads spaced by
+  four to six core cycles, and then in order one every 16 cycles, over more than a queue each,
+  so that the fill pointer waits at every line of every map group. A done bit set too early
+  then lets the egress send a line before its rows are written. It runs after ``reorder`` in
+  the same entry, since the sign-off takes at most twelve.
 * Coverage and the official mutant draw run in the derivative's sign-off.
 
 Test

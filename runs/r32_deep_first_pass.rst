@@ -155,8 +155,13 @@ Two mutants of the official draw survive every bench of the sign-off:
   the counter gate's edges, outside the sign-off.
 * Survivor 27 holds the done bit of read-queue line 88 high (``g_rq_map[2].done_q``), so the
   fill pointer can step over line 88 before its rows are written. In every run the line's rows
-  were written within a few cycles of such a step, and the link side's synchronizer hid it. A
-  run that names read lines out of order across a wider window is the better test.
+  were written within a few cycles of such a step, and the link side's synchronizer hid it.
+  The better test is the ``read_order`` run of commit f8c5ff3, chained after ``reorder``: it
+  names read lines highest first in blocks and spaces the reads, so the egress waits at the
+  fill pointer. On a copy of the RTL with the mutant it fails with "egress flit of read line
+  1112, which the scheduler has not filled" (line 88), in the simulator and in Verilator, and
+  it also catches the done bit of each of the 128 lines held high in turn. No other entry
+  catches the mutant. The official draw on the new bench runs in run r33.
 
 Not checked here
 ----------------
