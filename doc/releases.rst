@@ -705,10 +705,10 @@ Release 4.0, in progress (first full pass, run r32):
 
 * Release 4.0 is not released. Its first full pass signs off, and closure, the hand-off and the
   release come in part two.
-* The official draw leaves two survivors that change no port as the sign-off's benches drive
-  it: the error counters' gate held open, which only the gate bench's unit rules catch, outside
-  the sign-off, as in release 2.2; and the done bit of read-queue line 88 held high, which the
-  synchronizer's latency hid in every run (run r32).
+* The official draw leaves one survivor, the error counters' gate held open, which changes no
+  port and which only the gate bench's unit rules catch, outside the sign-off, as in release
+  2.2 (29 of 30, run r33). A second survivor of run r32, a read-queue done bit held high, is
+  caught by the ``read_order`` run added since.
 * A core reset with both queues full loses 255 lines, so the top bit of the link side's 9-bit
   lost-line count is never seen at the ports (design review row 73).
 * The credit-loop run names lines by a fixed random stream, so its figure of 1.0 flit a cycle

@@ -326,3 +326,13 @@ come from the flow's own reports, sign-off figures from the sign-off report.
      - 1 track at global route, 0 after detailed route
      - 0
      - 5,210.7
+   * - r33 ``make signoff`` with release 4.0's first full pass
+     - f8c5ff3
+     - clean clone beside the locked files, the eight sign-offs, SIGNOFF PASS each, the seven
+       released DEFs byte for byte, the six hand-offs
+     - +37.5 (release 4.0, func SS)
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0
+     - 5,210.7

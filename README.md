@@ -125,8 +125,9 @@ Open or not tested:
 ### Release 4.0, in progress
 
 The figures come from run [r32](runs/r32_deep_first_pass.rst) on commit ad6a0a6, the first full
-pass of the derivative in `build/deep`, and are not a release. Released columns above stay as
-they were.
+pass of the derivative in `build/deep`, and are not a release. Its coverage and mutants come
+from run [r33](runs/r33_make_signoff_deep.rst) on commit f8c5ff3, whose testbench adds the
+`read_order` run, on the same routed layout. Released columns above stay as they were.
 
 | Target | Limit | 4.0 first full pass |
 | --- | --- | --- |
@@ -140,18 +141,21 @@ they were.
 | Power on the workload | <= 43.5 mW | 41.268 mW |
 | Credit loop, flits per link cycle | >= 1.0 | 1.0 (release 2.2's RTL: 0.33) |
 | DFI lines, link flits, turnaround | >= 1.0, >= 1.0, <= 7 | 1.0, 1.0, 6 |
-| Coverage, official mutant draw | >= 90%; 85% and 70% | 99.71% and 99.07%; 28 of 30 and 20 of 20 |
+| Coverage, official mutant draw | >= 90%; 85% and 70% | 99.71% and 99.07%; 29 of 30 and 20 of 20, 27 of 30 and 19 of 20 by the design's own bench |
 | DRC, LVS | no error | 0 beyond the stock markers, LVS clean |
 
 Closed: the specification and interface sections and review rows 64 to 73, the 256x64 memory
 views, the derivative's RTL, model and testbench patches (every run passes on the RTL, and the
 credit loop reaches 1.0), the first synthesis and outline (run r30), the floorplan at global
 route (run r31), the first full pass with SIGNOFF PASS and the project's own checks (run r32),
-and RTL freeze with the outline in the specification's section Release 4.0.
+RTL freeze with the outline in the specification's section Release 4.0, and a clean `make
+signoff` of commit f8c5ff3 with SIGNOFF PASS for all eight configurations and the seven released
+DEFs byte for byte (run r33).
 
 Open: closure on the frozen outline, the hand-off views and the release itself (part two); the
-two mutants of the official draw that the design's own bench lets survive (run r32); and the
-outline's goal, which joins the locked limits only after freeze.
+mutant of the official draw that holds the error counters' gate open, which no port shows and
+only the gate bench's unit rules catch outside the sign-off (run r33); and the outline's goal,
+which joins the locked limits only after freeze.
 
 The [release notes](doc/releases.rst), section Open items and what was not tested, give the
 whole list with its reasons. The [table of runs](runs/runs.rst) lists every run that decided
