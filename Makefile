@@ -259,6 +259,7 @@ include release_2_1.mk
 include release_2_2.mk
 include release_3_0.mk
 include release_3_1.mk
+include reset_repair.mk
 include release_4_0.mk
 include census.mk
 include lockstep.mk

@@ -1,7 +1,7 @@
 # RELEASE 4.0: DEEP-QUEUE DERIVATIVE OF RELEASE 2.2
 # The patches in eco/release_4_0 (RTL, testbench and model) are applied to a copy of release
-# 2.2's sources, and the copy is laid out in build/deep from its own netlist, on the 256x64
-# memories, in an outline of its own from flow/settings_deep.tcl.
+# 2.2's sources with the reset repair, and the copy is laid out in build/deep from its own
+# netlist, on the 256x64 memories, in an outline of its own from flow/settings_deep.tcl.
 R40 := eco/release_4_0
 DEEP_BUILD := $(BUILD)/deep
 DEEP_SRC := $(DEEP_BUILD)/src
@@ -21,16 +21,16 @@ DEEP_VARS = BUILD=$(DEEP_BUILD) RTL_FILES="$(DEEP_RTL_FILES)" SPEED_GRADE=$(GRAD
 # PATCHED COPY
 deep_sources: $(DEEP_SRC)/applied
 
-$(DEEP_STAMPS)/sources.sha: $(LP_SRC)/applied FORCE
-	@scripts/stamp.sh $@ $(LP_SRC)/applied $(addprefix $(LP_SRC)/,$(RTL_FILES)) \
-	  $(sort $(wildcard $(LP_SRC)/tb/* $(LP_SRC)/model/*)) $(DEEP_PATCHES)
+$(DEEP_STAMPS)/sources.sha: $(MENDED_SRC)/applied FORCE
+	@scripts/stamp.sh $@ $(MENDED_SRC)/applied $(addprefix $(MENDED_SRC)/,$(RTL_FILES)) \
+	  $(sort $(wildcard $(MENDED_SRC)/tb/* $(MENDED_SRC)/model/*)) $(DEEP_PATCHES)
 
 $(DEEP_SRC)/applied: $(DEEP_STAMPS)/sources.sha
 	rm -rf $(DEEP_SRC)
 	mkdir -p $(DEEP_SRC)
-	cp -r $(LP_SRC)/rtl $(LP_SRC)/tb $(LP_SRC)/model $(DEEP_SRC)/
+	cp -r $(MENDED_SRC)/rtl $(MENDED_SRC)/tb $(MENDED_SRC)/model $(DEEP_SRC)/
 	for patch in $(DEEP_PATCHES); do patch -s -d $(DEEP_SRC) -p1 < $$patch || exit 1; done
-	@{ cat $(LP_SRC)/applied; ls $(DEEP_PATCHES); } > $@
+	@{ cat $(MENDED_SRC)/applied; printf '%s\n' $(DEEP_PATCHES); } > $@
 
 # LAYOUT
 deep_synth: $(DEEP_SRC)/applied

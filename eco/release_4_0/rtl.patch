@@ -1,7 +1,7 @@
 diff -ruN a/rtl/ahb_registers.sv b/rtl/ahb_registers.sv
---- a/rtl/ahb_registers.sv	2026-12-22 13:03:07.082726367 +0000
-+++ b/rtl/ahb_registers.sv	2026-12-22 13:03:07.086612251 +0000
-@@ -67,7 +67,7 @@
+--- a/rtl/ahb_registers.sv	2026-12-23 03:27:43.262082461 +0000
++++ b/rtl/ahb_registers.sv	2026-12-23 03:27:43.264134540 +0000
+@@ -68,7 +68,7 @@
    always_comb begin
      read_word = '0;
      case (word_q)
@@ -11,8 +11,8 @@ diff -ruN a/rtl/ahb_registers.sv b/rtl/ahb_registers.sv
        default:
          for (int i = 0; i < COUNTERS; i++)
 diff -ruN a/rtl/chipkill_slice.sv b/rtl/chipkill_slice.sv
---- a/rtl/chipkill_slice.sv	2026-12-22 13:03:07.081315396 +0000
-+++ b/rtl/chipkill_slice.sv	2026-12-22 13:03:07.086014682 +0000
+--- a/rtl/chipkill_slice.sv	2026-12-23 03:27:43.261633989 +0000
++++ b/rtl/chipkill_slice.sv	2026-12-23 03:27:43.264097140 +0000
 @@ -42,12 +42,12 @@
    input  logic         sch_valid,
    input  logic         sch_sub,
@@ -29,7 +29,7 @@ diff -ruN a/rtl/chipkill_slice.sv b/rtl/chipkill_slice.sv
  
    input  logic         ahb_hsel,
    input  logic [11:0]  ahb_haddr,
-@@ -130,29 +130,29 @@
+@@ -136,30 +136,30 @@
    assign scan_out = '0;
  
    // UNIT CONNECTIONS
@@ -43,6 +43,7 @@ diff -ruN a/rtl/chipkill_slice.sv b/rtl/chipkill_slice.sv
 +  logic [7:0]   rq_drain_gray;
    logic         link_ready;
    logic         link_open;
+   logic         egress_open;
 -  logic [7:0]   link_lost_lines;
 +  logic [8:0]   link_lost_lines;
    logic         core_ready;
@@ -69,7 +70,7 @@ diff -ruN a/rtl/chipkill_slice.sv b/rtl/chipkill_slice.sv
    logic [255:0] rq_rd_row;
    logic         rq_rd_poison;
  
-@@ -183,7 +183,7 @@
+@@ -190,7 +190,7 @@
    logic         bad_slot;
    logic         untagged_burst;
    logic         lost_lines_valid;
@@ -79,8 +80,8 @@ diff -ruN a/rtl/chipkill_slice.sv b/rtl/chipkill_slice.sv
    logic         snapshot_req;
    logic [1:0]   snapshot_cmd;
 diff -ruN a/rtl/error_counters.sv b/rtl/error_counters.sv
---- a/rtl/error_counters.sv	2026-12-22 13:03:07.081060780 +0000
-+++ b/rtl/error_counters.sv	2026-12-22 13:03:07.085918713 +0000
+--- a/rtl/error_counters.sv	2026-12-23 03:27:43.261542738 +0000
++++ b/rtl/error_counters.sv	2026-12-23 03:27:43.264296985 +0000
 @@ -13,7 +13,7 @@
    input  logic         bad_slot,
    input  logic         untagged_burst,
@@ -89,8 +90,8 @@ diff -ruN a/rtl/error_counters.sv b/rtl/error_counters.sv
 +  input  logic [8:0]   lost_lines,
    input  logic         snapshot_req,
    input  logic [1:0]   snapshot_cmd,
-   output logic         snapshot_ack,
-@@ -22,7 +22,7 @@
+   input  logic         snapshot_live,
+@@ -23,7 +23,7 @@
  
    localparam int COUNTERS = 10;
  
@@ -99,7 +100,7 @@ diff -ruN a/rtl/error_counters.sv b/rtl/error_counters.sv
    logic [15:0] count [COUNTERS];
    logic [16:0] sum [COUNTERS];
    logic        request;
-@@ -32,16 +32,16 @@
+@@ -34,16 +34,16 @@
    logic        count_clk;
  
    // EVENTS PER CYCLE
@@ -125,10 +126,10 @@ diff -ruN a/rtl/error_counters.sv b/rtl/error_counters.sv
 +  assign increment[9] = lost_lines_valid ? lost_lines : 9'd0;
  
    // HANDSHAKE
-   // The command is held by the fabric side while the request is high, so it is
-@@ -74,7 +74,7 @@
+   // The request is taken and acknowledged at one edge, where a single flip-flop decides whether
+@@ -80,7 +80,7 @@
    always_comb begin
-     count_enable = !rst_n || take;
+     count_enable = !rst_n || carry;
      for (int i = 0; i < COUNTERS; i++)
 -      count_enable |= increment[i] != 8'd0;
 +      count_enable |= increment[i] != 9'd0;
@@ -136,18 +137,18 @@ diff -ruN a/rtl/error_counters.sv b/rtl/error_counters.sv
  
    clock_gate u_count_gate (
 diff -ruN a/rtl/link_egress.sv b/rtl/link_egress.sv
---- a/rtl/link_egress.sv	2026-12-22 13:03:07.081856259 +0000
-+++ b/rtl/link_egress.sv	2026-12-22 13:03:07.086239373 +0000
-@@ -5,7 +5,7 @@
-   input  logic         scan_en,
+--- a/rtl/link_egress.sv	2026-12-23 03:27:43.261796825 +0000
++++ b/rtl/link_egress.sv	2026-12-23 03:27:43.264188892 +0000
+@@ -7,7 +7,7 @@
    input  logic         lnk_out_ready,
    input  logic         link_open,
+   input  logic         egress_open,  // the link side is open in the next cycle
 -  input  logic [6:0]   rq_fill_gray,
 +  input  logic [7:0]   rq_fill_gray,
    input  logic [255:0] rq_rd_row,
    input  logic         rq_rd_poison,
    output logic         lnk_out_valid,
-@@ -13,17 +13,17 @@
+@@ -15,17 +15,17 @@
    output logic         lnk_out_poison,
    output logic         lnk_out_last,
    output logic         rq_rd_en,
@@ -172,13 +173,14 @@ diff -ruN a/rtl/link_egress.sv b/rtl/link_egress.sv
    logic         fetch_valid;
    logic         fetch_last;
    logic         line_started;
-@@ -44,11 +44,11 @@
+@@ -46,12 +46,12 @@
    logic         started_after;
    logic [1:0]   skid_load;
    logic [1:0]   skid_clk;
 -  logic [6:0]   drain_plus;
 +  logic [7:0]   drain_plus;
    logic         out_clk;
+   logic         out_valid;
  
    // FILL POINTER FROM THE CORE
 -  sync_cell #(.WIDTH(7)) u_fill_sync (
@@ -186,7 +188,7 @@ diff -ruN a/rtl/link_egress.sv b/rtl/link_egress.sv
      .clk   (clk),
      .rst_n (rst_n),
      .d     (rq_fill_gray),
-@@ -159,12 +159,12 @@
+@@ -168,12 +168,12 @@
        fetch_valid <= rq_rd_en;
        fetch_last  <= rq_rd_addr[0];
        if (read_issue)
@@ -201,7 +203,7 @@ diff -ruN a/rtl/link_egress.sv b/rtl/link_egress.sv
  
    // The pointers are cleared once a close has finished, after the lost lines are taken,
    // so that they are zero when the queues reopen.
-@@ -188,14 +188,14 @@
+@@ -197,14 +197,14 @@
          rq_drain_gray <= '0;
  
        if (link_open) begin
@@ -219,8 +221,8 @@ diff -ruN a/rtl/link_egress.sv b/rtl/link_egress.sv
  
        if (depart && lnk_out_last)
 diff -ruN a/rtl/link_ingress.sv b/rtl/link_ingress.sv
---- a/rtl/link_ingress.sv	2026-12-22 13:03:07.081972336 +0000
-+++ b/rtl/link_ingress.sv	2026-12-22 13:03:07.086286371 +0000
+--- a/rtl/link_ingress.sv	2026-12-23 03:27:43.261829596 +0000
++++ b/rtl/link_ingress.sv	2026-12-23 03:27:43.264222515 +0000
 @@ -9,18 +9,18 @@
    input  logic         lnk_in_flush_ack,
    input  logic         core_rst_n,
@@ -242,10 +244,10 @@ diff -ruN a/rtl/link_ingress.sv b/rtl/link_ingress.sv
    output logic         link_ready,
 -  output logic [7:0]   link_lost_lines,
 +  output logic [8:0]   link_lost_lines,
-   output logic         link_open
+   output logic         link_open,
+   output logic         egress_open
  );
- 
-@@ -36,25 +36,25 @@
+@@ -37,25 +37,25 @@
    logic        flush_ack_q;
    logic        flit_take;
    logic        flit_half;
@@ -279,7 +281,7 @@ diff -ruN a/rtl/link_ingress.sv b/rtl/link_ingress.sv
      .clk   (clk),
      .rst_n (rst_n),
      .d     (wq_head_gray),
-@@ -124,7 +124,7 @@
+@@ -129,7 +129,7 @@
        wq_wr_row[256 + b]  <= lnk_in_be[b];
        wq_wr_row[288 + b]  <= ^{lnk_in_data[8*b +: 8], lnk_in_be[b]};
      end
@@ -288,7 +290,7 @@ diff -ruN a/rtl/link_ingress.sv b/rtl/link_ingress.sv
    end
  
    // FILL AND HEAD POINTERS
-@@ -133,11 +133,11 @@
+@@ -138,11 +138,11 @@
    // pending line.
    assign line_step       = flit_take && flit_half;
    assign half_next       = flit_take ? !flit_half : flit_half;
@@ -303,7 +305,7 @@ diff -ruN a/rtl/link_ingress.sv b/rtl/link_ingress.sv
    assign room            = line_step ? room_after_step : room_now;
  
    always_ff @(posedge clk) begin
-@@ -173,15 +173,15 @@
+@@ -178,15 +178,15 @@
          if (step_pending)
            fill_line <= fill_plus;
          if (state == OPEN) begin
@@ -323,7 +325,7 @@ diff -ruN a/rtl/link_ingress.sv b/rtl/link_ingress.sv
          lnk_in_credit <= 1'b1;
        end
  
-@@ -190,8 +190,8 @@
+@@ -195,8 +195,8 @@
    end
  
    // LOST LINES
@@ -334,18 +336,18 @@ diff -ruN a/rtl/link_ingress.sv b/rtl/link_ingress.sv
    assign held_at_close = fill_line - head_line;
  
    // Counted only when the queues were open, and held until the next close so that the
-@@ -200,7 +200,7 @@
-     if (!rst_n)
-       link_lost_lines <= '0;
-     else if (state == CLOSING && egress_idle)
+@@ -215,7 +215,7 @@
+ 
+   always_ff @(posedge clk) begin
+     if (rst_n && state == CLOSING && egress_idle)
 -      link_lost_lines <= 8'(held_at_close) + 8'(egress_lost_lines);
 +      link_lost_lines <= 9'(held_at_close) + 9'(egress_lost_lines);
+     else if (rst_n && !lost_kept && state == CLOSED && state_next == RELEASE)
+       link_lost_lines <= '0;
    end
- 
-   // GRAY POINTER CHECK
 diff -ruN a/rtl/read_queue.sv b/rtl/read_queue.sv
---- a/rtl/read_queue.sv	2026-12-22 13:03:07.082097360 +0000
-+++ b/rtl/read_queue.sv	2026-12-22 13:03:07.086337236 +0000
+--- a/rtl/read_queue.sv	2026-12-23 03:27:43.261862438 +0000
++++ b/rtl/read_queue.sv	2026-12-23 03:27:43.263880253 +0000
 @@ -1,22 +1,23 @@
 -// Read queue: 128 rows of corrected data in four memories, with a poison bit per row.
 +// Read queue: 256 rows of corrected data in four memories, with a poison bit per row.
@@ -428,8 +430,8 @@ diff -ruN a/rtl/read_queue.sv b/rtl/read_queue.sv
  
  endmodule
 diff -ruN a/rtl/slice_control.sv b/rtl/slice_control.sv
---- a/rtl/slice_control.sv	2026-12-22 13:03:07.082439991 +0000
-+++ b/rtl/slice_control.sv	2026-12-22 13:03:07.085822292 +0000
+--- a/rtl/slice_control.sv	2026-12-23 03:27:43.261955853 +0000
++++ b/rtl/slice_control.sv	2026-12-23 03:27:43.264255958 +0000
 @@ -9,12 +9,12 @@
    input  logic         sch_valid,
    input  logic         sch_sub,
@@ -540,7 +542,7 @@ diff -ruN a/rtl/slice_control.sv b/rtl/slice_control.sv
      .clk   (clk),
      .rst_n (rst_n),
      .d     (rq_drain_gray),
-@@ -175,10 +180,10 @@
+@@ -177,10 +182,10 @@
    // The raw link reset freezes these at once, ahead of the link's cleared pointers, and the
    // copies are kept in Gray code so that a late enable can only pick one of two valid values.
    logic       track;
@@ -555,7 +557,7 @@ diff -ruN a/rtl/slice_control.sv b/rtl/slice_control.sv
  
    assign track = state == STATE_RUN && lnk_rst_n && link_up;
  
-@@ -210,7 +215,7 @@
+@@ -212,7 +217,7 @@
    logic       slot_valid;
    logic [1:0] slot_kind;
    logic       slot_sub;
@@ -564,7 +566,7 @@ diff -ruN a/rtl/slice_control.sv b/rtl/slice_control.sv
  
    assign take = sch_valid
                & ((sch_kind == KIND_READ & sch_ready_rd[sch_sub])
-@@ -251,30 +256,28 @@
+@@ -257,30 +262,28 @@
    end
  
    // LINE CHECKS
@@ -613,7 +615,7 @@ diff -ruN a/rtl/slice_control.sv b/rtl/slice_control.sv
    assign rq_free = {1'b0, rq_offset} < rq_room && !rq_claim[slot_line];
  
    assign slot_read = slot_kind == KIND_READ;
-@@ -295,7 +298,7 @@
+@@ -301,7 +304,7 @@
    logic [1:0] tag_push;
    logic [1:0] tag_pop;
    logic [1:0] tag_empty;
@@ -622,7 +624,7 @@ diff -ruN a/rtl/slice_control.sv b/rtl/slice_control.sv
    logic [1:0] burst_start;
    logic [1:0] untagged;
    logic       untagged_pending;
-@@ -307,7 +310,7 @@
+@@ -313,7 +316,7 @@
      assign tag_pop[s] = burst_start[s] & ~tag_empty[s];
      assign untagged[s] = burst_start[s] & tag_empty[s];
  
@@ -631,7 +633,7 @@ diff -ruN a/rtl/slice_control.sv b/rtl/slice_control.sv
        .clk      (clk),
        .rst_n    (rst_n),
        .scan_en  (scan_en),
-@@ -339,12 +342,12 @@
+@@ -345,12 +348,12 @@
    logic [1:0] burst_half;
    logic [1:0] burst_tagged;
    logic [1:0] burst_rmw;
@@ -647,7 +649,7 @@ diff -ruN a/rtl/slice_control.sv b/rtl/slice_control.sv
  
    for (genvar s = 0; s < 2; s++) begin : g_burst
      always_ff @(posedge clk) begin
-@@ -369,8 +372,8 @@
+@@ -375,8 +378,8 @@
          end
          // An untagged burst keeps the old fields, since the empty queue's head is stale.
          if (burst_start[s] && !tag_empty[s]) begin
@@ -658,7 +660,7 @@ diff -ruN a/rtl/slice_control.sv b/rtl/slice_control.sv
            burst_ok[s] <= tag_head[s][0];
          end
          fill_valid2[s] <= burst_valid[s] & burst_tagged[s] & ~burst_rmw[s] & burst_ok[s];
-@@ -386,13 +389,13 @@
+@@ -392,13 +395,13 @@
    // arrive off their slots, a second row or a read-modify-write wins over a new write.
    logic       row1_valid;
    logic       row1_sub;
@@ -674,7 +676,7 @@ diff -ruN a/rtl/slice_control.sv b/rtl/slice_control.sv
    logic       issue_ok;
    logic       issue_rmw;
    logic       wq_line_read;
-@@ -454,8 +457,11 @@
+@@ -460,8 +463,11 @@
      end
    end
  
@@ -688,7 +690,7 @@ diff -ruN a/rtl/slice_control.sv b/rtl/slice_control.sv
  
    // READ-QUEUE WRITE PORT
    // The decoder's stage 3 is written straight through, so the memory samples it at the next edge.
-@@ -482,75 +488,132 @@
+@@ -488,75 +494,132 @@
    end
  
    // WRITE-QUEUE HEAD
@@ -861,7 +863,7 @@ diff -ruN a/rtl/slice_control.sv b/rtl/slice_control.sv
    logic       link_ready_last;
    logic       link_rise;
  
-@@ -568,7 +631,7 @@
+@@ -574,7 +637,7 @@
        rq_lost <= {1'b0, rq_fill - rq_drain} + {1'b0, rq_claims};
        link_ready_last <= link_ready_seen;
        lost_lines_valid <= clear | link_rise;
@@ -871,8 +873,8 @@ diff -ruN a/rtl/slice_control.sv b/rtl/slice_control.sv
    end
  
 diff -ruN a/rtl/write_queue.sv b/rtl/write_queue.sv
---- a/rtl/write_queue.sv	2026-12-22 13:03:07.082615189 +0000
-+++ b/rtl/write_queue.sv	2026-12-22 13:03:07.086570002 +0000
+--- a/rtl/write_queue.sv	2026-12-23 03:27:43.262052575 +0000
++++ b/rtl/write_queue.sv	2026-12-23 03:27:43.263971324 +0000
 @@ -1,13 +1,13 @@
 -// Write queue: 128 rows of data, byte enables and parity across five memories.
 +// Write queue: 256 rows of data, byte enables and parity across five memories.

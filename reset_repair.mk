@@ -1,0 +1,75 @@
+# RESET REPAIR OF RELEASE 3.1
+# The patches in eco/reset_repair mend the reset faults of release 2.2's RTL, which releases
+# 3.0 and 3.1 carry, and add their tests to the testbench. They are applied to a copy of
+# release 2.2's patched sources in build/mended/src, which release 3.1's flow, outline and
+# settings lay out afresh in build/mended. Release 4.0's copy is made from this one.
+RR := eco/reset_repair
+MENDED_BUILD := $(BUILD)/mended
+MENDED_SRC := $(MENDED_BUILD)/src
+MENDED_PNR := $(MENDED_BUILD)/pnr
+MENDED_STAMPS := $(MENDED_BUILD)/stamps
+MENDED_PATCHES := $(sort $(wildcard $(RR)/*.patch))
+MENDED_RTL_FILES = $(addprefix $(MENDED_SRC)/,$(RTL_FILES))
+MENDED_CONFIG := signoff/chipkill_slice_8800_compact_area_mended.toml
+MENDED_LAYOUT := $(MENDED_PNR)/7_recover
+MENDED_VARS = BUILD=$(MENDED_BUILD) RTL_FILES="$(MENDED_RTL_FILES)" SPEED_GRADE=$(GRADE) LOW_POWER=1 \
+  OUTLINE=compact LEVEL=area
+
+.PHONY: mended_sources mended_synth mended_place mended_grt mended mended_checks mended_signoff_run \
+  mended_signoff_function mended_signoff_early mended_equiv_placed mended_picture mended_handoff
+
+# PATCHED COPY
+mended_sources: $(MENDED_SRC)/applied
+
+$(MENDED_STAMPS)/sources.sha: $(LP_SRC)/applied FORCE
+	@scripts/stamp.sh $@ $(LP_SRC)/applied $(addprefix $(LP_SRC)/,$(RTL_FILES)) \
+	  $(sort $(wildcard $(LP_SRC)/tb/* $(LP_SRC)/model/*)) $(MENDED_PATCHES)
+
+$(MENDED_SRC)/applied: $(MENDED_STAMPS)/sources.sha
+	rm -rf $(MENDED_SRC)
+	mkdir -p $(MENDED_SRC)
+	cp -r $(LP_SRC)/rtl $(LP_SRC)/tb $(LP_SRC)/model $(MENDED_SRC)/
+	for patch in $(MENDED_PATCHES); do patch -s -d $(MENDED_SRC) -p1 < $$patch || exit 1; done
+	@{ cat $(LP_SRC)/applied; printf '%s\n' $(MENDED_PATCHES); } > $@
+
+# LAYOUT
+mended_synth: $(MENDED_SRC)/applied
+	@$(MAKE) --no-print-directory synth $(MENDED_VARS)
+
+mended_place: $(MENDED_SRC)/applied
+	@$(MAKE) --no-print-directory place check_floorplan $(MENDED_VARS)
+
+mended_grt: $(MENDED_SRC)/applied
+	@$(MAKE) --no-print-directory grt $(MENDED_VARS)
+
+mended: $(MENDED_SRC)/applied
+	@$(MAKE) --no-print-directory route gds recover $(MENDED_VARS)
+
+# CHECKS AND SIGN-OFF
+mended_checks: mended
+	$(MAKE) checks $(MENDED_VARS) DB=$(MENDED_LAYOUT).odb TB_DIR=$(MENDED_SRC)/tb
+
+mended_signoff_run: mended area views_rebuilt mended_picture
+	$(SIGNOFF) run $(MENDED_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/chipkill_slice_8800_compact_area-mended
+
+# The lock, design, bench and mutant checks, for CI
+mended_signoff_function: mended_sources
+	$(SIGNOFF) run $(MENDED_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/mended_function
+
+mended_signoff_early: mended_place
+	$(SIGNOFF) run $(MENDED_CONFIG) --early $(MENDED_PNR)/3_place.def --out $(SIGNOFF_OUT)/mended_early
+
+mended_equiv_placed: mended_place
+	$(MAKE) equiv $(MENDED_VARS) DB=$(MENDED_PNR)/3_place.odb
+
+# PICTURE
+mended_picture: mended
+	QT_QPA_PLATFORM=offscreen DEF=$(MENDED_LAYOUT).def IMAGE=doc/layout_8800_mended.png \
+	  DENSITY_IMAGE=$(MENDED_PNR)/7_recover_density.png RESOLUTION=0.3 \
+	  $(OPENROAD) -gui -exit -no_init -no_splash flow/draw.tcl > $(MENDED_PNR)/doc_picture.log 2>&1
+
+# HAND-OFF
+mended_handoff:
+	$(MAKE) handoff SPEED_GRADE=$(GRADE) OUTLINE=compact LEVEL=area LAYOUT=$(MENDED_LAYOUT) \
+	  HANDOFF_DIR=$(BUILD)/handoff_8800_mended HANDOFF_WORK=$(BUILD)/handoff_8800_mended_work \
+	  SIGNOFF_REPORT=$(SIGNOFF_OUT)/chipkill_slice_8800_compact_area-mended/report.json
