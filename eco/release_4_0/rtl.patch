@@ -1,6 +1,6 @@
 diff -ruN a/rtl/ahb_registers.sv b/rtl/ahb_registers.sv
---- a/rtl/ahb_registers.sv	2026-12-23 03:27:43.262082461 +0000
-+++ b/rtl/ahb_registers.sv	2026-12-23 03:27:43.264134540 +0000
+--- a/rtl/ahb_registers.sv	2026-12-23 04:09:00.730061870 +0000
++++ b/rtl/ahb_registers.sv	2026-12-23 04:09:00.734609120 +0000
 @@ -68,7 +68,7 @@
    always_comb begin
      read_word = '0;
@@ -11,8 +11,8 @@ diff -ruN a/rtl/ahb_registers.sv b/rtl/ahb_registers.sv
        default:
          for (int i = 0; i < COUNTERS; i++)
 diff -ruN a/rtl/chipkill_slice.sv b/rtl/chipkill_slice.sv
---- a/rtl/chipkill_slice.sv	2026-12-23 03:27:43.261633989 +0000
-+++ b/rtl/chipkill_slice.sv	2026-12-23 03:27:43.264097140 +0000
+--- a/rtl/chipkill_slice.sv	2026-12-23 04:09:00.729179835 +0000
++++ b/rtl/chipkill_slice.sv	2026-12-23 04:09:00.734543627 +0000
 @@ -42,12 +42,12 @@
    input  logic         sch_valid,
    input  logic         sch_sub,
@@ -29,7 +29,7 @@ diff -ruN a/rtl/chipkill_slice.sv b/rtl/chipkill_slice.sv
  
    input  logic         ahb_hsel,
    input  logic [11:0]  ahb_haddr,
-@@ -136,30 +136,30 @@
+@@ -130,30 +130,30 @@
    assign scan_out = '0;
  
    // UNIT CONNECTIONS
@@ -70,7 +70,7 @@ diff -ruN a/rtl/chipkill_slice.sv b/rtl/chipkill_slice.sv
    logic [255:0] rq_rd_row;
    logic         rq_rd_poison;
  
-@@ -190,7 +190,7 @@
+@@ -184,7 +184,7 @@
    logic         bad_slot;
    logic         untagged_burst;
    logic         lost_lines_valid;
@@ -80,8 +80,8 @@ diff -ruN a/rtl/chipkill_slice.sv b/rtl/chipkill_slice.sv
    logic         snapshot_req;
    logic [1:0]   snapshot_cmd;
 diff -ruN a/rtl/error_counters.sv b/rtl/error_counters.sv
---- a/rtl/error_counters.sv	2026-12-23 03:27:43.261542738 +0000
-+++ b/rtl/error_counters.sv	2026-12-23 03:27:43.264296985 +0000
+--- a/rtl/error_counters.sv	2026-12-23 04:09:00.729043690 +0000
++++ b/rtl/error_counters.sv	2026-12-23 04:09:00.734857065 +0000
 @@ -13,7 +13,7 @@
    input  logic         bad_slot,
    input  logic         untagged_burst,
@@ -137,9 +137,9 @@ diff -ruN a/rtl/error_counters.sv b/rtl/error_counters.sv
  
    clock_gate u_count_gate (
 diff -ruN a/rtl/link_egress.sv b/rtl/link_egress.sv
---- a/rtl/link_egress.sv	2026-12-23 03:27:43.261796825 +0000
-+++ b/rtl/link_egress.sv	2026-12-23 03:27:43.264188892 +0000
-@@ -7,7 +7,7 @@
+--- a/rtl/link_egress.sv	2026-12-23 04:09:00.729473516 +0000
++++ b/rtl/link_egress.sv	2026-12-23 04:09:00.734671427 +0000
+@@ -6,7 +6,7 @@
    input  logic         lnk_out_ready,
    input  logic         link_open,
    input  logic         egress_open,  // the link side is open in the next cycle
@@ -148,7 +148,7 @@ diff -ruN a/rtl/link_egress.sv b/rtl/link_egress.sv
    input  logic [255:0] rq_rd_row,
    input  logic         rq_rd_poison,
    output logic         lnk_out_valid,
-@@ -15,17 +15,17 @@
+@@ -14,17 +14,17 @@
    output logic         lnk_out_poison,
    output logic         lnk_out_last,
    output logic         rq_rd_en,
@@ -173,14 +173,13 @@ diff -ruN a/rtl/link_egress.sv b/rtl/link_egress.sv
    logic         fetch_valid;
    logic         fetch_last;
    logic         line_started;
-@@ -46,12 +46,12 @@
+@@ -45,11 +45,11 @@
    logic         started_after;
    logic [1:0]   skid_load;
    logic [1:0]   skid_clk;
 -  logic [6:0]   drain_plus;
 +  logic [7:0]   drain_plus;
    logic         out_clk;
-   logic         out_valid;
  
    // FILL POINTER FROM THE CORE
 -  sync_cell #(.WIDTH(7)) u_fill_sync (
@@ -188,7 +187,7 @@ diff -ruN a/rtl/link_egress.sv b/rtl/link_egress.sv
      .clk   (clk),
      .rst_n (rst_n),
      .d     (rq_fill_gray),
-@@ -168,12 +168,12 @@
+@@ -162,12 +162,12 @@
        fetch_valid <= rq_rd_en;
        fetch_last  <= rq_rd_addr[0];
        if (read_issue)
@@ -203,7 +202,7 @@ diff -ruN a/rtl/link_egress.sv b/rtl/link_egress.sv
  
    // The pointers are cleared once a close has finished, after the lost lines are taken,
    // so that they are zero when the queues reopen.
-@@ -197,14 +197,14 @@
+@@ -191,14 +191,14 @@
          rq_drain_gray <= '0;
  
        if (link_open) begin
@@ -221,8 +220,8 @@ diff -ruN a/rtl/link_egress.sv b/rtl/link_egress.sv
  
        if (depart && lnk_out_last)
 diff -ruN a/rtl/link_ingress.sv b/rtl/link_ingress.sv
---- a/rtl/link_ingress.sv	2026-12-23 03:27:43.261829596 +0000
-+++ b/rtl/link_ingress.sv	2026-12-23 03:27:43.264222515 +0000
+--- a/rtl/link_ingress.sv	2026-12-23 04:09:00.729537105 +0000
++++ b/rtl/link_ingress.sv	2026-12-23 04:09:00.734730197 +0000
 @@ -9,18 +9,18 @@
    input  logic         lnk_in_flush_ack,
    input  logic         core_rst_n,
@@ -346,8 +345,8 @@ diff -ruN a/rtl/link_ingress.sv b/rtl/link_ingress.sv
        link_lost_lines <= '0;
    end
 diff -ruN a/rtl/read_queue.sv b/rtl/read_queue.sv
---- a/rtl/read_queue.sv	2026-12-23 03:27:43.261862438 +0000
-+++ b/rtl/read_queue.sv	2026-12-23 03:27:43.263880253 +0000
+--- a/rtl/read_queue.sv	2026-12-23 04:09:00.729603741 +0000
++++ b/rtl/read_queue.sv	2026-12-23 04:09:00.734143116 +0000
 @@ -1,22 +1,23 @@
 -// Read queue: 128 rows of corrected data in four memories, with a poison bit per row.
 +// Read queue: 256 rows of corrected data in four memories, with a poison bit per row.
@@ -430,8 +429,8 @@ diff -ruN a/rtl/read_queue.sv b/rtl/read_queue.sv
  
  endmodule
 diff -ruN a/rtl/slice_control.sv b/rtl/slice_control.sv
---- a/rtl/slice_control.sv	2026-12-23 03:27:43.261955853 +0000
-+++ b/rtl/slice_control.sv	2026-12-23 03:27:43.264255958 +0000
+--- a/rtl/slice_control.sv	2026-12-23 04:09:00.729785221 +0000
++++ b/rtl/slice_control.sv	2026-12-23 04:09:00.734789729 +0000
 @@ -9,12 +9,12 @@
    input  logic         sch_valid,
    input  logic         sch_sub,
@@ -873,8 +872,8 @@ diff -ruN a/rtl/slice_control.sv b/rtl/slice_control.sv
    end
  
 diff -ruN a/rtl/write_queue.sv b/rtl/write_queue.sv
---- a/rtl/write_queue.sv	2026-12-23 03:27:43.262052575 +0000
-+++ b/rtl/write_queue.sv	2026-12-23 03:27:43.263971324 +0000
+--- a/rtl/write_queue.sv	2026-12-23 04:09:00.729974697 +0000
++++ b/rtl/write_queue.sv	2026-12-23 04:09:00.734313175 +0000
 @@ -1,13 +1,13 @@
 -// Write queue: 128 rows of data, byte enables and parity across five memories.
 +// Write queue: 256 rows of data, byte enables and parity across five memories.

@@ -46,62 +46,8 @@ diff -ru a/rtl/ahb_registers.sv b/rtl/ahb_registers.sv
    // COUNTER REGISTERS
 diff -ru a/rtl/chipkill_slice.sv b/rtl/chipkill_slice.sv
 --- a/rtl/chipkill_slice.sv	2026-12-23 03:19:15.784018467 +0000
-+++ b/rtl/chipkill_slice.sv	2026-12-23 03:26:31.421487507 +0000
-@@ -67,6 +67,7 @@
-   logic clk_fab_tree;
-   logic rst_core_sync_n;
-   logic rst_lnk_sync_n;
-+  logic rst_lnk_reg_n;
-   logic rst_fab_sync_n;
-   logic lnk_rst_core_n;   // link reset seen on the core clock
-   logic core_rst_lnk_n;   // core reset seen on the link clock
-@@ -96,35 +97,40 @@
-     .clk         (clk_core_tree),
-     .rst_async_n (rst_core_n),
-     .test_mode   (test_mode),
--    .rst_sync_n  (rst_core_sync_n)
-+    .rst_sync_n  (rst_core_sync_n),
-+    .rst_reg_n   ()
-   );
- 
-   reset_sync u_rst_lnk_sync (
-     .clk         (clk_lnk_tree),
-     .rst_async_n (rst_lnk_n),
-     .test_mode   (test_mode),
--    .rst_sync_n  (rst_lnk_sync_n)
-+    .rst_sync_n  (rst_lnk_sync_n),
-+    .rst_reg_n   (rst_lnk_reg_n)
-   );
- 
-   reset_sync u_rst_fab_sync (
-     .clk         (clk_fab_tree),
-     .rst_async_n (rst_fab_n),
-     .test_mode   (test_mode),
--    .rst_sync_n  (rst_fab_sync_n)
-+    .rst_sync_n  (rst_fab_sync_n),
-+    .rst_reg_n   ()
-   );
- 
-   reset_sync u_rst_lnk_core_sync (
-     .clk         (clk_core_tree),
-     .rst_async_n (rst_lnk_n),
-     .test_mode   (test_mode),
--    .rst_sync_n  (lnk_rst_core_n)
-+    .rst_sync_n  (lnk_rst_core_n),
-+    .rst_reg_n   ()
-   );
- 
-   reset_sync u_rst_core_lnk_sync (
-     .clk         (clk_lnk_tree),
-     .rst_async_n (rst_core_n),
-     .test_mode   (test_mode),
--    .rst_sync_n  (core_rst_lnk_n)
-+    .rst_sync_n  (core_rst_lnk_n),
-+    .rst_reg_n   ()
-   );
- 
-   assign scan_out = '0;
-@@ -136,6 +142,7 @@
++++ b/rtl/chipkill_slice.sv	2026-12-23 04:08:53.853617525 +0000
+@@ -136,6 +136,7 @@
    logic [6:0]   rq_drain_gray;
    logic         link_ready;
    logic         link_open;
@@ -109,7 +55,7 @@ diff -ru a/rtl/chipkill_slice.sv b/rtl/chipkill_slice.sv
    logic [7:0]   link_lost_lines;
    logic         core_ready;
    logic [6:0]   egress_lost_lines;
-@@ -187,6 +194,7 @@
+@@ -187,6 +188,7 @@
  
    logic         snapshot_req;
    logic [1:0]   snapshot_cmd;
@@ -117,7 +63,7 @@ diff -ru a/rtl/chipkill_slice.sv b/rtl/chipkill_slice.sv
    logic         snapshot_ack;
    logic [159:0] snapshot_words;
  
-@@ -213,15 +221,18 @@
+@@ -213,7 +215,8 @@
      .wq_fill_gray      (wq_fill_gray),
      .link_ready        (link_ready),
      .link_lost_lines   (link_lost_lines),
@@ -127,9 +73,7 @@ diff -ru a/rtl/chipkill_slice.sv b/rtl/chipkill_slice.sv
    );
  
    link_egress u_link_egress (
-     .clk               (clk_lnk_tree),
-     .rst_n             (rst_lnk_sync_n),
-+    .port_rst_n        (rst_lnk_reg_n),
+@@ -222,6 +225,7 @@
      .scan_en           (scan_en),
      .lnk_out_ready     (lnk_out_ready),
      .link_open         (link_open),
@@ -137,7 +81,7 @@ diff -ru a/rtl/chipkill_slice.sv b/rtl/chipkill_slice.sv
      .rq_fill_gray      (rq_fill_gray),
      .rq_rd_row         (rq_rd_row),
      .rq_rd_poison      (rq_rd_poison),
-@@ -370,6 +381,7 @@
+@@ -370,6 +374,7 @@
      .lost_lines           (lost_lines),
      .snapshot_req         (snapshot_req),
      .snapshot_cmd         (snapshot_cmd),
@@ -145,7 +89,7 @@ diff -ru a/rtl/chipkill_slice.sv b/rtl/chipkill_slice.sv
      .snapshot_ack         (snapshot_ack),
      .snapshot_words       (snapshot_words)
    );
-@@ -394,7 +406,8 @@
+@@ -394,7 +399,8 @@
      .ahb_hreadyout  (ahb_hreadyout),
      .ahb_hresp      (ahb_hresp),
      .snapshot_req   (snapshot_req),
@@ -238,12 +182,8 @@ diff -ru a/rtl/error_counters.sv b/rtl/error_counters.sv
    );
 diff -ru a/rtl/link_egress.sv b/rtl/link_egress.sv
 --- a/rtl/link_egress.sv	2026-12-23 03:19:15.784338978 +0000
-+++ b/rtl/link_egress.sv	2026-12-23 03:22:40.213262998 +0000
-@@ -2,9 +2,11 @@
- module link_egress (
-   input  logic         clk,
-   input  logic         rst_n,
-+  input  logic         port_rst_n,
++++ b/rtl/link_egress.sv	2026-12-23 04:08:53.854301879 +0000
+@@ -5,6 +5,7 @@
    input  logic         scan_en,
    input  logic         lnk_out_ready,
    input  logic         link_open,
@@ -251,27 +191,11 @@ diff -ru a/rtl/link_egress.sv b/rtl/link_egress.sv
    input  logic [6:0]   rq_fill_gray,
    input  logic [255:0] rq_rd_row,
    input  logic         rq_rd_poison,
-@@ -46,6 +48,7 @@
-   logic [1:0]   skid_clk;
-   logic [6:0]   drain_plus;
-   logic         out_clk;
-+  logic         out_valid;
- 
-   // FILL POINTER FROM THE CORE
-   sync_cell #(.WIDTH(7)) u_fill_sync (
-@@ -58,21 +61,23 @@
-   // FLIT MOVEMENT
-   // The output register, two skid entries and the reads in flight never exceed three
-   // flits, so a read issued now always finds a place when its data arrive two edges later.
--  assign depart     = lnk_out_valid && lnk_out_ready;
--  assign out_free   = !lnk_out_valid || depart;
-+  assign depart     = out_valid && lnk_out_ready;
-+  assign out_free   = !out_valid || depart;
+@@ -63,16 +64,18 @@
    assign from_skid  = out_free && (skid_count != 2'd0);
    assign to_skid    = fetch_valid && !(out_free && (skid_count == 2'd0));
--  assign occupancy  = 3'(lnk_out_valid) + 3'(skid_count) + 3'(rq_rd_en) + 3'(fetch_valid);
+   assign occupancy  = 3'(lnk_out_valid) + 3'(skid_count) + 3'(rq_rd_en) + 3'(fetch_valid);
 -  assign read_issue = link_open && (read_half || read_line != fill_line) && (depart ? occupancy < 3'd4 : occupancy < 3'd3);
-+  assign occupancy  = 3'(out_valid) + 3'(skid_count) + 3'(rq_rd_en) + 3'(fetch_valid);
 +  assign read_issue = egress_open && (read_half || read_line != fill_line) && (depart ? occupancy < 3'd4 : occupancy < 3'd3);
  
 -  // After a close the flit on the port stays until it transfers. A line whose first flit
@@ -291,7 +215,7 @@ diff -ru a/rtl/link_egress.sv b/rtl/link_egress.sv
        next_data   = '0;
        next_poison = 1'b1;
        next_last   = 1'b1;
-@@ -85,7 +90,7 @@
+@@ -85,7 +88,7 @@
      end
    end
  
@@ -300,28 +224,7 @@ diff -ru a/rtl/link_egress.sv b/rtl/link_egress.sv
  
    // OUTPUT REGISTER
    clock_gate u_out_gate (
-@@ -103,13 +108,17 @@
- 
-   always_ff @(posedge clk) begin
-     if (!rst_n)
--      lnk_out_valid <= 1'b0;
-+      out_valid <= 1'b0;
-     else if (out_load)
--      lnk_out_valid <= 1'b1;
-+      out_valid <= 1'b1;
-     else if (depart)
--      lnk_out_valid <= 1'b0;
-+      out_valid <= 1'b0;
-   end
- 
-+  // The port offers nothing in the cycle in which the synchronized link reset is low, so no
-+  // flit transfers at the edge at which the link registers take the reset.
-+  assign lnk_out_valid = out_valid && port_rst_n;
-+
-   // SKID BUFFER
-   // Entry 0 takes entry 1 only when both are full, so the ready port reaches the entries
-   // through their gate enables alone.
-@@ -141,7 +150,7 @@
+@@ -141,7 +144,7 @@
      skid_second <= {rq_rd_row, rq_rd_poison, fetch_last};
  
    always_ff @(posedge clk) begin
@@ -330,15 +233,6 @@ diff -ru a/rtl/link_egress.sv b/rtl/link_egress.sv
        skid_count <= '0;
      else
        skid_count <= skid_count - 2'(from_skid) + 2'(to_skid);
-@@ -203,7 +212,7 @@
- 
-       if (link_open) begin
-         egress_idle <= 1'b0;
--      end else if (!egress_idle && !lnk_out_valid && !line_started) begin
-+      end else if (!egress_idle && !out_valid && !line_started) begin
-         egress_idle       <= 1'b1;
-         egress_lost_lines <= fill_line - drain_line;
-         fill_line         <= '0;
 diff -ru a/rtl/link_ingress.sv b/rtl/link_ingress.sv
 --- a/rtl/link_ingress.sv	2026-12-23 03:19:15.784394231 +0000
 +++ b/rtl/link_ingress.sv	2026-12-23 03:26:24.477865768 +0000
@@ -390,28 +284,6 @@ diff -ru a/rtl/link_ingress.sv b/rtl/link_ingress.sv
    end
  
    // GRAY POINTER CHECK
-diff -ru a/rtl/reset_sync.sv b/rtl/reset_sync.sv
---- a/rtl/reset_sync.sv	2026-12-23 03:19:15.784574750 +0000
-+++ b/rtl/reset_sync.sv	2026-12-23 03:22:40.211121681 +0000
-@@ -3,7 +3,8 @@
-   input  logic clk,
-   input  logic rst_async_n,
-   input  logic test_mode,
--  output logic rst_sync_n
-+  output logic rst_sync_n,
-+  output logic rst_reg_n     // the output register alone
- );
- 
-   logic first_q;
-@@ -30,4 +31,8 @@
-   // An AND rather than a mux, so that no path from the pin survives in functional mode.
-   assign rst_sync_n = reset_q & (rst_async_n | !test_mode);
- 
-+  // Handshake outputs are closed with the register alone, so that no path from the pin reaches
-+  // an output port in test mode, where scan holds the register high.
-+  assign rst_reg_n = reset_q;
-+
- endmodule
 diff -ru a/rtl/slice_control.sv b/rtl/slice_control.sv
 --- a/rtl/slice_control.sv	2026-12-23 03:19:15.784627479 +0000
 +++ b/rtl/slice_control.sv	2026-12-23 03:26:24.477086466 +0000
