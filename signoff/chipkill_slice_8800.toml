@@ -82,12 +82,12 @@ reason = "request and acknowledge of the four-phase counter handshake"
 [[crossing]]
 scheme = "qualified"
 from = ["u_link_ingress.link_lost_lines"]
-reason = "held stable while the link side reports ready, and sampled when the synchronized ready level rises"
+reason = "held stable while the link side reports ready, and sampled when the synchronized ready level rises; a link reset clears it, so a link reset soon after the queues reopen can change it at the edge that samples it, a fault of this release that the reset repair mends"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_registers.snapshot_cmd"]
-reason = "held stable while the request is high, and sampled once the synchronized request is seen"
+reason = "held stable while the request is high, and sampled once the synchronized request is seen; a fabric reset clears it with the request, so it can change at the edge at which the core side takes the request, a fault of this release that the reset repair mends"
 
 [[crossing]]
 scheme = "qualified"
@@ -97,7 +97,7 @@ reason = "held stable while the acknowledge is high, and copied once the synchro
 [[crossing]]
 scheme = "qualified"
 from = ["u_read_queue.poison"]
-reason = "a row's poison bit is read only after the synchronized fill pointer covers its line, which is at least two link cycles after it was written"
+reason = "a row's poison bit is read only after the synchronized fill pointer covers its line, which is at least two link cycles after it was written; a core reset can clear the bit of a row that the egress still loads at the edge at which the link side closes, a fault of this release that the reset repair mends"
 
 # STRUCTURE
 [[allow]]

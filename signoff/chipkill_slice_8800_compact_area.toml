@@ -81,12 +81,12 @@ reason = "request and acknowledge of the four-phase counter handshake"
 [[crossing]]
 scheme = "qualified"
 from = ["u_link_ingress.link_lost_lines"]
-reason = "held stable while the link side reports ready, and sampled when the synchronized ready level rises"
+reason = "held stable while the link side reports ready, and sampled when the synchronized ready level rises; a link reset clears it, so a link reset soon after the queues reopen can change it at the edge that samples it, a fault of this release that the reset repair mends"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_registers.snapshot_cmd"]
-reason = "held stable while the request is high, and sampled once the synchronized request is seen"
+reason = "held stable while the request is high, and sampled once the synchronized request is seen; a fabric reset clears it with the request, so it can change at the edge at which the core side takes the request, a fault of this release that the reset repair mends"
 
 [[crossing]]
 scheme = "qualified"
@@ -96,7 +96,7 @@ reason = "held stable while the acknowledge is high, and copied once the synchro
 [[crossing]]
 scheme = "qualified"
 from = ["u_read_queue.g_poison[*].bits_q"]
-reason = "a row's poison bit is read only after the synchronized fill pointer covers its line, which is at least two link cycles after it was written; from release 2.2 the bits sit in four gated groups of 32 rows"
+reason = "a row's poison bit is read only after the synchronized fill pointer covers its line, which is at least two link cycles after it was written; from release 2.2 the bits sit in four gated groups of 32 rows; a core reset can clear the bit of a row that the egress still loads at the edge at which the link side closes, a fault of this release that the reset repair mends"
 
 # STRUCTURE
 [[allow]]

@@ -74,22 +74,27 @@ reason = "request and acknowledge of the four-phase counter handshake"
 [[crossing]]
 scheme = "qualified"
 from = ["u_link_ingress.link_lost_lines"]
-reason = "held stable while the link side reports ready, and sampled when the synchronized ready level rises"
+reason = "loaded at the end of a close and held until the next one, with no reset, so it is stable from the rise of the link side's ready level until the core side has sampled it at the synchronized rise; after a link reset it is cleared only where the link side next leaves CLOSED, at least 32 link cycles after the ready level fell"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_registers.snapshot_cmd"]
-reason = "held stable while the request is high, and sampled once the synchronized request is seen"
+reason = "loaded only where a command starts, while the request and acknowledge are both low, and held with no reset until the next command, so it is stable, through a fabric reset too, at the edge after the synchronized request is taken, where it is used"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_registers.snapshot_live"]
+reason = "sampled by one flip-flop as the synchronized request is taken; a fabric reset can clear it at that edge, and that flip-flop alone then settles within the core period before the command is carried out, so the command is carried out whole or not at all"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_error_counters.snapshot_words"]
-reason = "held stable while the acknowledge is high, and copied once the synchronized acknowledge is seen"
+reason = "copied one core edge after the acknowledge rises and held until the next command, and the fabric side copies them at the third clk_fab edge after the acknowledge rises, at least one clk_fab cycle after they settle"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_read_queue.g_poison[*].bits_q"]
-reason = "a row's poison bit is read only after the synchronized fill pointer covers its line, which is at least two link cycles after it was written; the bits sit in eight gated groups of 32 rows"
+reason = "a row's poison bit is read only after the synchronized fill pointer covers its line, which is at least two link cycles after it was written; a core reset clears the bits at the second clk_core edge after rst_core_n falls, and the egress loads no flit from the rows from the second clk_lnk edge after the fall, so every bit that it sends was read before the fall; the bits sit in eight gated groups of 32 rows"
 
 # STRUCTURE
 [[allow]]
