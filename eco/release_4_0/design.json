@@ -75,12 +75,12 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +period_ns=0.909 +link_period_ns=0.909",
-      "+test=devices +then=poison +period_ns=0.909 +link_period_ns=0.909",
-      "+test=writes +period_ns=0.909 +link_period_ns=0.909",
-      "+test=reorder +then=read_order +period_ns=0.909 +link_period_ns=0.915",
+      "+test=devices +then=poison,flush_sweep +period_ns=0.909 +link_period_ns=0.909",
+      "+test=writes +then=close_mid_line +period_ns=0.909 +link_period_ns=0.909",
+      "+test=reorder +then=read_order,close_poisoned +period_ns=0.909 +link_period_ns=0.915",
       "+test=backpressure +then=reset_full +period_ns=0.909 +link_period_ns=0.909",
-      "+test=refused +period_ns=0.909 +link_period_ns=0.909",
-      "+test=bad_slots +period_ns=0.909 +link_period_ns=0.909",
+      "+test=refused +then=reset_slot_edge +period_ns=0.909 +link_period_ns=0.909",
+      "+test=bad_slots +then=reset_flit_edge +period_ns=0.909 +link_period_ns=0.909",
       "+test=reset_core +period_ns=0.909 +link_period_ns=0.909",
       "+test=reset_link +period_ns=0.909 +link_period_ns=0.909",
       "+test=registers +errors +period_ns=0.909 +link_period_ns=0.909",
