@@ -10,16 +10,20 @@ SIGNOFF_OUT := $(BUILD)/signoff
 # and 2.2 on theirs, the benches outside the sign-off with release 2.2's lockstep against
 # release 2.1 and its gate bench, the flow through placement with its own checks, the early
 # sign-off of the placed layout and equivalence of the placed netlist, for release 1.0, for the
-# grade and for releases 2.2, 3.0, 3.1 and 4.0. The bench of releases 3.0 and 3.1 is release
-# 2.2's and runs once, and their floorplan checks are seen to reject release 2.2's placement.
-# Release 4.0's bench is its own, and runs with its mutants and its power-gate bench.
+# grade, for releases 2.2, 3.0, 3.1 and 4.0 and for release 3.1's mended layout. The bench of
+# releases 3.0 and 3.1 is release 2.2's and runs once, and their floorplan checks are seen to
+# reject release 2.2's placement. Release 4.0's bench and the mended copy's are their own, and
+# run with their mutants and power-gate benches, and the mended bench's new tests are seen to
+# fail on release 2.2's RTL.
 # The patched copies and release 2.2's placement, which several steps share, are made first.
 # The steps then run in four lanes side by side, each lane in order and with build folders of
 # its own, and each lane's output is shown when all have ended. Every step runs even after a
 # failure, and the count is taken from their exit codes.
-CI_FIRST := tools_present eco_sources grade_sources grade_eco_sources lp_sources deep_sources lp_place
-CI_LANE_1 := signoff_function place check_floorplan test signoff_early equiv_placed
-CI_LANE_2 := eco_signoff_function grade_signoff_function grade_eco_signoff_function lp_signoff_function bench_extra
+CI_FIRST := tools_present eco_sources grade_sources grade_eco_sources lp_sources mended_sources deep_sources lp_place
+CI_LANE_1 := signoff_function place check_floorplan test signoff_early equiv_placed mended_place mended_signoff_early \
+  mended_equiv_placed
+CI_LANE_2 := eco_signoff_function grade_signoff_function grade_eco_signoff_function lp_signoff_function bench_extra \
+  mended_signoff_function mended_bench_power_gates test_reset_repair_bench
 CI_LANE_3 := deep_signoff_function deep_bench_power_gates test_deep_bench_power_gates deep_place test_deep_floorplan \
   deep_signoff_early deep_equiv_placed
 CI_LANE_4 := lp_lockstep test_lp_lockstep test_bench_lockstep bench_power_gates bench_power_gates_cells \
@@ -70,8 +74,10 @@ signoff_early: $(PNR_DIR)/3_place.def
 # 2.2's layout, its checks and its sign-off; then release 3.0's and release 3.1's layouts, each
 # with its checks, the test of its utilization window and its sign-off; then release 4.0's first
 # full pass, its checks and its sign-off, which is not a release. The hand-offs of
-# releases 1.1, 2.0, 2.1, 2.2, 3.0 and 3.1 come last, since their timing checks compare with
-# the sign-off's figures. A failed step stops the target.
+# releases 1.1, 2.0, 2.1, 2.2, 3.0 and 3.1 follow, since their timing checks compare with the
+# sign-off's figures. Release 3.1's mended layout, its sign-off and its checks come last: its
+# routed utilization is over its window, whose top is the cell-area goal, so its checks stop the
+# target there, after every other result is built. A failed step stops the target.
 signoff: route gds
 	$(MAKE) checks DB=$(PNR_DIR)/6_final.odb
 	$(MAKE) signoff_run
@@ -104,6 +110,9 @@ signoff: route gds
 	$(MAKE) lp_handoff
 	$(MAKE) compact_handoff
 	$(MAKE) area_handoff
+	$(MAKE) mended
+	$(MAKE) mended_signoff_run
+	$(MAKE) mended_checks
 
 SIGNOFF_FLAGS ?=
 signoff_run: views_rebuilt

@@ -16,7 +16,8 @@ MENDED_VARS = BUILD=$(MENDED_BUILD) RTL_FILES="$(MENDED_RTL_FILES)" SPEED_GRADE=
   OUTLINE=compact LEVEL=area
 
 .PHONY: mended_sources mended_synth mended_place mended_grt mended mended_checks mended_signoff_run \
-  mended_signoff_function mended_signoff_early mended_equiv_placed mended_picture mended_handoff
+  mended_signoff_function mended_signoff_early mended_equiv_placed mended_picture mended_handoff \
+  mended_bench_power_gates test_reset_repair_bench
 
 # PATCHED COPY
 mended_sources: $(MENDED_SRC)/applied
@@ -73,3 +74,30 @@ mended_handoff:
 	$(MAKE) handoff SPEED_GRADE=$(GRADE) OUTLINE=compact LEVEL=area LAYOUT=$(MENDED_LAYOUT) \
 	  HANDOFF_DIR=$(BUILD)/handoff_8800_mended HANDOFF_WORK=$(BUILD)/handoff_8800_mended_work \
 	  SIGNOFF_REPORT=$(SIGNOFF_OUT)/chipkill_slice_8800_compact_area-mended/report.json
+
+# CLOCK GATES
+# Release 2.2's gate bench with its unit rules, on the mended copy
+mended_bench_power_gates: mended_sources
+	@$(MAKE) -s -f $(firstword $(MAKEFILE_LIST)) bench_power_gates POWER_GATE_SRC=$(MENDED_SRC) \
+	  POWER_GATE_TB=$(MENDED_SRC)/tb/chipkill_power_gate_tb.sv POWER_GATE_DIR=$(MENDED_BUILD)/checks/power_gates
+
+# THE NEW RUNS ON THE FAULTY RTL
+# Each run that the mended testbench adds must fail on release 2.2's RTL with its own message,
+# in the simulator.
+FAULTY_DIR = $(MENDED_BUILD)/checks/faulty
+faulty_run = $(call sim_rtl,$(FAULTY_DIR)/bench.f,chipkill_slice_tb,1) --timescale 1ns/1ps +test=$(1) \
+  +period_ns=0.909 +link_period_ns=$(2) > $(FAULTY_DIR)/$(1).log 2>&1; \
+  cat $(FAULTY_DIR)/$(1).log; test "$$(tail -1 $(FAULTY_DIR)/$(1).log)" = "BENCH PASS"
+
+test_reset_repair_bench: mended_sources
+	@test -n "$(ICG_MODEL)" || { echo "FAIL: no cell models in $(CELL_MODEL_DIR)"; exit 1; }
+	@rm -rf $(FAULTY_DIR) && mkdir -p $(FAULTY_DIR)
+	@$(call period_files,$(LP_SRC),$(MENDED_SRC)/tb,,$(FAULTY_DIR)/bench.f)
+	@$(EXPECT_FAILURE) "a write slot at the core reset edge" "got no poisoned write cycle" \
+	  sh -c '$(call faulty_run,reset_slot_edge,0.909)'
+	@$(EXPECT_FAILURE) "the egress closing mid-line" "once closed, the egress may only complete" \
+	  sh -c '$(call faulty_run,close_mid_line,0.909)'
+	@$(EXPECT_FAILURE) "a poisoned row at a core reset, clk_lnk slower" "with lnk_out_poison low, though every read-queue row is poisoned" \
+	  sh -c '$(call faulty_run,close_poisoned,0.915)'
+	@$(EXPECT_FAILURE) "overlapping core and link resets" "lnk_out_flush rose at link edge [0-9]+ with no reset" \
+	  sh -c '$(call faulty_run,flush_sweep,0.909)'
