@@ -328,7 +328,8 @@ held write-queue line                  says
 read on a free read-queue line         the line is claimed and filled with the corrected read data
 write or read-modify-write on a line   the slot keeps its timing, its write data are all-zero
 that is not held (never filled,        half-lines with every codeword poisoned, any read data are
-already claimed or released)           dropped, and ``BAD_SLOTS`` counts one
+already claimed or released)           dropped, and ``BAD_SLOTS`` counts one. It reads no
+                                       write-queue row, so it counts no parity error
 read on a line that is not free        the slot keeps its timing, its read data are dropped and
 (already claimed, or not yet drained)  ``BAD_SLOTS`` counts one
 two slots on one line                  the first claims it, the second is a slot on a line that is
@@ -339,6 +340,7 @@ Read-queue line L is free when it lies at or after the read-queue fill pointer a
 the drain pointer as the core side sees it plus 64, and has not been claimed.
 ``sch_wq_fill`` and ``sch_rq_drain`` publish the two pointers that bound these windows
 (7 bits, so that a full queue differs from an empty one).
+A slot that transfers at edge e is checked against the pointers that they show in cycle e+1.
 
 DFI read data
 ~~~~~~~~~~~~~
@@ -348,6 +350,8 @@ A read or read-modify-write slot pushes a tag (its kind, its line and whether th
 held or free) when it transfers.
 When read data of a subchannel are sampled after an edge without them, the two sampled
 half-lines form one burst, and the burst takes the oldest tag of that subchannel.
+Half-lines sampled at consecutive edges pair in order, from the first edge after an edge
+without read data.
 A burst that finds no tag is dropped and counted in ``UNTAGGED_BURSTS``.
 Bursts must arrive at the edges given in the timing table. The tag queue keeps them in order
 but the reservations assume that timing.
@@ -393,12 +397,20 @@ Resets
 Each domain has its own reset, asserted asynchronously and released through a reset
 synchronizer.
 Every reset must be held low for at least 32 cycles of its own clock.
-All registers of a domain return to their reset state, except the DFI write schedule, which
-is described below, and the outputs that have no reset value.
+The control registers of a domain return to their reset state. Data registers and the outputs
+without a reset value hold their values, and so do four registers whose value must outlive a
+reset: the DFI write schedule and the core's snapshot register (see Core reset alone), the
+fabric side's command bits and the link side's lost-line count (see Fabric reset alone and
+Link reset alone).
+This section describes the design with the reset repair. Releases 1.0 to 3.1 differ from it in
+four points, which the release notes list under Reset faults.
 
 In functional mode the synchronizer's output register passes a fall of the pin on at the
 first rising edge of the domain's clock after it, so the domain's registers take the reset at
 the second edge and still act on their inputs as usual at the first.
+The ready and valid outputs therefore fall at the second edge, and a transfer at that edge is
+kept as the sections below describe: a write or read-modify-write slot still gets its write
+cycles, a write flit is dropped with the write queue, and a read flit leaves as offered.
 After the pin rises they stay in reset up to and including the third edge, and act again from
 the fourth.
 The copy of the other queue domain's reset has the same timing on the clock that receives it,
@@ -408,7 +420,8 @@ In test mode the pins reach the registers directly (see Test).
 
 The link and core sides of both queues open together.
 The core side is ready when it is out of reset, has finished the slots that it had
-accepted, has cleared its queue state and, after its own reset, has waited 24 core cycles.
+accepted, has cleared its queue state and, after its own reset, has waited 24 core cycles,
+and only while it sees no link reset.
 The link side is ready when it is out of reset, has cleared its queue state and has finished
 the flush handshake below.
 Each side learns of the other's reset through a reset synchronizer of its own, so a reset of
@@ -439,7 +452,7 @@ Output               In reset             After the reset ends
 ``lnk_out_data``     no reset value       see below
 ``lnk_out_poison``   no reset value       see below
 ``lnk_out_last``     no reset value       see below
-``lnk_out_flush``    high                 high until the queues reopen
+``lnk_out_flush``    high                 high until the flush handshake lowers it
 ``ahb_hrdata``       0                    0 until the wait state of the first transfer ends
 ``ahb_hreadyout``    high                 low only in the wait state of a transfer
 ``ahb_hresp``        low                  as for every transfer
@@ -457,9 +470,10 @@ Output              In a reset of the other queue domain
                     queues reopen
 ``lnk_in_ready``    low over the same cycles
 ``lnk_in_credit``   low over the same cycles
-``lnk_out_valid``   high while a flit that was on the port waits to transfer, and for the line
-                    that the egress completes (see the flush handshake), then low until the
-                    queues reopen
+``lnk_out_valid``   from the second ``clk_lnk`` edge after ``rst_core_n`` falls, high only while
+                    a flit that was on the port waits to transfer, and for the line that the
+                    egress completes (see the flush handshake), then low until the queues
+                    reopen
 ``sch_ready_*``     low from the fourth ``clk_core`` edge after ``rst_lnk_n`` falls until the
                     queues reopen. A slot can still transfer at that edge.
 ``sch_wq_fill``     unchanged from the second ``clk_core`` edge after ``rst_lnk_n`` falls
@@ -500,14 +514,23 @@ Flush handshake
 ~~~~~~~~~~~~~~~
 
 ``lnk_out_flush`` is high from the link side's reset, and from the moment the link side sees
-a core reset, until the queues reopen. It rises at no other time.
+a core reset, until the handshake below lowers it. It rises at no other time.
 The link layer answers by raising ``lnk_in_flush_ack`` once it holds zero credits and its next
 write flit and its next expected read flit are the first halves of lines.
 When both sides are ready and the link side has sampled the acknowledge high at a ``clk_lnk``
 edge, ``lnk_out_flush`` falls at the next edge, and never earlier.
-The link layer then lowers ``lnk_in_flush_ack``, and the ingress opens and returns 64 credits.
+The link layer then lowers ``lnk_in_flush_ack``.
+The queues reopen at the ``clk_lnk`` edge after the one at which the link side samples
+``lnk_in_flush_ack`` low, however long the acknowledge is held.
+``lnk_in_ready`` and the 64 credits start there, and ``sch_ready_*`` once the core side has
+seen it.
+The egress closes at the edge at which ``lnk_out_flush`` rises and loads no flit from the read
+queue from that edge on, so every flit that it sends was read before a core reset could clear
+its row.
 If the link side closes after the egress has offered the first flit of a line, the egress
 completes the line before it stops.
+The link side is ready only once the egress has completed such a line, and the link layer must
+keep taking the line's flits while ``lnk_out_flush`` is high.
 A second flit that is already offered goes out unchanged, since an offered flit is held until
 it transfers.
 Otherwise the egress sends the line's second flit with ``lnk_out_poison`` high and all-zero
@@ -518,39 +541,58 @@ Core reset alone
 
 * Both queues are emptied and every pointer restarts at line 0.
   The link side counts the lines it loses and passes the count to the core side's
-  ``LOST_LINES`` counter when it next reports ready.
+  ``LOST_LINES`` counter when it next reports ready, or drops it whole on a link reset before
+  then (see Link reset alone).
   Lost lines are the write lines filled but not released and the read lines published but
   not drained. A read line completed with a poisoned flit counts as drained, and a write line
   of which only the first flit arrived is dropped without being counted.
 * The core side's counters, tags and reservations are cleared.
   Read bursts that arrive after the reset find no tag and are dropped and counted.
-* Write and read-modify-write slots that had transferred before the reset still get their
-  write data cycles on ``dfi_wrdata_en``, with all-zero half-lines in which every codeword is
-  poisoned, so that DRAM never stores a clean codeword that the host did not write.
+* Write and read-modify-write slots that transferred before the reset, up to and including the
+  edge at which the core registers take it, still get their write data cycles on
+  ``dfi_wrdata_en``, with all-zero half-lines in which every codeword is poisoned, so that DRAM
+  never stores a clean codeword that the host did not write.
   The DFI write schedule has no reset for this reason.
+  The DFI write output register has no reset either, so the half-line that it loads at the
+  edge at which the core registers take the reset is still the slot's own.
   It shifts in idle entries during a reset, which is why a reset must last 32 cycles.
 * The scheduler port stays closed for 24 core cycles after the reset ends, and until the link
   side is ready.
+* The core's snapshot register has no reset, so a command whose counters the core side
+  copied before a core reset still delivers that copy.
 
 Link reset alone
 ~~~~~~~~~~~~~~~~
 
 * The link side's pointers, credits and flit state are cleared.
+  A write flit that transfers at the edge at which the link side takes the reset is dropped
+  with the write queue. A read flit that transfers there leaves as offered, and its line
+  counts as lost, since the core side stops following the drain pointer when ``rst_lnk_n``
+  falls.
 * The core side closes the scheduler port and lets every accepted slot finish.
   Writes and read-modify-writes complete from the write-queue rows, which the memories keep.
   Read data for read slots are dropped.
+  Read-queue rows are written up to the edge at which ``sch_ready_*`` fall. Read data that
+  would be written later are dropped and not counted in ``POISONED_READS``.
   Then it counts the lines it loses in ``LOST_LINES`` (write lines filled but not released,
   read lines filled but not drained, and read lines claimed by a slot), clears its pointers
   and maps, and reports ready.
   It finishes only once the link reset has ended.
+* A lost-line count of an earlier core reset reaches ``LOST_LINES`` whole or not at all.
+  The core side takes it when it sees the link side report ready, where the queues reopen.
+  A link reset that falls before then, or less than two ``clk_core`` cycles after, can drop
+  the count, and one that falls later leaves it counted.
+  The link side keeps the count through the reset and clears it where it next leaves the
+  closed state, 32 cycles or more after it stopped reporting ready.
 
 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
 
 Only the AHB-Lite registers and the fabric side of the counter handshake are cleared.
 A snapshot or clear in progress is abandoned on the fabric side, and no new one starts until
-the core side has lowered its acknowledge. The core side carries it out only if it has taken
-the request before the reset reaches the fabric registers (see Snapshot handshake and BUSY).
+the core side has lowered its acknowledge. The core side carries it out, whole, only if it has
+taken the request before the reset reaches the fabric registers (see Snapshot handshake and
+BUSY).
 The core side lowers it within a few core cycles of the fall of ``rst_fab_n``, well inside the
 32 cycles of the reset, so STATUS.BUSY reads 0 from the first transfer after the reset.
 
@@ -564,8 +606,10 @@ They saturate at 0xFFFF and are cleared by the core reset or a clear command.
 The fabric side reads them through a snapshot.
 A write of CONTROL starts a snapshot, a clear or both, as a request and acknowledge
 handshake with the core side.
-The core side copies every counter into a snapshot register and clears the counters, if
-asked, at the same edge, then acknowledges.
+The core side acknowledges, and at the next edge copies every counter into a snapshot register
+and clears the counters, if asked.
+Events that the counters take at that edge count after the snapshot, in the cleared counters
+or in the next snapshot.
 The fabric side then copies the snapshot into its counter registers.
 Counter registers therefore hold the values of the last snapshot. A read during a clear returns
 them unchanged.
@@ -638,11 +682,12 @@ The handshake takes these steps:
 
 1. At edge W the fabric side raises its request, and BUSY is set.
 2. The request crosses to ``clk_core`` through a two-flop synchronizer. At the third
-   ``clk_core`` edge after W the core side copies the counters into the snapshot register,
-   clears them if asked, and raises its acknowledge.
+   ``clk_core`` edge after W the core side takes the request and raises its acknowledge. At
+   the next edge it copies the counters into the snapshot register and clears them if asked.
 3. The acknowledge crosses back through a two-flop synchronizer. At the third ``clk_fab``
    edge after the acknowledge rises, the fabric side copies the snapshot into the counter
-   registers, for a command with SNAPSHOT set, and lowers its request.
+   registers, for a command with SNAPSHOT set, and lowers its request. The snapshot has then
+   been stable for at least one ``clk_fab`` cycle.
 4. At the third ``clk_core`` edge after the request falls, the core side lowers its
    acknowledge.
 5. BUSY falls at the second ``clk_fab`` edge after the acknowledge falls.
@@ -682,13 +727,14 @@ The core side lowers its acknowledge at most 2 Tfab + 3 Tcore after ``rst_fab_n`
 the fabric side samples the acknowledge again once it leaves reset.
 After a reset of the required 32 cycles BUSY therefore reads clear from the first transfer,
 and it is set again only by a command.
-A fabric reset abandons the fabric side of a command in progress, and clears the command bits
-with the request. The core side carries the command out only if it takes the request, at the
-third ``clk_core`` edge after W, no later than the edge at which the reset reaches the fabric
-registers: it then copies the counters and clears them if CLEAR is set, and the next snapshot
-shows the counters after that. Otherwise it takes the request with both command bits clear, or
-not at all, and copies and clears nothing. The counter registers read zero after the reset in
-either case.
+A fabric reset abandons the fabric side of a command in progress and clears the request. The
+command bits have no reset and hold their value until the next command starts.
+The core side carries a command out only if it takes the request, at the third ``clk_core``
+edge after W, no later than the edge at which the reset reaches the fabric registers. It then
+copies the counters and clears them if CLEAR is set, at the next edge, and the next snapshot
+shows the counters after that. Otherwise it copies and clears nothing. A single flip-flop makes
+this choice as the request is taken, so the command is carried out whole or not at all even
+when the two edges meet. The counter registers read zero after the reset in either case.
 A reset that falls and rises between two ``clk_fab`` edges can end while the core side still
 holds its acknowledge. The fabric side's synchronized copy of the acknowledge then rises after
 the reset and sets BUSY until the copy falls again, and no command can start meanwhile. From
