@@ -1071,3 +1071,83 @@ came from the testbench.
        is left unobserved.
      - ``reset_full`` (256 after the link reset, 255 after the core reset); a copy with the core
        side's count cut to 8 bits fails it
+
+Reset review
+------------
+
+Rows 74 to 77 are four faults around resets in release 2.2's RTL, which releases 1.0 to 3.1
+carry, each with the input that shows it. Row 78 is the same pattern on the link ports, which
+stays as the interface states it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 74
+     - ``rst_core_n`` falls inside core cycle c. The ready bits are loaded as usual at edge c+1,
+       so a write or read-modify-write slot offered in cycle c+1 transfers at edge c+2, at which
+       the core registers take the reset. The slot registers are reset there, so the DFI write
+       schedule never receives the slot, and ``dfi_wrdata_en`` stays low in cycles e+5 and e+6
+       (e+22 and e+23) although the scheduler has issued the DRAM write.
+     - serious
+     - Taken. The slot bits that feed the write schedule have no reset, so such a slot gets its
+       write cycles with poisoned all-zero half-lines, as slots accepted earlier do. The ready
+       bits keep their timing, since the interface has the core registers act as usual at the
+       first edge after the fall and the testbench checks it (``reset_core``).
+     - ``reset_slot_edge``, which fails on release 2.2's RTL
+   * - 75
+     - The egress takes ``link_open``, which falls one ``clk_lnk`` edge after the edge at which
+       the link side closes on a core reset. At that edge it can still load a new line's first
+       flit or a real second flit, and with ``clk_core`` at 0.909 ns and ``clk_lnk`` at 0.915
+       ns it loads a flit whose poison bit it read after the core reset cleared the row's bit,
+       so uncorrectable data leave with ``lnk_out_poison`` low.
+     - serious
+     - Taken. The egress follows the link side's state of the next cycle for its reads, loads,
+       next-flit select and skid entries, so it closes at the edge at which ``lnk_out_flush``
+       rises, and the last flit that it loads before had its poison bit read before the fall.
+     - ``close_mid_line`` (equal clocks) and ``close_poisoned`` (0.909 and 0.915 ns, every row
+       poisoned), which fail on release 2.2's RTL
+   * - 76
+     - ``rst_lnk_n`` falls during a core reset and rises about 24 core cycles after
+       ``rst_core_n``. The core side's wait ends while it still sees the link reset, goes to the
+       run state and at once to the drain, so ``core_ready`` is high for one core cycle, and
+       with the acknowledge held high ``lnk_out_flush`` falls for one link cycle and rises
+       again.
+     - minor
+     - Taken. The wait goes to the drain while the core side sees a link reset, so
+       ``core_ready`` never rises then.
+     - ``flush_sweep`` (the link reset's rise swept from 20 to 28 core cycles in quarter
+       cycles), which fails on release 2.2's RTL
+   * - 77
+     - ``snapshot_cmd`` is cleared by the fabric reset with the request, and ``link_lost_lines``
+       by the link reset, while the core side may be sampling them. At the DDR5-8800 grade the
+       core side's third edge after W can meet the fabric reset edge, and each counter flip-flop
+       then chooses between clear and count from a changing bit. A link reset right after the
+       queues reopen from a core reset can meet the core edge that adds the lost-line count.
+       The sign-off's crossing entries gave reasons that do not hold across these resets.
+     - minor
+     - Taken. Neither word has a reset. A fabric reset clears ``snapshot_live``, which one core
+       flip-flop samples as the request is taken, and the command is carried out at the next
+       edge, so it is carried out whole or not at all, with the interface's rule on which. A
+       link reset drops the lost-line count whole. The crossing entries give reasons that hold.
+     - the sign-off's crossing check, which fails on release 3.1's routed netlist without the
+       two old entries and passes on the mended layout with the new ones; the fabric-reset cases
+       of ``registers`` and ``test_mode``
+   * - 78
+     - At a link reset ``lnk_in_ready`` and ``lnk_out_valid`` are still loaded as usual at the
+       first ``clk_lnk`` edge after the fall, so a flit can transfer at the edge at which the
+       link registers take the reset.
+     - note
+     - Not taken. The interface has the link registers act as usual at the first edge, and the
+       testbench checks ``lnk_in_ready`` high there (``reset_link``) and every load of the egress
+       output register against ``lnk_out_valid`` (``reset_core``). A write flit at that edge is
+       dropped with the write queue, and a read flit leaves as offered and its line counts as
+       lost, as the interface states. A first version of ``reset_flit_edge`` forbade the
+       transfer, and failed on the mended RTL as on release 2.2's.
+     - ``reset_flit_edge``, in which a write flit and a read flit transfer at that edge and the
+       bench's checks of the queues, the flush and ``LOST_LINES`` follow them

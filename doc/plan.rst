@@ -1109,6 +1109,111 @@ includes the locked limits and release 3.0's design JSON, extra benches, faults 
 and its frozen comparison keeps the ports, the pins and the outline against release 3.0's
 routed DEF.
 
+Reset repair
+------------
+
+Release 2.2's RTL, which releases 3.0 and 3.1 carry, has four faults around resets. Releases
+1.0 to 2.1 have the same code. The patch layer ``eco/reset_repair`` mends them on a copy of
+release 2.2's patched sources in ``build/mended/src``, and release 4.0's copy starts from that
+copy. Release 3.1 is laid out again from the mended copy as
+``chipkill_slice_8800_compact_area-mended``, with release 3.1's scripts, settings, outline, pins
+and limits, and its frozen comparison keeps release 3.1's ports, pins and outline. Releases 1.0
+to 3.1 themselves stay as they were released.
+
+Faults and mends
+~~~~~~~~~~~~~~~~
+
+=============================================== ===============================================
+Fault in release 2.2                            Mend
+=============================================== ===============================================
+A write or read-modify-write slot offered in    ``wr_slot`` and ``rmw_slot`` have no reset, so
+the cycle in which the core's synchronized      a slot that transfers at the edge at which the
+reset is low transfers at the edge at which     core registers take the reset reaches the DFI
+the core registers take the reset, and then     write schedule and gets its write cycles, with
+gets no write cycle, so DRAM stores whatever    poisoned all-zero half-lines. The ready bits
+the PHY drives.                                 keep their timing (the registers act as usual
+                                                at the first edge after the fall).
+The egress acts on a close one ``clk_lnk``      The egress takes ``egress_open`` (``link_open``
+edge late. With ``clk_lnk`` slower than         and the link side's next state open) for its
+``clk_core``, a row whose poison bit a core     reads, loads, next-flit select and skid
+reset has just cleared leaves with              entries, so it closes at the edge at which
+``lnk_out_poison`` low.                         ``lnk_out_flush`` rises.
+The core side leaves its 24-cycle wait for      The wait goes to the drain while ``link_up`` is
+the run state while it sees a link reset, so    low, so ``core_ready`` never rises while the
+``core_ready`` pulses for one cycle and         core side sees a link reset.
+``lnk_out_flush`` can fall for one cycle.
+``snapshot_cmd`` and ``link_lost_lines`` are    Neither has a reset. A fabric reset clears
+cleared by their own domain's reset while the   ``snapshot_live``, which the core side samples
+core side samples them, so a command or a       in one flip-flop (``carry``) as it takes the
+lost-line count can arrive in part.             request, and it carries the command out at the
+                                                next edge. A link reset clears ``lost_kept``,
+                                                and the count is cleared where the link side
+                                                next leaves CLOSED, so it is dropped whole.
+=============================================== ===============================================
+
+The handshake's timing at the ports does not change: the acknowledge still rises at the third
+core edge after the write, and the counter registers load and BUSY falls at the same fabric
+edges. The snapshot gate and the counter gate tick at the core edge after the take (the fourth
+after the write), and the counter gate's enable is ``carry``, a core register. The snapshot
+words settle one core cycle after the acknowledge rises, at least one ``clk_fab`` cycle before
+the fabric side copies them. A lost-line count reaches ``LOST_LINES`` whole unless a link reset
+falls before the core side has seen the queues reopen (two ``clk_core`` cycles or less after
+they reopen), in which case it is dropped whole.
+
+The mend adds three flip-flops (``snapshot_live``, ``carry`` and ``lost_kept``; synthesis gives
+6,614 against 6,611). ``egress_open`` now drives the select of the 258-bit next flit, through two
+gates from three link-domain registers, where ``link_open`` drove it directly.
+
+Crossings
+~~~~~~~~~
+
+The sign-off's crossing entries for ``snapshot_cmd`` and ``link_lost_lines`` gave reasons that do
+not hold across a reset of the source domain. Without them the crossing check fails on release
+3.1's routed netlist with the two words unlisted. The mended configuration lists them with
+reasons that hold, adds ``snapshot_live`` (one sampling flip-flop, a full core period to settle
+before it is used) and gives the snapshot words' new timing. The poison bits' reason now covers a
+core reset: the core clears them at the second ``clk_core`` edge after ``rst_core_n`` falls, and
+the egress loads no flit from the rows from the second ``clk_lnk`` edge after the fall, so every
+bit that it sends was read before the fall. The released configurations keep their entries, and
+their reasons now name the fault.
+
+Verification of the reset repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mended testbench (``eco/reset_repair/tb.patch``) adds five runs in a file of their own.
+The sign-off takes twelve runs, so ``+then`` now takes a list of tests, which run one after
+another in the same run.
+
+===================== ========================================================== ================
+Run                   What it checks                                             Release 2.2's RTL
+===================== ========================================================== ================
+``reset_slot_edge``   a write and a read-modify-write slot on each subchannel,   fails
+                      offered in the cycle after the first ``clk_core`` edge
+                      after ``rst_core_n`` falls: a slot that transfers gets
+                      poisoned all-zero write cycles at e+5 and e+6 (e+22 and
+                      e+23)
+``close_mid_line``    equal clocks, the egress streaming, a core reset whose     fails
+                      closing edge takes a line's first flit: at that edge
+                      only the line's poisoned all-zero completion loads
+``close_poisoned``    0.909 and 0.915 ns, every read-queue row poisoned,         fails
+                      ``rst_core_n`` falling 2 ps after a ``clk_lnk`` edge and
+                      3 to 8 ps before a ``clk_core`` edge: every flit that
+                      transfers has ``lnk_out_poison`` high
+``flush_sweep``       a core reset of 40 cycles with a link reset inside it,     fails
+                      its rise swept from 20 to 28 core cycles after the core
+                      reset's in quarter cycles, the acknowledge held high:
+                      ``lnk_out_flush`` falls once and rises only with a reset
+``reset_flit_edge``   a write flit and a read flit that transfer at the edge at  passes
+                      which the link registers take the reset, with the bench's
+                      checks of the queues, the flush and ``LOST_LINES``
+===================== ========================================================== ================
+
+``make test_reset_repair_bench`` runs the first four on release 2.2's RTL with the mended
+testbench and requires each to fail with its own message. The counter-word faults have no run:
+the sign-off's crossing check is their check, and the fabric-reset cases of ``registers`` and
+``test_mode`` show that the decision still follows the take edge. The gate bench with its unit
+rules (``make mended_bench_power_gates``) takes the counter gate's rule from ``carry``.
+
 Release 4.0: deep-queue derivative
 ----------------------------------
 
@@ -1265,8 +1370,9 @@ The first outline follows the project's formula (Outline, above) at 53% and 1.6:
 and site grid, with release 1.0's core margins, from the first synthesis (run r30): 4,134.7 um2
 of cells, 7,058 flip-flops and 7,132.1 um2 of memories give a core of 193.536 by 120.960 um.
 
-RTL is frozen with the derivative's RTL patch as it stood for the first full pass (run r32). That
-pass met every target with the RTL unchanged: setup +37.5 ps at SS, hold +9.8 ps at FF, 41.268 mW
+RTL is frozen with the derivative's RTL patch as it stood for the first full pass (run r32),
+and since then changed only by the reset repair (see Reset repair), which release 4.0's copy
+takes from release 2.2's mended copy. The first pass met every target with the RTL unchanged: setup +37.5 ps at SS, hold +9.8 ps at FF, 41.268 mW
 on the workload, the credit loop at 1.0 flit a cycle, and coverage of 99.71% of lines and 99.07%
 of branches. The measured L of 13 link cycles gives a full-rate reorder window of W = 128 -
 ceil(175 / 2) = 40 lines, 8 above the bench's 32.
@@ -1326,6 +1432,8 @@ Verification of release 4.0
   so that the fill pointer waits at every line of every map group. A done bit set too early
   then lets the egress send a line before its rows are written. It runs after ``reorder`` in
   the same entry, since the sign-off takes at most twelve.
+* The reset repair's five runs (Verification of the reset repair) run on the derivative too,
+  chained onto the same entries as in release 3.1's mended configuration.
 * Coverage and the official mutant draw run in the derivative's sign-off.
 
 Test

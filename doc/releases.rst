@@ -338,6 +338,43 @@ release 3.0's ports, pins and outline. Run r29 made the release from a clean clo
 seven routed DEFs byte for byte (releases 1.0 to 3.0 as released, release 3.1 as in r28), and
 the release bars gave SIGNOFF PASS on release 3.1.
 
+Reset faults
+------------
+
+Releases 1.0 to 3.1 share four faults around resets, which the reset repair mends (see the
+specification's section Reset repair). At the ports of a released design they show as follows:
+
+* A write or read-modify-write slot offered in the cycle after ``rst_core_n`` falls transfers
+  at the edge at which the core registers take the reset, and gets no write cycle on
+  ``dfi_wrdata_en``, so DRAM stores whatever the PHY drives for a write without data.
+* The egress acts on a core reset one ``clk_lnk`` edge after ``lnk_out_flush`` rises. In that
+  cycle it can still offer a new line's first flit, or a second flit other than the poisoned
+  completion, and with ``clk_lnk`` slower than ``clk_core`` a row that a core reset has just
+  cleared can leave with ``lnk_out_poison`` low.
+* With ``rst_lnk_n`` low while the core side ends its 24-cycle wait after a core reset,
+  ``lnk_out_flush`` can fall for one link cycle and rise again without the queues reopening.
+* A fabric reset at the edge at which the core side takes a snapshot or clear can leave some
+  counter bits cleared and others not, and a link reset right after the queues reopen from a
+  core reset can add part of the lost-line count to ``LOST_LINES``.
+
+Reset repair
+------------
+
+The patch layer ``eco/reset_repair`` mends the four faults on a copy of release 2.2's patched
+sources in ``build/mended/src``, and release 4.0's copy is made from it. ``make mended`` lays the
+mended copy out afresh with release 3.1's scripts, settings, outline and pins, and its
+configuration ``chipkill_slice_8800_compact_area-mended`` includes release 3.1's limits and keeps
+release 3.1's ports, pins and outline in its frozen comparison, so the layout can take release
+3.1's place in the top level. It is not a release.
+
+Run r34 signed it off on commit 30d1378: every check passes, with setup +59.9 ps, hold +4.2 ps
+and 40.632 mW on the workload, but the cell area is 4,739.9 um2 against release 3.1's goal of
+4,716 um2, so the verdict is SIGNOFF OPEN with that goal in ``signoff/pending``. The project's
+own checks pass on the same routed database but its utilization, 65.65% against the window's top
+of 65.5%, which is the same goal. The netlist comes from a fresh synthesis of the mended RTL,
+18.3 um2 larger than release 3.1's, and the routed layout keeps 36.0 um2 more delay cells. An ECO
+on release 3.1's routed layout, which would keep its netlist and so its area, was not made.
+
 Targets and results of releases 1.0 to 3.0
 ------------------------------------------
 
@@ -719,3 +756,21 @@ Release 4.0, in progress (first full pass, run r32):
   releases were not run on the derivative.
 * The sign-off's RTL check rests 106 of 22,981 compare points on random cycles, which the
   project's own equivalence check proves.
+
+Reset repair (run r34):
+
+* The mended layout of release 3.1 misses release 3.1's cell-area goal (4,739.9 against 4,716
+  um2) and the routed utilization window that follows from it (65.65% against 65.5%). An ECO on
+  release 3.1's routed layout was not made, and no hand-off was made of the mended layout.
+* The link ports keep the interface's timing at a link reset, which the testbench checks, so a
+  flit can still transfer at the edge at which the link registers take the reset (design review
+  row 78). ``reset_flit_edge`` follows such flits through the bench's checks. A first version of
+  it, which forbade the transfers, failed on the mended RTL and is not among the runs.
+* The new runs fail on release 2.2's RTL in the simulator (``make test_reset_repair_bench``).
+  They were not run on the RTL of releases 1.0 to 2.1, which has the same code.
+* The counter-word faults have no run of their own: the sign-off's crossing check, run without
+  the old entries, is what shows them, and it judges structure, not a reset's timing.
+* The single flip-flop that decides whether a fabric reset cancelled a command samples an
+  asynchronous level and has one core period to settle before the command is carried out. No
+  mean time between failures was computed for it.
+* The six extra mutant draws were not run on the mended copy.

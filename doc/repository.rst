@@ -4,8 +4,8 @@ Chipkill slice repository
 The repository holds the RTL of the chipkill slice, its testbenches, the layout flow and the
 sign-off configurations of every release. Make drives the whole flow from the top-level
 ``Makefile``, and each release after 1.0 adds its own include (``eco.mk``, ``grade.mk``,
-``release_2_1.mk``, ``release_2_2.mk``, ``release_3_0.mk``, ``release_3_1.mk`` and
-``release_4_0.mk``, with the census in ``census.mk``). Stages are redone when the content of their inputs changes. Every
+``release_2_1.mk``, ``release_2_2.mk``, ``release_3_0.mk``, ``release_3_1.mk``,
+``reset_repair.mk`` and ``release_4_0.mk``, with the census in ``census.mk``). Stages are redone when the content of their inputs changes. Every
 result goes to ``build/``, which is best made a link to a folder under ``/var/cache``.
 
 Folders
@@ -33,7 +33,10 @@ Folder               Contents
                      description
 ``eco/release_2_1``  release 2.1's patches, design description, gate-level patch and taps
 ``eco/release_2_2``  release 2.2's RTL patch and design description
-``eco/release_4_0``  release 4.0's RTL, testbench and model patches and design description
+``eco/reset_repair`` the reset repair's RTL and testbench patches on release 2.2's copy, and
+                     the design description of release 3.1's mended layout
+``eco/release_4_0``  release 4.0's RTL, testbench and model patches on the mended copy, and its
+                     design description
 ``grade_8800/``      the DDR5-8800 grade's design description, and its RTL patches (none so far)
 ``runs/``            table of runs and a record of each run that decided something
 ``tools/``           the tool include, the synthesis script and the tool notes
@@ -65,6 +68,9 @@ releases in order:
    and its whole sign-off, which is not a release.
 #. The six hand-offs, which the integration notes describe in their section Hand-off
    commands.
+#. Release 3.1's mended layout (``make mended``), its whole sign-off and the same checks on it
+   (``make mended_checks``), which is not a release. Its routed utilization is over the
+   window, so the checks and the target stop there, after every other result is built.
 
 ================================== ===========================================================
 Target                             What it does
@@ -111,6 +117,13 @@ Target                             What it does
 ``make deep_power_breakdown``      the power breakdown of release 4.0
 ``make deep_bench_power_gates``    release 4.0's gate bench with its unit rules
 ``make deep_picture``              the picture of release 4.0, from its routed DEF
+``make mended_place``              release 3.1's mended layout through placement in
+                                   ``build/mended``, with the floorplan check
+``make mended_bench_power_gates``  release 2.2's gate bench with its unit rules on the mended
+                                   copy
+``make test_reset_repair_bench``   the reset repair's runs on release 2.2's RTL, each of which
+                                   must fail with its own message
+``make mended_picture``            the picture of release 3.1's mended layout
 ================================== ===========================================================
 
 ``make ci`` runs the sign-off's lock, design, bench, coverage and mutant checks. Then it runs
@@ -123,8 +136,10 @@ the RTL, for release 1.0, for the grade and for releases 2.2, 3.0, 3.1 and 4.0. 
 and 3.1 add their lock and design checks and the test of each floorplan check against release
 2.2's placement. Their bench is release 2.2's, which runs once. Release 4.0 adds its lock,
 design, bench and mutant checks, its gate bench with its fault test, and the test of its
-floorplan check against release 2.2's placement. Every step runs even after a failure, and the target
-fails if any step failed.
+floorplan check against release 2.2's placement. Release 3.1's mended layout adds the mended
+copy's lock, design, bench and mutant checks, its gate bench, the reset repair's runs on release
+2.2's RTL, and its placement, early sign-off and equivalence. Every step runs even after a
+failure, and the target fails if any step failed.
 
 Testbenches
 -----------

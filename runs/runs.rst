@@ -336,3 +336,13 @@ come from the flow's own reports, sign-off figures from the sign-off report.
      - 0
      - 0
      - 5,210.7
+   * - r34 reset repair, release 3.1's mended layout
+     - 30d1378
+     - whole sign-off with ``--record``, SIGNOFF OPEN on the cell-area goal; the project's own
+       checks, which fail the utilization window
+     - +59.9 (func SS)
+     - 0
+     - +4.2 (capture FF)
+     - 0
+     - 0
+     - 4,739.9

@@ -101,6 +101,23 @@ chipkill_slice_8800_compact_area,setup_slack_ns,0.023737
 chipkill_slice_8800_compact_area,synth_cells,26539
 chipkill_slice_8800_compact_area,timed_endpoints,45085
 chipkill_slice_8800_compact_area,wire_length_um,243420
+chipkill_slice_8800_compact_area-mended,bench_cycles,4792
+chipkill_slice_8800_compact_area-mended,bench_dfi_lines_per_cycle,1
+chipkill_slice_8800_compact_area-mended,bench_link_flits_per_cycle,1
+chipkill_slice_8800_compact_area-mended,bench_rmw_cycles,6
+chipkill_slice_8800_compact_area-mended,cell_area_um2,4739.87
+chipkill_slice_8800_compact_area-mended,core_area_um2,13089.9
+chipkill_slice_8800_compact_area-mended,die_area_um2,13883.1
+chipkill_slice_8800_compact_area-mended,excepted_endpoints,788
+chipkill_slice_8800_compact_area-mended,exceptions,22
+chipkill_slice_8800_compact_area-mended,hold_slack_ns,0.004185
+chipkill_slice_8800_compact_area-mended,max_delays_ns,1.609
+chipkill_slice_8800_compact_area-mended,period_ns,0.909
+chipkill_slice_8800_compact_area-mended,power_mw,40.6323
+chipkill_slice_8800_compact_area-mended,setup_slack_ns,0.059917
+chipkill_slice_8800_compact_area-mended,synth_cells,26734
+chipkill_slice_8800_compact_area-mended,timed_endpoints,45100
+chipkill_slice_8800_compact_area-mended,wire_length_um,243451
 chipkill_slice_8800_deep,bench_credit_loop_flits_per_cycle,1
 chipkill_slice_8800_deep,bench_cycles,4919
 chipkill_slice_8800_deep,bench_dfi_lines_per_cycle,1

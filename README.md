@@ -29,6 +29,15 @@ Release 4.0, in progress, is a deep-queue derivative for an expander behind a sw
 outside the block. Its first full pass is signed off and its RTL and outline are frozen (see
 below); closure, hand-off and the release follow.
 
+Releases 1.0 to 3.1 carry four faults around resets, which the
+[release notes](doc/releases.rst) list under Reset faults: a write slot at the core's reset edge
+gets no write cycles, the egress closes one link edge late so that a poisoned row can leave
+unpoisoned, `lnk_out_flush` can fall for one cycle, and two counter words can arrive in part
+across a reset. The reset repair mends them in a patch layer on release 2.2's sources, which
+release 4.0 takes too, and release 3.1 is laid out again from it with release 3.1's ports, pins,
+outline and scripts. The mended layout passes every check but release 3.1's cell-area goal, and
+is not a release.
+
 ![Routed layout of release 3.1: link pins north, DFI pins south, eight memories below the link band, the ninth in a second tier at the east edge, the thermal keep-out in the middle](doc/layout_8800_compact_area.png)
 
 ## Targets and results
@@ -122,6 +131,40 @@ Open or not tested:
 * The sign-off's RTL check rests about 0.5% of its compare points (105 of 21,557 in release
   3.1) on random cycles. The project's own equivalence check proves them.
 
+### Release 3.1 with the reset repair
+
+The figures come from run [r34](runs/r34_reset_repair.rst): the sign-off of the mended layout in
+`build/mended` on commit 30d1378 and the project's own checks on the same routed database.
+Released columns above stay as they were, and release 3.1 itself still rebuilds to its released
+DEF.
+
+| Target | Limit | 3.1 mended |
+| --- | --- | --- |
+| Setup, all modes, SS with 5% OCV | slack >= 0 | +59.9 ps (func) |
+| Hold, all modes, SS, TT and FF | slack >= 0 | +4.2 ps (capture FF); +3.5 ps at TT (own script) |
+| Hold buffers and delay cells, SLVT | < 8%, <= 28% | 3.86%, 2.03% |
+| Standard-cell area | <= 4,716 um2 | **4,739.9 um2, missed** (listed in signoff/pending) |
+| Utilization | 63.5 to 65.5% | **65.65%, missed** (own script, the same miss) |
+| Skew, insertion delay (core, link, fabric) | <= 80 ps; within 10 ps of release 3.0's | 24.1, 32.9, 7.7 ps; 279.4, 267.9, 264.0 ps |
+| Port registers against the mean arrival | <= 30 ps | 22.3 ps |
+| Static IR drop, 2.75 mW a memory | <= 2% | 0.78% (5.5 mV) |
+| Power on the workload | <= 41.284 mW | 40.632 mW |
+| Coverage, official mutant draw | >= 90%; 85% and 70% | 99.71% and 99.07%; 30 of 30 and 20 of 20, 29 of 30 and 20 of 20 by the design's own bench |
+| Ports, pins, outline | release 3.1's | the same (sign-off frozen) |
+| DRC, LVS | no error | 0 beyond the stock markers, LVS clean |
+
+Closed: the four faults, mended in RTL (`eco/reset_repair`) and in release 4.0's copy; five new
+runs, four of which fail on release 2.2's RTL (`make test_reset_repair_bench`); the crossing
+entries, whose old reasons do not hold across a reset and without which the crossing check fails
+on release 3.1's routed netlist; the interface document's reset rules and the eight rules that
+it left open; design review rows 74 to 78.
+
+Open: the cell-area goal and the utilization window that follows it, since the mended RTL was
+synthesized and laid out afresh (an ECO on release 3.1's routed layout, which would keep its
+netlist, was not made); the link ports keep the interface's timing at a link reset, so a flit
+can still transfer at the edge at which the link registers take the reset (review row 78); no
+hand-off was made of the mended layout.
+
 ### Release 4.0, in progress
 
 The figures come from run [r32](runs/r32_deep_first_pass.rst) on commit ad6a0a6, the first full
@@ -176,15 +219,18 @@ placed layout, and equivalence checking of the placed netlist against the RTL, f
 1.0, for the grade and for releases 2.2, 3.0, 3.1 and 4.0. For releases 3.0 and 3.1 it also runs
 the lock and design checks and the test of each floorplan check against release 2.2's placement;
 their bench is release 2.2's, which runs once. Release 4.0 has its own bench, which runs with
-its mutants, its power-gate bench and that bench's fault test.
+its mutants, its power-gate bench and that bench's fault test. Release 3.1's mended layout adds
+its copy's lock, design, bench and mutant checks, its power-gate bench, the reset repair's runs
+on release 2.2's RTL, which must fail, and its placement, early sign-off and equivalence.
 
     make signoff
 
 rebuilds every stage from a clean checkout to GDS, and runs the project's own checks and the
-whole sign-off of releases 1.0, 1.1, 2.0, 2.1, 2.2, 3.0 and 3.1 and of release 4.0's first
-full pass in turn. It ends with the six
-hand-offs (`make handoff`, `make grade_handoff`, `make grade_eco_handoff`, `make lp_handoff`,
-`make compact_handoff` and `make area_handoff`). `make test` runs the tests
+whole sign-off of releases 1.0, 1.1, 2.0, 2.1, 2.2, 3.0 and 3.1 and of release 4.0 in turn,
+then the six hand-offs (`make handoff`, `make grade_handoff`, `make grade_eco_handoff`, `make
+lp_handoff`, `make compact_handoff` and `make area_handoff`). It ends with release 3.1's
+mended layout, its sign-off (SIGNOFF OPEN, with the cell-area goal listed) and its own checks,
+which fail on its utilization, so the target stops there with every other result built. `make test` runs the tests
 of the project's own checks and scripts. The [repository notes](doc/repository.rst) list the
 other targets, the testbenches and the folders, and the
 [integration notes](doc/integration.rst) describe the hand-off views for the top level.
