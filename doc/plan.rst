@@ -1196,9 +1196,9 @@ Run                   What it checks                                            
                       closing edge takes a line's first flit: at that edge
                       only the line's poisoned all-zero completion loads
 ``close_poisoned``    0.909 and 0.915 ns, every read-queue row poisoned,         fails
-                      ``rst_core_n`` falling 2 ps after a ``clk_lnk`` edge and
-                      3 to 8 ps before a ``clk_core`` edge: every flit that
-                      transfers has ``lnk_out_poison`` high
+                      ``rst_core_n`` falling 2 ps after a ``clk_lnk`` edge
+                      whose next ``clk_core`` edge comes 2.5 to 8.5 ps later:
+                      every flit that transfers has ``lnk_out_poison`` high
 ``flush_sweep``       a core reset of 40 cycles with a link reset inside it,     fails
                       its rise swept from 20 to 28 core cycles after the core
                       reset's in quarter cycles, the acknowledge held high:

@@ -738,7 +738,7 @@ Release 3.1:
 * The sign-off's RTL check rests 105 of 21,557 compare points on random cycles, which the
   project's own equivalence check proves.
 
-Release 4.0, in progress (first full pass, run r32):
+Release 4.0, in progress (first full pass, run r32; with the reset repair, run r35):
 
 * Release 4.0 is not released. Its first full pass signs off, and closure, the hand-off and the
   release come in part two.
@@ -773,4 +773,12 @@ Reset repair (run r34):
 * The single flip-flop that decides whether a fabric reset cancelled a command samples an
   asynchronous level and has one core period to settle before the command is carried out. No
   mean time between failures was computed for it.
+* Not checked by the new runs: a read slot at the core reset edge, whose outcome no port shows;
+  ``close_poisoned`` takes a ``clk_lnk`` edge whose next ``clk_core`` edge comes 2.5 to 8.5 ps
+  later, not exactly 3 ps, and drops ``rst_core_n`` 2 ps after the ``clk_lnk`` edge; ``flush_sweep`` pairs each link-fall offset (10 to 20 cycles) with one rise
+  offset instead of covering every pair, and release 2.2's RTL fails only 5 of its 33 rounds
+  (rises about 23.75 to 24.75 core cycles after the core reset's).
+* The new runs were seen to fail on release 4.0's old RTL in the simulator, but not in
+  Verilator: a Verilator build of the old RTL did not finish compiling in about 36 minutes and
+  was stopped.
 * The six extra mutant draws were not run on the mended copy.

@@ -346,3 +346,12 @@ come from the flow's own reports, sign-off figures from the sign-off report.
      - 0
      - 0
      - 4,739.9
+   * - r35 release 4.0 with the reset repair
+     - 991891c
+     - whole sign-off with ``--record``, SIGNOFF PASS; the project's own checks
+     - +42.9 (func SS)
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0
+     - 5,258.0

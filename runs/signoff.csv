@@ -123,19 +123,19 @@ chipkill_slice_8800_deep,bench_cycles,4919
 chipkill_slice_8800_deep,bench_dfi_lines_per_cycle,1
 chipkill_slice_8800_deep,bench_link_flits_per_cycle,1
 chipkill_slice_8800_deep,bench_rmw_cycles,6
-chipkill_slice_8800_deep,cell_area_um2,5210.75
+chipkill_slice_8800_deep,cell_area_um2,5258
 chipkill_slice_8800_deep,core_area_um2,23410.1
 chipkill_slice_8800_deep,die_area_um2,24466.9
-chipkill_slice_8800_deep,excepted_endpoints,800
+chipkill_slice_8800_deep,excepted_endpoints,802
 chipkill_slice_8800_deep,exceptions,22
-chipkill_slice_8800_deep,hold_slack_ns,0.009813
+chipkill_slice_8800_deep,hold_slack_ns,0.009551
 chipkill_slice_8800_deep,max_delays_ns,1.609
 chipkill_slice_8800_deep,period_ns,0.909
-chipkill_slice_8800_deep,power_mw,41.2676
-chipkill_slice_8800_deep,setup_slack_ns,0.037469
-chipkill_slice_8800_deep,synth_cells,28821
-chipkill_slice_8800_deep,timed_endpoints,47959
-chipkill_slice_8800_deep,wire_length_um,280212
+chipkill_slice_8800_deep,power_mw,41.4825
+chipkill_slice_8800_deep,setup_slack_ns,0.042861
+chipkill_slice_8800_deep,synth_cells,28752
+chipkill_slice_8800_deep,timed_endpoints,47995
+chipkill_slice_8800_deep,wire_length_um,279762
 chipkill_slice_8800_lp,bench_cycles,4792
 chipkill_slice_8800_lp,bench_dfi_lines_per_cycle,1
 chipkill_slice_8800_lp,bench_link_flits_per_cycle,1

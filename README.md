@@ -167,30 +167,31 @@ hand-off was made of the mended layout.
 
 ### Release 4.0, in progress
 
-The figures come from run [r32](runs/r32_deep_first_pass.rst) on commit ad6a0a6, the first full
-pass of the derivative in `build/deep`, and are not a release. Its coverage and mutants come
-from run [r33](runs/r33_make_signoff_deep.rst) on commit f8c5ff3, whose testbench adds the
-`read_order` run, on the same routed layout. Released columns above stay as they were.
+The figures come from run [r35](runs/r35_deep_reset_repair.rst) on commit 991891c: the
+derivative with the reset repair, laid out again on its frozen outline in `build/deep`, signed
+off and checked by the project's own scripts. It is not a release. Released columns above stay
+as they were.
 
-| Target | Limit | 4.0 first full pass |
+| Target | Limit | 4.0 with the reset repair |
 | --- | --- | --- |
-| Setup, all modes, SS with 5% OCV | slack >= 0 | +37.5 ps (func) |
-| Hold, all modes, SS, TT and FF | slack >= 0 | +9.8 ps (FF); +13.8 ps at TT (own script) |
-| Hold buffers and delay cells, SLVT | < 8%, <= 28% | 3.96%, 5.12% |
-| Outline, utilization | 1.6:1, 53% (52 to 54%) | 197.856 x 123.660 um die, 53.05%, frozen at RTL freeze |
-| Skew, insertion delay (core, link, fabric) | <= 80 ps, <= 350 ps | 25.1, 20.1, 5.5 ps; 300.8, 292.6, 290.1 ps |
+| Setup, all modes, SS with 5% OCV | slack >= 0 | +42.9 ps (func) |
+| Hold, all modes, SS, TT and FF | slack >= 0 | +9.6 ps (FF); +13.0 ps at TT (own script) |
+| Hold buffers and delay cells, SLVT | < 8%, <= 28% | 4.13%, 4.89% |
+| Outline, utilization | 1.6:1, 53% (52 to 54%) | 197.856 x 123.660 um die, 53.26%, frozen at RTL freeze |
+| Skew, insertion delay (core, link, fabric) | <= 80 ps, <= 350 ps | 44.9, 15.5, 10.4 ps; 315.1, 320.2, 317.3 ps |
 | Port registers against the mean arrival | <= 30 ps | 15.7 ps |
-| Static IR drop, 2.75 mW a memory | <= 2% | 0.74% (5.2 mV) |
-| Power on the workload | <= 43.5 mW | 41.268 mW |
+| Static IR drop, 2.75 mW a memory | <= 2% | 0.44% (3.1 mV) |
+| Power on the workload | <= 43.5 mW | 41.483 mW |
 | Credit loop, flits per link cycle | >= 1.0 | 1.0 (release 2.2's RTL: 0.33) |
 | DFI lines, link flits, turnaround | >= 1.0, >= 1.0, <= 7 | 1.0, 1.0, 6 |
-| Coverage, official mutant draw | >= 90%; 85% and 70% | 99.71% and 99.07%; 29 of 30 and 20 of 20, 27 of 30 and 19 of 20 by the design's own bench |
+| Coverage, official mutant draw | >= 90%; 85% and 70% | 99.71% and 99.11%; 29 of 30 and 20 of 20, 27 of 30 and 19 of 20 by the design's own bench |
 | DRC, LVS | no error | 0 beyond the stock markers, LVS clean |
 
 Closed: the specification and interface sections and review rows 64 to 73, the 256x64 memory
 views, the derivative's RTL, model and testbench patches (every run passes on the RTL, and the
 credit loop reaches 1.0), the first synthesis and outline (run r30), the floorplan at global
 route (run r31), the first full pass with SIGNOFF PASS and the project's own checks (run r32),
+the layout with the reset repair, SIGNOFF PASS (run r35),
 RTL freeze with the outline in the specification's section Release 4.0, and a clean `make
 signoff` of commit f8c5ff3 with SIGNOFF PASS for all eight configurations and the seven released
 DEFs byte for byte (run r33).
