@@ -110,11 +110,15 @@ Closed:
 * Releases 1.0 to 3.0 pass their whole sign-offs (runs r06, r08, r14, r17, r21 and r25), and
   each release commit was rebuilt from a clean clone into the same routed layout with SIGNOFF
   PASS and the release bars passed (runs r07, r09, r15, r19, r23 and r26).
-* The project's own checks pass on every released routed database and on release 3.1's, and
-  nothing is pending.
+* The project's own checks pass on every released routed database and on release 3.1's. The
+  one pending row is the cell-area goal of release 3.1's mended layout, which is not a release
+  (see below).
 
 Open or not tested:
 
+* Releases 1.0 to 3.1 keep the four reset faults that the release notes list under Reset faults.
+  Release 3.1's mended layout (below) gets SIGNOFF OPEN, with its cell-area goal missed, and is
+  not released.
 * Release 3.1 keeps 15.7 ps between its port registers and their mean arrival (release 3.0:
   12.7 ps) and +3.4 ps of hold at FF (7.5 ps). The recovery stage times the flow's merged
   constraints, 5 to 8 ps more pessimistic than the modes on the port paths, so about 11 um2 of
