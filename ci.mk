@@ -75,9 +75,9 @@ signoff_early: $(PNR_DIR)/3_place.def
 # with its checks, the test of its utilization window and its sign-off; then release 4.0's first
 # full pass, its checks and its sign-off, which is not a release. The hand-offs of
 # releases 1.1, 2.0, 2.1, 2.2, 3.0 and 3.1 follow, since their timing checks compare with the
-# sign-off's figures. Release 3.1's mended layout, its sign-off and its checks come last: its
-# routed utilization is over its window, whose top is the cell-area goal, so its checks stop the
-# target there, after every other result is built. A failed step stops the target.
+# sign-off's figures. Release 3.1's mended layout, its sign-off, its hand-off and its checks come
+# last: its routed utilization is over its window, whose top is the cell-area goal, so its checks
+# stop the target there, after every other result is built. A failed step stops the target.
 signoff: route gds
 	$(MAKE) checks DB=$(PNR_DIR)/6_final.odb
 	$(MAKE) signoff_run
@@ -112,6 +112,7 @@ signoff: route gds
 	$(MAKE) area_handoff
 	$(MAKE) mended
 	$(MAKE) mended_signoff_run
+	$(MAKE) mended_handoff
 	$(MAKE) mended_checks
 
 SIGNOFF_FLAGS ?=

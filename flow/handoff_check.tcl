@@ -189,7 +189,8 @@ switch $step {
       foreach {- name value} [regexp -all -inline {"((?:setup|hold)_slack_\w+_(?:SS|TT|FF)_ns)":\s*(-?[0-9.eE+-]+)} $text] {
         dict set figures $name $value
       }
-      set def_pattern [string map [list NAME [string map {. \\.} [file tail $def]]] {"[^"]*NAME":\s*"([0-9a-f]+)"}]
+      # The whole path, since a frozen comparison can list another layout's DEF of the same name.
+      set def_pattern [string map [list NAME [string map {. \\.} $def]] {"(?:[^"]*/)?NAME":\s*"([0-9a-f]+)"}]
       if {[regexp $def_pattern $text -> signed]} {
         set same_layout [expr {$signed eq $digest}]
       }
