@@ -761,7 +761,12 @@ Reset repair (run r34):
 
 * The mended layout of release 3.1 misses release 3.1's cell-area goal (4,739.9 against 4,716
   um2) and the routed utilization window that follows from it (65.65% against 65.5%). An ECO on
-  release 3.1's routed layout was not made, and no hand-off was made of the mended layout.
+  release 3.1's routed layout was not made.
+* The mended layout's hand-off (``make mended_handoff``) times in a fresh session with the
+  flow's parasitics, and there the test modes keep -0.6 ps of hold at FF from ``scan_in[14]`` to
+  ``u_link_egress.skid_second[252]``, where the sign-off has +7.0 ps. The check gives the
+  parasitics as the reason for every difference. The recovery stage had found no delay cell to
+  enlarge toward that endpoint.
 * The link ports keep the interface's timing at a link reset, which the testbench checks, so a
   flit can still transfer at the edge at which the link registers take the reset (design review
   row 78). ``reset_flit_edge`` follows such flits through the bench's checks. A first version of

@@ -68,8 +68,8 @@ releases in order:
    and its whole sign-off, which is not a release.
 #. The six hand-offs, which the integration notes describe in their section Hand-off
    commands.
-#. Release 3.1's mended layout (``make mended``), its whole sign-off and the same checks on it
-   (``make mended_checks``), which is not a release. Its routed utilization is over the
+#. Release 3.1's mended layout (``make mended``), its whole sign-off, its hand-off (``make
+   mended_handoff``) and the same checks on it (``make mended_checks``), which is not a release. Its routed utilization is over the
    window, so the checks and the target stop there, after every other result is built.
 
 ================================== ===========================================================

@@ -134,5 +134,18 @@ official draw                               30, 20         30, 20         >= 26,
 =========================================== ============== ============== ==============
 
 The same build rebuilt release 3.1's routed DEF byte for byte
-(462c52d09787a6f70ba5249e861641fa). No hand-off of the mended layout was made, and the six extra
-mutant draws were not run on it.
+(462c52d09787a6f70ba5249e861641fa). The six extra mutant draws were not run on the mended copy.
+
+``make mended_handoff`` then wrote the hand-off views and timed them in a fresh session. Its
+table first compared nothing, since the configuration's frozen comparison names release 3.1's
+``7_recover.def``, the mended DEF's own file name, and the check matched the DEF by its name
+alone. Matched by its whole path, the table has a reason for every difference, the largest on
+hold 8.5 ps, from the flow's parasitics against the sign-off's extraction:
+
+::
+
+   shift    FF     hold        -0.6       4.6    -5.2 *   15043   15043  u_link_egress.skid_second[252]$_DFF_P_/SI
+   capture  FF     hold        -0.6       4.2    -4.8 *   15043   15043  u_link_egress.skid_second[252]$_DFF_P_/SI
+
+The sign-off times that endpoint at +7.0 ps (capture FF), and the recovery stage had reported no
+delay cell to enlarge toward it.

@@ -166,8 +166,9 @@ it left open; design review rows 74 to 78.
 Open: the cell-area goal and the utilization window that follows it, since the mended RTL was
 synthesized and laid out afresh (an ECO on release 3.1's routed layout, which would keep its
 netlist, was not made); the link ports keep the interface's timing at a link reset, so a flit
-can still transfer at the edge at which the link registers take the reset (review row 78); no
-hand-off was made of the mended layout.
+can still transfer at the edge at which the link registers take the reset (review row 78); the
+mended layout's hand-off (`make mended_handoff`) times its test modes at -0.6 ps of hold at FF in
+a fresh session with the flow's parasitics, from `scan_in[14]`, where the sign-off has +7.0 ps.
 
 ### Release 4.0, in progress
 
@@ -234,7 +235,8 @@ rebuilds every stage from a clean checkout to GDS, and runs the project's own ch
 whole sign-off of releases 1.0, 1.1, 2.0, 2.1, 2.2, 3.0 and 3.1 and of release 4.0 in turn,
 then the six hand-offs (`make handoff`, `make grade_handoff`, `make grade_eco_handoff`, `make
 lp_handoff`, `make compact_handoff` and `make area_handoff`). It ends with release 3.1's
-mended layout, its sign-off (SIGNOFF OPEN, with the cell-area goal listed) and its own checks,
+mended layout, its sign-off (SIGNOFF OPEN, with the cell-area goal listed), its hand-off
+(`make mended_handoff`) and its own checks,
 which fail on its utilization, so the target stops there with every other result built. `make test` runs the tests
 of the project's own checks and scripts. The [repository notes](doc/repository.rst) list the
 other targets, the testbenches and the folders, and the
