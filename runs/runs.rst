@@ -355,3 +355,13 @@ come from the flow's own reports, sign-off figures from the sign-off report.
      - 0
      - 0
      - 5,258.0
+   * - r36 clean rebuild of the reset repair's layouts
+     - 2f8391a
+     - clean clone beside the locked files, the three routed DEFs byte for byte, the mended
+       layout's sign-off (SIGNOFF OPEN on the cell-area goal, record check passed)
+     - +59.9 (mended, func SS)
+     - 0
+     - +4.2 (capture FF)
+     - 0
+     - 0
+     - 4,739.9

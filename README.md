@@ -138,9 +138,10 @@ Open or not tested:
 ### Release 3.1 with the reset repair
 
 The figures come from run [r34](runs/r34_reset_repair.rst): the sign-off of the mended layout in
-`build/mended` on commit 30d1378 and the project's own checks on the same routed database.
-Released columns above stay as they were, and release 3.1 itself still rebuilds to its released
-DEF.
+`build/mended` on commit 30d1378 and the project's own checks on the same routed database. A
+clean clone of commit 2f8391a rebuilt the mended layout, release 4.0's and release 3.1's routed
+DEFs byte for byte and gave the same sign-off verdict (run
+[r36](runs/r36_clean_rebuild_reset_repair.rst)). Released columns above stay as they were.
 
 | Target | Limit | 3.1 mended |
 | --- | --- | --- |
