@@ -1077,7 +1077,7 @@ Reset review
 
 Rows 74 to 77 are four faults around resets in release 2.2's RTL, which releases 1.0 to 3.1
 carry, each with the input that shows it. Row 78 is the same pattern on the link ports, which
-stays as the interface states it.
+stays as the interface states it. Row 79 is a crossing in the mend of row 77.
 
 .. list-table::
    :header-rows: 1
@@ -1131,10 +1131,11 @@ stays as the interface states it.
        queues reopen from a core reset can meet the core edge that adds the lost-line count.
        The sign-off's crossing entries gave reasons that do not hold across these resets.
      - minor
-     - Taken. Neither word has a reset. A fabric reset clears ``snapshot_live``, which one core
-       flip-flop samples as the request is taken, and the command is carried out at the next
-       edge, so it is carried out whole or not at all, with the interface's rule on which. A
-       link reset drops the lost-line count whole. The crossing entries give reasons that hold.
+     - Taken. Neither word has a reset. A fabric reset clears ``snapshot_live``, which the core
+       side's ``sync_cell`` samples as the request is taken, and the command is carried out two
+       edges later, so it is carried out whole or not at all, with the interface's rule on which
+       (row 79). A link reset drops the lost-line count whole. The crossing entries give reasons
+       that hold.
      - the sign-off's crossing check, which fails on release 3.1's routed netlist without the
        two old entries and passes on the mended layout with the new ones; the fabric-reset cases
        of ``registers`` and ``test_mode``
@@ -1143,11 +1144,27 @@ stays as the interface states it.
        first ``clk_lnk`` edge after the fall, so a flit can transfer at the edge at which the
        link registers take the reset.
      - note
-     - Not taken. The interface has the link registers act as usual at the first edge, and the
-       testbench checks ``lnk_in_ready`` high there (``reset_link``) and every load of the egress
-       output register against ``lnk_out_valid`` (``reset_core``). A write flit at that edge is
-       dropped with the write queue, and a read flit leaves as offered and its line counts as
-       lost, as the interface states. A first version of ``reset_flit_edge`` forbade the
-       transfer, and failed on the mended RTL as on release 2.2's.
+     - Not taken, and closed: such a transfer meets the requirement that no port accepts a
+       transfer while the logic behind it is in reset, as the write slot of row 74 does. Each
+       keeps the outcome of a transfer one cycle earlier, and no transfer is taken after that
+       edge. A write flit at that edge is dropped with the write queue, and a read flit leaves
+       as offered and its line counts as lost, as the interface states. The testbench checks
+       ``lnk_in_ready`` high there (``reset_link``) and every load of the egress output register
+       against ``lnk_out_valid`` (``reset_core``).
      - ``reset_flit_edge``, in which a write flit and a read flit transfer at that edge and the
        bench's checks of the queues, the flush and ``LOST_LINES`` follow them
+   * - 79
+     - The mend of row 77 had ``snapshot_live``, a ``clk_fab`` register, sampled by one plain
+       ``clk_core`` flip-flop as the request is taken, and that flip-flop drove the clear select
+       of the 160 counter flip-flops and both gates' enables at the next edge. At the DDR5-8800
+       grade the take can meet the fabric reset edge, so the flip-flop could settle late and the
+       counters and gates take it differently. It was a one-stage synchronizer outside
+       ``sync_cell``, and the sign-off listed it as held data.
+     - minor
+     - Taken. ``snapshot_live`` crosses through ``sync_cell`` (``u_live_sync``), whose first
+       flip-flop samples it at the take, and the command is carried out at the second edge after
+       the take from the synchronizer's output and the take delayed by two registers. The rule
+       on which command runs is unchanged, and the handshake's timing at the ports too.
+     - the sign-off's crossing check with ``snapshot_live`` listed under ``synchroniser``, which
+       fails on the netlists of runs r34 and r35 and passes on those of run r37; the
+       fabric-reset cases of ``registers`` and ``test_mode``

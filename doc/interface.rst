@@ -590,9 +590,9 @@ Fabric reset alone
 
 Only the AHB-Lite registers and the fabric side of the counter handshake are cleared.
 A snapshot or clear in progress is abandoned on the fabric side, and no new one starts until
-the core side has lowered its acknowledge. The core side carries it out, whole, only if it has
-taken the request before the reset reaches the fabric registers (see Snapshot handshake and
-BUSY).
+the core side has lowered its acknowledge. The core side carries it out, whole, only if it
+takes the request no later than the edge at which the reset reaches the fabric registers (see
+Snapshot handshake and BUSY).
 The core side lowers it within a few core cycles of the fall of ``rst_fab_n``, well inside the
 32 cycles of the reset, so STATUS.BUSY reads 0 from the first transfer after the reset.
 
@@ -606,7 +606,7 @@ They saturate at 0xFFFF and are cleared by the core reset or a clear command.
 The fabric side reads them through a snapshot.
 A write of CONTROL starts a snapshot, a clear or both, as a request and acknowledge
 handshake with the core side.
-The core side acknowledges, and at the next edge copies every counter into a snapshot register
+The core side acknowledges, and two edges later copies every counter into a snapshot register
 and clears the counters, if asked.
 Events that the counters take at that edge count after the snapshot, in the cleared counters
 or in the next snapshot.
@@ -683,7 +683,8 @@ The handshake takes these steps:
 1. At edge W the fabric side raises its request, and BUSY is set.
 2. The request crosses to ``clk_core`` through a two-flop synchronizer. At the third
    ``clk_core`` edge after W the core side takes the request and raises its acknowledge. At
-   the next edge it copies the counters into the snapshot register and clears them if asked.
+   the second edge after that it copies the counters into the snapshot register and clears
+   them if asked.
 3. The acknowledge crosses back through a two-flop synchronizer. At the third ``clk_fab``
    edge after the acknowledge rises, the fabric side copies the snapshot into the counter
    registers, for a command with SNAPSHOT set, and lowers its request. The snapshot has then
@@ -731,10 +732,13 @@ A fabric reset abandons the fabric side of a command in progress and clears the 
 command bits have no reset and hold their value until the next command starts.
 The core side carries a command out only if it takes the request, at the third ``clk_core``
 edge after W, no later than the edge at which the reset reaches the fabric registers. It then
-copies the counters and clears them if CLEAR is set, at the next edge, and the next snapshot
-shows the counters after that. Otherwise it copies and clears nothing. A single flip-flop makes
-this choice as the request is taken, so the command is carried out whole or not at all even
-when the two edges meet. The counter registers read zero after the reset in either case.
+copies the counters and clears them if CLEAR is set, at the second edge after the take, and the
+next snapshot shows the counters after that. Otherwise it copies and clears nothing. A level
+that the fabric side sets where the command starts and the fabric reset clears crosses to
+``clk_core`` through a two-flop synchronizer, whose first flip-flop samples it at the take, and
+the synchronizer's output makes the choice. When the two edges meet, the choice can go either
+way, as for any level that a synchronizer takes, but the command is carried out whole or not at
+all. The counter registers read zero after the reset in either case.
 A reset that falls and rises between two ``clk_fab`` edges can end while the core side still
 holds its acknowledge. The fabric side's synchronized copy of the acknowledge then rises after
 the reset and sets BUSY until the copy falls again, and no command can start meanwhile. From
@@ -839,8 +843,8 @@ taken at a                                      command out only if it takes the
                                                 only when its third edge after a comes within
                                                 one ``clk_fab`` period. Test mode: a fall in
                                                 cycle a - 1 keeps the command from starting, and
-                                                one in cycle a clears its command bits before
-                                                the core side takes the request
+                                                one in cycle a cancels the command before the
+                                                core side takes the request
 =============================================== ================================================
 
 Test

@@ -266,8 +266,9 @@ Signals cross between domains only as:
   changes one bit per cycle.
 * The ready levels of the two queue sides and the lost-line count that the link side holds
   stable while its ready level is high.
-* The counter snapshot request and acknowledge, with the command and the snapshot words held
-  stable while they are sampled.
+* The counter snapshot request and acknowledge, and the level that says the command is still
+  live (set where it starts, cleared by a fabric reset), through ``sync_cell``, with the command
+  and the snapshot words held stable while they are sampled.
 * Resets through ``reset_sync``.
 
 The memories cross by construction. A row is read on the other clock only after the pointer
@@ -1143,25 +1144,27 @@ the run state while it sees a link reset, so    low, so ``core_ready`` never ris
 ``core_ready`` pulses for one cycle and         core side sees a link reset.
 ``lnk_out_flush`` can fall for one cycle.
 ``snapshot_cmd`` and ``link_lost_lines`` are    Neither has a reset. A fabric reset clears
-cleared by their own domain's reset while the   ``snapshot_live``, which the core side samples
-core side samples them, so a command or a       in one flip-flop (``carry``) as it takes the
-lost-line count can arrive in part.             request, and it carries the command out at the
-                                                next edge. A link reset clears ``lost_kept``,
+cleared by their own domain's reset while the   ``snapshot_live``, which the core side's
+core side samples them, so a command or a       ``sync_cell`` (``u_live_sync``) samples as it
+lost-line count can arrive in part.             takes the request, and it carries the command
+                                                out two edges later if the synchronized level
+                                                is high. A link reset clears ``lost_kept``,
                                                 and the count is cleared where the link side
                                                 next leaves CLOSED, so it is dropped whole.
 =============================================== ===============================================
 
 The handshake's timing at the ports does not change: the acknowledge still rises at the third
 core edge after the write, and the counter registers load and BUSY falls at the same fabric
-edges. The snapshot gate and the counter gate tick at the core edge after the take (the fourth
-after the write), and the counter gate's enable is ``carry``, a core register. The snapshot
-words settle one core cycle after the acknowledge rises, at least one ``clk_fab`` cycle before
-the fabric side copies them. A lost-line count reaches ``LOST_LINES`` whole unless a link reset
+edges. The snapshot gate and the counter gate tick at the second core edge after the take (the
+fifth after the write), and the counter gate's enable is ``carry``, the AND of the take delayed
+by two core registers and the live synchronizer's output. The snapshot words settle two core
+cycles after the acknowledge rises, at least one ``clk_fab`` cycle before the fabric side copies
+them. A lost-line count reaches ``LOST_LINES`` whole unless a link reset
 falls before the core side has seen the queues reopen (two ``clk_core`` cycles or less after
 they reopen), in which case it is dropped whole.
 
-The mend adds three flip-flops (``snapshot_live``, ``carry`` and ``lost_kept``; synthesis gives
-6,614 against 6,611). ``egress_open`` now drives the select of the 258-bit next flit, through two
+The mend adds six flip-flops (``snapshot_live``, the two of ``u_live_sync``, the two that delay
+the take, and ``lost_kept``; synthesis of the mended copy in run r37 gives 6,617 against 6,611). ``egress_open`` now drives the select of the 258-bit next flit, through two
 gates from three link-domain registers, where ``link_open`` drove it directly.
 
 Crossings
@@ -1170,8 +1173,8 @@ Crossings
 The sign-off's crossing entries for ``snapshot_cmd`` and ``link_lost_lines`` gave reasons that do
 not hold across a reset of the source domain. Without them the crossing check fails on release
 3.1's routed netlist with the two words unlisted. The mended configuration lists them with
-reasons that hold, adds ``snapshot_live`` (one sampling flip-flop, a full core period to settle
-before it is used) and gives the snapshot words' new timing. The poison bits' reason now covers a
+reasons that hold, lists ``snapshot_live`` with the synchronizers (its ``sync_cell`` on the core
+side) and gives the snapshot words' new timing. The poison bits' reason now covers a
 core reset: the core clears them at the second ``clk_core`` edge after ``rst_core_n`` falls, and
 the egress loads no flit from the rows from the second ``clk_lnk`` edge after the fall, so every
 bit that it sends was read before the fall. The released configurations keep their entries, and

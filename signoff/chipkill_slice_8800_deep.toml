@@ -72,6 +72,11 @@ from = ["u_ahb_registers.snapshot_req", "u_error_counters.snapshot_ack"]
 reason = "request and acknowledge of the four-phase counter handshake"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_registers.snapshot_live"]
+reason = "level that the fabric side sets where a command starts and a fabric reset clears; the core side's two-flop synchronizer samples it at the edge at which the request is taken, and the command is carried out two edges later only if the synchronized level is high, so it is carried out whole or not at all"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_link_ingress.link_lost_lines"]
 reason = "loaded at the end of a close and held until the next one, with no reset, so it is stable from the rise of the link side's ready level until the core side has sampled it at the synchronized rise; after a link reset it is cleared only where the link side next leaves CLOSED, at least 32 link cycles after the ready level fell"
@@ -79,17 +84,12 @@ reason = "loaded at the end of a close and held until the next one, with no rese
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_registers.snapshot_cmd"]
-reason = "loaded only where a command starts, while the request and acknowledge are both low, and held with no reset until the next command, so it is stable, through a fabric reset too, at the edge after the synchronized request is taken, where it is used"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ahb_registers.snapshot_live"]
-reason = "sampled by one flip-flop as the synchronized request is taken; a fabric reset can clear it at that edge, and that flip-flop alone then settles within the core period before the command is carried out, so the command is carried out whole or not at all"
+reason = "loaded only where a command starts, while the request and acknowledge are both low, and held with no reset until the next command, so it is stable, through a fabric reset too, up to the second edge after the synchronized request is taken, where it is used"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_error_counters.snapshot_words"]
-reason = "copied one core edge after the acknowledge rises and held until the next command, and the fabric side copies them at the third clk_fab edge after the acknowledge rises, at least one clk_fab cycle after they settle"
+reason = "copied two core edges after the acknowledge rises and held until the next command, and the fabric side copies them at the third clk_fab edge after the acknowledge rises, at least one clk_fab cycle after they settle"
 
 [[crossing]]
 scheme = "qualified"

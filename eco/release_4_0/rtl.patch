@@ -1,6 +1,6 @@
 diff -ruN a/rtl/ahb_registers.sv b/rtl/ahb_registers.sv
---- a/rtl/ahb_registers.sv	2026-12-23 04:09:00.730061870 +0000
-+++ b/rtl/ahb_registers.sv	2026-12-23 04:09:00.734609120 +0000
+--- a/rtl/ahb_registers.sv	2026-12-23 08:55:37.227719204 +0000
++++ b/rtl/ahb_registers.sv	2026-12-23 08:55:37.231131044 +0000
 @@ -68,7 +68,7 @@
    always_comb begin
      read_word = '0;
@@ -11,8 +11,8 @@ diff -ruN a/rtl/ahb_registers.sv b/rtl/ahb_registers.sv
        default:
          for (int i = 0; i < COUNTERS; i++)
 diff -ruN a/rtl/chipkill_slice.sv b/rtl/chipkill_slice.sv
---- a/rtl/chipkill_slice.sv	2026-12-23 04:09:00.729179835 +0000
-+++ b/rtl/chipkill_slice.sv	2026-12-23 04:09:00.734543627 +0000
+--- a/rtl/chipkill_slice.sv	2026-12-23 08:55:37.227612955 +0000
++++ b/rtl/chipkill_slice.sv	2026-12-23 08:55:37.231076131 +0000
 @@ -42,12 +42,12 @@
    input  logic         sch_valid,
    input  logic         sch_sub,
@@ -80,8 +80,8 @@ diff -ruN a/rtl/chipkill_slice.sv b/rtl/chipkill_slice.sv
    logic         snapshot_req;
    logic [1:0]   snapshot_cmd;
 diff -ruN a/rtl/error_counters.sv b/rtl/error_counters.sv
---- a/rtl/error_counters.sv	2026-12-23 04:09:00.729043690 +0000
-+++ b/rtl/error_counters.sv	2026-12-23 04:09:00.734857065 +0000
+--- a/rtl/error_counters.sv	2026-12-23 08:55:37.226956573 +0000
++++ b/rtl/error_counters.sv	2026-12-23 08:55:37.230965974 +0000
 @@ -13,7 +13,7 @@
    input  logic         bad_slot,
    input  logic         untagged_burst,
@@ -100,7 +100,7 @@ diff -ruN a/rtl/error_counters.sv b/rtl/error_counters.sv
    logic [15:0] count [COUNTERS];
    logic [16:0] sum [COUNTERS];
    logic        request;
-@@ -34,16 +34,16 @@
+@@ -36,16 +36,16 @@
    logic        count_clk;
  
    // EVENTS PER CYCLE
@@ -126,8 +126,8 @@ diff -ruN a/rtl/error_counters.sv b/rtl/error_counters.sv
 +  assign increment[9] = lost_lines_valid ? lost_lines : 9'd0;
  
    // HANDSHAKE
-   // The request is taken and acknowledged at one edge, where a single flip-flop decides whether
-@@ -80,7 +80,7 @@
+   // The request is taken and acknowledged at one edge. At that edge a synchronizer samples
+@@ -94,7 +94,7 @@
    always_comb begin
      count_enable = !rst_n || carry;
      for (int i = 0; i < COUNTERS; i++)
@@ -137,8 +137,8 @@ diff -ruN a/rtl/error_counters.sv b/rtl/error_counters.sv
  
    clock_gate u_count_gate (
 diff -ruN a/rtl/link_egress.sv b/rtl/link_egress.sv
---- a/rtl/link_egress.sv	2026-12-23 04:09:00.729473516 +0000
-+++ b/rtl/link_egress.sv	2026-12-23 04:09:00.734671427 +0000
+--- a/rtl/link_egress.sv	2026-12-23 08:55:37.226830166 +0000
++++ b/rtl/link_egress.sv	2026-12-23 08:55:37.230446691 +0000
 @@ -6,7 +6,7 @@
    input  logic         lnk_out_ready,
    input  logic         link_open,
@@ -220,8 +220,8 @@ diff -ruN a/rtl/link_egress.sv b/rtl/link_egress.sv
  
        if (depart && lnk_out_last)
 diff -ruN a/rtl/link_ingress.sv b/rtl/link_ingress.sv
---- a/rtl/link_ingress.sv	2026-12-23 04:09:00.729537105 +0000
-+++ b/rtl/link_ingress.sv	2026-12-23 04:09:00.734730197 +0000
+--- a/rtl/link_ingress.sv	2026-12-23 08:55:37.227253510 +0000
++++ b/rtl/link_ingress.sv	2026-12-23 08:55:37.230321115 +0000
 @@ -9,18 +9,18 @@
    input  logic         lnk_in_flush_ack,
    input  logic         core_rst_n,
@@ -345,8 +345,8 @@ diff -ruN a/rtl/link_ingress.sv b/rtl/link_ingress.sv
        link_lost_lines <= '0;
    end
 diff -ruN a/rtl/read_queue.sv b/rtl/read_queue.sv
---- a/rtl/read_queue.sv	2026-12-23 04:09:00.729603741 +0000
-+++ b/rtl/read_queue.sv	2026-12-23 04:09:00.734143116 +0000
+--- a/rtl/read_queue.sv	2026-12-23 08:55:37.227354340 +0000
++++ b/rtl/read_queue.sv	2026-12-23 08:55:37.230660021 +0000
 @@ -1,22 +1,23 @@
 -// Read queue: 128 rows of corrected data in four memories, with a poison bit per row.
 +// Read queue: 256 rows of corrected data in four memories, with a poison bit per row.
@@ -429,8 +429,8 @@ diff -ruN a/rtl/read_queue.sv b/rtl/read_queue.sv
  
  endmodule
 diff -ruN a/rtl/slice_control.sv b/rtl/slice_control.sv
---- a/rtl/slice_control.sv	2026-12-23 04:09:00.729785221 +0000
-+++ b/rtl/slice_control.sv	2026-12-23 04:09:00.734789729 +0000
+--- a/rtl/slice_control.sv	2026-12-23 08:55:37.227302081 +0000
++++ b/rtl/slice_control.sv	2026-12-23 08:55:37.230742074 +0000
 @@ -9,12 +9,12 @@
    input  logic         sch_valid,
    input  logic         sch_sub,
@@ -872,8 +872,8 @@ diff -ruN a/rtl/slice_control.sv b/rtl/slice_control.sv
    end
  
 diff -ruN a/rtl/write_queue.sv b/rtl/write_queue.sv
---- a/rtl/write_queue.sv	2026-12-23 04:09:00.729974697 +0000
-+++ b/rtl/write_queue.sv	2026-12-23 04:09:00.734313175 +0000
+--- a/rtl/write_queue.sv	2026-12-23 08:55:37.227572118 +0000
++++ b/rtl/write_queue.sv	2026-12-23 08:55:37.230700086 +0000
 @@ -1,13 +1,13 @@
 -// Write queue: 128 rows of data, byte enables and parity across five memories.
 +// Write queue: 256 rows of data, byte enables and parity across five memories.

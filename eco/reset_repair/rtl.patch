@@ -1,6 +1,6 @@
-diff -ru a/rtl/ahb_registers.sv b/rtl/ahb_registers.sv
---- a/rtl/ahb_registers.sv	2026-12-23 03:19:15.784853814 +0000
-+++ b/rtl/ahb_registers.sv	2026-12-23 03:26:31.420620762 +0000
+diff -ruN a/rtl/ahb_registers.sv b/rtl/ahb_registers.sv
+--- a/rtl/ahb_registers.sv	2026-12-23 08:55:21.725775133 +0000
++++ b/rtl/ahb_registers.sv	2026-12-23 08:55:26.785668593 +0000
 @@ -20,7 +20,8 @@
    output logic         ahb_hreadyout,
    output logic         ahb_hresp,
@@ -28,8 +28,8 @@ diff -ru a/rtl/ahb_registers.sv b/rtl/ahb_registers.sv
 +  end
 +
 +  // The command has no reset, so it holds until the next command starts, through a fabric
-+  // reset too. A reset clears snapshot_live instead, which the core side samples in a single
-+  // flip-flop as it takes the request, so that the command is carried out whole or not at all.
++  // reset too. A reset clears snapshot_live instead, which the core side samples through a
++  // synchronizer as it takes the request, so that the command is carried out whole or not at all.
 +  always_ff @(posedge clk) begin
 +    if (start)
        snapshot_cmd <= ahb_hwdata[1:0];
@@ -44,9 +44,9 @@ diff -ru a/rtl/ahb_registers.sv b/rtl/ahb_registers.sv
    end
  
    // COUNTER REGISTERS
-diff -ru a/rtl/chipkill_slice.sv b/rtl/chipkill_slice.sv
---- a/rtl/chipkill_slice.sv	2026-12-23 03:19:15.784018467 +0000
-+++ b/rtl/chipkill_slice.sv	2026-12-23 04:08:53.853617525 +0000
+diff -ruN a/rtl/chipkill_slice.sv b/rtl/chipkill_slice.sv
+--- a/rtl/chipkill_slice.sv	2026-12-23 08:55:21.725040655 +0000
++++ b/rtl/chipkill_slice.sv	2026-12-23 08:55:21.729502985 +0000
 @@ -136,6 +136,7 @@
    logic [6:0]   rq_drain_gray;
    logic         link_ready;
@@ -99,9 +99,9 @@ diff -ru a/rtl/chipkill_slice.sv b/rtl/chipkill_slice.sv
    );
  
  endmodule
-diff -ru a/rtl/error_counters.sv b/rtl/error_counters.sv
---- a/rtl/error_counters.sv	2026-12-23 03:19:15.783868846 +0000
-+++ b/rtl/error_counters.sv	2026-12-23 03:27:31.849366637 +0000
+diff -ruN a/rtl/error_counters.sv b/rtl/error_counters.sv
+--- a/rtl/error_counters.sv	2026-12-23 08:55:21.724883720 +0000
++++ b/rtl/error_counters.sv	2026-12-23 08:55:30.300745283 +0000
 @@ -16,6 +16,7 @@
    input  logic [7:0]   lost_lines,
    input  logic         snapshot_req,
@@ -110,41 +110,58 @@ diff -ru a/rtl/error_counters.sv b/rtl/error_counters.sv
    output logic         snapshot_ack,
    output logic [159:0] snapshot_words
  );
-@@ -27,6 +28,7 @@
+@@ -27,6 +28,9 @@
    logic [16:0] sum [COUNTERS];
    logic        request;
    logic        take;
++  logic        live;
++  logic [1:0]  taken;
 +  logic        carry;
    logic        snapshot_clk;
    logic        count_enable;
    logic        count_clk;
-@@ -44,8 +46,9 @@
+@@ -44,8 +48,10 @@
    assign increment[9] = lost_lines_valid ? lost_lines : 8'd0;
  
    // HANDSHAKE
 -  // The command is held by the fabric side while the request is high, so it is
 -  // sampled only once the synchronized request is seen.
-+  // The request is taken and acknowledged at one edge, where a single flip-flop decides whether
-+  // a fabric reset has cancelled the command, and the command is carried out at the next edge.
-+  // The fabric side holds the command bits until the next command, so they are stable there.
++  // The request is taken and acknowledged at one edge. At that edge a synchronizer samples
++  // whether a fabric reset has cancelled the command, and the command is carried out two edges
++  // later, from its output, so it is carried out whole or not at all. The fabric side holds the
++  // command bits until the next command, so they are stable there.
    sync_cell #(.WIDTH(1)) u_request_sync (
      .clk   (clk),
      .rst_n (rst_n),
-@@ -56,23 +59,26 @@
+@@ -53,26 +59,40 @@
+     .q     (request)
+   );
+ 
++  sync_cell #(.WIDTH(1)) u_live_sync (
++    .clk   (clk),
++    .rst_n (rst_n),
++    .d     (snapshot_live),
++    .q     (live)
++  );
++
    assign take = request && !snapshot_ack;
  
    always_ff @(posedge clk) begin
 -    if (!rst_n)
 +    if (!rst_n) begin
-+      carry        <= 1'b0;
++      taken        <= '0;
        snapshot_ack <= 1'b0;
 -    else
 +    end else begin
-+      carry        <= take && snapshot_live;
++      taken        <= {taken[0], take};
        snapshot_ack <= request;
 +    end
    end
  
++  // While taken[1] is high, the live synchronizer's output is what its first stage sampled at
++  // the take.
++  assign carry = taken[1] && live;
++
    // COUNTERS
 -  // A clear keeps the events of its own cycle, which belong after the snapshot.
 +  // A clear keeps the events of its own edge, which belong after the snapshot.
@@ -162,7 +179,7 @@ diff -ru a/rtl/error_counters.sv b/rtl/error_counters.sv
      for (int i = 0; i < COUNTERS; i++)
        count_enable |= increment[i] != 8'd0;
    end
-@@ -88,7 +94,7 @@
+@@ -88,7 +108,7 @@
      for (int i = 0; i < COUNTERS; i++) begin
        if (!rst_n)
          count[i] <= '0;
@@ -171,7 +188,7 @@ diff -ru a/rtl/error_counters.sv b/rtl/error_counters.sv
          count[i] <= 16'(increment[i]);
        else if (sum[i][16])
          count[i] <= 16'hFFFF;
-@@ -100,7 +106,7 @@
+@@ -100,7 +120,7 @@
    // SNAPSHOT WORDS
    clock_gate u_snapshot_gate (
      .clk         (clk),
@@ -180,9 +197,9 @@ diff -ru a/rtl/error_counters.sv b/rtl/error_counters.sv
      .test_enable (scan_en),
      .gated_clk   (snapshot_clk)
    );
-diff -ru a/rtl/link_egress.sv b/rtl/link_egress.sv
---- a/rtl/link_egress.sv	2026-12-23 03:19:15.784338978 +0000
-+++ b/rtl/link_egress.sv	2026-12-23 04:08:53.854301879 +0000
+diff -ruN a/rtl/link_egress.sv b/rtl/link_egress.sv
+--- a/rtl/link_egress.sv	2026-12-23 08:55:21.725316532 +0000
++++ b/rtl/link_egress.sv	2026-12-23 08:55:21.728317061 +0000
 @@ -5,6 +5,7 @@
    input  logic         scan_en,
    input  logic         lnk_out_ready,
@@ -233,9 +250,9 @@ diff -ru a/rtl/link_egress.sv b/rtl/link_egress.sv
        skid_count <= '0;
      else
        skid_count <= skid_count - 2'(from_skid) + 2'(to_skid);
-diff -ru a/rtl/link_ingress.sv b/rtl/link_ingress.sv
---- a/rtl/link_ingress.sv	2026-12-23 03:19:15.784394231 +0000
-+++ b/rtl/link_ingress.sv	2026-12-23 03:26:24.477865768 +0000
+diff -ruN a/rtl/link_ingress.sv b/rtl/link_ingress.sv
+--- a/rtl/link_ingress.sv	2026-12-23 08:55:21.725368410 +0000
++++ b/rtl/link_ingress.sv	2026-12-23 08:55:21.728664172 +0000
 @@ -21,7 +21,8 @@
    output logic [6:0]   wq_fill_gray,
    output logic         link_ready,
@@ -284,9 +301,9 @@ diff -ru a/rtl/link_ingress.sv b/rtl/link_ingress.sv
    end
  
    // GRAY POINTER CHECK
-diff -ru a/rtl/slice_control.sv b/rtl/slice_control.sv
---- a/rtl/slice_control.sv	2026-12-23 03:19:15.784627479 +0000
-+++ b/rtl/slice_control.sv	2026-12-23 03:26:24.477086466 +0000
+diff -ruN a/rtl/slice_control.sv b/rtl/slice_control.sv
+--- a/rtl/slice_control.sv	2026-12-23 08:55:21.725567333 +0000
++++ b/rtl/slice_control.sv	2026-12-23 08:55:21.728717232 +0000
 @@ -144,8 +144,10 @@
      timer_next = timer;
      if (state == STATE_WAIT) begin
