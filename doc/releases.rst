@@ -367,13 +367,14 @@ configuration ``chipkill_slice_8800_compact_area-mended`` includes release 3.1's
 release 3.1's ports, pins and outline in its frozen comparison, so the layout can take release
 3.1's place in the top level. It is not a release.
 
-Run r34 signed it off on commit 30d1378: every check passes, with setup +59.9 ps, hold +4.2 ps
-and 40.632 mW on the workload, but the cell area is 4,739.9 um2 against release 3.1's goal of
+Run r37 signed it off on commit 13097d8: every check passes, with setup +36.1 ps, hold +3.8 ps
+and 40.903 mW on the workload, but the cell area is 4,753.8 um2 against release 3.1's goal of
 4,716 um2, so the verdict is SIGNOFF OPEN with that goal in ``signoff/pending``. The project's
-own checks pass on the same routed database but its utilization, 65.65% against the window's top
+own checks pass on the same routed database but its utilization, 65.75% against the window's top
 of 65.5%, which is the same goal. The netlist comes from a fresh synthesis of the mended RTL,
-18.3 um2 larger than release 3.1's, and the routed layout keeps 36.0 um2 more delay cells. An ECO
+13.8 um2 larger than release 3.1's, and the routed layout keeps 18.0 um2 more delay cells. An ECO
 on release 3.1's routed layout, which would keep its netlist and so its area, was not made.
+Release 4.0 with the same RTL change signs off with SIGNOFF PASS in the same run.
 
 Targets and results of releases 1.0 to 3.0
 ------------------------------------------
@@ -738,7 +739,7 @@ Release 3.1:
 * The sign-off's RTL check rests 105 of 21,557 compare points on random cycles, which the
   project's own equivalence check proves.
 
-Release 4.0, in progress (first full pass, run r32; with the reset repair, run r35):
+Release 4.0, in progress (first full pass, run r32; with the reset repair, runs r35 and r37):
 
 * Release 4.0 is not released. Its first full pass signs off, and closure, the hand-off and the
   release come in part two.
@@ -757,27 +758,24 @@ Release 4.0, in progress (first full pass, run r32; with the reset repair, run r
 * The sign-off's RTL check rests 106 of 22,981 compare points on random cycles, which the
   project's own equivalence check proves.
 
-Reset repair (run r34):
+Reset repair (runs r34 and r37):
 
-* The mended layout of release 3.1 misses release 3.1's cell-area goal (4,739.9 against 4,716
-  um2) and the routed utilization window that follows from it (65.65% against 65.5%). An ECO on
+* The mended layout of release 3.1 misses release 3.1's cell-area goal (4,753.8 against 4,716
+  um2) and the routed utilization window that follows from it (65.75% against 65.5%). An ECO on
   release 3.1's routed layout was not made.
-* The mended layout's hand-off (``make mended_handoff``) times in a fresh session with the
-  flow's parasitics, and there the test modes keep -0.6 ps of hold at FF from ``scan_in[14]`` to
-  ``u_link_egress.skid_second[252]``, where the sign-off has +7.0 ps. The check gives the
-  parasitics as the reason for every difference. The recovery stage had found no delay cell to
-  enlarge toward that endpoint.
-* The link ports keep the interface's timing at a link reset, which the testbench checks, so a
-  flit can still transfer at the edge at which the link registers take the reset (design review
-  row 78). ``reset_flit_edge`` follows such flits through the bench's checks. A first version of
-  it, which forbade the transfers, failed on the mended RTL and is not among the runs.
+* The mended layout's latest ``clk_core`` register, in a gated branch of the tag queue's
+  storage, comes 292.0 ps after the clock port at SS, 14.1 ps above release 3.0's insertion delay
+  of 277.9 ps, where the specification wants 10 ps at most. The register means and the port
+  registers are within 3.5 ps of release 3.1's (run r37).
+* Release 4.0 with the change keeps +1.3 ps of setup at SS in the sign-off, on DFI read data
+  inputs that carry three hold cells each; the flow's own timing of the routed layout reads
+  -9.5 ps there (run r37). Closure is part two's.
 * The new runs fail on release 2.2's RTL in the simulator (``make test_reset_repair_bench``).
   They were not run on the RTL of releases 1.0 to 2.1, which has the same code.
 * The counter-word faults have no run of their own: the sign-off's crossing check, run without
   the old entries, is what shows them, and it judges structure, not a reset's timing.
-* The single flip-flop that decides whether a fabric reset cancelled a command samples an
-  asynchronous level and has one core period to settle before the command is carried out. No
-  mean time between failures was computed for it.
+* No mean time between failures was computed for the synchronizers, the one that samples
+  ``snapshot_live`` included; each is a ``sync_cell`` of two flip-flops.
 * Not checked by the new runs: a read slot at the core reset edge, whose outcome no port shows;
   ``close_poisoned`` takes a ``clk_lnk`` edge whose next ``clk_core`` edge comes 2.5 to 8.5 ps
   later, not exactly 3 ps, and drops ``rst_core_n`` 2 ps after the ``clk_lnk`` edge; ``flush_sweep`` pairs each link-fall offset (10 to 20 cycles) with one rise

@@ -365,3 +365,14 @@ come from the flow's own reports, sign-off figures from the sign-off report.
      - 0
      - 0
      - 4,739.9
+   * - r37 fabric-reset decision through ``sync_cell``, both layouts again
+     - 13097d8
+     - the crossing check with ``snapshot_live`` under ``synchroniser``: fails on the netlists of
+       r34 and r35, passes on the new ones; whole sign-offs with ``--record``: mended SIGNOFF OPEN
+       (cell area), release 4.0 SIGNOFF PASS
+     - +36.1 (mended, func SS); +1.3 (4.0, func SS)
+     - 0
+     - +3.8 (mended, FF); +9.2 (4.0, FF)
+     - 0
+     - 0
+     - 4,753.8 (mended); 5,339.2 (4.0)

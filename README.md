@@ -117,8 +117,8 @@ Closed:
 Open or not tested:
 
 * Releases 1.0 to 3.1 keep the four reset faults that the release notes list under Reset faults.
-  Release 3.1's mended layout (below) gets SIGNOFF OPEN, with its cell-area goal missed, and is
-  not released.
+  Release 3.1's mended layout (below) gets SIGNOFF OPEN, with its cell-area goal missed, keeps
+  its latest core register 14.1 ps above release 3.0's insertion delay, and is not released.
 * Release 3.1 keeps 15.7 ps between its port registers and their mean arrival (release 3.0:
   12.7 ps) and +3.4 ps of hold at FF (7.5 ps). The recovery stage times the flow's merged
   constraints, 5 to 8 ps more pessimistic than the modes on the port paths, so about 11 um2 of
@@ -137,23 +137,23 @@ Open or not tested:
 
 ### Release 3.1 with the reset repair
 
-The figures come from run [r34](runs/r34_reset_repair.rst): the sign-off of the mended layout in
-`build/mended` on commit 30d1378 and the project's own checks on the same routed database. A
-clean clone of commit 2f8391a rebuilt the mended layout, release 4.0's and release 3.1's routed
-DEFs byte for byte and gave the same sign-off verdict (run
-[r36](runs/r36_clean_rebuild_reset_repair.rst)). Released columns above stay as they were.
+The figures come from run [r37](runs/r37_live_synchronizer.rst): the sign-off of the mended layout
+in `build/mended` on commit 13097d8, after the counter handshake's fabric-reset decision was
+taken through a synchronizer, and the project's own checks on the same routed database. No clean
+clone has rebuilt this commit. Released columns above stay as they were.
 
 | Target | Limit | 3.1 mended |
 | --- | --- | --- |
-| Setup, all modes, SS with 5% OCV | slack >= 0 | +59.9 ps (func) |
-| Hold, all modes, SS, TT and FF | slack >= 0 | +4.2 ps (capture FF); +3.5 ps at TT (own script) |
-| Hold buffers and delay cells, SLVT | < 8%, <= 28% | 3.86%, 2.03% |
-| Standard-cell area | <= 4,716 um2 | **4,739.9 um2, missed** (listed in signoff/pending) |
-| Utilization | 63.5 to 65.5% | **65.65%, missed** (own script, the same miss) |
-| Skew, insertion delay (core, link, fabric) | <= 80 ps; within 10 ps of release 3.0's | 24.1, 32.9, 7.7 ps; 279.4, 267.9, 264.0 ps |
-| Port registers against the mean arrival | <= 30 ps | 22.3 ps |
-| Static IR drop, 2.75 mW a memory | <= 2% | 0.78% (5.5 mV) |
-| Power on the workload | <= 41.284 mW | 40.632 mW |
+| Setup, all modes, SS with 5% OCV | slack >= 0 | +36.1 ps (func) |
+| Hold, all modes, SS, TT and FF | slack >= 0 | +3.8 ps (FF); +8.8 ps at TT (own script) |
+| Hold buffers and delay cells, SLVT | < 8%, <= 28% | 3.50%, 2.62% |
+| Standard-cell area | <= 4,716 um2 | **4,753.8 um2, missed** (listed in signoff/pending) |
+| Utilization | 63.5 to 65.5% | **65.75%, missed** (own script, the same miss) |
+| Skew (core, link, fabric) | <= 80 ps | 43.3, 25.5, 12.6 ps |
+| Insertion delay (core, link, fabric) | within 10 ps of release 3.0's 277.9, 274.8, 272.6 ps | **292.0 ps, missed**, 271.0, 275.0 ps (own script; register means and port registers within 3.5 ps of release 3.1's) |
+| Port registers against the mean arrival | <= 30 ps | 18.4 ps |
+| Static IR drop, 2.75 mW a memory | <= 2% | 0.79% (5.5 mV) |
+| Power on the workload | <= 41.284 mW | 40.903 mW |
 | Coverage, official mutant draw | >= 90%; 85% and 70% | 99.71% and 99.07%; 30 of 30 and 20 of 20, 29 of 30 and 20 of 20 by the design's own bench |
 | Ports, pins, outline | release 3.1's | the same (sign-off frozen) |
 | DRC, LVS | no error | 0 beyond the stock markers, LVS clean |
@@ -161,33 +161,35 @@ DEFs byte for byte and gave the same sign-off verdict (run
 Closed: the four faults, mended in RTL (`eco/reset_repair`) and in release 4.0's copy; five new
 runs, four of which fail on release 2.2's RTL (`make test_reset_repair_bench`); the crossing
 entries, whose old reasons do not hold across a reset and without which the crossing check fails
-on release 3.1's routed netlist; the interface document's reset rules and the eight rules that
-it left open; design review rows 74 to 78.
+on release 3.1's routed netlist; the fabric-reset decision of the counter handshake, now taken
+through `sync_cell` and listed with the synchronizers, where the crossing check fails on the
+earlier netlists of runs r34 and r35; the interface document's reset rules and the eight rules
+that it left open; design review rows 74 to 79, row 78 (a flit at the link reset edge) closed
+as meeting the requirement; the mended layout's hand-off (`make mended_handoff`), whose fresh
+session keeps +4.6 ps of hold at FF.
 
 Open: the cell-area goal and the utilization window that follows it, since the mended RTL was
 synthesized and laid out afresh (an ECO on release 3.1's routed layout, which would keep its
-netlist, was not made); the link ports keep the interface's timing at a link reset, so a flit
-can still transfer at the edge at which the link registers take the reset (review row 78); the
-mended layout's hand-off (`make mended_handoff`) times its test modes at -0.6 ps of hold at FF in
-a fresh session with the flow's parasitics, from `scan_in[14]`, where the sign-off has +7.0 ps.
+netlist, was not made); the core's insertion delay, whose latest register (a gated branch of the
+tag queue) is 14.1 ps above release 3.0's, against 10 ps.
 
 ### Release 4.0, in progress
 
-The figures come from run [r35](runs/r35_deep_reset_repair.rst) on commit 991891c: the
-derivative with the reset repair, laid out again on its frozen outline in `build/deep`, signed
-off and checked by the project's own scripts. It is not a release. Released columns above stay
-as they were.
+The figures come from run [r37](runs/r37_live_synchronizer.rst) on commit 13097d8: the
+derivative with the reset repair and the synchronized fabric-reset decision, laid out again on
+its frozen outline in `build/deep`, signed off and checked by the project's own scripts. It is
+not a release. Released columns above stay as they were.
 
 | Target | Limit | 4.0 with the reset repair |
 | --- | --- | --- |
-| Setup, all modes, SS with 5% OCV | slack >= 0 | +42.9 ps (func) |
-| Hold, all modes, SS, TT and FF | slack >= 0 | +9.6 ps (FF); +13.0 ps at TT (own script) |
-| Hold buffers and delay cells, SLVT | < 8%, <= 28% | 4.13%, 4.89% |
-| Outline, utilization | 1.6:1, 53% (52 to 54%) | 197.856 x 123.660 um die, 53.26%, frozen at RTL freeze |
-| Skew, insertion delay (core, link, fabric) | <= 80 ps, <= 350 ps | 44.9, 15.5, 10.4 ps; 315.1, 320.2, 317.3 ps |
-| Port registers against the mean arrival | <= 30 ps | 15.7 ps |
-| Static IR drop, 2.75 mW a memory | <= 2% | 0.44% (3.1 mV) |
-| Power on the workload | <= 43.5 mW | 41.483 mW |
+| Setup, all modes, SS with 5% OCV | slack >= 0 | +1.3 ps (func) |
+| Hold, all modes, SS, TT and FF | slack >= 0 | +9.2 ps (FF); +17.5 ps at TT (own script) |
+| Hold buffers and delay cells, SLVT | < 8%, <= 28% | 4.42%, 1.57% |
+| Outline, utilization | 1.6:1, 53% (52 to 54%) | 197.856 x 123.660 um die, 53.60%, frozen at RTL freeze |
+| Skew, insertion delay (core, link, fabric) | <= 80 ps, <= 350 ps | 30.7, 9.0, 8.9 ps; 309.4, 296.8, 286.3 ps |
+| Port registers against the mean arrival | <= 30 ps | 20.9 ps |
+| Static IR drop, 2.75 mW a memory | <= 2% | 0.54% (3.8 mV) |
+| Power on the workload | <= 43.5 mW | 41.574 mW |
 | Credit loop, flits per link cycle | >= 1.0 | 1.0 (release 2.2's RTL: 0.33) |
 | DFI lines, link flits, turnaround | >= 1.0, >= 1.0, <= 7 | 1.0, 1.0, 6 |
 | Coverage, official mutant draw | >= 90%; 85% and 70% | 99.71% and 99.11%; 29 of 30 and 20 of 20, 27 of 30 and 19 of 20 by the design's own bench |
@@ -197,15 +199,16 @@ Closed: the specification and interface sections and review rows 64 to 73, the 2
 views, the derivative's RTL, model and testbench patches (every run passes on the RTL, and the
 credit loop reaches 1.0), the first synthesis and outline (run r30), the floorplan at global
 route (run r31), the first full pass with SIGNOFF PASS and the project's own checks (run r32),
-the layout with the reset repair, SIGNOFF PASS (run r35),
-RTL freeze with the outline in the specification's section Release 4.0, and a clean `make
-signoff` of commit f8c5ff3 with SIGNOFF PASS for all eight configurations and the seven released
-DEFs byte for byte (run r33).
+the layout with the reset repair, SIGNOFF PASS (run r35), and again with the synchronized
+fabric-reset decision, SIGNOFF PASS (run r37), RTL freeze with the outline in the
+specification's section Release 4.0, and a clean `make signoff` of commit f8c5ff3 with SIGNOFF
+PASS for all eight configurations and the seven released DEFs byte for byte (run r33).
 
-Open: closure on the frozen outline, the hand-off views and the release itself (part two); the
-mutant of the official draw that holds the error counters' gate open, which no port shows and
-only the gate bench's unit rules catch outside the sign-off (run r33); and the outline's goal,
-which joins the locked limits only after freeze.
+Open: closure on the frozen outline, the hand-off views and the release itself (part two), with
+setup at +1.3 ps on DFI read data inputs that carry three hold cells each (the flow's own timing
+reads -9.5 ps there); the mutant of the official draw that holds the error counters' gate open,
+which no port shows and only the gate bench's unit rules catch outside the sign-off (run r33);
+and the outline's goal, which joins the locked limits only after freeze.
 
 The [release notes](doc/releases.rst), section Open items and what was not tested, give the
 whole list with its reasons. The [table of runs](runs/runs.rst) lists every run that decided
