@@ -1159,13 +1159,14 @@ edges. The snapshot gate and the counter gate tick at the second core edge after
 fifth after the write), and the counter gate's enable is ``carry``, the AND of the take delayed
 by two core registers and the live synchronizer's output. The snapshot words settle two core
 cycles after the acknowledge rises, at least one ``clk_fab`` cycle before the fabric side copies
-them. A lost-line count reaches ``LOST_LINES`` whole unless a link reset
-falls before the core side has seen the queues reopen (two ``clk_core`` cycles or less after
-they reopen), in which case it is dropped whole.
+them. A lost-line count reaches ``LOST_LINES`` whole unless a link reset falls before the core
+side has seen the queues reopen (two ``clk_core`` cycles or less after they reopen), in which
+case it is dropped whole.
 
 The mend adds six flip-flops (``snapshot_live``, the two of ``u_live_sync``, the two that delay
-the take, and ``lost_kept``; synthesis of the mended copy in run r37 gives 6,617 against 6,611). ``egress_open`` now drives the select of the 258-bit next flit, through two
-gates from three link-domain registers, where ``link_open`` drove it directly.
+the take, and ``lost_kept``; synthesis of the mended copy in run r37 gives 6,617 against
+6,611). ``egress_open`` now drives the select of the 258-bit next flit, through two gates from
+three link-domain registers, where ``link_open`` drove it directly.
 
 Crossings
 ~~~~~~~~~

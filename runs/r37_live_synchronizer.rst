@@ -26,8 +26,8 @@ entry, ``signoff run ... --only crossings`` on the routed netlists of runs r34 (
          its own clock and nothing else, and feeds u_error_counters.count[0][0],
          u_error_counters.count[0][10], u_error_counters.count[0][11] and 159 more
 
-On the new layouts the whole sign-offs pass it (14 of 14 items, ``synchroniser/u_ahb_registers.snapshot_live | 1 crossings``
-in both reports).
+On the new layouts the whole sign-offs pass it (14 of 14 items; the item
+``synchroniser/u_ahb_registers.snapshot_live`` reads "1 crossings" in both reports).
 
 Benches
 -------
