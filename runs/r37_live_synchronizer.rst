@@ -124,8 +124,13 @@ Release 4.0
 * ``make -k deep_checks`` passed every check: equivalence, hold (+17.5 ps at TT), hold cells
   (4.42%), SLVT (1.57%), utilization (53.60%), clock tree and floorplan.
 
-Not run
--------
+Clean rebuild
+-------------
 
-``make signoff`` as a whole and a clean-clone rebuild were not run for this record. The six extra
-mutant draws were not run on either copy.
+``make signoff`` on a clean clone of commit 4878926 beside the locked files, with an empty HOME,
+gave SIGNOFF PASS for all eight configurations and SIGNOFF OPEN for the mended layout (cell area
+only, its record check passed), and stopped, as it is meant to, on the mended layout's
+utilization check after every other result was built. The seven released routed DEFs came out
+byte for byte (66150a99..., 8ee4374a..., ad5c29a9..., 71c7dda1..., 876d06f7..., 200be1a6...,
+462c52d0...), and so did this run's release 4.0 (99769166562a78ab12590eb0d5b6b498) and mended
+(866ac429d6544a5272a5eda2a1325bfa) DEFs. The six extra mutant draws were not run on either copy.
