@@ -558,8 +558,12 @@ Core reset alone
   It shifts in idle entries during a reset, which is why a reset must last 32 cycles.
 * The scheduler port stays closed for 24 core cycles after the reset ends, and until the link
   side is ready.
-* The core's snapshot register has no reset, so a command whose counters the core side
-  copied before a core reset still delivers that copy.
+* The core's snapshot register has no reset, and a command whose acknowledge has risen is
+  carried out whatever core reset follows.
+  A command acknowledged at the edge just before the one at which the core registers take the
+  reset delivers the cleared counters, because its copy is made at the next edge, after the
+  reset has cleared them.
+  A command acknowledged earlier delivers the counters as its copy found them.
 
 Link reset alone
 ~~~~~~~~~~~~~~~~

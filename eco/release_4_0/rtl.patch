@@ -1,6 +1,6 @@
 diff -ruN a/rtl/ahb_registers.sv b/rtl/ahb_registers.sv
---- a/rtl/ahb_registers.sv	2026-12-23 08:55:37.227719204 +0000
-+++ b/rtl/ahb_registers.sv	2026-12-23 08:55:37.231131044 +0000
+--- a/rtl/ahb_registers.sv	2026-12-23 15:55:24.263923828 +0000
++++ b/rtl/ahb_registers.sv	2026-12-23 15:55:24.272767418 +0000
 @@ -68,7 +68,7 @@
    always_comb begin
      read_word = '0;
@@ -11,8 +11,8 @@ diff -ruN a/rtl/ahb_registers.sv b/rtl/ahb_registers.sv
        default:
          for (int i = 0; i < COUNTERS; i++)
 diff -ruN a/rtl/chipkill_slice.sv b/rtl/chipkill_slice.sv
---- a/rtl/chipkill_slice.sv	2026-12-23 08:55:37.227612955 +0000
-+++ b/rtl/chipkill_slice.sv	2026-12-23 08:55:37.231076131 +0000
+--- a/rtl/chipkill_slice.sv	2026-12-23 15:55:24.263811908 +0000
++++ b/rtl/chipkill_slice.sv	2026-12-23 15:55:24.273093679 +0000
 @@ -42,12 +42,12 @@
    input  logic         sch_valid,
    input  logic         sch_sub,
@@ -80,8 +80,8 @@ diff -ruN a/rtl/chipkill_slice.sv b/rtl/chipkill_slice.sv
    logic         snapshot_req;
    logic [1:0]   snapshot_cmd;
 diff -ruN a/rtl/error_counters.sv b/rtl/error_counters.sv
---- a/rtl/error_counters.sv	2026-12-23 08:55:37.226956573 +0000
-+++ b/rtl/error_counters.sv	2026-12-23 08:55:37.230965974 +0000
+--- a/rtl/error_counters.sv	2026-12-23 15:55:24.263185083 +0000
++++ b/rtl/error_counters.sv	2026-12-23 15:55:24.273382621 +0000
 @@ -13,7 +13,7 @@
    input  logic         bad_slot,
    input  logic         untagged_burst,
@@ -127,7 +127,7 @@ diff -ruN a/rtl/error_counters.sv b/rtl/error_counters.sv
  
    // HANDSHAKE
    // The request is taken and acknowledged at one edge. At that edge a synchronizer samples
-@@ -94,7 +94,7 @@
+@@ -98,7 +98,7 @@
    always_comb begin
      count_enable = !rst_n || carry;
      for (int i = 0; i < COUNTERS; i++)
@@ -137,8 +137,8 @@ diff -ruN a/rtl/error_counters.sv b/rtl/error_counters.sv
  
    clock_gate u_count_gate (
 diff -ruN a/rtl/link_egress.sv b/rtl/link_egress.sv
---- a/rtl/link_egress.sv	2026-12-23 08:55:37.226830166 +0000
-+++ b/rtl/link_egress.sv	2026-12-23 08:55:37.230446691 +0000
+--- a/rtl/link_egress.sv	2026-12-23 15:55:24.263020073 +0000
++++ b/rtl/link_egress.sv	2026-12-23 15:55:24.273633212 +0000
 @@ -6,7 +6,7 @@
    input  logic         lnk_out_ready,
    input  logic         link_open,
@@ -220,8 +220,8 @@ diff -ruN a/rtl/link_egress.sv b/rtl/link_egress.sv
  
        if (depart && lnk_out_last)
 diff -ruN a/rtl/link_ingress.sv b/rtl/link_ingress.sv
---- a/rtl/link_ingress.sv	2026-12-23 08:55:37.227253510 +0000
-+++ b/rtl/link_ingress.sv	2026-12-23 08:55:37.230321115 +0000
+--- a/rtl/link_ingress.sv	2026-12-23 15:55:24.263424622 +0000
++++ b/rtl/link_ingress.sv	2026-12-23 15:55:24.273887769 +0000
 @@ -9,18 +9,18 @@
    input  logic         lnk_in_flush_ack,
    input  logic         core_rst_n,
@@ -345,8 +345,8 @@ diff -ruN a/rtl/link_ingress.sv b/rtl/link_ingress.sv
        link_lost_lines <= '0;
    end
 diff -ruN a/rtl/read_queue.sv b/rtl/read_queue.sv
---- a/rtl/read_queue.sv	2026-12-23 08:55:37.227354340 +0000
-+++ b/rtl/read_queue.sv	2026-12-23 08:55:37.230660021 +0000
+--- a/rtl/read_queue.sv	2026-12-23 15:55:24.263535780 +0000
++++ b/rtl/read_queue.sv	2026-12-23 15:55:24.274174647 +0000
 @@ -1,22 +1,23 @@
 -// Read queue: 128 rows of corrected data in four memories, with a poison bit per row.
 +// Read queue: 256 rows of corrected data in four memories, with a poison bit per row.
@@ -429,8 +429,8 @@ diff -ruN a/rtl/read_queue.sv b/rtl/read_queue.sv
  
  endmodule
 diff -ruN a/rtl/slice_control.sv b/rtl/slice_control.sv
---- a/rtl/slice_control.sv	2026-12-23 08:55:37.227302081 +0000
-+++ b/rtl/slice_control.sv	2026-12-23 08:55:37.230742074 +0000
+--- a/rtl/slice_control.sv	2026-12-23 15:55:24.263478883 +0000
++++ b/rtl/slice_control.sv	2026-12-23 15:55:24.274445455 +0000
 @@ -9,12 +9,12 @@
    input  logic         sch_valid,
    input  logic         sch_sub,
@@ -872,8 +872,8 @@ diff -ruN a/rtl/slice_control.sv b/rtl/slice_control.sv
    end
  
 diff -ruN a/rtl/write_queue.sv b/rtl/write_queue.sv
---- a/rtl/write_queue.sv	2026-12-23 08:55:37.227572118 +0000
-+++ b/rtl/write_queue.sv	2026-12-23 08:55:37.230700086 +0000
+--- a/rtl/write_queue.sv	2026-12-23 15:55:24.263766353 +0000
++++ b/rtl/write_queue.sv	2026-12-23 15:55:24.274869581 +0000
 @@ -1,13 +1,13 @@
 -// Write queue: 128 rows of data, byte enables and parity across five memories.
 +// Write queue: 256 rows of data, byte enables and parity across five memories.

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/ahb_registers.sv b/rtl/ahb_registers.sv
---- a/rtl/ahb_registers.sv	2026-12-23 08:55:21.725775133 +0000
-+++ b/rtl/ahb_registers.sv	2026-12-23 08:55:26.785668593 +0000
+--- a/rtl/ahb_registers.sv	2026-12-23 15:55:11.562099438 +0000
++++ b/rtl/ahb_registers.sv	2026-12-23 15:55:11.567003568 +0000
 @@ -20,7 +20,8 @@
    output logic         ahb_hreadyout,
    output logic         ahb_hresp,
@@ -45,8 +45,8 @@ diff -ruN a/rtl/ahb_registers.sv b/rtl/ahb_registers.sv
  
    // COUNTER REGISTERS
 diff -ruN a/rtl/chipkill_slice.sv b/rtl/chipkill_slice.sv
---- a/rtl/chipkill_slice.sv	2026-12-23 08:55:21.725040655 +0000
-+++ b/rtl/chipkill_slice.sv	2026-12-23 08:55:21.729502985 +0000
+--- a/rtl/chipkill_slice.sv	2026-12-23 15:55:11.561386311 +0000
++++ b/rtl/chipkill_slice.sv	2026-12-23 15:55:11.566871420 +0000
 @@ -136,6 +136,7 @@
    logic [6:0]   rq_drain_gray;
    logic         link_ready;
@@ -100,8 +100,8 @@ diff -ruN a/rtl/chipkill_slice.sv b/rtl/chipkill_slice.sv
  
  endmodule
 diff -ruN a/rtl/error_counters.sv b/rtl/error_counters.sv
---- a/rtl/error_counters.sv	2026-12-23 08:55:21.724883720 +0000
-+++ b/rtl/error_counters.sv	2026-12-23 08:55:30.300745283 +0000
+--- a/rtl/error_counters.sv	2026-12-23 15:55:11.561216312 +0000
++++ b/rtl/error_counters.sv	2026-12-23 15:55:19.871849634 +0000
 @@ -16,6 +16,7 @@
    input  logic [7:0]   lost_lines,
    input  logic         snapshot_req,
@@ -120,7 +120,7 @@ diff -ruN a/rtl/error_counters.sv b/rtl/error_counters.sv
    logic        snapshot_clk;
    logic        count_enable;
    logic        count_clk;
-@@ -44,8 +48,10 @@
+@@ -44,8 +48,13 @@
    assign increment[9] = lost_lines_valid ? lost_lines : 8'd0;
  
    // HANDSHAKE
@@ -130,16 +130,19 @@ diff -ruN a/rtl/error_counters.sv b/rtl/error_counters.sv
 +  // whether a fabric reset has cancelled the command, and the command is carried out two edges
 +  // later, from its output, so it is carried out whole or not at all. The fabric side holds the
 +  // command bits until the next command, so they are stable there.
++  // A command whose acknowledge has risen is carried out even if the core registers take the
++  // reset at the next edge: the live synchronizer and the second stage of taken have no reset,
++  // and the copy is then made of the cleared counters.
    sync_cell #(.WIDTH(1)) u_request_sync (
      .clk   (clk),
      .rst_n (rst_n),
-@@ -53,26 +59,40 @@
+@@ -53,26 +62,41 @@
      .q     (request)
    );
  
 +  sync_cell #(.WIDTH(1)) u_live_sync (
 +    .clk   (clk),
-+    .rst_n (rst_n),
++    .rst_n (1'b1),
 +    .d     (snapshot_live),
 +    .q     (live)
 +  );
@@ -148,12 +151,13 @@ diff -ruN a/rtl/error_counters.sv b/rtl/error_counters.sv
  
    always_ff @(posedge clk) begin
 -    if (!rst_n)
++    taken[1] <= taken[0];
 +    if (!rst_n) begin
-+      taken        <= '0;
++      taken[0]     <= 1'b0;
        snapshot_ack <= 1'b0;
 -    else
 +    end else begin
-+      taken        <= {taken[0], take};
++      taken[0]     <= take;
        snapshot_ack <= request;
 +    end
    end
@@ -179,7 +183,7 @@ diff -ruN a/rtl/error_counters.sv b/rtl/error_counters.sv
      for (int i = 0; i < COUNTERS; i++)
        count_enable |= increment[i] != 8'd0;
    end
-@@ -88,7 +108,7 @@
+@@ -88,7 +112,7 @@
      for (int i = 0; i < COUNTERS; i++) begin
        if (!rst_n)
          count[i] <= '0;
@@ -188,7 +192,7 @@ diff -ruN a/rtl/error_counters.sv b/rtl/error_counters.sv
          count[i] <= 16'(increment[i]);
        else if (sum[i][16])
          count[i] <= 16'hFFFF;
-@@ -100,7 +120,7 @@
+@@ -100,7 +124,7 @@
    // SNAPSHOT WORDS
    clock_gate u_snapshot_gate (
      .clk         (clk),
@@ -198,8 +202,8 @@ diff -ruN a/rtl/error_counters.sv b/rtl/error_counters.sv
      .gated_clk   (snapshot_clk)
    );
 diff -ruN a/rtl/link_egress.sv b/rtl/link_egress.sv
---- a/rtl/link_egress.sv	2026-12-23 08:55:21.725316532 +0000
-+++ b/rtl/link_egress.sv	2026-12-23 08:55:21.728317061 +0000
+--- a/rtl/link_egress.sv	2026-12-23 15:55:11.561624487 +0000
++++ b/rtl/link_egress.sv	2026-12-23 15:55:11.565483677 +0000
 @@ -5,6 +5,7 @@
    input  logic         scan_en,
    input  logic         lnk_out_ready,
@@ -251,8 +255,8 @@ diff -ruN a/rtl/link_egress.sv b/rtl/link_egress.sv
      else
        skid_count <= skid_count - 2'(from_skid) + 2'(to_skid);
 diff -ruN a/rtl/link_ingress.sv b/rtl/link_ingress.sv
---- a/rtl/link_ingress.sv	2026-12-23 08:55:21.725368410 +0000
-+++ b/rtl/link_ingress.sv	2026-12-23 08:55:21.728664172 +0000
+--- a/rtl/link_ingress.sv	2026-12-23 15:55:11.561673610 +0000
++++ b/rtl/link_ingress.sv	2026-12-23 15:55:11.566279510 +0000
 @@ -21,7 +21,8 @@
    output logic [6:0]   wq_fill_gray,
    output logic         link_ready,
@@ -302,8 +306,8 @@ diff -ruN a/rtl/link_ingress.sv b/rtl/link_ingress.sv
  
    // GRAY POINTER CHECK
 diff -ruN a/rtl/slice_control.sv b/rtl/slice_control.sv
---- a/rtl/slice_control.sv	2026-12-23 08:55:21.725567333 +0000
-+++ b/rtl/slice_control.sv	2026-12-23 08:55:21.728717232 +0000
+--- a/rtl/slice_control.sv	2026-12-23 15:55:11.561875208 +0000
++++ b/rtl/slice_control.sv	2026-12-23 15:55:11.566418620 +0000
 @@ -144,8 +144,10 @@
      timer_next = timer;
      if (state == STATE_WAIT) begin
