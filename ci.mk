@@ -14,7 +14,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 # releases 3.0 and 3.1 is release 2.2's and runs once, and their floorplan checks are seen to
 # reject release 2.2's placement. Release 4.0's bench and the mended copy's are their own, and
 # run with their mutants and power-gate benches, and the mended bench's new tests are seen to
-# fail on release 2.2's RTL.
+# fail on release 2.2's RTL, and its snapshot test on a copy with the counter handshake's fault.
 # The patched copies and release 2.2's placement, which several steps share, are made first.
 # The steps then run in four lanes side by side, each lane in order and with build folders of
 # its own, and each lane's output is shown when all have ended. Every step runs even after a
@@ -23,7 +23,7 @@ CI_FIRST := tools_present eco_sources grade_sources grade_eco_sources lp_sources
 CI_LANE_1 := signoff_function place check_floorplan test signoff_early equiv_placed mended_place mended_signoff_early \
   mended_equiv_placed
 CI_LANE_2 := eco_signoff_function grade_signoff_function grade_eco_signoff_function lp_signoff_function bench_extra \
-  mended_signoff_function mended_bench_power_gates test_reset_repair_bench
+  mended_signoff_function mended_bench_power_gates test_reset_repair_bench test_snapshot_reset_bench
 CI_LANE_3 := deep_signoff_function deep_bench_power_gates test_deep_bench_power_gates deep_place test_deep_floorplan \
   deep_signoff_early deep_equiv_placed
 CI_LANE_4 := lp_lockstep test_lp_lockstep test_bench_lockstep bench_power_gates bench_power_gates_cells \

@@ -17,7 +17,7 @@ MENDED_VARS = BUILD=$(MENDED_BUILD) RTL_FILES="$(MENDED_RTL_FILES)" SPEED_GRADE=
 
 .PHONY: mended_sources mended_synth mended_place mended_grt mended mended_checks mended_signoff_run \
   mended_signoff_function mended_signoff_early mended_equiv_placed mended_picture mended_handoff \
-  mended_bench_power_gates test_reset_repair_bench
+  mended_bench_power_gates test_reset_repair_bench test_snapshot_reset_bench
 
 # PATCHED COPY
 mended_sources: $(MENDED_SRC)/applied
@@ -101,3 +101,21 @@ test_reset_repair_bench: mended_sources
 	  sh -c '$(call faulty_run,close_poisoned,0.915)'
 	@$(EXPECT_FAILURE) "overlapping core and link resets" "lnk_out_flush rose at link edge [0-9]+ with no reset" \
 	  sh -c '$(call faulty_run,flush_sweep,0.909)'
+
+# The snapshot test on a copy whose handshake registers the core reset clears, as in run r37
+SNAPSHOT_FAULT_DIR = $(MENDED_BUILD)/checks/snapshot_fault
+snapshot_fault_run = $(call sim_rtl,$(SNAPSHOT_FAULT_DIR)/bench.f,chipkill_slice_tb,1) --timescale 1ns/1ps \
+  $(or $(2),+test=snapshot_core_reset) $(if $(2),+then=snapshot_core_reset) +period_ns=0.909 +link_period_ns=0.909 \
+  > $(SNAPSHOT_FAULT_DIR)/$(1).log 2>&1; cat $(SNAPSHOT_FAULT_DIR)/$(1).log; \
+  test "$$(tail -1 $(SNAPSHOT_FAULT_DIR)/$(1).log)" = "BENCH PASS"
+
+test_snapshot_reset_bench: mended_sources
+	@test -n "$(ICG_MODEL)" || { echo "FAIL: no cell models in $(CELL_MODEL_DIR)"; exit 1; }
+	@rm -rf $(SNAPSHOT_FAULT_DIR) && mkdir -p $(SNAPSHOT_FAULT_DIR)
+	@cp -r $(MENDED_SRC)/rtl $(MENDED_SRC)/model $(SNAPSHOT_FAULT_DIR)/
+	@patch -s -d $(SNAPSHOT_FAULT_DIR) -p1 < tests/faults/snapshot_copy_cancelled.patch
+	@$(call period_files,$(SNAPSHOT_FAULT_DIR),$(MENDED_SRC)/tb,,$(SNAPSHOT_FAULT_DIR)/bench.f)
+	@$(EXPECT_FAILURE) "a snapshot acknowledged at the edge before the core reset" \
+	  "must deliver the cleared counters" sh -c '$(call snapshot_fault_run,functional,)'
+	@$(EXPECT_FAILURE) "the same in test mode" \
+	  "must deliver the cleared counters" sh -c '$(call snapshot_fault_run,test_mode,+test=test_mode)'

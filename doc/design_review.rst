@@ -1168,3 +1168,16 @@ stays as the interface states it. Row 79 is a crossing in the mend of row 77.
      - the sign-off's crossing check with ``snapshot_live`` listed under ``synchroniser``, which
        fails on the netlists of runs r34 and r35 and passes on those of run r37; the
        fabric-reset cases of ``registers`` and ``test_mode``
+   * - 80
+     - The mend of row 79 cleared the take's delay registers and the live synchronizer with the
+       core reset, while the acknowledge had already risen at the take. A core reset taken at the
+       edge after the take cancelled the copy, and the fabric side, which had sampled the
+       acknowledge high, loaded the snapshot register's earlier contents into the counter
+       registers. The interface gave no outcome for such a command.
+     - minor
+     - Taken. The live synchronizer and the second delay register have no reset, so the command
+       is carried out at the second edge after the take and its copy holds the cleared counters.
+       The interface states that outcome under Core reset alone. The port timing and the rule on
+       a fabric reset are unchanged.
+     - ``snapshot_core_reset``, in functional mode and in test mode, which fails on the RTL of
+       run r37

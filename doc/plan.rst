@@ -1157,9 +1157,11 @@ The handshake's timing at the ports does not change: the acknowledge still rises
 core edge after the write, and the counter registers load and BUSY falls at the same fabric
 edges. The snapshot gate and the counter gate tick at the second core edge after the take (the
 fifth after the write), and the counter gate's enable is ``carry``, the AND of the take delayed
-by two core registers and the live synchronizer's output. The snapshot words settle two core
-cycles after the acknowledge rises, at least one ``clk_fab`` cycle before the fabric side copies
-them. A lost-line count reaches ``LOST_LINES`` whole unless a link reset falls before the core
+by two core registers and the live synchronizer's output. The live synchronizer and the second
+delay register have no reset, so a command whose acknowledge has risen is carried out even when
+the core registers take the reset at the next edge, and its copy then holds the cleared counters.
+The snapshot words settle two core cycles after the acknowledge rises, at least one ``clk_fab``
+cycle before the fabric side copies them. A lost-line count reaches ``LOST_LINES`` whole unless a link reset falls before the core
 side has seen the queues reopen (two ``clk_core`` cycles or less after they reopen), in which
 case it is dropped whole.
 
@@ -1188,35 +1190,44 @@ The mended testbench (``eco/reset_repair/tb.patch``) adds five runs in a file of
 The sign-off takes twelve runs, so ``+then`` now takes a list of tests, which run one after
 another in the same run.
 
-===================== ========================================================== ================
-Run                   What it checks                                             Release 2.2's RTL
-===================== ========================================================== ================
-``reset_slot_edge``   a write and a read-modify-write slot on each subchannel,   fails
-                      offered in the cycle after the first ``clk_core`` edge
-                      after ``rst_core_n`` falls: a slot that transfers gets
-                      poisoned all-zero write cycles at e+5 and e+6 (e+22 and
-                      e+23)
-``close_mid_line``    equal clocks, the egress streaming, a core reset whose     fails
-                      closing edge takes a line's first flit: at that edge
-                      only the line's poisoned all-zero completion loads
-``close_poisoned``    0.909 and 0.915 ns, every read-queue row poisoned,         fails
-                      ``rst_core_n`` falling 2 ps after a ``clk_lnk`` edge
-                      whose next ``clk_core`` edge comes 2.5 to 8.5 ps later:
-                      every flit that transfers has ``lnk_out_poison`` high
-``flush_sweep``       a core reset of 40 cycles with a link reset inside it,     fails
-                      its rise swept from 20 to 28 core cycles after the core
-                      reset's in quarter cycles, the acknowledge held high:
-                      ``lnk_out_flush`` falls once and rises only with a reset
-``reset_flit_edge``   a write flit and a read flit that transfer at the edge at  passes
-                      which the link registers take the reset, with the bench's
-                      checks of the queues, the flush and ``LOST_LINES``
-===================== ========================================================== ================
+======================= ========================================================== ================
+Run                     What it checks                                             Release 2.2's RTL
+======================= ========================================================== ================
+``reset_slot_edge``     a write and a read-modify-write slot on each subchannel,   fails
+                        offered in the cycle after the first ``clk_core`` edge
+                        after ``rst_core_n`` falls: a slot that transfers gets
+                        poisoned all-zero write cycles at e+5 and e+6 (e+22 and
+                        e+23)
+``close_mid_line``      equal clocks, the egress streaming, a core reset whose     fails
+                        closing edge takes a line's first flit: at that edge
+                        only the line's poisoned all-zero completion loads
+``close_poisoned``      0.909 and 0.915 ns, every read-queue row poisoned,         fails
+                        ``rst_core_n`` falling 2 ps after a ``clk_lnk`` edge
+                        whose next ``clk_core`` edge comes 2.5 to 8.5 ps later:
+                        every flit that transfers has ``lnk_out_poison`` high
+``flush_sweep``         a core reset of 40 cycles with a link reset inside it,     fails
+                        its rise swept from 20 to 28 core cycles after the core
+                        reset's in quarter cycles, the acknowledge held high:
+                        ``lnk_out_flush`` falls once and rises only with a reset
+``reset_flit_edge``     a write flit and a read flit that transfer at the edge at  passes
+                        which the link registers take the reset, with the bench's
+                        checks of the queues, the flush and ``LOST_LINES``
+``snapshot_core_reset`` a SNAPSHOT command after an earlier one, with events       passes
+                        counted in between, the first ``clk_core`` edge less than
+                        182 ps after W and the core registers taking the reset
+                        at T+1: every counter register reads zero after BUSY
+                        falls; also after ``test_mode``, with the pin falling
+                        after T
+======================= ========================================================== ================
 
-``make test_reset_repair_bench`` runs the first four on release 2.2's RTL with the mended
-testbench and requires each to fail with its own message. The counter-word faults have no run:
-the sign-off's crossing check is their check, and the fabric-reset cases of ``registers`` and
-``test_mode`` show that the decision still follows the take edge. The gate bench with its unit
-rules (``make mended_bench_power_gates``) takes the counter gate's rule from ``carry``.
+``make test_reset_repair_bench`` runs the first four on release 2.2's RTL with the mended testbench
+and requires each to fail with its own message. Release 2.2 copies the counters at the take, so
+``snapshot_core_reset`` passes there. ``make test_snapshot_reset_bench`` runs it, in functional and
+test mode, on a copy whose live synchronizer and take delay the core reset clears, and requires both
+runs to fail. The counter-word faults have no run: the sign-off's crossing check is their check, and
+the fabric-reset cases of ``registers`` and ``test_mode`` show that the decision still follows the
+take edge. The gate bench with its unit rules (``make mended_bench_power_gates``) takes the counter
+gate's rule from ``carry``.
 
 Release 4.0: deep-queue derivative
 ----------------------------------

@@ -123,6 +123,8 @@ Target                             What it does
                                    copy
 ``make test_reset_repair_bench``   the reset repair's runs on release 2.2's RTL, each of which
                                    must fail with its own message
+``make test_snapshot_reset_bench`` ``snapshot_core_reset`` on a copy whose core reset clears the
+                                   counter handshake's take delay, which must fail
 ``make mended_picture``            the picture of release 3.1's mended layout
 ================================== ===========================================================
 

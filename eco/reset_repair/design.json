@@ -82,10 +82,10 @@
       "+test=backpressure +period_ns=0.909 +link_period_ns=0.909",
       "+test=refused +then=reset_slot_edge +period_ns=0.909 +link_period_ns=0.909",
       "+test=bad_slots +then=reset_flit_edge +period_ns=0.909 +link_period_ns=0.909",
-      "+test=reset_core +period_ns=0.909 +link_period_ns=0.909",
+      "+test=reset_core +then=snapshot_core_reset +period_ns=0.909 +link_period_ns=0.909",
       "+test=reset_link +period_ns=0.909 +link_period_ns=0.909",
       "+test=registers +errors +period_ns=0.909 +link_period_ns=0.909",
-      "+test=test_mode +period_ns=0.909 +link_period_ns=0.909"
+      "+test=test_mode +then=snapshot_core_reset +period_ns=0.909 +link_period_ns=0.909"
     ]
   },
   "spec": "doc/interface.rst",

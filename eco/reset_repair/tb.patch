@@ -1,6 +1,6 @@
 diff -ruN a/tb/chipkill_power_gate_tb.sv b/tb/chipkill_power_gate_tb.sv
---- a/tb/chipkill_power_gate_tb.sv	2026-12-23 05:28:42.788024150 +0000
-+++ b/tb/chipkill_power_gate_tb.sv	2026-12-23 05:28:50.287811679 +0000
+--- a/tb/chipkill_power_gate_tb.sv	2026-12-23 16:25:55.038458588 +0000
++++ b/tb/chipkill_power_gate_tb.sv	2026-12-23 16:25:55.041752978 +0000
 @@ -177,7 +177,7 @@
    bind error_counters chipkill_counter_watch u_counter_watch (
      .clk                  (clk),
@@ -23,7 +23,7 @@ diff -ruN a/tb/chipkill_power_gate_tb.sv b/tb/chipkill_power_gate_tb.sv
        return "no tick of the read-queue write port at the edge and rst_core_n high for four edges";
 diff -ruN a/tb/chipkill_slice_reset_edges.svh b/tb/chipkill_slice_reset_edges.svh
 --- a/tb/chipkill_slice_reset_edges.svh	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/chipkill_slice_reset_edges.svh	2026-12-23 05:28:42.933160926 +0000
++++ b/tb/chipkill_slice_reset_edges.svh	2026-12-23 16:25:55.042523634 +0000
 @@ -0,0 +1,436 @@
 +  // PORTS AT THE RESET EDGE
 +  // A slot offered in the cycle after the first clk_core edge after rst_core_n falls would
@@ -461,21 +461,300 @@ diff -ruN a/tb/chipkill_slice_reset_edges.svh b/tb/chipkill_slice_reset_edges.sv
 +    core_cycles(200);
 +    drain("after the flush sweep");
 +  endtask
+diff -ruN a/tb/chipkill_slice_snapshot_reset.svh b/tb/chipkill_slice_snapshot_reset.svh
+--- a/tb/chipkill_slice_snapshot_reset.svh	1970-01-01 00:00:00.000000000 +0000
++++ b/tb/chipkill_slice_snapshot_reset.svh	2026-12-23 16:25:55.041567199 +0000
+@@ -0,0 +1,274 @@
++  // SNAPSHOT ACKNOWLEDGED AS THE CORE RESET IS TAKEN
++  // A command is written at edge W, and T is the third clk_core edge after W, at which the core
++  // side raises its acknowledge. rst_core_n falls so that the core registers take the reset at
++  // T + 1. The copy is made at T + 2 from the cleared counters, and the fabric side loads it
++  // into the counter registers.
++  int        snapshot_before [COUNTERS];   // counter registers before the round's command
++  int        counts_before [COUNTERS];     // counters just before the reset
++  bit [31:0] registers_after [COUNTERS];
++  realtime   round_edge_time [5];          // W, then the four clk_core edges after it
++  int        round_core_edge [5];
++  bit [5:0]  round_ready [5];              // sch_ready_* just after each of those edges
++  int        round_edges_seen = 0;
++  realtime   round_fall_time;
++
++  function automatic string counter_name(int index);
++    case (index)
++      CNT_CORRECTED0:      return "CORRECTED0";
++      CNT_CORRECTED1:      return "CORRECTED1";
++      CNT_UNCORRECTABLE0:  return "UNCORRECTABLE0";
++      CNT_UNCORRECTABLE1:  return "UNCORRECTABLE1";
++      CNT_PARITY:          return "PARITY_ERRORS";
++      CNT_POISONED_WRITES: return "POISONED_WRITES";
++      CNT_POISONED_READS:  return "POISONED_READS";
++      CNT_BAD_SLOTS:       return "BAD_SLOTS";
++      CNT_UNTAGGED:        return "UNTAGGED_BURSTS";
++      default:             return "LOST_LINES";
++    endcase
++  endfunction
++
++  function automatic string command_name(bit [31:0] command);
++    return command[1] ? "SNAPSHOT and CLEAR" : "SNAPSHOT";
++  endfunction
++
++  function automatic int picoseconds(realtime when);
++    return int'(when * 1000.0);
++  endfunction
++
++  // No slot or burst in flight and every port idle, so that nothing counts until traffic resumes
++  task automatic stop_counting(string where);
++    int guard;
++    sch_enable = 1'b0;
++    for (guard = 0; (offer_valid || pending_valid || core_edge <= last_slot_edge + 40 ||
++                     untagged_requests[0] != 0 || untagged_requests[1] != 0 ||
++                     untagged_active[0] || untagged_active[1]) && guard < 3000; guard++)
++      @(posedge clk_core);
++    core_cycles(4);
++    expect_idle(where);
++  endtask
++
++  // COUNTS AROUND AN EARLIER SNAPSHOT
++  task automatic count_after_snapshot(string where, bit clear);
++    bit moved;
++    bit held;
++
++    sch_enable = 1'b1;
++    move_counters();
++    traffic(1'b1, 1'b1);
++    core_cycles(150);
++    drain(where);
++    check_counters(where);
++    if (clear) begin
++      traffic(1'b1, 1'b1);
++      core_cycles(150);
++      drain(where);
++      stop_counting(where);
++      ahb_write(REG_CONTROL, 32'h3);
++      wait_not_busy(where);
++      read_counter_registers(where, expected_count);
++    end
++    for (int i = 0; i < COUNTERS; i++) snapshot_before[i] = expected_count[i];
++    if (clear) for (int i = 0; i < COUNTERS; i++) expected_count[i] = 0;
++
++    traffic(1'b1, 1'b1);
++    core_cycles(150);
++    drain(where);
++    stop_counting(where);
++    moved = 1'b0;
++    held = 1'b0;
++    for (int i = 0; i < COUNTERS; i++) begin
++      counts_before[i] = expected_count[i];
++      if (counts_before[i] != snapshot_before[i]) moved = 1'b1;
++      if (snapshot_before[i] != 0) held = 1'b1;
++    end
++    if (!held) fail($sformatf("bench: %s: the earlier snapshot is zero and cannot be told from the cleared counters", where));
++    if (!moved) fail($sformatf("bench: %s: no counter moved after the earlier snapshot", where));
++  endtask
++
++  // T comes before W + 1, which samples the acknowledge, only when the first clk_core edge after
++  // W is less than this many picoseconds after it
++  function automatic int phase_window();
++    return int'(FAB_PERIOD * 1000.0) - 2 * core_period_ps;
++  endfunction
++
++  // ONE ROUND
++  // The write's edge W is chosen so that the first clk_core edge after it falls between
++  // percent_low and percent_high of the window after it. On test_clk alone every edge is shared.
++  task automatic snapshot_reset_round(int round, bit clear_before, bit [31:0] command, int percent_low,
++                                      int percent_high);
++    string where;
++    int fab_ps;
++    int core_ps;
++    int edge_ps;
++    int start;
++    int phase;
++    int window;
++    int command_edge;
++    int load_edge;
++    int write_id;
++    int status_id [2];
++    bit [31:0] status [2];
++    bit reset_held;
++    bit failed;
++
++    where = $sformatf("snapshot at the core reset, round %0d (%s after %s)", round, command_name(command),
++                      clear_before ? "SNAPSHOT and CLEAR" : "SNAPSHOT");
++    failed_device[0] = 1 + round;
++    failed_device[1] = 7 - round;
++    count_after_snapshot(where, clear_before);
++    failed_device[0] = -1;
++    failed_device[1] = -1;
++
++    // the edge W
++    @(posedge clk_fab);
++    #(DRIVE_DELAY * 2.0);
++    start = fab_edge;
++    command_edge = start + 5;
++    if (!test_clock_only) begin
++      fab_ps = picoseconds(fab_rise_time);
++      core_ps = picoseconds(core_rise_time);
++      for (int k = 5; k < 1200; k++) begin
++        edge_ps = fab_ps + k * int'(FAB_PERIOD * 1000.0);
++        phase = core_ps + ((edge_ps - core_ps) / core_period_ps + 1) * core_period_ps - edge_ps;
++        if (phase >= phase_window() * percent_low / 100 && phase <= phase_window() * percent_high / 100) begin
++          command_edge = start + k;
++          break;
++        end
++      end
++    end
++
++    // On test_clk alone the acknowledge is sampled at W + 4, else at W + 1, and the counter
++    // registers load two edges later
++    load_edge = command_edge + (test_clock_only ? 6 : 3);
++    round_edges_seen = 0;
++    wait_fab_edge(command_edge - 4);
++    write_id = ahb_issue_full(1'b1, REG_CONTROL, command, 3'd2, 2'b10, 1'b0);
++    fork
++      begin
++        wait_fab_edge(command_edge - 1);
++        @(posedge clk_fab);
++        round_edge_time[0] = $realtime;
++        round_core_edge[0] = core_edge;
++        for (int k = 1; k <= 4; k++) begin
++          @(posedge clk_core);
++          if (k == 1 && $realtime == round_edge_time[0]) @(posedge clk_core);
++          round_edge_time[k] = $realtime;
++          round_edges_seen = k;
++          #(DRIVE_DELAY / 2.0);
++          round_core_edge[k] = core_edge;
++          round_ready[k] = ready_bits();
++        end
++      end
++
++      // The pin falls in the cycle that ends at T, and on test_clk alone in the cycle after T
++      begin
++        wait (round_edges_seen == (test_clock_only ? 3 : 2));
++        reset_pin_delay(1'b1, 1'b0, core_period);
++        round_fall_time = $realtime;
++        reset_core_now(40);
++      end
++
++      // STATUS is read on either side of the load, then every counter register
++      begin
++        wait_fab_edge(load_edge - 3);
++        status_id[0] = ahb_issue_full(1'b0, REG_STATUS, '0, 3'd2, 2'b10, 1'b0);
++        wait_fab_edge(load_edge - 1);
++        status_id[1] = ahb_issue_full(1'b0, REG_STATUS, '0, 3'd2, 2'b10, 1'b0);
++        ahb_wait(status_id[1]);
++        reset_held = !rst_core_n;
++        for (int i = 0; i < COUNTERS; i++) ahb_read(REG_COUNTERS + 12'(4 * i), registers_after[i]);
++      end
++    join
++
++    // TIMING REACHED
++    phase = picoseconds(round_edge_time[1] - round_edge_time[0]);
++    note($sformatf("%s: W is fabric edge %0d, and the clk_core edges after it come %0d, %0d, %0d (T) and %0d ps later (core edges %0d to %0d)",
++                   where, command_edge, phase, picoseconds(round_edge_time[2] - round_edge_time[0]),
++                   picoseconds(round_edge_time[3] - round_edge_time[0]),
++                   picoseconds(round_edge_time[4] - round_edge_time[0]), round_core_edge[1], round_core_edge[4]));
++    note($sformatf("%s: rst_core_n fell %0d ps after W, the core registers took the reset at core edge %0d, and sch_ready_* read %b after T and %b after T+1",
++                   where, picoseconds(round_fall_time - round_edge_time[0]), core_reset_edge, round_ready[3],
++                   round_ready[4]));
++    failed = 1'b0;
++    for (int i = 0; i < 2; i++) status[i] = ahb_result.exists(status_id[i]) ? ahb_result[status_id[i]] : 32'hFFFF_FFFF;
++    if (!ahb_taken.exists(write_id) || ahb_taken[write_id] != command_edge - 2 || ahb_response[write_id] != 2'b00) begin
++      fail($sformatf("bench: %s: the write of CONTROL was not taken at W-2 with an OKAY response", where));
++      failed = 1'b1;
++    end
++    for (int i = 0; i < 2; i++)
++      if (!ahb_taken.exists(status_id[i]) || ahb_taken[status_id[i]] != load_edge - 1 + 2 * i) begin
++        fail($sformatf("bench: %s: the STATUS read planned at W+%0d was taken elsewhere", where,
++                       load_edge - 1 + 2 * i - command_edge));
++        failed = 1'b1;
++      end
++    window = phase_window();
++    if (!test_clock_only && (phase <= 0 || phase >= window)) begin
++      fail($sformatf("bench: %s: the first clk_core edge after W came %0d ps after it, outside the %0d ps window",
++                     where, phase, window));
++      failed = 1'b1;
++    end
++    if (test_clock_only ? !(round_fall_time > round_edge_time[3] && round_fall_time < round_edge_time[4]) :
++                          !(round_fall_time > round_edge_time[2] && round_fall_time < round_edge_time[3])) begin
++      fail($sformatf("bench: %s: rst_core_n fell %0d ps after W, outside the cycle %s T", where,
++                     picoseconds(round_fall_time - round_edge_time[0]), test_clock_only ? "after" : "that ends at"));
++      failed = 1'b1;
++    end
++    if (round_ready[3] !== '1 || round_ready[4] !== '0 || core_reset_edge != round_core_edge[4]) begin
++      fail($sformatf("bench: %s: the core registers did not take the reset at T+1 (sch_ready_* %b after T and %b after T+1)",
++                     where, round_ready[3], round_ready[4]));
++      failed = 1'b1;
++    end
++
++    // A fall of BUSY by the second read, with the core side still in reset, shows that the
++    // acknowledge rose at T and was sampled before the reset lowered it
++    if (status[0][0] !== 1'b1 || status[1][0] !== 1'b0 || !reset_held) begin
++      fail($sformatf("bench: %s: STATUS.BUSY read %0d at W+%0d and %0d at W+%0d with rst_core_n %s, set and then clear in the core reset expected",
++                     where, status[0][0], load_edge - 1 - command_edge, status[1][0], load_edge + 1 - command_edge,
++                     reset_held ? "low" : "high again"));
++      failed = 1'b1;
++    end
++
++    // THE CLEARED COUNTERS
++    for (int i = 0; i < COUNTERS; i++)
++      if (!failed && registers_after[i] != 0)
++        fail($sformatf("%s: %s (0x%03h) reads %0d after BUSY fell, 0 expected%s (earlier snapshot %0d, counters %0d before the reset). A command acknowledged at the core edge just before the one at which the core registers take the reset must deliver the cleared counters",
++                       where, counter_name(i), REG_COUNTERS + 4 * i, registers_after[i],
++                       registers_after[i] == 32'(snapshot_before[i]) ? ", so the earlier snapshot was shown again" : "",
++                       snapshot_before[i], counts_before[i]));
++
++    wait_port_open(where);
++    settle(where);
++    check_counters(where);
++  endtask
++
++  task automatic test_snapshot_core_reset();
++    int devices [2];
++    bit noise_before;
++    int percent_low [4] = '{8, 82, 33, 60};
++    int percent_high [4] = '{27, 97, 55, 80};
++
++    devices = failed_device;
++    noise_before = ahb_noise;
++    ahb_noise = 1'b0;
++    settle("before the snapshots at the core reset");
++    wait_not_busy("before the snapshots at the core reset");
++    if (test_clock_only) begin
++      snapshot_reset_round(0, 1'b0, 32'h1, 0, 0);
++      snapshot_reset_round(1, 1'b1, 32'h3, 0, 0);
++    end else if (phase_window() <= 0) begin
++      fail($sformatf("bench: snapshot at the core reset: with clk_core at %0d ps, T never comes before W+1, so the case needs a shorter core period (0.909 ns)",
++                     core_period_ps));
++    end else begin
++      snapshot_reset_round(0, 1'b0, 32'h1, percent_low[0], percent_high[0]);
++      snapshot_reset_round(1, 1'b1, 32'h3, percent_low[1], percent_high[1]);
++      snapshot_reset_round(2, 1'b0, 32'h3, percent_low[2], percent_high[2]);
++      snapshot_reset_round(3, 1'b1, 32'h1, percent_low[3], percent_high[3]);
++    end
++
++    failed_device = devices;
++    ahb_noise = noise_before;
++    traffic(1'b1, 1'b1);
++    core_cycles(200);
++    drain("after the snapshots at the core reset");
++    check_counters("after the snapshots at the core reset");
++  endtask
 diff -ruN a/tb/chipkill_slice_tb.sv b/tb/chipkill_slice_tb.sv
---- a/tb/chipkill_slice_tb.sv	2026-12-23 05:28:42.788081408 +0000
-+++ b/tb/chipkill_slice_tb.sv	2026-12-23 05:28:42.792161662 +0000
-@@ -2337,6 +2337,7 @@
+--- a/tb/chipkill_slice_tb.sv	2026-12-23 16:25:55.038698418 +0000
++++ b/tb/chipkill_slice_tb.sv	2026-12-23 16:25:55.043296012 +0000
+@@ -2337,6 +2337,8 @@
    `include "chipkill_slice_test_mode.svh"
    `include "chipkill_slice_decoder.svh"
    `include "chipkill_slice_resets.svh"
 +  `include "chipkill_slice_reset_edges.svh"
++  `include "chipkill_slice_snapshot_reset.svh"
    `include "chipkill_slice_control.svh"
  
    // WATCHDOG AND RESULT
 diff -ruN a/tb/chipkill_slice_tests.svh b/tb/chipkill_slice_tests.svh
---- a/tb/chipkill_slice_tests.svh	2026-12-23 05:28:42.788321768 +0000
-+++ b/tb/chipkill_slice_tests.svh	2026-12-23 05:28:42.791729661 +0000
-@@ -1328,23 +1328,48 @@
+--- a/tb/chipkill_slice_tests.svh	2026-12-23 16:25:55.039208244 +0000
++++ b/tb/chipkill_slice_tests.svh	2026-12-23 16:25:55.042584909 +0000
+@@ -1328,23 +1328,49 @@
      if (mon_error_transfers < 300) fail("bench: too few disallowed transfers");
    endtask
  
@@ -517,6 +796,7 @@ diff -ruN a/tb/chipkill_slice_tests.svh b/tb/chipkill_slice_tests.svh
 +      "close_mid_line":  test_close_mid_line();
 +      "close_poisoned":  test_close_poisoned();
 +      "flush_sweep":     test_flush_sweep();
++      "snapshot_core_reset": test_snapshot_core_reset();
 +      default:           fail($sformatf("unknown test %s", name));
      endcase
 +  endtask
