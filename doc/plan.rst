@@ -1166,7 +1166,7 @@ side has seen the queues reopen (two ``clk_core`` cycles or less after they reop
 case it is dropped whole.
 
 The mend adds six flip-flops (``snapshot_live``, the two of ``u_live_sync``, the two that delay
-the take, and ``lost_kept``; synthesis of the mended copy in run r37 gives 6,617 against
+the take, and ``lost_kept``; synthesis of the mended copy in run r38 gives 6,617 against
 6,611). ``egress_open`` now drives the select of the 258-bit next flit, through two gates from
 three link-domain registers, where ``link_open`` drove it directly.
 

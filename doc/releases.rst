@@ -367,14 +367,14 @@ configuration ``chipkill_slice_8800_compact_area-mended`` includes release 3.1's
 release 3.1's ports, pins and outline in its frozen comparison, so the layout can take release
 3.1's place in the top level. It is not a release.
 
-Run r37 signed it off on commit 13097d8: every check passes, with setup +36.1 ps, hold +3.8 ps
-and 40.903 mW on the workload, but the cell area is 4,753.8 um2 against release 3.1's goal of
+Run r38 signed it off on commit c648743: every check passes, with setup +33.5 ps, hold +1.3 ps
+and 40.781 mW on the workload, but the cell area is 4,793.9 um2 against release 3.1's goal of
 4,716 um2, so the verdict is SIGNOFF OPEN with that goal in ``signoff/pending``. The project's
-own checks pass on the same routed database but its utilization, 65.75% against the window's top
+own checks pass on the same routed database but its utilization, 66.06% against the window's top
 of 65.5%, which is the same goal. The netlist comes from a fresh synthesis of the mended RTL,
-13.8 um2 larger than release 3.1's, and the routed layout keeps 18.0 um2 more delay cells. An ECO
-on release 3.1's routed layout, which would keep its netlist and so its area, was not made.
-Release 4.0 with the same RTL change signs off with SIGNOFF PASS in the same run.
+56.3 um2 larger than release 3.1's. An ECO on release 3.1's routed layout, which would keep its
+netlist and so its area, was not made. Release 4.0 with the same RTL change signs off with
+SIGNOFF PASS in the same run.
 
 Targets and results of releases 1.0 to 3.0
 ------------------------------------------
@@ -739,7 +739,7 @@ Release 3.1:
 * The sign-off's RTL check rests 105 of 21,557 compare points on random cycles, which the
   project's own equivalence check proves.
 
-Release 4.0, in progress (first full pass, run r32; with the reset repair, runs r35 and r37):
+Release 4.0, in progress (first full pass, run r32; with the reset repair, runs r35, r37 and r38):
 
 * Release 4.0 is not released. Its first full pass signs off, and closure, the hand-off and the
   release come in part two.
@@ -758,18 +758,19 @@ Release 4.0, in progress (first full pass, run r32; with the reset repair, runs 
 * The sign-off's RTL check rests 106 of 22,981 compare points on random cycles, which the
   project's own equivalence check proves.
 
-Reset repair (runs r34 and r37):
+Reset repair (runs r34, r37 and r38):
 
-* The mended layout of release 3.1 misses release 3.1's cell-area goal (4,753.8 against 4,716
-  um2) and the routed utilization window that follows from it (65.75% against 65.5%). An ECO on
-  release 3.1's routed layout was not made.
-* The mended layout's latest ``clk_core`` register, in a gated branch of the tag queue's
-  storage, comes 292.0 ps after the clock port at SS, 14.1 ps above release 3.0's insertion delay
-  of 277.9 ps, where the specification wants 10 ps at most. The register means and the port
-  registers are within 3.5 ps of release 3.1's (run r37).
-* Release 4.0 with the change keeps +1.3 ps of setup at SS in the sign-off, on DFI read data
-  inputs that carry three hold cells each; the flow's own timing of the routed layout reads
-  -9.5 ps there (run r37). Closure is part two's.
+* The mended layout of release 3.1 misses release 3.1's cell-area goal (4,793.9 against 4,716
+  um2) and the routed utilization window that follows from it (66.06% against 65.5%). An ECO on
+  release 3.1's routed layout was not made. Synthesis of run r38's RTL came out 42.5 um2 larger
+  than that of run r37's, in units that the change does not touch.
+* The mended layout's latest ``clk_core`` register comes 290.5 ps after the clock port at SS,
+  12.6 ps above release 3.0's insertion delay of 277.9 ps, where the specification wants 10 ps at
+  most. The link domain's register mean and port registers come 10.4 and 10.6 ps earlier than
+  release 3.1's, and the other domains' within 2 ps of release 3.1's (run r38).
+* ``snapshot_core_reset`` fails on the RTL of run r37 (``make test_snapshot_reset_bench``, in
+  functional and test mode). It passes on release 2.2's RTL, which copies at the take, and was
+  not run on the RTL of earlier releases.
 * The new runs fail on release 2.2's RTL in the simulator (``make test_reset_repair_bench``).
   They were not run on the RTL of releases 1.0 to 2.1, which has the same code.
 * The counter-word faults have no run of their own: the sign-off's crossing check, run without

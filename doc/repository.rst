@@ -140,7 +140,8 @@ and 3.1 add their lock and design checks and the test of each floorplan check ag
 design, bench and mutant checks, its gate bench with its fault test, and the test of its
 floorplan check against release 2.2's placement. Release 3.1's mended layout adds the mended
 copy's lock, design, bench and mutant checks, its gate bench, the reset repair's runs on release
-2.2's RTL, and its placement, early sign-off and equivalence. Every step runs even after a
+2.2's RTL, the snapshot run on a copy with the counter handshake's fault, and its placement,
+early sign-off and equivalence. Every step runs even after a
 failure, and the target fails if any step failed.
 
 Testbenches

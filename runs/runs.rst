@@ -376,3 +376,13 @@ come from the flow's own reports, sign-off figures from the sign-off report.
      - 0
      - 0
      - 4,753.8 (mended); 5,339.2 (4.0)
+   * - r38 acknowledged counter command carried out across a core reset, both layouts again
+     - c648743
+     - ``snapshot_core_reset``: fails on the RTL of r37, passes on the new one; whole sign-offs
+       with ``--record``: mended SIGNOFF OPEN (cell area), release 4.0 SIGNOFF PASS
+     - +33.5 (mended, func SS); +34.8 (4.0, func SS)
+     - 0
+     - +1.3 (mended, FF); +8.3 (4.0, FF)
+     - 0
+     - 0
+     - 4,793.9 (mended); 5,250.5 (4.0)

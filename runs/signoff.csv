@@ -105,37 +105,37 @@ chipkill_slice_8800_compact_area-mended,bench_cycles,4792
 chipkill_slice_8800_compact_area-mended,bench_dfi_lines_per_cycle,1
 chipkill_slice_8800_compact_area-mended,bench_link_flits_per_cycle,1
 chipkill_slice_8800_compact_area-mended,bench_rmw_cycles,6
-chipkill_slice_8800_compact_area-mended,cell_area_um2,4753.84
+chipkill_slice_8800_compact_area-mended,cell_area_um2,4793.87
 chipkill_slice_8800_compact_area-mended,core_area_um2,13089.9
 chipkill_slice_8800_compact_area-mended,die_area_um2,13883.1
-chipkill_slice_8800_compact_area-mended,excepted_endpoints,788
+chipkill_slice_8800_compact_area-mended,excepted_endpoints,790
 chipkill_slice_8800_compact_area-mended,exceptions,22
-chipkill_slice_8800_compact_area-mended,hold_slack_ns,0.0038
+chipkill_slice_8800_compact_area-mended,hold_slack_ns,0.001257
 chipkill_slice_8800_compact_area-mended,max_delays_ns,1.609
 chipkill_slice_8800_compact_area-mended,period_ns,0.909
-chipkill_slice_8800_compact_area-mended,power_mw,40.9029
-chipkill_slice_8800_compact_area-mended,setup_slack_ns,0.03605
-chipkill_slice_8800_compact_area-mended,synth_cells,26672
-chipkill_slice_8800_compact_area-mended,timed_endpoints,45136
-chipkill_slice_8800_compact_area-mended,wire_length_um,246812
+chipkill_slice_8800_compact_area-mended,power_mw,40.7807
+chipkill_slice_8800_compact_area-mended,setup_slack_ns,0.033485
+chipkill_slice_8800_compact_area-mended,synth_cells,27028
+chipkill_slice_8800_compact_area-mended,timed_endpoints,45110
+chipkill_slice_8800_compact_area-mended,wire_length_um,242461
 chipkill_slice_8800_deep,bench_credit_loop_flits_per_cycle,1
 chipkill_slice_8800_deep,bench_cycles,4919
 chipkill_slice_8800_deep,bench_dfi_lines_per_cycle,1
 chipkill_slice_8800_deep,bench_link_flits_per_cycle,1
 chipkill_slice_8800_deep,bench_rmw_cycles,6
-chipkill_slice_8800_deep,cell_area_um2,5339.23
+chipkill_slice_8800_deep,cell_area_um2,5250.49
 chipkill_slice_8800_deep,core_area_um2,23410.1
 chipkill_slice_8800_deep,die_area_um2,24466.9
 chipkill_slice_8800_deep,excepted_endpoints,802
 chipkill_slice_8800_deep,exceptions,22
-chipkill_slice_8800_deep,hold_slack_ns,0.009181
+chipkill_slice_8800_deep,hold_slack_ns,0.008278
 chipkill_slice_8800_deep,max_delays_ns,1.609
 chipkill_slice_8800_deep,period_ns,0.909
-chipkill_slice_8800_deep,power_mw,41.5736
-chipkill_slice_8800_deep,setup_slack_ns,0.001287
-chipkill_slice_8800_deep,synth_cells,29024
-chipkill_slice_8800_deep,timed_endpoints,48034
-chipkill_slice_8800_deep,wire_length_um,278442
+chipkill_slice_8800_deep,power_mw,41.4305
+chipkill_slice_8800_deep,setup_slack_ns,0.034829
+chipkill_slice_8800_deep,synth_cells,28821
+chipkill_slice_8800_deep,timed_endpoints,48001
+chipkill_slice_8800_deep,wire_length_um,282683
 chipkill_slice_8800_lp,bench_cycles,4792
 chipkill_slice_8800_lp,bench_dfi_lines_per_cycle,1
 chipkill_slice_8800_lp,bench_link_flits_per_cycle,1

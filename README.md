@@ -137,23 +137,23 @@ Open or not tested:
 
 ### Release 3.1 with the reset repair
 
-The figures come from run [r37](runs/r37_live_synchronizer.rst): the sign-off of the mended layout
-in `build/mended` on commit 13097d8, after the counter handshake's fabric-reset decision was
-taken through a synchronizer, and the project's own checks on the same routed database. A clean
-`make signoff` of commit 4878926 rebuilt it and every released DEF byte for byte. Released columns above stay as they were.
+The figures come from run [r38](runs/r38_snapshot_core_reset.rst): the sign-off of the mended
+layout in `build/mended` on commit c648743, after a counter command acknowledged just before a
+core reset was made to be carried out, and the project's own checks on the same routed database.
+Released columns above stay as they were.
 
 | Target | Limit | 3.1 mended |
 | --- | --- | --- |
-| Setup, all modes, SS with 5% OCV | slack >= 0 | +36.1 ps (func) |
-| Hold, all modes, SS, TT and FF | slack >= 0 | +3.8 ps (FF); +8.8 ps at TT (own script) |
-| Hold buffers and delay cells, SLVT | < 8%, <= 28% | 3.50%, 2.62% |
-| Standard-cell area | <= 4,716 um2 | **4,753.8 um2, missed** (listed in signoff/pending) |
-| Utilization | 63.5 to 65.5% | **65.75%, missed** (own script, the same miss) |
-| Skew (core, link, fabric) | <= 80 ps | 43.3, 25.5, 12.6 ps |
-| Insertion delay (core, link, fabric) | within 10 ps of release 3.0's 277.9, 274.8, 272.6 ps | **292.0 ps, missed**, 271.0, 275.0 ps (own script; register means and port registers within 3.5 ps of release 3.1's) |
-| Port registers against the mean arrival | <= 30 ps | 18.4 ps |
-| Static IR drop, 2.75 mW a memory | <= 2% | 0.79% (5.5 mV) |
-| Power on the workload | <= 41.284 mW | 40.903 mW |
+| Setup, all modes, SS with 5% OCV | slack >= 0 | +33.5 ps (func) |
+| Hold, all modes, SS, TT and FF | slack >= 0 | +1.3 ps (FF); +9.7 ps at TT (own script) |
+| Hold buffers and delay cells, SLVT | < 8%, <= 28% | 3.57%, 2.50% |
+| Standard-cell area | <= 4,716 um2 | **4,793.9 um2, missed** (listed in signoff/pending) |
+| Utilization | 63.5 to 65.5% | **66.06%, missed** (own script, the same miss) |
+| Skew (core, link, fabric) | <= 80 ps | 40.9, 28.7, 11.2 ps |
+| Insertion delay (core, link, fabric) | within 10 ps of release 3.0's 277.9, 274.8, 272.6 ps | **290.5 ps, missed**, 267.1, 274.6 ps (own script) |
+| Port registers against the mean arrival | <= 30 ps | 22.3 ps |
+| Static IR drop, 2.75 mW a memory | <= 2% | 0.78% (5.5 mV) |
+| Power on the workload | <= 41.284 mW | 40.781 mW |
 | Coverage, official mutant draw | >= 90%; 85% and 70% | 99.71% and 99.07%; 30 of 30 and 20 of 20, 29 of 30 and 20 of 20 by the design's own bench |
 | Ports, pins, outline | release 3.1's | the same (sign-off frozen) |
 | DRC, LVS | no error | 0 beyond the stock markers, LVS clean |
@@ -163,33 +163,38 @@ runs, four of which fail on release 2.2's RTL (`make test_reset_repair_bench`); 
 entries, whose old reasons do not hold across a reset and without which the crossing check fails
 on release 3.1's routed netlist; the fabric-reset decision of the counter handshake, now taken
 through `sync_cell` and listed with the synchronizers, where the crossing check fails on the
-earlier netlists of runs r34 and r35; the interface document's reset rules and the eight rules
-that it left open; design review rows 74 to 79, row 78 (a flit at the link reset edge) closed
-as meeting the requirement; the mended layout's hand-off (`make mended_handoff`), whose fresh
-session keeps +4.6 ps of hold at FF.
+earlier netlists of runs r34 and r35; a counter command acknowledged at the edge before a core
+reset, now carried out with the cleared counters, whose run `snapshot_core_reset` fails on the
+RTL of run r37 (`make test_snapshot_reset_bench`); the interface document's reset rules and the
+eight rules that it left open; design review rows 74 to 80, row 78 (a flit at the link reset
+edge) closed as meeting the requirement; the mended layout's hand-off (`make mended_handoff`),
+whose fresh session keeps +4.3 ps of hold at FF.
 
 Open: the cell-area goal and the utilization window that follows it, since the mended RTL was
 synthesized and laid out afresh (an ECO on release 3.1's routed layout, which would keep its
-netlist, was not made); the core's insertion delay, whose latest register (a gated branch of the
-tag queue) is 14.1 ps above release 3.0's, against 10 ps.
+netlist, was not made), and synthesis of this RTL came out 42.5 um2 larger than that of run
+r37's; the core's insertion delay, whose latest register is 12.6 ps above release 3.0's, against
+10 ps; the link domain's register mean and port registers, 10.4 and 10.6 ps earlier than
+release 3.1's, which the top level's budgets count from. The layouts of run
+r38 were not yet rebuilt by a clean `make signoff`.
 
 ### Release 4.0, in progress
 
-The figures come from run [r37](runs/r37_live_synchronizer.rst) on commit 13097d8: the
-derivative with the reset repair and the synchronized fabric-reset decision, laid out again on
-its frozen outline in `build/deep`, signed off and checked by the project's own scripts. It is
+The figures come from run [r38](runs/r38_snapshot_core_reset.rst) on commit c648743: the
+derivative with the reset repair and the counter handshake's two mends, laid out again on its
+frozen outline in `build/deep`, signed off and checked by the project's own scripts. It is
 not a release. Released columns above stay as they were.
 
 | Target | Limit | 4.0 with the reset repair |
 | --- | --- | --- |
-| Setup, all modes, SS with 5% OCV | slack >= 0 | +1.3 ps (func) |
-| Hold, all modes, SS, TT and FF | slack >= 0 | +9.2 ps (FF); +17.5 ps at TT (own script) |
-| Hold buffers and delay cells, SLVT | < 8%, <= 28% | 4.42%, 1.57% |
-| Outline, utilization | 1.6:1, 53% (52 to 54%) | 197.856 x 123.660 um die, 53.60%, frozen at RTL freeze |
-| Skew, insertion delay (core, link, fabric) | <= 80 ps, <= 350 ps | 30.7, 9.0, 8.9 ps; 309.4, 296.8, 286.3 ps |
-| Port registers against the mean arrival | <= 30 ps | 20.9 ps |
-| Static IR drop, 2.75 mW a memory | <= 2% | 0.54% (3.8 mV) |
-| Power on the workload | <= 43.5 mW | 41.574 mW |
+| Setup, all modes, SS with 5% OCV | slack >= 0 | +34.8 ps (func) |
+| Hold, all modes, SS, TT and FF | slack >= 0 | +8.3 ps (FF); +16.7 ps at TT (own script) |
+| Hold buffers and delay cells, SLVT | < 8%, <= 28% | 3.72%, 1.62% |
+| Outline, utilization | 1.6:1, 53% (52 to 54%) | 197.856 x 123.660 um die, 53.22%, frozen at RTL freeze |
+| Skew, insertion delay (core, link, fabric) | <= 80 ps, <= 350 ps | 32.4, 10.2, 16.0 ps; 313.9, 295.2, 297.1 ps |
+| Port registers against the mean arrival | <= 30 ps | 18.2 ps |
+| Static IR drop, 2.75 mW a memory | <= 2% | 0.86% (6.0 mV) |
+| Power on the workload | <= 43.5 mW | 41.430 mW |
 | Credit loop, flits per link cycle | >= 1.0 | 1.0 (release 2.2's RTL: 0.33) |
 | DFI lines, link flits, turnaround | >= 1.0, >= 1.0, <= 7 | 1.0, 1.0, 6 |
 | Coverage, official mutant draw | >= 90%; 85% and 70% | 99.71% and 99.11%; 29 of 30 and 20 of 20, 27 of 30 and 19 of 20 by the design's own bench |
@@ -200,13 +205,13 @@ views, the derivative's RTL, model and testbench patches (every run passes on th
 credit loop reaches 1.0), the first synthesis and outline (run r30), the floorplan at global
 route (run r31), the first full pass with SIGNOFF PASS and the project's own checks (run r32),
 the layout with the reset repair, SIGNOFF PASS (run r35), and again with the synchronized
-fabric-reset decision, SIGNOFF PASS (run r37), RTL freeze with the outline in the
-specification's section Release 4.0, and a clean `make signoff` of commit f8c5ff3 with SIGNOFF
+fabric-reset decision, SIGNOFF PASS (run r37), and with a counter command carried out across a
+core reset, SIGNOFF PASS (run r38), RTL freeze with the outline in the specification's section
+Release 4.0 (the RTL changed since only by the counter handshake's mends of runs r37 and r38), and a clean `make signoff` of commit f8c5ff3 with SIGNOFF
 PASS for all eight configurations and the seven released DEFs byte for byte (run r33).
 
-Open: closure on the frozen outline, the hand-off views and the release itself (part two), with
-setup at +1.3 ps on DFI read data inputs that carry three hold cells each (the flow's own timing
-reads -9.5 ps there); the mutant of the official draw that holds the error counters' gate open,
+Open: closure on the frozen outline, the hand-off views and the release itself (part two); the
+mutant of the official draw that holds the error counters' gate open,
 which no port shows and only the gate bench's unit rules catch outside the sign-off (run r33);
 and the outline's goal, which joins the locked limits only after freeze.
 
@@ -231,7 +236,8 @@ the lock and design checks and the test of each floorplan check against release 
 their bench is release 2.2's, which runs once. Release 4.0 has its own bench, which runs with
 its mutants, its power-gate bench and that bench's fault test. Release 3.1's mended layout adds
 its copy's lock, design, bench and mutant checks, its power-gate bench, the reset repair's runs
-on release 2.2's RTL, which must fail, and its placement, early sign-off and equivalence.
+on release 2.2's RTL and the snapshot run on a copy with the counter handshake's fault, which
+must fail, and its placement, early sign-off and equivalence.
 
     make signoff
 
