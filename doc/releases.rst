@@ -771,6 +771,11 @@ Reset repair (runs r34, r37 and r38):
 * ``snapshot_core_reset`` fails on the RTL of run r37 (``make test_snapshot_reset_bench``, in
   functional and test mode). It passes on release 2.2's RTL, which copies at the take, and was
   not run on the RTL of earlier releases.
+* ``snapshot_core_reset`` sees only the ports, so it infers that the acknowledge rose at T from
+  the measured clock edges and from BUSY falling while the core side is still in reset. It reads
+  STATUS two fabric edges apart (BUSY set at W+2 and clear at W+4), covers phases of 16 to
+  176 ps between W and the next ``clk_core`` edge, and the bench's own handshake monitor still
+  leaves a command that a core reset meets unmodelled.
 * The new runs fail on release 2.2's RTL in the simulator (``make test_reset_repair_bench``).
   They were not run on the RTL of releases 1.0 to 2.1, which has the same code.
 * The counter-word faults have no run of their own: the sign-off's crossing check, run without

@@ -117,8 +117,18 @@ Release 4.0
   enable) from run r37's +1.3 ps on the DFI read data inputs. ``make -k deep_checks`` passed every
   check. The survivor of the official draw is the counters' gate held open, as before.
 
+Clean clone and CI
+------------------
+
+``.ci/run`` on a clean clone of commit 922c1c2 with an empty HOME gave "ci: 54 passed, 0 failed"
+in about 27 minutes, ``test_snapshot_reset_bench`` among them. In the same clone ``make mended
+deep`` rebuilt both routed DEFs byte for byte (mended 7b0763a51686e9d71c1cd41c515c1d04, release
+4.0 2a6ddf4ab1261a53379bd926e1e05886).
+
 Not done
 --------
+
+* A whole clean ``make signoff`` of this commit, with the released configurations, was not run.
 
 * No ECO on the routed databases of run r37: the change removes resets from three flip-flops
   and ties a synchronizer's reset, which the project's ECO scripts do not do.

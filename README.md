@@ -175,8 +175,9 @@ synthesized and laid out afresh (an ECO on release 3.1's routed layout, which wo
 netlist, was not made), and synthesis of this RTL came out 42.5 um2 larger than that of run
 r37's; the core's insertion delay, whose latest register is 12.6 ps above release 3.0's, against
 10 ps; the link domain's register mean and port registers, 10.4 and 10.6 ps earlier than
-release 3.1's, which the top level's budgets count from. The layouts of run
-r38 were not yet rebuilt by a clean `make signoff`.
+release 3.1's, which the top level's budgets count from. A clean clone of commit 922c1c2
+rebuilt both routed DEFs of run r38 byte for byte with `make mended deep`. A whole clean `make
+signoff` of it was not run.
 
 ### Release 4.0, in progress
 
